@@ -1,0 +1,25 @@
+# Tools of the flow
+
+# Synthesis
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route
+# The layout scripts keep to OpenROAD's commands, which this tool takes.
+PNR = laypnr
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# Layout pictures
+# The place-and-route tool draws none; OpenROAD reads the DEF and draws offscreen.
+VIEWER = openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+
+# Simulation
+SIM = poppy
+SIM_RUN = $(SIM) sim
+
+# Equivalence
+EQUIV = eqcheck
+EQUIV_REFERENCE = $(SYNTH) ref
+EQUIV_RUN = $(EQUIV) --config
