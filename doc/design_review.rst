@@ -1,0 +1,212 @@
+===========================
+Aardwolf-ADVB design review
+===========================
+
+The plan of Aardwolf-ADVB was reviewed before design work by reviewers who
+had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it by hand, from the plan's figures and the
+kit's Liberty, LEF and datasheet, and reported only faults that they could
+show. Nothing was simulated or synthesised for the review. Cases R1 to R10
+are its findings and N1 to N6 its notes below the bar. The plan was then
+fixed, and a second review of the fixed plan found cases S1 to S5.
+
+Severity is high where video at the port is wrong, lost or late, or a target
+is missed, in normal operation. It is medium where that happens only after a
+configuration change, an error, a mode change or at integration. It is low
+for a note that the flow must follow, which is no fault if it does.
+
+Each fix stands in *Aardwolf-ADVB specification*. A case is covered by a
+testbench run (``test=<name>``), an assertion, or a flow or sign-off run.
+The state of every case stays open until its run has passed on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 24 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - R1
+     - The builder asked at the end of frame, was granted at once, then sent
+       6 idles. The start of frame left 7 cycles after the grant, not 5.
+     - high
+     - Request when ``MIN_IDLE`` - 4 idles have left. Fixed 5-cycle path
+       from grant to port. ``MIN_IDLE`` from 6 to 12.
+     - ``test=sustained``, ``test=min_idle_12``, grant-to-SOF assertion
+     - open
+   * - R2
+     - Frame B's insert position was computed on the table before frame A
+       was written, so B was placed ahead of A on every line.
+     - high
+     - A line's frames are inserted as one pair, at a position taken from the
+       table after every earlier insert and removal.
+     - ``test=mixed_periods``, table-order and line-order assertions
+     - open
+   * - R3
+     - With credit between B's cost (495) and A's cost (517) at a
+       container's start, B was eligible and A was not, so B left first.
+     - high
+     - One eligibility bit per source at the largest line cost. The whole
+       line is debited at A's pick.
+     - ``test=credit_edge``
+     - open
+   * - R4
+     - The block's and the fabric's clock dividers came out of reset on
+       different ``clk_link`` edges. AXI inputs had -1.454 ns of slack, which
+       timing ``clk_axi`` against itself could not show.
+     - high
+     - ``clk_axi`` is a port, the clock unit's ``clk_link`` / 2 that also
+       clocks the fabric, declared in the SDC as generated from
+       ``clk_link``.
+     - Sign-off timing of ``s_axi_*``, func and bist. ``test=sustained``
+       drives ``clk_axi`` in phase.
+     - open
+   * - R5
+     - Width lowered from 1,280 to 640 with two lines queued. Their frames
+       lost words 480 to 959 and still had a valid CRC. A lowered line
+       period let a later line overtake an earlier one.
+     - medium
+     - Word count and container flags travel with the slot's metadata.
+       Deadline is the later of ``now`` + period and the last deadline.
+       Pixel-side settings change at the next ``sof``.
+     - ``test=config_change``
+     - open
+   * - R6
+     - A share of 240 words passed the sum check, but its ceiling of 480
+       never covered a 495-word frame, and the table filled with stuck
+       entries. A scheduler held for a refused commit let deadlines drift
+       more than 2^17 apart and reverse their order.
+     - medium
+     - Ceiling ``SHARE[n]`` + the largest line cost. Shadow registers with a
+       commit, which keeps the old set if refused. The scheduler is never
+       held. Late entries clamped to ``now`` - 2^16.
+     - ``test=uneven_shares`` (1.2, 1.2, 0.2, 0.2, 0.2 Gbit/s),
+       ``test=deadline_wrap`` (a refused commit lasting 1.5 ms)
+     - open
+   * - R7
+     - A BIST started while a source streamed took pixel writes during the
+       March sequence, because ``A_BIST_EN`` switches port A's clock. The
+       SRAM model hides a same-address read and write.
+     - medium
+     - BIST starts only with sources stopped, the link drained and every
+       slot free. Enables low for a cycle of each clock around the switch.
+       No same-address read and write in one cycle.
+     - ``test=mbist`` started with video enabled, same-address assertion
+     - open
+   * - R8
+     - Another source's line came between a line's frames A and B, so the
+       line took 1,980 cycles while a per-frame figure showed 990.
+       ``MIN_IDLE`` = 13 made a line 1,026 cycles.
+     - high
+     - A line leaves as A then B back to back. ``FIGURE line_cycles`` is
+       measured at ``pcs_txd`` over the whole line. ``MIN_IDLE`` is at most
+       12.
+     - Goal ``bench_line_cycles`` in ``test=sustained``,
+       ``test=mixed_periods``
+     - open
+   * - R9
+     - No layer was free for the short arm's read buses to run south over its
+       macros. Three rows of two macros left 44 um of the short arm's height.
+     - high
+     - A macro-free vertical channel along the short arm's east edge. The
+       macro fit is checked first, and one source's slots move to the long
+       arm if it fails.
+     - Floorplan run with its macro-fit check, the floorplan picture and the
+       global-route congestion map at the inner corner
+     - open
+   * - R10
+     - A container's last line was posted unmarked, and the next ``sof``
+       came about 667 us later, so every container ended with EOFn.
+     - high
+     - Per-source active height. ``container_last`` travels with the slot's
+       metadata and the table entry.
+     - ``test=container_edges``, scoreboard check of EOFt
+     - open
+   * - N1
+     - The SRAM's fast view is named ``fast_1p32V_m55C``, not ``_m40C``, so a
+       match by corner name finds no macro view.
+     - low
+     - Mapped to the fast corner by name.
+     - Sign-off hold timing at the fast corner
+     - open
+   * - N2
+     - The SRAM's ``VDD!`` stripes reach only 0 to 47 um from its pin edge,
+       apart from eight full-height ones.
+     - low
+     - Metal5 straps cross that band of every macro.
+     - Sign-off grid and IR checks
+     - open
+   * - N3
+     - SRAM inputs need about 1.0 ns of hold at the slow corner and 0.4 ns at
+       the fast corner.
+     - low
+     - Room for delay cells at every macro pin edge.
+     - Sign-off hold timing at the slow and fast corners
+     - open
+   * - N4
+     - ``B_DOUT`` is timed from ``B_CLK`` only, and ``A_BIST_EN`` has no
+       timing arc.
+     - low
+     - ``B_CLK`` and ``B_BIST_CLK`` on one ungated branch. The enable's
+       sequence is tested in simulation.
+     - ``test=mbist``, sign-off timing in bist
+     - open
+   * - N5
+     - At-speed BIST draws about 85 mW of SRAM power, which the functional
+       peak does not include.
+     - low
+     - None needed, because the targets are set at the functional peak. The
+       BIST case's IR drop and current density are reported as information.
+     - The project's IR and current-density report for the BIST case
+     - open
+   * - N6
+     - Line completions can reach the link side in one cycle.
+     - low
+     - Posted lowest source first.
+     - ``test=sustained`` (aligned line starts), ``test=mixed_periods``
+     - open
+   * - S1
+     - The ``clk_axi`` port was timed as if it arrived with zero offset from
+       ``clk_link``. Any skew between the two at the chip level went
+       unchecked on every path between them.
+     - medium
+     - An integration limit of 0.3 ns either way between the two ports,
+       which the SDC applies as inter-clock setup and hold uncertainty in
+       both directions, in func and bist.
+     - Sign-off timing of the ``clk_link`` and ``clk_axi`` paths, func and
+       bist
+     - open
+   * - S2
+     - A source's stored last deadline was never refreshed while it was in
+       blanking. After more than 2^17 cycles it wrapped, and the source's
+       next line got a deadline that compared as already late.
+     - medium
+     - The last deadline is clamped to ``now`` - 2^16 in every cycle.
+     - ``test=deadline_wrap`` (a source idle for more than 2^17 link cycles)
+     - open
+   * - S3
+     - Dropping a container's first line lost its SOFi3 and container header.
+       Dropping its last line lost its EOFt.
+     - medium
+     - The first mark moves to the next delivered line. A lost last line
+       sets the close flag, and a close frame ends the container.
+     - ``test=container_edges`` (first and last lines dropped)
+     - open
+   * - S4
+     - A source whose video stopped in mid-line could not be disabled, since
+       a disable waits for ``sof``, and the BIST waited for it forever.
+     - medium
+     - A BIST request aborts every ingest unit at once.
+     - ``test=mbist`` (one source stopped in mid-line)
+     - open
+   * - S5
+     - IR drop was analysed with 25 C wire resistance for a product at
+       125 C, where metal resistance is about 40% higher.
+     - high
+     - The project's own check holds the drop to 1.15% at the workload's
+       power. The grid is sized for that.
+     - The project's IR check on the sign-off IR result
+     - open

@@ -1,0 +1,900 @@
+=============================
+Aardwolf-ADVB specification
+=============================
+
+Aardwolf-ADVB is a five-source ARINC 818 (ADVB) interleaving transmitter for a
+mission-display video concentrator. It takes five 24-bit RGB sources from the
+capture front end, stores each line in an on-chip line slot, and sends every
+line as two Fibre Channel frames on one 4.25 GBd link. The frames of the five
+sources are interleaved in deadline order, and each source is held to a
+programmed share of the link.
+
+The block is one flat level, ``aardwolf_advb``, in IHP SG13G2. It holds an
+estimated 30,000 standard-cell instances and 15 two-port SRAM macros
+(``RM_IHPSG13_2P_1024x32_c2_bm_bist``). Its link side runs at 106.25 MHz and
+sends one 32-bit word per cycle to the FC-1 encoder in the SerDes PCS.
+
+The ports, the registers and the word formats at the ports are given in
+*Aardwolf-ADVB interface*. How the block is placed in the chip is given in
+*Aardwolf-ADVB integration notes*.
+
+
+Function
+========
+
+1. Each source delivers pixels with ``valid``, ``sol`` (start of line) and
+   ``sof`` (start of frame) on the pixel clock ``clk_pix``.
+2. Each source has an ingest unit. It checks the framing, packs four pixels
+   into three 32-bit words and writes the line into one of its three line
+   slots. A 1,280-pixel line fills 960 words.
+3. A line slot is one 1024 x 32 two-port SRAM. It is written on ``clk_pix``
+   (port A) and read on ``clk_link`` (port B), so the slot itself absorbs the
+   offset between the two clocks.
+4. Every completed line posts two frame descriptors, frame A and frame B, into
+   a shared deadline table. The table keeps its entries in deadline order.
+5. The scheduler picks the earliest-deadline line whose source holds enough
+   credit. Credit refills every line time by a programmed share, so the link
+   budget is never exceeded.
+6. The frame builder sends the line's two frames back to back. Each frame
+   carries start-of-frame, the Fibre Channel header, the container header on a
+   container's first frame, half of the line's payload, CRC-32, end-of-frame
+   and the minimum idles.
+7. Configuration, status and a March memory BIST over all 15 macros sit behind
+   a 32-bit AXI4-Lite slave.
+
+A container is one video frame of a source. It is ``ACTIVE_HEIGHT`` lines
+long, and the ARINC 818 standard carries it as a Fibre Channel sequence
+that starts with SOFi3 and ends with EOFt.
+
+
+Data flow
+=========
+
+1. Pixels enter on the west edge. The ingest unit of source *n* packs them and
+   writes the words at addresses 0 to *N* - 1 of a free slot, where *N* is the
+   line's word count (3/4 of the active width).
+2. At the line's last pixel the ingest unit raises the slot's full flag and
+   holds the line's metadata stable beside it. The metadata is the active
+   width in units of 8 pixels, the line number within the container and the
+   flags ``first``, ``last`` and ``close_prev``.
+3. The full flag crosses to ``clk_link`` through a two-stage synchroniser. In
+   the cycle after it sees the flag rise, the poster copies the metadata into
+   its own per-slot store.
+4. The poster stamps the line's deadline and writes frames A and B into the
+   deadline table as one pair in one cycle.
+5. When the frame builder asks for a line, the scheduler removes the first
+   eligible frame A and its frame B from the table and debits the source's
+   credit by the line's cost, all in one cycle.
+6. The builder reads the slot through the read-capture register at the
+   macro's pins and the two-stage read multiplexer, and sends the frames to
+   ``pcs_txd`` and ``pcs_txk``.
+7. When frame B's last payload word has been read, the builder releases the
+   slot. The poster raises the slot's free flag, which crosses back to the
+   ingest unit and completes the handshake.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Unit (instances)
+     - Clock
+     - Function
+   * - ``advb_ingest`` (``u_ingest0`` to ``u_ingest4``)
+     - pix
+     - Checks ``sof``, ``sol`` and ``valid`` framing, packs 4 pixels into 3
+       words, writes the line into a free slot through port A, raises the
+       slot's full flag with its metadata, and counts posted, dropped and
+       malformed lines and framing errors.
+   * - ``advb_slot`` (``u_slot_<n>_<k>``, *k* = 0 to 2)
+     - pix, link
+     - Wraps one SRAM (``u_sram``). Port A writes, port B reads, and the BIST
+       ports are driven by ``u_mbist``. It holds the 32-bit read-capture
+       register ``rdata_q`` on ``B_DOUT``.
+   * - ``advb_poster`` (``u_poster``)
+     - link
+     - Takes completed slots in arrival order, stamps deadlines, posts each
+       line as a pair, keeps the per-slot metadata for the builder and runs
+       the link side of the slot handshake.
+   * - ``advb_deadline_table`` (``u_table``)
+     - link
+     - ``TABLE_DEPTH`` entries kept in deadline order. One pair insert and one
+       pick per cycle.
+   * - ``advb_scheduler`` (``u_sched``)
+     - link
+     - Per-source credit and eligibility, refill, the pick of the first
+       eligible frame A, and the grant of frame A and then frame B to the
+       builder.
+   * - ``advb_frame_builder`` (``u_fb``)
+     - link
+     - Sends idles, delimiters, headers, payload and CRC-32 as 32-bit words
+       with K flags, registered at the ports.
+   * - ``advb_readmux`` (``u_rdmux``)
+     - link
+     - Selects one of the 15 capture registers in two registered stages, a
+       per-source 3-to-1 and a 5-to-1 at the inner corner.
+   * - ``advb_axil``, ``advb_csr`` (``u_axil``, ``u_csr``)
+     - axi
+     - AXI4-Lite slave and the register file.
+   * - ``advb_mbist`` (``u_mbist``)
+     - link
+     - March C- and checkerboard test of all 15 macros at once, per-macro
+       fail flags and the first failing address.
+   * - ``advb_clkrst`` (``u_clkrst``)
+     - all
+     - Reset synchronisers and their test bypass.
+
+Synchronisers (``advb_sync2``, ``advb_sync_reset``), clock gates
+(``advb_clock_gate``, which holds ``sg13g2_slgcp_1``) and the SRAM
+(``advb_slot``) are used only through these wrappers.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+   * - ``clk_link``
+     - Port, from the SerDes PCS
+     - 9.411 ns (106.25 MHz)
+     - 0.283 / 0.050 ns
+   * - ``clk_pix``
+     - Port, from the capture front end, asynchronous to ``clk_link``
+     - 13.468 ns (74.25 MHz)
+     - 0.405 / 0.050 ns
+   * - ``clk_axi``
+     - Port, ``clk_link`` / 2 from the chip's clock unit, the same net that
+       clocks the AXI fabric
+     - 18.822 ns (53.125 MHz)
+     - 0.565 / 0.050 ns
+   * - Scan shift
+     - All three clock ports, driven by the tester
+     - 40 ns (25 MHz)
+     - 1.200 / 0.050 ns
+
+1. ``clk_axi`` is synchronous to ``clk_link``. The SDC declares it on its port
+   as a clock generated from ``clk_link`` divided by 2, and every path between
+   the two clocks is timed. No path between them is excepted.
+2. The two clock ports may arrive offset from each other by at most 0.3 ns in
+   either direction. This is an integration limit. The SDC applies it as
+   inter-clock setup and hold uncertainty between ``clk_link`` and
+   ``clk_axi``, in both directions, in the func and bist modes.
+3. The tree builder builds the ``clk_axi`` tree from its own port. Its
+   insertion delay is matched to the ``clk_link`` tree's within 150 ps at the
+   slow corner.
+4. Timing targets hold at the slow corner (``slow_1p08V_125C``) with 5% OCV,
+   early and late, on cells and nets. Hold is also met at the fast corner
+   (``fast_1p32V_m40C``). The SRAM's fast view, ``fast_1p32V_m55C``, is
+   mapped to the fast corner by name. Power and IR drop are analysed at the
+   typical corner (``typ_1p20V_25C``).
+
+The block has three modes. Each has its own SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mode
+     - Conditions
+   * - func
+     - ``test_mode`` = 0, ``scan_en`` = 0, the functional clocks.
+   * - shift
+     - ``test_mode`` = 1, ``scan_en`` = 1, every clock at 40 ns.
+   * - bist
+     - The functional clocks, with the BIST enable held at 1 by case analysis
+       on the output pin of its register.
+
+
+Reset
+=====
+
+1. ``rst_n`` is the block's only reset. It is active low and asserted
+   asynchronously.
+2. ``u_clkrst`` makes three resets from it, ``rst_link_n``, ``rst_pix_n`` and
+   ``rst_axi_n``. Each is released through a two-stage synchroniser in its own
+   clock, so each domain leaves reset 2 or 3 cycles of its own clock after
+   ``rst_n`` rises.
+3. ``rst_n`` must stay low for at least 100 ns, with all three clocks
+   running.
+4. In ``test_mode`` each of the three resets equals ``rst_n``, so scan
+   controls reset.
+
+The minimum length follows from what a reset must clear. Assertion is
+asynchronous, so every register with a reset is cleared within nanoseconds
+of ``rst_n`` falling, and so are the flags and synchronisers of every
+handshake between clocks, on both sides. What remains clears only on clock
+edges. Every clock-gate latch must see one low phase of its clock. An SRAM
+access that started on the edge before ``rst_n`` fell must end, which takes
+one cycle of its clock. Data registers without a reset are allowed only
+behind a valid bit that has one, in chains of at most four stages, and such
+a chain must be loaded through once. In the slowest clock, ``clk_axi``, four
+stages and a low phase take 4 x 18.822 + 9.411 = 84.7 ns. 100 ns covers it
+with 15 ns to spare, and it is at least 5 cycles of ``clk_axi``, 7 of
+``clk_pix`` and 10 of ``clk_link``.
+
+No port accepts a transfer while the logic behind it is in reset. What the
+ports show during and after reset is given in *Aardwolf-ADVB interface*,
+section Reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Clears
+   * - ``rst_axi_n``
+     - The AXI slave, every register to its reset value, the shadow
+       registers, and the AXI side of the configuration and snapshot
+       handshakes.
+   * - ``rst_pix_n``
+     - The ingest units: framing state, slot full flags, metadata, the
+       pixel-side copy of the source configuration (source disabled), the
+       counters, and the pixel side of every handshake.
+   * - ``rst_link_n``
+     - The time base ``now``, the poster's store and slot free flags, the
+       deadline table (empty), credits and the settings in force, the
+       builder, the read multiplexer and the BIST controller.
+
+The three resets are asserted together by ``rst_n``, so no domain can be reset
+alone from outside the block. They are released separately. Because every
+rising edge of ``clk_axi`` is also one of ``clk_link``, ``rst_link_n`` rises
+no later than ``rst_axi_n``, so a register write never reaches the link side
+while it is still in reset. ``clk_pix`` is asynchronous, so the pixel domain
+can leave reset before or after the AXI domain. This is safe because the
+configuration handshake is a level request that the ingest unit answers once
+it leaves reset, and because every source starts disabled.
+
+
+Clock-domain crossings
+======================
+
+Between ``clk_pix`` and ``clk_link`` only the following signals cross. Every
+single-bit crossing uses ``advb_sync2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Signal
+     - Direction
+     - Protocol
+   * - Slot full flag, one per slot
+     - pix to link
+     - Four-phase handshake with the free flag. The line's metadata is held
+       stable while the flag is high and is read only after the flag has
+       been synchronised (qualified).
+   * - Slot free flag, one per slot
+     - link to pix
+     - Rises when the link has read the line's last word or discarded it in
+       a BIST flush. Falls when the link sees the full flag low. The slot is
+       free again when the ingest unit sees the free flag low.
+   * - ``bist_req``, ``bist_ack``, one pair per source
+     - link to pix, pix to link
+     - Level request and acknowledge.
+
+Between ``clk_axi`` and ``clk_pix``, per source, two four-phase handshakes
+cross.
+
+1. Configuration (``ENABLE``, ``ACTIVE_WIDTH``, ``ACTIVE_HEIGHT``). The
+   register file holds the values stable while its request is high. The
+   ingest unit takes them and applies them at the source's next ``sof``.
+2. Status snapshot. The ingest unit holds its four counters stable while its
+   acknowledge is high. A counter read returns a snapshot at most 64
+   ``clk_axi`` cycles old.
+
+Between ``clk_axi`` and ``clk_link`` there are no synchronisers, because the
+clocks are synchronous and the paths are timed. Two rules hold on these
+paths.
+
+1. The link side reads configuration registers directly. Settings that must
+   change together (``SHARE`` and ``LINE_TIME``) go through shadow registers
+   and a commit.
+2. A pulse from the AXI domain lasts two ``clk_link`` cycles, and the link
+   side acts on it once. An event from the link domain that the AXI domain
+   must see is held for at least two ``clk_link`` cycles, or kept as a sticky
+   bit, because only every other ``clk_link`` edge is a ``clk_axi`` edge.
+
+No other signal crosses between clocks.
+
+
+Frame formats
+=============
+
+A line of *N* words (*N* = 3/4 of the active width) leaves as two frames.
+Frame A carries words 0 to *N*/2 - 1, frame B words *N*/2 to *N* - 1. Each
+frame is sent in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Words
+     - Sent
+   * - Start of frame
+     - 1
+     - Every frame
+   * - Fibre Channel header
+     - 6
+     - Every frame
+   * - Container header
+     - 22
+     - Frame A of a line marked ``first``
+   * - Payload
+     - *N*/2
+     - Every frame except a close frame
+   * - CRC-32
+     - 1
+     - Every frame
+   * - End of frame
+     - 1
+     - Every frame
+   * - IDLE
+     - at least ``MIN_IDLE``
+     - After every frame
+
+1. The start of frame is SOFi3 on a container's first frame and SOFn3 on
+   every other frame.
+2. The end of frame is EOFt on a container's last frame (frame B of a line
+   marked ``last``) and on every close frame, and EOFn on every other frame.
+3. A close frame ends a container that lost its last line or ended short
+   (section Ingest rules). It has a header but no container header and no
+   payload. It is sent before frame A of the next delivered line of the
+   source.
+4. ``MIN_IDLE`` is 6 after reset and can be set from 6 to 12.
+5. The word encodings, header fields, container header and CRC are given in
+   *Aardwolf-ADVB interface*, section Frame format.
+
+A line's length at the port, from frame A's start of frame to the end of
+frame B's minimum idles, is
+
+   2 x (9 + ``MIN_IDLE``) + *N* + 22 if the line is a container's first,
+
+   2 x (9 + ``MIN_IDLE``) + *N* otherwise.
+
+For a 1,280-pixel line (*N* = 960) this is 990 and 1,012 link cycles at
+``MIN_IDLE`` = 6, and 1,002 and 1,024 at ``MIN_IDLE`` = 12. The target is
+at most 1,024 link cycles. A close frame adds 9 + ``MIN_IDLE`` cycles ahead
+of the line and is not counted in the line's length.
+
+The builder sends a line as follows.
+
+1. It asks for a line when ``MIN_IDLE`` - 4 idles have left the port after
+   frame B's end of frame, and in every cycle while it is idle.
+2. The scheduler grants in the cycle of the request if any source is
+   eligible. The path from the grant to the port is a fixed 5 cycles, so the
+   start of frame leaves exactly 5 cycles after the grant.
+3. Frame B follows frame A without another pick. A line is never split.
+   The idles between frames, as they appear at the port, are given in
+   *Aardwolf-ADVB interface*, section Timing at the port.
+4. The slot read takes 3 cycles from address to the builder, and the first
+   payload read is set up while the start of frame and the 6 header words
+   are sent.
+5. The builder takes ``MIN_IDLE`` once per line, at the grant of frame A. A
+   new value applies from the next line.
+6. When ``LINK_ENABLE`` is 0 the builder finishes the line in flight and then
+   sends IDLE. With no eligible line it sends IDLE.
+
+
+Ingest rules
+============
+
+Each ingest unit applies these rules to its own source, on ``clk_pix``.
+
+Framing
+-------
+
+1. ``valid`` qualifies ``rgb``, ``sol`` and ``sof``. A pixel with ``sof`` is
+   also a line's first pixel. A ``sof`` without ``sol`` is taken as both.
+2. A source takes video only while enabled, and only from a ``sof`` on.
+   Pixels before the first ``sof`` after the source is enabled are ignored
+   and counted nowhere.
+3. The line number *L* is 0 at ``sof`` and counts up by one at every
+   ``sol``. The line with *L* = 0 is the container's first. The line with
+   *L* = ``ACTIVE_HEIGHT`` - 1 is its last.
+4. ``ENABLE``, ``ACTIVE_WIDTH`` and ``ACTIVE_HEIGHT`` take effect at the
+   source's next ``sof``. A disable therefore lets the container in progress
+   finish.
+
+Line length
+-----------
+
+1. A line is complete at its *W*-th pixel, where *W* is the active width.
+   The unit then raises the slot's full flag, and the line counts in
+   ``LINES_POSTED``.
+2. Long line. Pixels after the *W*-th and before the next ``sol`` are
+   discarded. The line has already been posted. It counts once in
+   ``LINES_MALFORMED``.
+3. Short line. A ``sol`` or ``sof`` before the *W*-th pixel ends the line.
+   It is discarded, its slot is reused, and it counts in
+   ``LINES_MALFORMED``.
+
+Slots
+-----
+
+1. At ``sol`` or ``sof`` the unit takes a free slot. Slots are tried round
+   robin, starting after the slot used last.
+2. If all three slots are full, the whole line is dropped, even if a slot
+   frees during it, and it counts in ``LINES_DROPPED``.
+
+Active height
+-------------
+
+1. ``sof`` after the active height. Lines with *L* of ``ACTIVE_HEIGHT`` or
+   more are dropped, and each counts once in ``FRAMING_ERRORS``. The next
+   ``sof`` starts a new container normally.
+2. ``sof`` before the active height. When a ``sof`` arrives after 1 to
+   ``ACTIVE_HEIGHT`` - 1 lines of the container have started, it counts once
+   in ``FRAMING_ERRORS``. The container is closed (below) and the ``sof``
+   starts a new one.
+
+Delivery across drops
+---------------------
+
+A line is not delivered when it is dropped for want of a slot, when it is
+short, or when a BIST discards it.
+
+1. First mark. If a container's first line is not delivered, the next
+   delivered line of the same container carries ``first``. It gets SOFi3 and
+   the container header.
+2. Close. The source's close flag is set when a container from which at
+   least one line was posted loses its last line, or ends short. The next
+   posted line carries ``close_prev``, and the link sends a close frame
+   before its frame A. Posting that line clears the flag.
+3. A container whose lines are all lost sends nothing.
+
+BIST abort
+----------
+
+1. While the synchronised ``bist_req`` is 1, the unit stops at once. A partly
+   written line is discarded, no slot is written, the pixel inputs are
+   ignored, and the unit raises ``bist_ack``.
+2. An abort sets the close flag under the rule above. Lines lost to a BIST
+   are counted in no counter.
+3. When ``bist_req`` falls, the unit waits for the next ``sof``. That
+   ``sof`` is not counted as a framing error.
+
+
+Deadlines and credit
+====================
+
+Deadlines
+---------
+
+1. ``now`` is an 18-bit free-running ``clk_link`` counter, cleared by reset.
+   Deadlines are 18 bits and compared modulo 2^18. Deadline *a* is earlier
+   than *b* when (*b* - *a*) mod 2^18 lies between 1 and 2^17 - 1.
+2. The poster stamps each line with the later of ``now`` +
+   ``LINE_PERIOD[n]`` and the source's last deadline, and stores the result
+   as the source's last deadline. A source's lines therefore never overtake
+   one another, even when ``LINE_PERIOD`` is lowered.
+3. ``LINE_PERIOD[n]`` is at most 2^16 - 1 cycles. You set it to the
+   source's line period in link cycles.
+4. In every cycle, a stored last deadline more than 2^16 cycles behind
+   ``now`` is set to ``now`` - 2^16, whether or not the source has lines
+   queued. A source that stopped sending therefore never wraps into a false
+   late deadline.
+5. A table entry whose deadline falls more than 2^16 cycles behind ``now``
+   is clamped. From then on it counts as due at ``now`` - 2^16, keeps its
+   place, and stays ahead of every later insert. Each entry is counted once in
+   ``LATE_COUNT``, when it is clamped. Every live deadline thus lies within
+   2^17 cycles of ``now`` and the modulo compare holds.
+6. Completed lines are taken in the cycle their synchronised full flag rises,
+   lowest source first within a cycle. One pair is posted per cycle. The
+   poster waits while fewer than two table entries are free.
+
+Deadline table
+--------------
+
+1. Each entry holds valid, deadline, source, slot, half (0 for frame A),
+   ``container_first``, ``container_last``, ``close_prev`` and the line's
+   cost.
+2. Entries are kept in deadline order. Equal deadlines stay in arrival order.
+   A line's two entries are always adjacent, A before B.
+3. The pick in a cycle is made on the table as it stands in that cycle. An
+   insert in the same cycle is placed on the table after that removal, never
+   from a stale position.
+
+Credit
+------
+
+1. Each source has a signed 18-bit credit in link cycles, 0 after reset.
+2. A line's cost is its length at the port (section Frame formats) plus 9 +
+   ``MIN_IDLE`` when it carries ``close_prev``. The poster computes it with
+   the ``MIN_IDLE`` in force when it posts the line.
+3. The largest cost of source *n*, ``largest[n]``, is 3/4 of its
+   ``ACTIVE_WIDTH`` + 22 + 2 x (9 + ``MIN_IDLE``), from the registers as they
+   stand. This is the length of a container's first line at that width.
+4. A source is eligible when its credit is at least ``largest[n]``. The
+   eligibility is one register bit per source, updated after every refill and
+   debit, and it serves every entry of the source.
+5. Every ``LINE_TIME`` cycles each credit is raised by ``SHARE[n]`` and then
+   limited to ``SHARE[n]`` + ``largest[n]``. A debit in the same cycle comes
+   after both. The first refill comes in the first cycle after reset. A
+   ``LINE_TIME`` of 0 refills in every cycle, as 1 does.
+6. The pick takes the first frame A in the table whose source is eligible,
+   removes it with its frame B, and debits the line's cost, all in one cycle.
+   Frame B is granted at the builder's next request without a pick.
+7. ``SHARE[n]`` and ``LINE_TIME`` are written to shadow registers. A commit
+   applies all six together only if the sum of the shares is at most
+   ``LINE_TIME``. Otherwise the commit is refused,
+   ``COMMIT_REFUSED`` is set, and the old set stays in force.
+8. The set in force after reset is ``LINE_TIME`` = 5,440 and ``SHARE[n]`` =
+   1,088, which sum to 5,440.
+9. The scheduler never stops. During a BIST request it grants nothing, but
+   refills go on.
+10. From the cycle after one refill to the cycle before the *m*-th refill
+    after it, a source is debited at most *m* x ``SHARE[n]`` +
+    ``largest[n]``, as long as no line costs more than ``largest[n]``.
+
+At the sustained workload (section Power), five lines of 990 to 1,012 cycles
+per 5,440 cycles fill 91% of the link, and the payload alone is 3.0 Gbit/s of
+the link's 3.4 Gbit/s.
+
+
+Memory BIST
+===========
+
+You start the BIST by writing 1 to ``BIST_CONTROL`` while ``BIST_BUSY`` is 0.
+It runs on ``clk_link`` at speed, on all 15 macros at once, writing through
+port A and reading through port B. ``A_BIST_EN`` switches port A's clock
+inside the macro from ``clk_pix`` to ``clk_link``, so the controller first
+brings every slot to rest.
+
+1. ``BIST_BUSY`` becomes 1. ``bist_req`` goes to every ingest unit and to the
+   scheduler.
+2. Every ingest unit aborts at once and acknowledges, including one whose
+   source has stopped in mid-line.
+3. The builder finishes the line in flight. The table is cleared, and every
+   queued line is discarded and its slot freed through the handshake.
+4. When every slot is free, every ``A_MEN``, ``A_BIST_MEN``, ``B_MEN`` and
+   ``B_BIST_MEN`` is held low for 4 ``clk_link`` cycles, which covers one
+   cycle of each clock (37.6 ns against 13.468 ns). ``bist_en`` then rises.
+5. After 4 cycles the March C- sequence runs: up w0, up r0 w1, up r1 w0,
+   down r0 w1, down r1 w0, up r0. A checkerboard pass follows: up write
+   0x55555555 and 0xAAAAAAAA by address parity, up read, up write the
+   inverse, up read. That is 14 operations per address, 14,336 per macro.
+6. A read and a write never fall on one address in one cycle.
+7. After 4 cycles ``bist_en`` falls, and after 4 more ``bist_req`` falls.
+   The slot handshakes are at rest.
+8. ``BIST_STATUS`` shows done = 1 and fail = the OR of the per-macro fail
+   flags. ``BIST_BUSY`` returns to 0.
+
+Video resumes at each enabled source's next ``sof``. The BIST must pass in
+simulation on the final netlist.
+
+
+Test
+====
+
+1. Every flop is a scan flop (``sg13g2_sdfrbp_1``). Flops are swapped after
+   the floorplan and stitched by location after global placement.
+2. There are 8 chains, ``scan_in[i]`` to ``scan_out[i]``, each within one
+   clock domain. Chains 0 to 2 are on ``clk_pix``, 3 to 6 on ``clk_link``
+   and 7 on ``clk_axi``. Chain lengths within a domain differ by at most 10%.
+3. Clock gates are ``sg13g2_slgcp_1`` with ``SCE`` on ``scan_en``.
+4. Scan does not reach inside the SRAMs.
+5. ``scan_out`` is 0 outside ``test_mode``, so it is constant in func and
+   bist.
+6. The block holds no secret, so plain full scan carries none of the risk
+   that 'Scan Vulnerability in Elliptic Curve Cryptosystems' describes in
+   sections 3 and 4.
+7. A scan shift simulation through every chain must pass on the final
+   netlist.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L, a 3:2 bounding box with its northeast quarter notched
+out for the SerDes PCS, which sits at the die edge by its bumps. The first
+estimate is 4,260 x 2,840 um. The outline is re-derived from the measured
+cell area (section Sizes and margins) and fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Region
+     - Extent (x, y in um, first estimate)
+     - Holds
+   * - Long arm
+     - 0 to 4,260, 0 to 1,420
+     - Macros of sources 2 to 4, the south-edge logic
+   * - Short arm
+     - 0 to 2,130, 1,420 to 2,840
+     - Macros of sources 0 and 1
+   * - Notch
+     - 2,130 to 4,260, 1,420 to 2,840
+     - Nothing of the block
+   * - Inner corner
+     - around (2,130, 1,420)
+     - Link-side units and the PCS pins
+
+The notch holds no cell, row, wire or pin of the block.
+
+Macros
+------
+
+1. Sources 2 to 4 (nine macros) sit in the long arm, sources 0 and 1 (six
+   macros) in the short arm. A source's three slots are adjacent and near
+   its ingest unit.
+2. Every macro's pin edge, the long edge with all signal pins on Metal2,
+   faces a logic channel of at least 80 um. The other edges have 20 um
+   halos.
+3. The read-capture registers sit in the channel against the macro pins.
+4. The short arm holds its six macros only as three rows of two,
+   1,371 x 1,156 um of its 2,130 x 1,420 um. This fit is checked before
+   anything else, and one source's slots move to the long arm if the
+   channels do not fit.
+
+Logic and routes
+----------------
+
+1. The ingest units sit along the west edge at their pins.
+2. ``u_poster``, ``u_table``, ``u_sched``, the second stage of ``u_rdmux``
+   and ``u_fb`` sit at the inner corner, where both arms meet and the PCS
+   pins are.
+3. ``u_csr``, ``u_axil`` and ``u_mbist`` sit on the south edge.
+4. Metal5 is horizontal. Metal4 is blocked over the macros. TopMetal1
+   carries only the grid. No signal therefore runs north to south over a
+   macro.
+5. The long arm's read buses run east to the inner corner, on Metal5 over
+   the macros where the channels are full.
+6. The short arm keeps a macro-free vertical channel along its east edge, by
+   the notch, for its read buses to the corner.
+7. Signals route on Metal1 to Metal5.
+8. SRAM inputs need about 1 ns of hold at the slow corner and 0.4 ns at the
+   fast corner (``A_DIN``, from the kit's Liberty), so every macro pin edge
+   has room for delay cells.
+
+Pin edges
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Ports
+     - Edge
+   * - ``pix<n>_*``, ``clk_pix``
+     - West, source 0 at the north to source 4 at the south, ``clk_pix`` in
+       the middle
+   * - ``pcs_txd``, ``pcs_txk``, ``clk_link``
+     - The notch's inner edges, ``clk_link`` beside the PCS pins
+   * - ``s_axi_*``
+     - South, west half
+   * - ``clk_axi``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - South, beside the AXI pins
+   * - ``VDD``, ``VSS``
+     - Five TopMetal2 taps each (section Power)
+
+
+Power
+=====
+
+Grid
+----
+
+1. Metal1 carries the followpins.
+2. Metal5 carries horizontal straps. They also cross the SRAMs' Metal4
+   supply stripes. The SRAM's ``VDD!`` stripes reach only 0 to 47 um from its
+   pin edge, apart from eight full-height ones, so Metal5 straps cross that
+   band of every macro.
+3. TopMetal1 carries vertical straps over the whole L.
+4. TopMetal2 is used only at the taps. Each rail enters at five taps, four
+   along the long arm's centre line (y = 710 um), one at the centre of each
+   quarter of its length, and one at the short arm's centre
+   (1,065, 2,130 um). The taps are the block's supply pins. TopMetal2 is
+   otherwise the chip's.
+5. Two TopMetal2 lines that run side by side for more than 50 um keep 5 um
+   apart where one of them is wider than 5 um (the kit's rule TM2.bR), in
+   taps, straps and rings alike.
+6. The short arm's single tap and its TopVia2 array carry the short arm's
+   whole current. They are sized first.
+
+Budget
+------
+
+The peak workload is the bench run ``test=sustained``. All five sources send
+1,280-pixel lines every 5,440 link cycles, 600 Mbit/s each and 3.0 Gbit/s
+together. Line starts are aligned so that the link carries lines back to back
+with only ``MIN_IDLE`` between frames through the measured window.
+
+1. Static IR drop is at most 2% per rail at 1.25 times the peak workload's
+   power.
+2. Current in every supply wire and via is at most 70% of the LEF's DC limit
+   derated to 50%, at 1.25 times the peak workload's power.
+3. Link and pixel clock trunks, from the pin to the first buffer level, use a
+   non-default rule of twice the minimum width and spacing on Metal4 or
+   Metal5. The project's own script checks it on the routed database.
+4. At-speed BIST on all 15 macros draws about 85 mW of SRAM power, about
+   eight times the functional SRAM power. This figure is an estimate. The IR
+   drop and current density of the BIST case are reported beside the
+   functional peak as information.
+
+Figures that rest on the SRAM's abstract LEF or its Liberty power data are
+estimates. This holds for the SRAM share of every power, IR drop and current
+figure.
+
+
+Sizes and margins
+=================
+
+Figures in this section are derived targets. None has been measured yet.
+
+Outline
+-------
+
+1. One macro is 685.49 x 385.37 um = 264,167 um\ :sup:`2`. The 15 macros take
+   3,962,509 um\ :sup:`2`.
+2. An L of a 3:2 box with long side *a* has area *a*\ :sup:`2` / 2. At 52%
+   utilisation, *a* = sqrt(2 x (cell area + macro area) / 0.52).
+3. The first estimate, *a* = 4,260 um, gives an L of 9,073,800 um\ :sup:`2`.
+   At 52% that holds 4,718,376 um\ :sup:`2`, which leaves 755,867 um\ :sup:`2`
+   for standard cells, or 25 um\ :sup:`2` per instance at 30,000 instances.
+4. The macro fit sets a floor under the outline. Three macro rows, two
+   80 um pin-edge channels and three 20 um halos take 1,376 um of an arm's
+   height, 44 um less than the short arm's 1,420 um. The box can therefore be
+   no less than 2,752 um tall (4,128 um long), whatever the cell area.
+
+Memory and table
+----------------
+
+1. A slot holds 1,024 words, 64 more than a 1,280-pixel line.
+2. ``TABLE_DEPTH`` is 32 until trial synthesis and may be set from 24 to 48.
+   The 15 slots hold at most 15 queued lines, which need 30 entries. At 32
+   the poster never waits. At 24 it waits once 12 lines are queued, so a
+   source with all slots full waits for table space.
+3. A line's slot is needed again when its source starts the third line
+   after it, about two line periods after the line was posted. The deadline
+   is one line period after posting, so a line can leave up to one line
+   period after its deadline before its source must drop a line.
+4. The largest credit is 2^16 - 1 + 1,024 = 66,559, below the 2^17 of an
+   18-bit signed count. The largest cost is 1,045 (a close frame and a first
+   line at ``MIN_IDLE`` = 12), below the 2^11 of an 11-bit cost.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Path
+     - Budget inside the block (slow corner)
+   * - Pixel inputs to their first register
+     - 13.468 - 5.4 - 0.405 = 7.66 ns
+   * - ``clk_link`` to the PCS outputs
+     - 9.411 - 3.3 - 0.283 = 5.83 ns
+   * - AXI inputs to their first register, and first register to AXI
+       outputs
+     - 18.822 - 10.3 - 0.565 = 7.96 ns
+   * - ``B_CLK`` to the read-capture register
+     - ``B_DOUT`` settles 7.4 to 7.7 ns after ``B_CLK``, 8.09 ns with 5% late
+       derate, which leaves 9.411 - 0.283 - 8.09 = 1.04 ns for the wire and
+       the register's setup
+
+Because of the last row, ``B_DOUT`` is captured by a register placed at the
+macro's pin edge, and nothing else loads it.
+
+IR drop and current density
+---------------------------
+
+1. Static drop is linear in current, so 2% at 1.25 times the peak power is
+   1.6% at the workload's own power (19.2 mV at 1.2 V). This is the sign-off
+   limit ``limits.ir_drop_pct``.
+2. The sign-off command analyses IR drop at the typical corner, with 25 C
+   wire resistance. At the product's 125 C junction temperature, metal
+   resistance is about 40% higher. The project's own check therefore holds
+   the drop to 1.15% (13.8 mV) at the workload's power, and the grid is
+   sized for that.
+3. The LEF's DC limits are derated to 50% for a 20-year powered life at
+   125 C. 70% of that is 35% of the LEF limit at 1.25 times the peak power,
+   or 28% at the workload's own power. The project's own check compares the
+   sign-off command's per-segment currents at the workload's power with 28%.
+
+
+Verification
+============
+
+1. A reference model covers packing, framing, CRC, deadline order and
+   credit.
+2. The self-checking testbench is written from this specification. Its
+   scoreboard checks every frame's delimiters, header fields, payload
+   against the source's pixels, CRC and idles, the grant-to-SOF time, and
+   that every line is delivered once and in order. A watchdog ends a stalled
+   run.
+3. The bench has at most 12 runs, under 40 s together in Verilator. The run
+   ``test=sustained`` gives the activity for power and prints
+   ``FIGURE line_cycles N``, the most link cycles that any 1,280-pixel line
+   takes at ``pcs_txd``. The goal ``bench_line_cycles`` is at most 1,024.
+4. Assertions in the RTL check that the table is sorted with pairs adjacent,
+   that the start of frame leaves exactly 5 cycles after the grant, that the
+   BIST never reads and writes one address in one cycle, and that each
+   source's frames leave in line order with A before B. The kit's SRAM model
+   returns old data for such a read and write, so only the assertion can see
+   the conflict.
+5. On the final netlist, the BIST simulation and the scan shift simulation
+   must pass, and a four-state simulation must show no control output
+   unknown after reset.
+6. ``rst_n`` is tested in mid-traffic, at the minimum length, from a random
+   start state, in each cycle of a transfer between clocks, and with an
+   access in the first cycle after reset ends.
+
+
+Review cases
+============
+
+The design review's cases, their severity and the runs that cover them are
+listed in *Aardwolf-ADVB design review*. Each case is resolved in this
+specification as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Case
+     - Subject
+     - Section
+   * - R1
+     - Grant to start of frame
+     - Frame formats
+   * - R2
+     - Stale insert position
+     - Deadlines and credit
+   * - R3
+     - Frame-size eligibility
+     - Deadlines and credit
+   * - R4
+     - AXI clock phase
+     - Clocks and modes
+   * - R5
+     - Per-line settings read live
+     - Data flow, Deadlines and credit
+   * - R6
+     - Credit ceiling and held scheduler
+     - Deadlines and credit
+   * - R7
+     - BIST entry and exit
+     - Memory BIST
+   * - R8
+     - Line figure and split lines
+     - Frame formats, Verification
+   * - R9
+     - Floorplan routes and fit
+     - Floorplan
+   * - R10
+     - Container's last frame
+     - Ingest rules
+   * - N1 to N6
+     - Notes below the bar
+     - Clocks and modes, Floorplan, Power, Deadlines and credit
+   * - S1
+     - Offset between the AXI and link clock ports
+     - Clocks and modes
+   * - S2
+     - Last deadline wrapping in blanking
+     - Deadlines and credit
+   * - S3
+     - Dropped first or last line of a container
+     - Ingest rules
+   * - S4
+     - A stopped source blocking the BIST
+     - Memory BIST, Ingest rules
+   * - S5
+     - IR drop at 25 C wire resistance
+     - Sizes and margins
