@@ -645,6 +645,7 @@ class TableEntry:
     close_prev: bool
     cost: int
     posted: PostedLine = None
+    late: bool = False
 
 
 def make_pair(posted, deadline, cost):
@@ -695,10 +696,13 @@ class DeadlineTable:
         self.entries[position:position] = list(pair)
 
     def clamp_late(self, now):
+        # a late entry keeps following now - 2^16 and counts once
         for entry in self.entries:
             if signed_difference(now, entry.deadline) > LATE_LIMIT:
                 entry.deadline = (now - LATE_LIMIT) % TIME_MODULUS
-                self.late_count += 1
+                if not entry.late:
+                    self.late_count += 1
+                entry.late = True
 
     def cycle(self, now, eligible, pick_enable, pair):
         # pick on the table as it stands, insert after the removal

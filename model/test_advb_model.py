@@ -160,6 +160,9 @@ def test_late_entry_is_clamped_in_place():
     table.clamp_late(now)
     assert [entry.deadline for entry in table.entries] == [now - model.LATE_LIMIT] * 2 + [70000] * 2
     assert table.late_count == 2
+    table.clamp_late(now + 1)
+    assert table.entries[0].deadline == now + 1 - model.LATE_LIMIT
+    assert table.late_count == 2
 
 
 def test_second_review_deadline_after_long_gap():
