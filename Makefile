@@ -9,6 +9,9 @@ THREADS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
+include tools/equiv.mk
+include tests/tests.mk
 
 .PHONY: help model-test lock bench early ci signoff clean
 
