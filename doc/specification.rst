@@ -755,10 +755,12 @@ Memory and table
 ----------------
 
 1. A slot holds 1,024 words, 64 more than a 1,280-pixel line.
-2. ``TABLE_DEPTH`` is 32 until trial synthesis and may be set from 24 to 48.
-   The 15 slots hold at most 15 queued lines, which need 30 entries. At 32
-   the poster never waits. At 24 it waits once 12 lines are queued, so a
-   source with all slots full waits for table space.
+2. ``TABLE_DEPTH`` may be set from 24 to 48. It is 28, the depth whose first
+   synthesis came nearest the planned 30,000 instances (30,206 cells; the
+   counts are in the run records). The 15 slots hold at most 15 queued lines,
+   which need 30 entries. At 28 the poster waits once 14 lines are queued, so
+   a source with all slots full can wait for table space. At 32 it would never
+   wait.
 3. A line's slot is needed again when its source starts the third line
    after it, about two line periods after the line was posted. The deadline
    is one line period after posting, so a line can leave up to one line
