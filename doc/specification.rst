@@ -460,7 +460,13 @@ BIST abort
    ignored, and the unit raises ``bist_ack``.
 2. An abort sets the close flag under the rule above. Lines lost to a BIST
    are counted in no counter.
-3. When ``bist_req`` falls, the unit waits for the next ``sof``. That
+3. The BIST also discards lines that were posted but had not left the port.
+   The close flag therefore follows what the ingest unit delivered, not what
+   the link sent. If none of the interrupted container's frames had left the
+   port, the close frame before the source's next container closes a
+   container that the receiver never saw open. A receiver must ignore a close
+   frame that follows an EOFt of the same source.
+4. When ``bist_req`` falls, the unit waits for the next ``sof``. That
    ``sof`` is not counted as a framing error.
 
 
