@@ -27,11 +27,22 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "aardwolf_advb_tb",
-    "files": ["tb/aardwolf_advb_tb.sv"],
+    "files": ["tb/advb_tb_pkg.sv", "tb/aardwolf_advb_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=sustained", "+test=mbist"]
+    "plusargs": [
+      "+test=sustained",
+      "+test=min_idle_12",
+      "+test=mixed_periods",
+      "+test=credit_edge",
+      "+test=uneven_shares",
+      "+test=config_change",
+      "+test=container_edges",
+      "+test=deadline_wrap",
+      "+test=mbist",
+      "+test=reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/advb_model.py",

@@ -27,6 +27,9 @@ sdc = ["constraints/aardwolf_advb.bist.sdc"]
 [power]
 mode = "func"
 workload = "test=sustained"
+# the window in which the link carries lines back to back, as the sustained run prints it
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # scan is stitched after global placement; the chains' ports are in the RTL, tied low there
 [[inserted]]
