@@ -3,10 +3,14 @@ include = "signoff/aardwolf_advb.limits.toml"
 design = "design.json"
 patience = 3
 
+# the layout under judgement; -D layout=build/flow/3_place reads the placed one
+[vars]
+layout = "build/flow/final/aardwolf_advb"
+
 [files]
-synth = "build/flow/synth/aardwolf_advb.synth.v"
-def = "build/flow/final/aardwolf_advb.def"
-gds = "build/flow/final/aardwolf_advb.gds"
+synth = "build/flow/1_synth.v"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
@@ -37,3 +41,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out to 0"
+
+# Crossings between clk_pix and clk_link/clk_axi (clk_axi counts as clk_link, its master)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clkrst.u_reset_*.u_sync.stage1_q", "u_clkrst.u_reset_*.u_sync.stage2_q"]
+reason = "rst_n is asserted asynchronously and released through a two-stage synchroniser in each clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest*.full_q", "u_poster.free_q", "u_csr.g_source[*].cfg_req_q", "u_ingest*.cfg_ack_q", "u_csr.g_source[*].snap_req_q", "u_ingest*.snap_ack_q", "u_mbist.req_q", "u_ingest*.bist_ack_q"]
+reason = "four-phase flags: slot full and free, configuration request and acknowledge, counter snapshot request and acknowledge, BIST request and acknowledge; each enters a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest*.g_meta[*].meta_q"]
+to = ["u_poster.meta_q"]
+reason = "line metadata is held while the slot's full flag is high and is loaded only after the synchronised flag rose"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.g_source[*].cfg_enable_q", "u_csr.g_source[*].cfg_groups_q", "u_csr.g_source[*].cfg_height_q"]
+to = ["u_ingest*.pend_enable_q", "u_ingest*.pend_width_q", "u_ingest*.pend_height_q"]
+reason = "pixel-side configuration is held while the request is high and is loaded only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest*.snap_posted", "u_ingest*.snap_dropped", "u_ingest*.snap_malformed", "u_ingest*.snap_framing"]
+to = ["u_csr.g_source[*].posted_q", "u_csr.g_source[*].dropped_q", "u_csr.g_source[*].malformed_q", "u_csr.g_source[*].framing_q"]
+reason = "counter snapshots are held while the acknowledge is high and are loaded only after the synchronised acknowledge"
