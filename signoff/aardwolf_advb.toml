@@ -8,7 +8,7 @@ patience = 3
 layout = "build/flow/final/aardwolf_advb"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/synth/aardwolf_advb.synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
