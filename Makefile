@@ -10,6 +10,7 @@ THREADS ?= 8
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/power.mk
 include tools/equiv.mk
 include tests/tests.mk
 
