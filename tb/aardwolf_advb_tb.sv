@@ -28,7 +28,8 @@ module aardwolf_advb_tb;
     LINE_SHORT,
     LINE_OVER_HEIGHT,
     LINE_IGNORED,
-    LINE_ABORTED
+    LINE_ABORTED,
+    LINE_FLUSHED
   } line_status_t;
 
   typedef struct {
@@ -1561,7 +1562,7 @@ module aardwolf_advb_tb;
     flags = pcs_txk;
     if (!judging && !rst_n && link_cycle >= 3) judging = 1'b1;
     if (judging) begin
-      if (scan_out !== 8'h00) fail($sformatf("scan_out is %02h outside test_mode", scan_out));
+      if (!test_mode && scan_out !== 8'h00) fail($sformatf("scan_out is %02h outside test_mode", scan_out));
       if (!rst_n) begin
         if (link_cycle >= reset_fall_cycle + 2 && (word !== WORD_IDLE || flags !== K_ORDERED_SET)) begin
           fail($sformatf("port sends %s during reset", word_name(word, flags)));
@@ -1651,6 +1652,19 @@ module aardwolf_advb_tb;
     end
   endtask
 
+  // table entries of the lines that sources without credit hold
+  function automatic int held_entries();
+    int entries;
+    entries = 0;
+    for (int source = 0; source < NUM_SOURCES; source++) begin
+      if (!held[source]) continue;
+      for (int position = walk_index[source]; position < line_count[source]; position++) begin
+        if (lines[source][position].epoch == reset_epoch && lines[source][position].status == LINE_COMPLETE) entries += 2;
+      end
+    end
+    return entries;
+  endfunction
+
   // every deliverable line sent, the port idle and the table empty but for held lines
   task automatic drain(int timeout_cycles);
     longint start;
@@ -1665,13 +1679,7 @@ module aardwolf_advb_tb;
       end
     end
     wait_link(300);
-    entries = 0;
-    for (int source = 0; source < NUM_SOURCES; source++) begin
-      if (!held[source]) continue;
-      for (int position = walk_index[source]; position < line_count[source]; position++) begin
-        if (lines[source][position].epoch == reset_epoch && lines[source][position].status == LINE_COMPLETE) entries += 2;
-      end
-    end
+    entries = held_entries();
     do begin
       csr_read(REG_TABLE_STATUS, data);
       if (int'(data[5:0]) == entries) break;
@@ -1810,6 +1818,68 @@ module aardwolf_advb_tb;
     for (int source = 0; source < NUM_SOURCES; source++) check_counters(source, 0);
   endtask
 
+  // every bit and byte of a plain read-write field, then its value restored
+  function automatic void post_field_patterns(logic [11:0] address, int bits, logic [31:0] restore, string name);
+    logic [31:0] field;
+    logic [31:0] value;
+    logic [31:0] patterns [4];
+    field = (32'h1 << bits) - 32'h1;
+    patterns = '{32'hFFFFFFFF, 32'h00000000, 32'hA5A5A5A5, 32'h5A5A5A5A};
+    foreach (patterns[index]) begin
+      post_write(address, patterns[index]);
+      post_expect(address, patterns[index] & field, $sformatf("%s after 0x%08h", name, patterns[index]));
+    end
+    value = 32'h0;
+    post_write(address, value);
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      value = value | (32'hFF << (8 * byte_index));
+      post_write(address, 32'hFFFFFFFF, 4'(1 << byte_index));
+      post_expect(address, value & field, $sformatf("%s after writing byte %0d alone", name, byte_index));
+    end
+    post_write(address, restore);
+  endfunction
+
+  // single set bits and patterns in the saturated fields
+  function automatic void post_saturated_patterns(int source);
+    logic [31:0] value;
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      value = 32'h1 << bit_index;
+      post_source_write(source, SRC_ACTIVE_HEIGHT, value);
+      post_expect(source_register(source, SRC_ACTIVE_HEIGHT), saturate_height(value), $sformatf("ACTIVE_HEIGHT[%0d] after %0d", source, value));
+    end
+    post_source_write(source, SRC_ACTIVE_HEIGHT, 32'hFFFFFAAA);
+    post_expect(source_register(source, SRC_ACTIVE_HEIGHT), 32'hAAA, $sformatf("ACTIVE_HEIGHT[%0d] after 0xFFFFFAAA", source));
+    post_source_write(source, SRC_ACTIVE_HEIGHT, 32'h555);
+    post_expect(source_register(source, SRC_ACTIVE_HEIGHT), 32'h555, $sformatf("ACTIVE_HEIGHT[%0d] after 0x555", source));
+    post_source_write(source, SRC_ACTIVE_HEIGHT, RESET_HEIGHT);
+    for (int bit_index = 3; bit_index < 11; bit_index++) begin
+      value = 32'h1 << bit_index;
+      post_source_write(source, SRC_ACTIVE_WIDTH, value);
+      post_expect(source_register(source, SRC_ACTIVE_WIDTH), saturate_width(value), $sformatf("ACTIVE_WIDTH[%0d] after %0d", source, value));
+    end
+    post_source_write(source, SRC_ACTIVE_WIDTH, 32'h2A8);
+    post_expect(source_register(source, SRC_ACTIVE_WIDTH), 32'h2A8, $sformatf("ACTIVE_WIDTH[%0d] after 680", source));
+    post_source_write(source, SRC_ACTIVE_WIDTH, RESET_WIDTH);
+  endfunction
+
+  task automatic register_patterns();
+    note("every bit and byte of the read-write registers");
+    post_field_patterns(REG_LINE_TIME_NEXT, 16, RESET_LINE_TIME, "LINE_TIME_NEXT");
+    for (int value = 0; value < 16; value++) begin
+      post_write(REG_MIN_IDLE, value);
+      post_expect(REG_MIN_IDLE, saturate_min_idle(value), $sformatf("MIN_IDLE after %0d", value));
+    end
+    post_write(REG_MIN_IDLE, RESET_MIN_IDLE);
+    for (int source = 0; source < NUM_SOURCES; source++) begin
+      post_field_patterns(source_register(source, SRC_LINE_PERIOD), 16, RESET_LINE_PERIOD, $sformatf("LINE_PERIOD[%0d]", source));
+      post_field_patterns(source_register(source, SRC_SHARE_NEXT), 16, RESET_SHARE, $sformatf("SHARE_NEXT[%0d]", source));
+      post_field_patterns(source_register(source, SRC_D_ID), 24, 0, $sformatf("D_ID[%0d]", source));
+      post_field_patterns(source_register(source, SRC_S_ID), 24, 0, $sformatf("S_ID[%0d]", source));
+      post_saturated_patterns(source);
+      axi_sync();
+    end
+  endtask
+
   // register behaviour at the AXI port
   task automatic register_checks();
     note("register reset values, rounding, strobes and unmapped addresses");
@@ -1900,6 +1970,7 @@ module aardwolf_advb_tb;
     axi_sync();
     axi_response_delay = 0;
     axi_sync();
+    register_patterns();
   endtask
 
   // posts and picks in adjacent cycles: short lines beside 1,280-pixel lines
@@ -2099,6 +2170,49 @@ module aardwolf_advb_tb;
     drain(20000);
     check_counters(0, 1);
     check_counters(1, 0);
+    table_fill();
+  endtask
+
+  // fourteen lines fill the table; a fifteenth waits for space and is stamped when it is posted
+  task automatic table_fill();
+    int order [13];
+    int index_13;
+    int index_14;
+    int index_15;
+    int period;
+    longint middle;
+    order = '{0, 1, 2, 3, 4, 0, 1, 2, 3, 4, 0, 1, 2};
+    set_link(1'b0);
+    commit_shares(5440, 1088, 1088, 1088, 1088, 1088);
+    for (int source = 0; source < NUM_SOURCES; source++) configure_source(source, 64, 3, 20000);
+    settle();
+    note("fourteen lines queued with the link disabled fill the table; source 4's third line waits");
+    foreach (order[position]) send_line(order[position], 64, position < NUM_SOURCES, 100);
+    index_13 = line_count[2] - 1;
+    wait_link(2000);
+    send_line(3, 64, 1'b0, 100);
+    index_14 = line_count[3] - 1;
+    send_line(4, 64, 1'b0, 100);
+    index_15 = line_count[4] - 1;
+    wait_link(POST_MARGIN + 100);
+    csr_expect(REG_TABLE_STATUS, TABLE_ENTRIES, "TABLE_STATUS with fourteen lines queued", 32'h0000003F);
+
+    // the waiting line is posted when the first pick frees two entries, with the LINE_PERIOD then in force
+    middle = (lines[2][index_13].deadline + lines[3][index_14].deadline) / 2;
+    period = int'(middle - (link_cycle + 40));
+    note($sformatf("LINE_PERIOD[4] %0d puts the waiting line between the 13th and 14th deadlines", period));
+    source_write(4, SRC_LINE_PERIOD, period);
+    set_link(1'b1);
+    lines[4][index_15].deadline = link_cycle + period;
+    last_deadline[4] = lines[4][index_15].deadline;
+    drain(30000);
+    for (int source = 0; source < NUM_SOURCES; source++) check_counters(source);
+    if (!lines[4][index_15].delivered) begin
+      fail("the line that waited for table space was not delivered");
+    end else if (lines[4][index_15].sof_cycle < lines[2][index_13].sof_cycle || lines[4][index_15].sof_cycle > lines[3][index_14].sof_cycle) begin
+      fail($sformatf("the line that waited for table space left at cycle %0d, not between the 13th (%0d) and the 14th (%0d)",
+                     lines[4][index_15].sof_cycle, lines[2][index_13].sof_cycle, lines[3][index_14].sof_cycle));
+    end
   endtask
 
   // first and last lines lost: short lines, no free slot, one-line containers
@@ -2174,42 +2288,65 @@ module aardwolf_advb_tb;
     check_counters(3, 1);
   endtask
 
-  // a source idle for more than 2^17 link cycles, a stuck line clamped late, a refused commit
+  // a source idle for more than 2^17 link cycles, stuck lines clamped late, a refused commit
   task automatic wrap_stream(int source, int offset);
     if (offset > 0) queue_pause(source, offset);
     for (int line = 0; line < 3; line++) queue_line(source, 1280, 1'b0, 1300);
     wait_source(source);
   endtask
 
+  // spend a source's credit, with no share, until one of its lines stays in the table
+  task automatic hold_line(int source);
+    int sent;
+    int previous;
+    sent = 0;
+    previous = delivered_count[source];
+    while (sent < 4 && delivered_count[source] - previous == sent) begin
+      send_line(source, 1280, sent == 0, 1400);
+      sent++;
+      wait_link(3000);
+    end
+    if (delivered_count[source] - previous == sent) fail($sformatf("source %0d with SHARE 0 kept sending lines", source));
+    held[source] = 1'b1;
+  endtask
+
+  // poll STATUS until every source in `sources` shows eligible
+  task automatic wait_eligible(logic [4:0] sources, int timeout_cycles);
+    logic [31:0] status;
+    longint start;
+    start = link_cycle;
+    do begin
+      wait_link(100);
+      csr_read(REG_STATUS, status);
+    end while ((status[8:4] & sources) != sources && link_cycle - start < timeout_cycles);
+    if ((status[8:4] & sources) != sources) fail($sformatf("STATUS shows eligibility %05b after %0d cycles, expected %05b set", status[8:4], timeout_cycles, sources));
+  endtask
+
   task automatic test_deadline_wrap();
     int gap;
     int index;
     int stuck;
+    int behind;
+    int clamped [$];
+    int clamped_source [$];
     longint done;
     logic [31:0] late;
     logic [31:0] late_again;
     if (!$value$plusargs("gap=%d", gap)) gap = 160000;
-    watchdog_ns = (gap + 60000) * link_period_ns;
+    watchdog_ns = (gap + 80000) * link_period_ns;
     power_on_reset();
     check_id();
     set_identifiers();
     commit_shares(5440, 1088, 1088, 1088, 1088, 0);
     configure_source(0, 64, 720, 100);
-    for (int source = 1; source < 4; source++) configure_source(source, 1280, 720, 60000);
+    for (int source = 1; source < 4; source++) configure_source(source, 1280, 720, 100);
     configure_source(4, 64, 720, 1);
     set_link(1'b1);
     settle();
     wait_first_refill(0);
-    // spend any credit source 4 holds until one of its lines stays in the table
     note("source 4 has no share, so a line of it stays in the table");
-    stuck = 0;
-    while (stuck < 4 && delivered_count[4] == stuck) begin
-      send_line(4, 1280, stuck == 0, 1400);
-      stuck++;
-      wait_link(3000);
-    end
-    if (delivered_count[4] == stuck) fail("source 4 with SHARE 0 kept sending lines");
-    held[4] = 1'b1;
+    hold_line(4);
+    stuck = line_count[4] - 1;
     send_line(0, 64, 1'b1, 200);
     for (int source = 1; source < 4; source++) queue_line(source, 1280, 1'b1, 1300);
     for (int source = 1; source < 4; source++) wait_source(source);
@@ -2220,15 +2357,49 @@ module aardwolf_advb_tb;
     note($sformatf("a refused commit, then source 0 idles for %0d link cycles", gap));
     refused_commit(4, 6000, 0);
 
-    while (link_cycle < done + 70000) wait_link(1000);
+    // six lines wait behind source 4's with the link disabled until they are clamped too
+    note("with the link disabled sources 1 to 3 queue two lines each with LINE_PERIOD 100");
+    set_link(1'b0);
+    for (int source = 1; source < 4; source++) held[source] = 1'b1;
+    for (int source = 1; source < 4; source++) begin
+      queue_pause(source, 100 * source);
+      for (int line = 0; line < 2; line++) begin
+        queue_line(source, 1280, 1'b0, 1300);
+        clamped_source.push_back(source);
+        clamped.push_back(line_count[source] + line);
+      end
+    end
+    for (int source = 1; source < 4; source++) wait_source(source);
+
+    while (link_cycle < done + 75000) wait_link(1000);
     csr_read(REG_LATE_COUNT, late);
-    if (late[15:0] == 0) fail("LATE_COUNT is 0 with an entry more than 2^16 cycles late");
-    csr_expect(REG_TABLE_STATUS, 2, "TABLE_STATUS with the stuck line", 32'h0000003F);
+    if (late[15:0] != 16'(held_entries())) fail($sformatf("LATE_COUNT is %0d with %0d entries more than 2^16 cycles late", late[15:0], held_entries()));
+    csr_expect(REG_TABLE_STATUS, held_entries(), "TABLE_STATUS with the clamped lines", 32'h0000003F);
     csr_expect(source_register(4, SRC_SHARE), 0, "SHARE[4]");
     wait_link(1000);
     csr_read(REG_LATE_COUNT, late_again);
     // each late entry counts once, however long it stays late
     if (late_again[15:0] != late[15:0]) fail($sformatf("LATE_COUNT moves from %0d to %0d while no new entry goes late", late[15:0], late_again[15:0]));
+
+    // a clamped entry stays ahead of every later insert, also one whose deadline is 2^17 past it in modulo order
+    note("source 3 posts a line with LINE_PERIOD 65,000 behind the clamped lines, then the link is enabled");
+    source_write(3, SRC_LINE_PERIOD, 65000);
+    while (link_cycle < done + 82000) wait_link(100);
+    send_line(3, 1280, 1'b0, 1300);
+    behind = line_count[3] - 1;
+    wait_link(POST_MARGIN);
+    for (int source = 1; source < 4; source++) begin
+      source_write(source, SRC_LINE_PERIOD, 60000);
+      held[source] = 1'b0;
+    end
+    set_link(1'b1);
+    drain(30000);
+    foreach (clamped[position]) begin
+      if (!lines[clamped_source[position]][clamped[position]].delivered) continue;
+      if (lines[clamped_source[position]][clamped[position]].sof_cycle > lines[3][behind].sof_cycle) begin
+        fail($sformatf("source 3's line posted after the clamp left ahead of source %0d line %0d, which was clamped", clamped_source[position], clamped[position]));
+      end
+    end
 
     // sources 1 to 3 start so that some of their lines are still queued, with credit, when source 0 posts
     while (link_cycle < done + gap - 3000) wait_link(100);
@@ -2249,11 +2420,26 @@ module aardwolf_advb_tb;
     end
     if (lines[0][index].rivals == 0) fail("no line of another source waited with credit when source 0's line was picked");
     else note($sformatf("source 0's line was picked ahead of %0d waiting lines with later deadlines", lines[0][index].rivals));
+    drain(30000);
     csr_write(REG_STATUS, 1);
-    note("source 4 gets a share, so the stuck line leaves");
+
+    // source 4's clamped line still leaves ahead of a line posted long after it
+    note("with the link disabled source 1 posts behind source 4's clamped line; source 4 gets a share");
+    set_link(1'b0);
+    send_line(1, 1280, 1'b0, 1300);
+    behind = line_count[1] - 1;
+    wait_link(POST_MARGIN);
     commit_shares(5440, 1088, 1088, 1088, 1088, 1088);
     held[4] = 1'b0;
+    wait_eligible(5'b10010, 12000);
+    set_link(1'b1);
     drain(30000);
+    if (!lines[4][stuck].delivered || !lines[1][behind].delivered) begin
+      fail("the clamped line of source 4 or the line posted after it was not delivered");
+    end else if (lines[4][stuck].sof_cycle > lines[1][behind].sof_cycle) begin
+      fail($sformatf("source 1's line posted after the clamp left at cycle %0d, ahead of source 4's clamped line at %0d",
+                     lines[1][behind].sof_cycle, lines[4][stuck].sof_cycle));
+    end
     for (int source = 0; source < NUM_SOURCES; source++) check_counters(source, 0);
   endtask
 
@@ -2333,10 +2519,66 @@ module aardwolf_advb_tb;
       resume_stream(4);
     join
     drain(20000);
+    bist_flushes_table();
     for (int source = 0; source < NUM_SOURCES; source++) begin
       csr_expect(source_register(source, SRC_LINES_DROPPED), 0, $sformatf("LINES_DROPPED[%0d]", source), 32'h0000FFFF);
-      csr_expect(source_register(source, SRC_LINES_POSTED), delivered_count[source], $sformatf("LINES_POSTED[%0d]", source), 32'h0000FFFF);
+      csr_expect(source_register(source, SRC_LINES_POSTED), delivered_count[source] + flushed_count(source), $sformatf("LINES_POSTED[%0d]", source), 32'h0000FFFF);
     end
+  endtask
+
+  // lines posted and then discarded by a BIST still count as posted
+  function automatic int flushed_count(int source);
+    int count;
+    count = 0;
+    for (int position = 0; position < line_count[source]; position++) begin
+      if (lines[source][position].epoch == reset_epoch && lines[source][position].status == LINE_FLUSHED) count++;
+    end
+    return count;
+  endfunction
+
+  // a BIST started with whole containers queued in the table discards them and frees their slots
+  task automatic bist_flushes_table();
+    logic [31:0] status;
+    longint start;
+    note("ten lines queued with the link disabled, then a BIST");
+    set_link(1'b0);
+    fork
+      resume_stream(0);
+      resume_stream(1);
+      resume_stream(2);
+      resume_stream(3);
+      resume_stream(4);
+    join
+    wait_link(POST_MARGIN + 100);
+    csr_expect(REG_TABLE_STATUS, 4 * NUM_SOURCES, "TABLE_STATUS with ten lines queued", 32'h0000003F);
+
+    bist_active = 1'b1;
+    for (int source = 0; source < NUM_SOURCES; source++) begin
+      for (int position = walk_index[source]; position < line_count[source]; position++) begin
+        if (lines[source][position].epoch == reset_epoch && lines[source][position].status == LINE_COMPLETE) lines[source][position].status = LINE_FLUSHED;
+      end
+    end
+    model_bist_abort();
+    csr_write(REG_BIST_CONTROL, 1);
+    start = link_cycle;
+    do begin
+      wait_link(512);
+      csr_read(REG_BIST_STATUS, status);
+    end while (status[0] && link_cycle - start < 40000);
+    if (status[2:0] != 3'b010) fail($sformatf("BIST with lines queued: BIST_STATUS is %03b after %0d link cycles, expected done without fail", status[2:0], link_cycle - start));
+    csr_expect(REG_TABLE_STATUS, 0, "TABLE_STATUS after the BIST", 32'h0000003F);
+    bist_active = 1'b0;
+
+    note("the queued lines are lost; video resumes at the next sof");
+    set_link(1'b1);
+    fork
+      resume_stream(0);
+      resume_stream(1);
+      resume_stream(2);
+      resume_stream(3);
+      resume_stream(4);
+    join
+    drain(20000);
   endtask
 
   // resets of minimum length in mid-traffic and across each crossing
@@ -2376,6 +2618,61 @@ module aardwolf_advb_tb;
     post_expect(source_register(0, SRC_LINES_POSTED), 0, "LINES_POSTED after reset");
     post_expect(source_register(0, SRC_CREDIT), RESET_SHARE, "CREDIT after the first refill");
     axi_sync();
+  endtask
+
+  // rst_n low with test_mode set to `mode`, and a read of ID waiting at the AXI port when rst_n rises
+  task automatic reset_in_mode(bit mode);
+    int edges;
+    bit ready;
+    bit accepted;
+    logic [31:0] data;
+    rst_n = 1'b0;
+    reset_falls();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    s_axi_araddr = REG_ID;
+    s_axi_arvalid = 1'b1;
+    write_outstanding = 1'b0;
+    read_outstanding = 1'b0;
+    #(50.0);
+    test_mode = mode;
+    #(60.0);
+    @(posedge clk_axi);
+    #(7.0);
+    rst_n = 1'b1;
+    axi_edges_after_release = 0;
+    reset_rises();
+
+    // the edge at which the read address is taken
+    edges = 0;
+    accepted = 1'b0;
+    while (!accepted && edges < 8) begin
+      @(negedge clk_axi);
+      ready = s_axi_arready;
+      @(posedge clk_axi);
+      edges++;
+      accepted = ready;
+    end
+    #1.0;
+    s_axi_arvalid = 1'b0;
+    read_outstanding = accepted;
+    if (mode && edges != 1) fail($sformatf("test_mode: the read waiting at release was taken at clk_axi edge %0d, expected the first", edges));
+    if (!mode && (edges < 3 || edges > 4)) fail($sformatf("the read waiting at release was taken at clk_axi edge %0d, expected the 3rd or 4th", edges));
+    if (!accepted) return;
+    s_axi_rready = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge clk_axi);
+      edges++;
+    end while (!s_axi_rvalid && edges <= AXI_TIMEOUT);
+    data = s_axi_rdata;
+    if (!s_axi_rvalid) fail("the read waiting at release got no data");
+    else if (data != ID_VALUE) fail($sformatf("the read waiting at release returns 0x%08h", data));
+    read_outstanding = 1'b0;
+    #1.0;
+    s_axi_rready = 1'b0;
   endtask
 
   task automatic test_reset();
@@ -2432,6 +2729,17 @@ module aardwolf_advb_tb;
       if (first_edge > 4 || first_edge < 0) fail($sformatf("first access after reset accepted at clk_axi edge %0d", first_edge));
       reset_values();
     end
+
+    // test_mode bypasses the synchronisers, so every domain leaves reset with rst_n
+    note("test_mode set while rst_n is low; video runs through every domain");
+    reset_in_mode(1'b1);
+    reset_values();
+    reset_setup();
+    traffic_on = 1'b0;
+    note("test_mode cleared while rst_n is low");
+    reset_in_mode(1'b0);
+    reset_values();
+
     reset_setup();
     traffic_on = 1'b0;
     traffic_stop = 1'b1;

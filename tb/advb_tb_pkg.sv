@@ -12,6 +12,9 @@ package advb_tb_pkg;
   localparam logic [3:0] K_ORDERED_SET = 4'b1000;
   localparam logic [3:0] K_DATA = 4'b0000;
 
+  // deadline table entries: TABLE_DEPTH as the specification sets it
+  localparam int TABLE_ENTRIES = 28;
+
   // frame layout
   localparam int HEADER_WORDS = 6;
   localparam int CONTAINER_HEADER_WORDS = 22;
