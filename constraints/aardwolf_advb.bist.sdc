@@ -96,10 +96,15 @@ set_max_delay -ignore_clock_latency 9.411 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan inputs
+# Chains 0 to 2 shift on clk_pix, 3 to 6 on clk_link and 7 on clk_axi, so each scan_in is timed on its chain's clock.
 set scan_inputs [get_ports scan_in*]
-set outside [at_mean_arrival clk_link]
-set_input_delay {*}$outside -max 10.3 $scan_inputs
-set_input_delay {*}$outside -min 0.0 $scan_inputs
+foreach {clock first last} {clk_pix 0 2 clk_link 3 6 clk_axi 7 7} {
+    set outside [at_mean_arrival $clock]
+    for {set index $first} {$index <= $last} {incr index} {
+        set_input_delay {*}$outside -max 10.3 [get_ports scan_in\[$index\]]
+        set_input_delay {*}$outside -min 0.0 [get_ports scan_in\[$index\]]
+    }
+}
 
 # scan_in reaches only the scan data pins of each chain's first register, which scan_en = 0 deselects.
 set_false_path -from $scan_inputs

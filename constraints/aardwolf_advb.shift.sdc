@@ -43,7 +43,6 @@ set pixel_inputs [get_ports pix*]
 set pcs_outputs [get_ports {pcs_txd* pcs_txk*}]
 set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
-set test_inputs [get_ports {rst_n scan_in*}]
 set test_outputs [get_ports scan_out*]
 
 # Drivers
@@ -79,13 +78,22 @@ set_input_delay {*}$outside -min 0.0 $axi_inputs
 set_output_delay {*}$outside -max 10.3 $axi_outputs
 set_output_delay {*}$outside -min 0.0 $axi_outputs
 
-# Reset and scan ports
-# The reset bypass reaches registers of every clock, and a chain may sit in any clock.
-# So these pins are timed against all three.
+# Reset
+# The reset bypass reaches registers of every clock, so rst_n is timed against all three.
 foreach clock {clk_link clk_pix clk_axi} {
     set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -add_delay -max 10.3 $test_inputs
-    set_input_delay {*}$outside -add_delay -min 0.0 $test_inputs
-    set_output_delay {*}$outside -add_delay -max 10.3 $test_outputs
-    set_output_delay {*}$outside -add_delay -min 0.0 $test_outputs
+    set_input_delay {*}$outside -add_delay -max 10.3 [get_ports rst_n]
+    set_input_delay {*}$outside -add_delay -min 0.0 [get_ports rst_n]
+}
+
+# Scan ports
+# Chains 0 to 2 shift on clk_pix, 3 to 6 on clk_link and 7 on clk_axi.
+foreach {clock first last} {clk_pix 0 2 clk_link 3 6 clk_axi 7 7} {
+    set outside [at_mean_arrival $clock]
+    for {set index $first} {$index <= $last} {incr index} {
+        set_input_delay {*}$outside -max 10.3 [get_ports scan_in\[$index\]]
+        set_input_delay {*}$outside -min 0.0 [get_ports scan_in\[$index\]]
+        set_output_delay {*}$outside -max 10.3 [get_ports scan_out\[$index\]]
+        set_output_delay {*}$outside -min 0.0 [get_ports scan_out\[$index\]]
+    }
 }

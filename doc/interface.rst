@@ -424,20 +424,23 @@ AXI4-Lite slave
 1. Addresses are byte addresses of 32-bit registers. ``s_axi_awaddr[1:0]``
    and ``s_axi_araddr[1:0]`` are ignored.
 2. ``s_axi_bresp`` and ``s_axi_rresp`` are always OKAY (0b00).
-3. The slave takes one write and one read at a time. Write address and write
+3. No register has a writable field in bits 31:24, so ``s_axi_wdata[31:24]``
+   and ``s_axi_wstrb[3]`` are not read.
+4. The slave takes one write and one read at a time. Write address and write
    data can come in either order or together. Once the write address is
    accepted, ``s_axi_awready`` stays 0 until the write response has been
    taken, and so does ``s_axi_wready`` once the write data is accepted. Once
    a read address is accepted, ``s_axi_arready`` stays 0 until the read data
    has been taken.
-4. A read of an unmapped address returns 0. A write to an unmapped address or
+5. A read of an unmapped address returns 0. A write to an unmapped address or
    to a read-only register is ignored.
-5. ``s_axi_wstrb`` selects the bytes written in a read-write register. A
+6. ``s_axi_wstrb`` selects the bytes written in a read-write register. A
    command bit (``COMMIT``, ``BIST_CONTROL``) or a write-one-to-clear bit acts
    only when its byte's strobe is 1.
-6. A written value is saturated or rounded as its register states, and a read
-   returns the value held.
-7. A read whose address is accepted in or after the cycle in which a write's
+7. A written value is saturated or rounded as its register states, and a read
+   returns the value held. ``s_axi_rdata`` is 0 from reset until the first
+   read, and then holds the last read's data until the next read.
+8. A read whose address is accepted in or after the cycle in which a write's
    response is taken sees that write's effect on the link side, such as a
    commit and its refusal, a BIST start or ``LINK_ENABLE``.
 

@@ -71,3 +71,14 @@ scheme = "qualified"
 from = ["u_ingest*.snap_posted", "u_ingest*.snap_dropped", "u_ingest*.snap_malformed", "u_ingest*.snap_framing"]
 to = ["u_csr.g_source[*].posted_q", "u_csr.g_source[*].dropped_q", "u_csr.g_source[*].malformed_q", "u_csr.g_source[*].framing_q"]
 reason = "counter snapshots are held while the acknowledge is high and are loaded only after the synchronised acknowledge"
+
+# Ports that the specification makes constant or leaves unread
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY: unmapped reads return 0 and unmapped writes are ignored, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "registers are word aligned, so address bits 1:0 are ignored; no register has a writable field in bits 31:24, so that byte and its strobe are unread"

@@ -1031,6 +1031,8 @@ module aardwolf_advb_tb;
     rst_n = 1'b1;
     reset_rises();
     wait_link(8);
+    // read data is 0 from reset until the first read
+    if (s_axi_rdata !== 32'h0) fail($sformatf("s_axi_rdata reads 0x%08h after reset, before any read", s_axi_rdata));
   endtask
 
   // ---------------------------------------------------------------------
