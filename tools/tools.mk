@@ -9,6 +9,10 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 # The layout scripts keep to OpenROAD's commands, which this tool takes.
 PNR = laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+# Hook of the clock stage that holds the trunks to their layers by the tool's own command
+PNR_TRUNK_HOOK = tools/trunk_layers.tcl
+# Hook of the routing stage that routes the trunks first by the tool's own option
+PNR_ROUTE_HOOK = tools/trunk_first.tcl
 
 # Layout pictures
 # The place-and-route tool draws none; OpenROAD reads the DEF and draws offscreen.
