@@ -4,6 +4,9 @@
 DESIGN_TOP ?= aardwolf_advb
 DESIGN_JSON ?= design.json
 SDC_FILE ?= constraints/aardwolf_advb.func.sdc
+MAIN_MODE = func
+# The other modes join from the clock trees on, as mode=constraints.
+TEST_MODE_SDCS = shift=constraints/aardwolf_advb.shift.sdc bist=constraints/aardwolf_advb.bist.sdc
 BUILD_DIR ?= build/flow
 THREADS ?= 8
 
@@ -17,6 +20,9 @@ SRAM_NAME = RM_IHPSG13_2P_1024x32_c2_bm_bist
 SRAM_LEF = $(KIT_DIR)/sg13g2_sram/lef/$(SRAM_NAME).lef
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+# The SRAM has no -40 C view; its -55 C view serves the fast corner.
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+            $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 RC_FILE = $(PLATFORM_DIR)/setRC.tcl
 
 # Synthesis
@@ -40,11 +46,18 @@ TARGET_UTILISATION = 52
 # Floorplan: macros
 MACRO_HALO = 20
 MACRO_CHANNEL = 80
+# The long arm's two upper rows share one pin channel, which takes the arm's spare height.
+LONG_ARM_CHANNEL = 110
+# North-south wires cross the macro rows between the columns. At 80 to 100 um the grid laid an extra
+# TopMetal1 strap piece in that gap, whose end vias broke the cut spacing of a rail's via stack.
+COLUMN_CHANNEL = 110
 # Cell-free strip along each macro's pin edge, for pin access.
 PIN_EDGE_KEEPOUT = 2
 CAPTURE_STRIP = 20
 INGEST_STRIP = 300
 SHORT_ARM_BUS_CHANNEL = 300
+# The long arm's third macro column starts this far east of the short arm's edge, under the notch.
+CORNER_CLEARANCE = 300
 SOUTH_STRIP = 100
 
 # Floorplan: pins
@@ -55,7 +68,7 @@ PIN_LENGTH = 1
 PIN_CORNER_OFFSET = 20
 
 # Floorplan: layers
-SIGNAL_LAYERS = Metal2-Metal5
+SIGNAL_LAYERS = Metal1-Metal5
 NOTCH_BLOCKED_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 
 # Scan
@@ -85,9 +98,57 @@ TAP_SPACING = 10
 TAP_MIN_WIDTH = 10
 
 # Placement
-PLACE_DENSITY = 0.60
+# Buffer between the scan output gates and their ports.
+PORT_BUFFER = sg13g2_buf_2
+# Low target density: at 0.45 the logic packed into the corner channel and the mouths of the pin channels
+# overflowed at global routing (200 to 300 overflowed tracks); at 0.30 one gcell did.
+PLACE_DENSITY = 0.30
 # The functional constraints leave the scan inputs untimed; only the chains' first scan data pins see them.
 UNTIMED_PORTS = scan_in*
 
 # Pictures
 PICTURE_WIDTH = 2000
+
+# Clock trees
+# SRAM clock pins that are hung beside their read-capture registers' leaves.
+SRAM_READ_CLOCK_PINS = B_CLK A_BIST_CLK B_BIST_CLK
+CLOCK_BUFFER_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_CLUSTER_SIZE = 8
+# Clock slew limit at the slow corner (ns); sign-off holds clock pins to 0.15 ns at the typical corner.
+CTS_MAX_SLEW = 0.15
+# clk_axi's insertion delay must lie within this of clk_link's at the slow corner (ns).
+AXI_LINK_MATCH = 0.150
+TRUNK_CLOCKS = clk_link clk_pix
+TRUNK_NDR_LAYERS = Metal4:Metal5
+# Layers of the trunks. Held on all clock nets above the leaves, the range left a gcell beside the grid's
+# via stacks one track short.
+TRUNK_LAYERS = Metal4-Metal5
+# Distance from each trunk's port to its first buffer (um).
+TRUNK_ROOT_OFFSET = 20
+# Hold slack that repairs aim for (ns): sign-off read hold up to 35 ps worse than this flow on the same layout.
+HOLD_MARGIN = 0.10
+
+# Routing
+# Global-route capacity left free by layer. Metal1 keeps most of its tracks for the cells' pins. The
+# higher values advised for detailed-routing speed (0.65 and 0.5 on Metal2 and Metal3) overflowed the
+# mouths of the long arm's pin channel. With 0.05 on Metal3 one gcell there stayed a track over while
+# its tracks were free; detailed routing takes seconds at these values.
+ROUTE_ADJUSTMENTS = Metal1 0.4 Metal2 0.15 Metal3 0.0 Metal4 0.05 Metal5 0.05
+ANTENNA_CELL = sg13g2_antennanp
+ANTENNA_MARGIN = 20
+FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+# Largest setup and hold misses at global route (ns), any mode and corner, with which detailed routing starts.
+ROUTE_SETUP_LIMIT = 0.10
+ROUTE_HOLD_LIMIT = 0.05
+CONGESTION_SCALE = 2
+
+# ECO on the routed layout
+# Hold below this (ns) in any mode and corner is repaired to HOLD_MARGIN.
+ECO_HOLD_FLOOR = 0.06
+
+# Hand-off views
+KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
+GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_sram/gds/$(SRAM_NAME).gds
+# The SRAM's GDS refers to bit-cell array cells that are empty in the kit.
+GDS_ALLOW_EMPTY = RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -113,25 +113,37 @@ set macro_height [$sram_master getHeight]
 # Stack the macro rows
 # Sources 2 to 4 fill the long arm, south to north in the order of their pins (4, 3, 2), three slots a row.
 # Sources 0 and 1 fill the short arm in three rows of two; source 0 keeps its three slots on one channel.
-# Rows face each other in pairs across a pin channel; backs are a halo apart.
+# Rows face each other in pairs across a pin channel; backs are a halo apart. In the long arm the south
+# row faces the south strip and the two rows above face each other, so the north row turns its back
+# to the notch.
 set halo [um $::env(MACRO_HALO)]
 set channel [um $::env(MACRO_CHANNEL)]
 set keepout [um $::env(PIN_EDGE_KEEPOUT)]
 set first_column [snap_up [expr {$core_left + [um $::env(INGEST_STRIP)]}] $track_x]
-set column_step [snap_up [expr {$macro_width + $halo}] $track_x]
+# Columns stand a channel apart: north-south wires cross the rows only there and in the corner channel.
+set column_step [snap_up [expr {$macro_width + [um $::env(COLUMN_CHANNEL)]}] $track_x]
+
+# Keep the inner corner free of macros
+# The long arm's third column stands east of the notch's inner corner, so the corner logic, the PCS pins
+# and the short arm's read buses meet in a macro-free area below the corner.
+set corner_column [snap_up [expr {max($first_column + 2 * $column_step, $arm_right + [um $::env(CORNER_CLEARANCE)])}] $track_x]
+set column_x [list $first_column [expr {$first_column + $column_step}] $corner_column]
 
 set row_l1 [snap_up [expr {$core_bottom + [um $::env(SOUTH_STRIP)]}] $row_height]
-set row_l2 [snap_up [expr {$row_l1 + $macro_height + $channel}] $row_height]
-set row_l3 [snap_up [expr {$row_l2 + $macro_height + $halo}] $row_height]
+set row_l2 [snap_up [expr {$row_l1 + $macro_height + $halo}] $row_height]
+# The long arm's pin channel carries six macros' pins and the buses that pass them, so it takes the
+# long arm's spare height.
+set long_channel [um $::env(LONG_ARM_CHANNEL)]
+set row_l3 [snap_up [expr {$row_l2 + $macro_height + $long_channel}] $row_height]
 set row_s3 [snap_down [expr {$core_top - $halo - $macro_height}] $row_height]
 set row_s2 [snap_down [expr {$row_s3 - $channel - $macro_height}] $row_height]
 set row_s1 [snap_down [expr {$row_s2 - $halo - $macro_height}] $row_height]
 
 # Row, orientation and column of each slot; MX puts the pin edge north, R0 south.
 set plan [list \
-  4 0 $row_l1 MX 0  4 1 $row_l1 MX 1  4 2 $row_l1 MX 2 \
-  3 0 $row_l2 R0 0  3 1 $row_l2 R0 1  3 2 $row_l2 R0 2 \
-  2 0 $row_l3 MX 0  2 1 $row_l3 MX 1  2 2 $row_l3 MX 2 \
+  4 0 $row_l1 R0 0  4 1 $row_l1 R0 1  4 2 $row_l1 R0 2 \
+  3 0 $row_l2 MX 0  3 1 $row_l2 MX 1  3 2 $row_l2 MX 2 \
+  2 0 $row_l3 R0 0  2 1 $row_l3 R0 1  2 2 $row_l3 R0 2 \
   1 0 $row_s1 R0 0  1 1 $row_s1 R0 1 \
   0 2 $row_s2 MX 0  1 2 $row_s2 MX 1 \
   0 0 $row_s3 R0 0  0 1 $row_s3 R0 1]
@@ -147,8 +159,9 @@ if {!$short_fits} {
   utl::error FLW 4 "The short arm does not hold sources 0 and 1 with their channels."
 }
 set seam_channel [expr {$row_s1 - ($row_l3 + $macro_height)}]
-set long_fits [expr {$row_l3 + $macro_height <= $notch_y && $seam_channel >= $channel}]
-note "Long arm fit: three rows of three macros from [microns $first_column] to [microns [expr {$first_column + 2 * $column_step + $macro_width}]] um, top row ends [microns [expr {$notch_y - $row_l3 - $macro_height}]] um below the notch line, seam channel [microns $seam_channel] um: [expr {$long_fits ? {fits} : {does not fit}}]"
+set corner_channel [expr {$corner_column - ([lindex $column_x 1] + $macro_width)}]
+set long_fits [expr {$row_l3 + $macro_height <= $arm_top && $seam_channel >= $channel && $corner_column + $macro_width + $halo <= $core_right}]
+note "Long arm fit: three rows of three macros from [microns $first_column] to [microns [expr {$corner_column + $macro_width}]] um, top row ends [microns [expr {$notch_y - $row_l3 - $macro_height}]] um below the notch line, seam channel [microns $seam_channel] um, corner channel [microns $corner_channel] um from [microns [expr {$corner_column - $corner_channel}]] to [microns $corner_column] um: [expr {$long_fits ? {fits} : {does not fit}}]"
 if {!$long_fits} {
   utl::error FLW 5 "The long arm does not hold sources 2 to 4 with their channels."
 }
@@ -157,7 +170,7 @@ if {!$long_fits} {
 note "Macros:"
 foreach {source slot row orientation column} $plan {
   set inst [dict get $slots $source $slot]
-  set x [expr {$first_column + $column * $column_step}]
+  set x [lindex $column_x $column]
   place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $row]] -orientation $orientation -exact
   $inst setPlacementStatus LOCKED
   set box [$inst getBBox]
@@ -199,6 +212,10 @@ foreach {inst orientation} $all_macros {
     note "  [$inst getName] pin edge faces the core edge"
     incr macro_faults
   }
+  if {$x2 > $arm_right && $face_high > $arm_top} {
+    note "  [$inst getName] pin edge faces the notch"
+    incr macro_faults
+  }
   foreach {other other_orientation} $all_macros {
     if {$other eq $inst} {
       continue
@@ -238,6 +255,7 @@ foreach {inst orientation} $all_macros {
   create_blockage -region [list [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
 }
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(PIN_EDGE_KEEPOUT)
+
 
 # Block the notch
 # No cell, wire or power strap may enter it; rows are gone already. Each layer's blockage starts one
@@ -305,8 +323,21 @@ foreach source {0 1 2 3 4} {
   lappend pixel_bottom [expr {$top - ([llength $names] - 1) * $pin_step_y}]
 }
 
+# Move a clock pin midway between two Metal5 straps
+# The power grid lays a Metal5 strap on every few row edges (see the grid's script); a clock pin in line
+# with one sent its wide trunk round the strap end at the least width.
+proc between_straps {y {lowest 0}} {
+  set strap_step [expr {int($::env(METAL5_STRAP_PITCH) / (2.0 * $::row_height / $::dbu)) * $::row_height}]
+  set first_strap [expr {$::core_bottom + 2 * $::row_height}]
+  set middle [expr {$first_strap + $strap_step / 2 + round(double($y - $first_strap - $strap_step / 2) / $strap_step) * $strap_step}]
+  while {$middle < $lowest} {
+    incr middle $strap_step
+  }
+  return [snap_down $middle $::track_y]
+}
+
 # Pixel clock in the middle of the pixel pins
-set clock_y [snap_down [expr {([lindex $pixel_top 0] + [lindex $pixel_bottom end]) / 2}] $track_y]
+set clock_y [between_straps [expr {([lindex $pixel_top 0] + [lindex $pixel_bottom end]) / 2}]]
 foreach top $pixel_top bottom $pixel_bottom {
   if {$clock_y > $bottom - $pin_step_y && $clock_y < $top + $pin_step_y} {
     utl::error FLW 7 "clk_pix falls among the pixel pins."
@@ -327,7 +358,7 @@ place_pin_row $south_names $vertical_layer $south_start [expr {$pin_length / 2}]
 set pcs_names [ports_in_order {pcs_txk* pcs_txd*}]
 set pcs_start [snap_up [expr {$notch_x + $corner_offset}] $track_x]
 place_pin_row $pcs_names $vertical_layer $pcs_start [expr {$notch_y - $pin_length / 2}] $pin_step_x 0
-set link_y [snap_up [expr {$notch_y + $corner_offset}] $track_y]
+set link_y [between_straps [expr {$notch_y + $corner_offset}] [expr {$notch_y + $corner_offset / 2}]]
 place_pin_row clk_link $horizontal_layer [expr {$notch_x - $pin_length / 2}] $link_y 0 0
 
 # Check the pins
@@ -396,6 +427,7 @@ foreach {inst orientation} $all_macros {
   }
 }
 note "Read-capture registers held in a $::env(CAPTURE_STRIP) um strip at each macro's pin edge"
+
 
 # Build the power grid
 source [file join $flow_dir pdn.tcl]

@@ -17,9 +17,39 @@ foreach line [scan_stitch_chains] {
   note "Scan $line"
 }
 
-# Mend slew and load on the new scan wires, then legalise and join the new cells to the supplies
+# Buffer the ports
+# Clock ports get their buffers from the tree; test_mode and scan_en are constant in every mode.
 estimate_parasitics -placement
+buffer_ports
+
+# Buffer the scan outputs
+# buffer_ports leaves them out, since they are constant in the functional mode, but they switch in scan shift.
+foreach port [get_ports scan_out*] {
+  set name [get_name $port]
+  set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets -of_objects $port] \
+    -buffer_name scan_out_buffer -net_name scan_out_buffer \
+    -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMax]) / $dbu + 5}]]
+}
+
+# Keep the ports' own nets as they are
+# Later repairs would otherwise move loads onto a port ahead of its buffer, as hold repair did at rst_n.
+# The clock ports' nets are left to the tree builder.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ni {POWER GROUND} && [llength [get_clocks -quiet [$bterm getName]]] == 0} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+
+# Mend slew, load and fanout, the new scan wires included
 repair_design
+detailed_placement
+
+# Repair setup on the placement
+# The clocks are still ideal; hold is repaired once the tree is built.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 global_connect
 check_placement -verbose
@@ -89,35 +119,10 @@ if {$notch_cells > 0} {
 # Measure the utilisation of the L
 report_utilisation
 
-# Time the placement at the slow corner
-# Each clock is a path group; recovery and removal checks have a group of their own.
+# Time the placement
 estimate_parasitics -placement
-set worst [dict create]
-set total [dict create]
-set ends [dict create]
-foreach path_end [find_timing_paths -group_path_count 1000000 -endpoint_path_count 1 -path_delay max] {
-  set group [$path_end path_group_name]
-  set slack [expr {[$path_end slack] * 1e9}]
-  if {![dict exists $worst $group]} {
-    dict set worst $group $slack
-    dict set total $group 0.0
-  }
-  dict set worst $group [expr {min([dict get $worst $group], $slack)}]
-  if {$slack < 0} {
-    dict set total $group [expr {[dict get $total $group] + $slack}]
-  }
-  dict incr ends $group
-}
-note "Placed timing, slow corner, setup:"
-note [format "  %-14s %10s %12s %10s" group "WNS (ns)" "TNS (ns)" endpoints]
-foreach group [lsort [dict keys $worst]] {
-  note [format "  %-14s %10.3f %12.3f %10d" $group [dict get $worst $group] [dict get $total $group] [dict get $ends $group]]
-  set file_name [string map {" " _} $group]
-  report_checks -path_group $group -group_path_count 10 -path_delay max -fields {slew cap fanout} \
-    -digits 3 > $reports/place_timing_$file_name.txt
-}
-report_tns -digits 3 > $reports/place_tns.txt
-report_wns -digits 3 > $reports/place_wns.txt
+report_slack place
+report_limits place
 
 # Write the placement
 close $report

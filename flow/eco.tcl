@@ -1,0 +1,91 @@
+# Routed-layout ECO and hand-off views
+
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+set report [open $reports/eco.txt w]
+read_test_modes
+
+# Count the slew, load and fanout violations
+proc limit_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
+# Record where each net's pins stand
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set where {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend where [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]
+    }
+    dict set pins [$net getName] [lsort $where]
+  }
+  return $pins
+}
+
+# Time the routed layout
+set final [file rootname $::env(STAGE_OUTPUT)]
+extract_routed $final.spef
+set figures [report_slack eco_before]
+set setup_worst [lindex [dict get $figures setup] 0]
+set hold_worst [lindex [dict get $figures hold] 0]
+set limits [limit_violations]
+note [format "Before the ECO: setup %.3f ns, hold %.3f ns, %d limit violations" $setup_worst $hold_worst $limits]
+
+# Repair the last violations on the routed layout
+# Hold is repaired under a floor above zero: sign-off read it up to 35 ps worse than this flow.
+# Fillers make room for the new cells. Each net whose pins were added, moved or resized loses its wires
+# and is routed again; all other wires stay.
+if {$setup_worst < 0 || $hold_worst < $::env(ECO_HOLD_FLOOR) || $limits > 0} {
+  set before [net_pins]
+  remove_fillers
+  global_route -start_incremental
+  if {$limits > 0} {
+    repair_design
+  }
+  if {$setup_worst < 0} {
+    repair_timing -setup
+  }
+  if {$hold_worst < $::env(ECO_HOLD_FLOOR)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  }
+  detailed_placement
+  set after [net_pins]
+  set rerouted 0
+  dict for {name where} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $where} {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  note "ECO: $rerouted nets routed again, [count_markers $reports/eco_drc.rpt] router violations"
+  extract_routed $final.spef
+  set figures [report_slack eco]
+  note [format "After the ECO: setup %.3f ns, hold %.3f ns, %d limit violations" \
+    [lindex [dict get $figures setup] 0] [lindex [dict get $figures hold] 0] \
+    [limit_violations]]
+} else {
+  note "No setup or limit violation and hold above $::env(ECO_HOLD_FLOOR) ns: the ECO makes no edit."
+}
+report_limits eco
+set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+note "Antenna violations: $antennas"
+
+# Write the hand-off database, DEF and netlist
+close $report
+write_db $final.odb
+write_def $final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $final.v

@@ -1,0 +1,19 @@
+run,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,notes
+place_no_repair,24f81b6,place,-3.202,-41.924,,,,799644,"global placement only, density 0.60; func slow; worst u_mbist.check2_addr_q to u_mbist.mismatch_q; see place_repair.rst"
+place_repair,c0c3a7f+,place,0.467,0.000,-0.581,,,764924,"ports buffered, repair of limits and setup after placement; hold before the tree, ideal clocks; see place_repair.rst"
+clock_macros_on_tree,c0c3a7f+,cts,,,,,,,"SRAM clock pins on the builder's tree: B_CLK 0.2 to 0.5 ns ahead of rdata_q at slow; see clock_sram_balance.rst"
+gr_first_floorplan,c0c3a7f+,global_route,,,,32291,,,"density 0.60, adjustments 0.65/0.5/0.15/0.15; twice the routable capacity at the notch corner; stopped; see route_congestion.rst"
+gr_adjustments,c0c3a7f+,global_route,,,,4985,,,"density 0.45, adjustments down to 0.1/0.1/0.05/0.05; notch corner still 2.03 times; see route_congestion.rst"
+gr_corner_channel,c0c3a7f+,global_route,,,,1954,,,"third long-arm column east of the notch corner; overflow in 20 um column gaps; see route_congestion.rst"
+gr_column_channel,c0c3a7f+,global_route,,,,215,,,"60 um between macro columns; long arm channel and south strip over; see route_congestion.rst"
+gr_density_030,c0c3a7f+,global_route,,,,1,,,"rows R0/MX/R0, density 0.30, column channel 100 um; see route_congestion.rst"
+route_first,c0c3a7f+,route,0.255,0.000,0.021,0,43,800756,"long arm channel 110 um; 37 notch pin markers and 6 TopVia1 cut markers; see route_congestion.rst"
+route_column_110,c0c3a7f+,route,0.176,0.000,0.021,0,37,803576,"Metal2-Metal5; sign-off slack passed, electrical failed on scan_out buffers; see route_first_gds.rst"
+gr_scan_out_buffers,c0c3a7f+,global_route,0.071,0.000,0.008,3,,,"scan_out buffered; mouth of the long arm channel over; stopped; see route_congestion.rst"
+route_metal1,c0c3a7f+,route,0.288,0.000,0.026,0,37,804726,"Metal1-Metal5; sign-off slack failed on shift removal at rst_n by 0.028 ns; see route_first_gds.rst"
+final_all_modes,c0c3a7f+,final,0.292,0.000,0.083,0,37,805969,"shift and bist modes in repair from the tree on; ECO mended hold -0.003 ns; sign-off slack, electrical, clocks passed (setup 0.261, hold 0.055 ns); trunk check failed; see route_first_gds.rst"
+trunk_roots_moved,c0c3a7f+,final,0.234,0.000,0.013,0,37,804162,"first trunk buffers 20 um inside the core, trunk layers held per net; trunk check: clk_pix passed, clk_link failed on 10 um at the least width; sign-off passed, hold 0.007 ns; see clock_sram_balance.rst"
+metal3_free,c0c3a7f+,final,0.174,0.000,0.035,0,37,,"Metal3 adjustment 0, clock layer range on trunks only; sign-off passed, hold 0.0005 ns on a scan shift path; see route_first_gds.rst"
+hold_margin_010,c0c3a7f+,final,0.082,0.000,0.128,0,37,822139,"hold margin 0.10 ns, ECO floor 0.06 ns, clock pins between Metal5 straps; sign-off setup -0.007 ns at u_slot_1_1.rdata_q[11]; see route_first_gds.rst"
+sram_clock_earliest,c0c3a7f+,final,0.298,0.000,0.127,0,37,,"B_CLK matched to the earliest rdata_q; sign-off slack (0.259/0.112 ns) and clocks passed, electrical failed at rst_n; see route_first_gds.rst"
+final_port_nets_kept,c0c3a7f+,final,0.275,0.000,0.126,0,37,813800,"ports' own nets kept from repairs; ECO routed 2089 nets again; sign-off slack, electrical, clocks passed: setup 0.256 ns, hold 0.110 ns; trunk check passed; see route_first_gds.rst"
