@@ -37,9 +37,11 @@ PNR_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2
   sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
 
 # Floorplan: outline
-# First estimate of the 3:2 bounding box; the northeast quarter is the notch.
-DIE_WIDTH = 4260
-DIE_HEIGHT = 2840
+# The 3:2 bounding box; the northeast quarter is the notch. Fixed at RTL freeze from the placed cell area
+# of 771,964 um2 and the macros' 3,962,509 um2: 52% utilisation needs an L core of 9,104,756 um2, 2.2%
+# more than the first estimate of 4,260 x 2,840 um gave, so each side grows by 1.1%.
+DIE_WIDTH = 4308
+DIE_HEIGHT = 2872
 CORE_MARGIN = 10
 TARGET_UTILISATION = 52
 
@@ -58,7 +60,10 @@ INGEST_STRIP = 300
 SHORT_ARM_BUS_CHANNEL = 300
 # The long arm's third macro column starts this far east of the short arm's edge, under the notch.
 CORNER_CLEARANCE = 300
-SOUTH_STRIP = 100
+# The strip under the long arm's south row carries the AXI and test pins' wires east to the corner. At
+# 100 um its tightest gcell (1,354 um east, 86 um north) overflowed by one track on the outline of RTL freeze,
+# which left 16 um more height under the notch line than before; the strip takes it.
+SOUTH_STRIP = 116
 
 # Floorplan: pins
 PIN_LAYER_HORIZONTAL = Metal3
