@@ -14,12 +14,14 @@ include scripts/power.mk
 include tools/equiv.mk
 include tests/tests.mk
 
-.PHONY: help model-test lock bench early ci signoff clean
+.PHONY: help model-test lock bench early ci signoff own-checks clean
 
 help:
-	@echo "make ci        checks that CI runs on every landing"
-	@echo "make signoff   the whole flow to GDS and the complete sign-off run"
-	@echo "make synth | floorplan | place   flow stages (flow/flow.mk)"
+	@echo "make ci          checks that CI runs on every landing"
+	@echo "make signoff     the flow to GDS, the whole sign-off run and the project's own checks"
+	@echo "make synth | floorplan | place | cts | route | final   flow stages (flow/flow.mk)"
+	@echo "make handoff     GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC"
+	@echo "make own-checks  the project's own checks on the final layout and netlist"
 
 # reference model
 model-test:
@@ -37,6 +39,18 @@ early: place
 
 ci:
 	scripts/ci_checks.sh
+
+# checks that the sign-off command does not make; the power checks read its run
+OWN_CHECKS = floorplan-check floorplan-check-selftest clock-trunk-check clock-trunk-check-selftest \
+  current-density current-density-selftest ir-check ir-check-selftest \
+  scan-flush scan-flush-selftest bist-fault x-check x-check-selftest
+
+signoff: final
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS)
+	scripts/own_checks.sh $(OWN_CHECKS)
+
+own-checks:
+	scripts/own_checks.sh $(OWN_CHECKS)
 
 clean:
 	rm -rf $(BUILD)/*

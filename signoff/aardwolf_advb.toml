@@ -4,8 +4,14 @@ design = "design.json"
 patience = 3
 
 # the layout under judgement; -D layout=build/flow/3_place reads the placed one
+# The power workload is the peak one; -D power_mode=bist -D power_workload=test=mbist -D power_from=bist_from_ns
+# -D power_to=bist_to_ns gives the at-speed BIST case, which is reported as information.
 [vars]
 layout = "build/flow/final/aardwolf_advb"
+power_mode = "func"
+power_workload = "test=sustained"
+power_from = "power_from_ns"
+power_to = "power_to_ns"
 
 [files]
 synth = "build/flow/synth/aardwolf_advb.synth.v"
@@ -29,11 +35,11 @@ name = "bist"
 sdc = ["constraints/aardwolf_advb.bist.sdc"]
 
 [power]
-mode = "func"
-workload = "test=sustained"
+mode = "$power_mode"
+workload = "$power_workload"
 # the window in which the link carries lines back to back, as the sustained run prints it
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # scan is stitched after global placement; the chains' ports are in the RTL, tied low there
 [[inserted]]

@@ -2469,6 +2469,7 @@ module aardwolf_advb_tb;
     logic [31:0] status;
     longint start;
     int lines_before;
+    realtime bist_start_ns;
     watchdog_ns = 600000.0;
     power_on_reset();
     check_id();
@@ -2497,12 +2498,16 @@ module aardwolf_advb_tb;
     csr_expect(REG_BIST_STATUS, 1, "BIST_STATUS during the BIST", 32'h00000007);
     csr_write(REG_BIST_CONTROL, 1);
     start = link_cycle;
+    bist_start_ns = $realtime;
     do begin
       wait_link(512);
       csr_read(REG_BIST_STATUS, status);
     end while (status[0] && link_cycle - start < 40000);
     if (status[0]) fail("BIST still busy after 40,000 link cycles");
     note($sformatf("BIST finished after about %0d link cycles", link_cycle - start));
+    // window of the March sequence for the BIST power case: past the drain, before the last poll
+    $display("FIGURE bist_from_ns %0.0f", bist_start_ns + 2000.0 * link_period_ns);
+    $display("FIGURE bist_to_ns %0.0f", $realtime - 1024.0 * link_period_ns);
     if (status[2:0] != 3'b010) fail($sformatf("BIST_STATUS is %03b, expected done without fail", status[2:0]));
     csr_expect(REG_BIST_FAIL_MAP, 0, "BIST_FAIL_MAP");
     csr_expect(REG_BIST_FAIL_ADDR, 0, "BIST_FAIL_ADDR");
