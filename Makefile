@@ -9,6 +9,7 @@ THREADS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include scripts/power.mk
 include tools/equiv.mk
