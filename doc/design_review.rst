@@ -17,7 +17,7 @@ for a note that the flow must follow, which is no fault if it does.
 
 Each fix stands in *Aardwolf-ADVB specification*. A case is covered by a
 testbench run (``test=<name>``), an assertion, or a flow or sign-off run.
-The state of every case stays open until its run has passed on the design.
+A case is marked shown once its run has passed on the design, with the run named.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ The state of every case stays open until its run has passed on the design.
      - Request when ``MIN_IDLE`` - 4 idles have left. Fixed 5-cycle path
        from grant to port. ``MIN_IDLE`` from 6 to 12.
      - ``test=sustained``, ``test=min_idle_12``, grant-to-SOF assertion
-     - open
+     - shown: both runs and the assertions pass, whole sign-off run of 76f3710
    * - R2
      - Frame B's insert position was computed on the table before frame A
        was written, so B was placed ahead of A on every line.
@@ -44,7 +44,7 @@ The state of every case stays open until its run has passed on the design.
      - A line's frames are inserted as one pair, at a position taken from the
        table after every earlier insert and removal.
      - ``test=mixed_periods``, table-order and line-order assertions
-     - open
+     - shown: the run and assertions pass, whole sign-off run of 76f3710
    * - R3
      - With credit between B's cost (495) and A's cost (517) at a
        container's start, B was eligible and A was not, so B left first.
@@ -52,7 +52,7 @@ The state of every case stays open until its run has passed on the design.
      - One eligibility bit per source at the largest line cost. The whole
        line is debited at A's pick.
      - ``test=credit_edge``
-     - open
+     - shown: the run passes, whole sign-off run of 76f3710
    * - R4
      - The block's and the fabric's clock dividers came out of reset on
        different ``clk_link`` edges. AXI inputs had -1.454 ns of slack, which
@@ -63,7 +63,7 @@ The state of every case stays open until its run has passed on the design.
        ``clk_link``.
      - Sign-off timing of ``s_axi_*``, func and bist. ``test=sustained``
        drives ``clk_axi`` in phase.
-     - open
+     - shown: setup and hold of ``s_axi_*`` met in func and bist, whole sign-off run of 76f3710
    * - R5
      - Width lowered from 1,280 to 640 with two lines queued. Their frames
        lost words 480 to 959 and still had a valid CRC. A lowered line
@@ -73,7 +73,7 @@ The state of every case stays open until its run has passed on the design.
        Deadline is the later of ``now`` + period and the last deadline.
        Pixel-side settings change at the next ``sof``.
      - ``test=config_change``
-     - open
+     - shown: the run passes, whole sign-off run of 76f3710
    * - R6
      - A share of 240 words passed the sum check, but its ceiling of 480
        never covered a 495-word frame, and the table filled with stuck
@@ -85,7 +85,7 @@ The state of every case stays open until its run has passed on the design.
        held. Late entries clamped to ``now`` - 2^16.
      - ``test=uneven_shares`` (1.2, 1.2, 0.2, 0.2, 0.2 Gbit/s),
        ``test=deadline_wrap`` (a refused commit lasting 1.5 ms)
-     - open
+     - shown: both runs pass, whole sign-off run of 76f3710
    * - R7
      - A BIST started while a source streamed took pixel writes during the
        March sequence, because ``A_BIST_EN`` switches port A's clock. The
@@ -95,7 +95,7 @@ The state of every case stays open until its run has passed on the design.
        slot free. Enables low for a cycle of each clock around the switch.
        No same-address read and write in one cycle.
      - ``test=mbist`` started with video enabled, same-address assertion
-     - open
+     - shown: the run and the assertion pass, whole sign-off run of 76f3710
    * - R8
      - Another source's line came between a line's frames A and B, so the
        line took 1,980 cycles while a per-frame figure showed 990.
@@ -106,7 +106,7 @@ The state of every case stays open until its run has passed on the design.
        12.
      - Goal ``bench_line_cycles`` in ``test=sustained``,
        ``test=mixed_periods``
-     - open
+     - shown: ``bench_line_cycles`` 1,012 of at most 1,024, whole sign-off run of 76f3710
    * - R9
      - No layer was free for the short arm's read buses to run south over its
        macros. Three rows of two macros left 44 um of the short arm's height.
@@ -116,7 +116,7 @@ The state of every case stays open until its run has passed on the design.
        arm if it fails.
      - Floorplan run with its macro-fit check, the floorplan picture and the
        global-route congestion map at the inner corner
-     - open
+     - shown: the short arm fits with a 300 um bus channel; global route without overflow (run records, route congestion)
    * - R10
      - A container's last line was posted unmarked, and the next ``sof``
        came about 667 us later, so every container ended with EOFn.
@@ -124,28 +124,28 @@ The state of every case stays open until its run has passed on the design.
      - Per-source active height. ``container_last`` travels with the slot's
        metadata and the table entry.
      - ``test=container_edges``, scoreboard check of EOFt
-     - open
+     - shown: the run passes, whole sign-off run of 76f3710
    * - N1
      - The SRAM's fast view is named ``fast_1p32V_m55C``, not ``_m40C``, so a
        match by corner name finds no macro view.
      - low
      - Mapped to the fast corner by name.
      - Sign-off hold timing at the fast corner
-     - open
+     - shown: hold met at the fast corner, whole sign-off run of 76f3710
    * - N2
      - The SRAM's ``VDD!`` stripes reach only 0 to 47 um from its pin edge,
        apart from eight full-height ones.
      - low
      - Metal5 straps cross that band of every macro.
      - Sign-off grid and IR checks
-     - open
+     - shown: grid and IR pass, whole sign-off run of 76f3710
    * - N3
      - SRAM inputs need about 1.0 ns of hold at the slow corner and 0.4 ns at
        the fast corner.
      - low
      - Room for delay cells at every macro pin edge.
      - Sign-off hold timing at the slow and fast corners
-     - open
+     - shown: hold met at both corners, whole sign-off run of 76f3710
    * - N4
      - ``B_DOUT`` is timed from ``B_CLK`` only, and ``A_BIST_EN`` has no
        timing arc.
@@ -153,7 +153,7 @@ The state of every case stays open until its run has passed on the design.
      - ``B_CLK`` and ``B_BIST_CLK`` on one ungated branch. The enable's
        sequence is tested in simulation.
      - ``test=mbist``, sign-off timing in bist
-     - open
+     - shown: ``test=mbist`` and bist timing pass, whole sign-off run of 76f3710
    * - N5
      - At-speed BIST draws about 85 mW of SRAM power, which the functional
        peak does not include.
@@ -161,13 +161,13 @@ The state of every case stays open until its run has passed on the design.
      - None needed, because the targets are set at the functional peak. The
        BIST case's IR drop and current density are reported as information.
      - The project's IR and current-density report for the BIST case
-     - open
+     - reported: on the layout of the first whole run the BIST case exceeded the current-density share on Metal5 (1.77) and TopVia1 (1.61); information only
    * - N6
      - Line completions can reach the link side in one cycle.
      - low
      - Posted lowest source first.
      - ``test=sustained`` (aligned line starts), ``test=mixed_periods``
-     - open
+     - shown: both runs pass, whole sign-off run of 76f3710
    * - S1
      - The ``clk_axi`` port was timed as if it arrived with zero offset from
        ``clk_link``. Any skew between the two at the chip level went
@@ -178,7 +178,7 @@ The state of every case stays open until its run has passed on the design.
        both directions, in func and bist.
      - Sign-off timing of the ``clk_link`` and ``clk_axi`` paths, func and
        bist
-     - open
+     - shown: timed with 0.3 ns of inter-clock uncertainty, slack met, whole sign-off run of 76f3710
    * - S2
      - A source's stored last deadline was never refreshed while it was in
        blanking. After more than 2^17 cycles it wrapped, and the source's
@@ -186,7 +186,7 @@ The state of every case stays open until its run has passed on the design.
      - medium
      - The last deadline is clamped to ``now`` - 2^16 in every cycle.
      - ``test=deadline_wrap`` (a source idle for more than 2^17 link cycles)
-     - open
+     - shown: the run passes, whole sign-off run of 76f3710
    * - S3
      - Dropping a container's first line lost its SOFi3 and container header.
        Dropping its last line lost its EOFt.
@@ -194,14 +194,14 @@ The state of every case stays open until its run has passed on the design.
      - The first mark moves to the next delivered line. A lost last line
        sets the close flag, and a close frame ends the container.
      - ``test=container_edges`` (first and last lines dropped)
-     - open
+     - shown: the run passes, whole sign-off run of 76f3710
    * - S4
      - A source whose video stopped in mid-line could not be disabled, since
        a disable waits for ``sof``, and the BIST waited for it forever.
      - medium
      - A BIST request aborts every ingest unit at once.
      - ``test=mbist`` (one source stopped in mid-line)
-     - open
+     - shown: the run passes, whole sign-off run of 76f3710
    * - S5
      - IR drop was analysed with 25 C wire resistance for a product at
        125 C, where metal resistance is about 40% higher.
@@ -209,4 +209,4 @@ The state of every case stays open until its run has passed on the design.
      - The project's own check holds the drop to 1.15% at the workload's
        power. The grid is sized for that.
      - The project's IR check on the sign-off IR result
-     - open
+     - shown: 0.22% on the worst rail against 1.15% (the project's IR check on the whole sign-off run of 76f3710)

@@ -12,6 +12,8 @@ set removed 0
 foreach bterm [$block getBTerms] {
   foreach pattern $::env(REMOVED_PORTS) {
     if {[string match $pattern [$bterm getName]]} {
+      # The flow keeps port nets from repair; release the net so that its port can go.
+      [$bterm getNet] setDoNotTouch 0
       odb::dbBTerm_destroy $bterm
       incr removed
       break
