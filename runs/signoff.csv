@@ -1,0 +1,17 @@
+name,figure,value
+aardwolf_advb,bench_line_cycles,1012
+aardwolf_advb,bench_power_from_ns,70858
+aardwolf_advb,bench_power_to_ns,219850
+aardwolf_advb,cell_area_um2,808669
+aardwolf_advb,core_area_um2,1.22047e+07
+aardwolf_advb,die_area_um2,1.23726e+07
+aardwolf_advb,excepted_endpoints,22704
+aardwolf_advb,exceptions,37
+aardwolf_advb,hold_slack_ns,0.076206
+aardwolf_advb,max_delays_ns,62.879
+aardwolf_advb,period_ns,9.411
+aardwolf_advb,power_mw,26.9081
+aardwolf_advb,setup_slack_ns,0.367072
+aardwolf_advb,synth_cells,30191
+aardwolf_advb,timed_endpoints,64686
+aardwolf_advb,wire_length_um,5.10679e+06

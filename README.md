@@ -1,0 +1,117 @@
+# Aardwolf-ADVB
+
+Aardwolf-ADVB is a five-source ARINC 818 (ADVB) interleaving transmitter for a mission-display video
+concentrator, in IHP SG13G2. Five 24-bit RGB sources arrive on a 74.25 MHz pixel clock. Each line is
+stored in one of three line slots per source (15 two-port SRAMs of 1024 x 32) and leaves as two Fibre
+Channel frames, in deadline order and within each source's share of the link, as 32-bit words with K
+flags to the FC-1 encoder of the SerDes PCS at 106.25 MHz (4.25 GBd). Configuration, status and a March
+memory BIST sit behind AXI4-Lite. The block is one flat level, `aardwolf_advb`, on an L-shaped outline
+whose northeast quarter is left to the PCS.
+
+![Routed layout](doc/images/layout.png)
+
+The picture is the routed layout of the run named below, drawn by `flow/picture.tcl` from the final DEF.
+The specification is `doc/specification.rst`. Ports and registers are in `doc/interface.rst`, chip
+integration in `doc/integration.rst`, the review of the plan in `doc/design_review.rst`.
+
+## Targets and results
+
+Every figure below comes from the whole `signoff run` of commit `76f3710` (flow rebuilt from that
+commit, all three modes at the slow, typical and fast corners), unless the row names another check.
+SRAM timing and power rest on the kit's Liberty for the macro, which is a characterised view; the SRAM's
+layout is a black box in DRC and LVS.
+
+| target (requirement) | limit | measured | check |
+|---|---|---|---|
+| Link clock `clk_link` (12) | 9.411 ns, setup uncertainty 0.283 ns | setup slack +0.367 ns (func and bist, slow_1p08V_125C) | `slack` |
+| Pixel clock `clk_pix` (12) | 13.468 ns, asynchronous | met in every mode and corner; crossings bounded by `set_max_delay` | `slack`, `constrained`, `crossings` |
+| AXI clock `clk_axi` (12) | 18.822 ns, `clk_link` / 2, port offset +-0.3 ns | met; tree arrival 0.082 ns after `clk_link` at slow (plan: within 0.150 ns) | `slack`, `clocks` |
+| Scan shift (12) | 40 ns | setup slack +15.108 ns (shift, slow) | `slack` |
+| Hold (8, 12) | 0.050 ns uncertainty, every mode, fast and slow | hold slack +0.076 ns (every mode, fast_1p32V_m40C) | `slack` |
+| Port budgets (12) | `pix*` 5.4 ns, `pcs_*` 3.3 ns, `s_axi_*` 10.3 ns | met; port skew 0.189 ns | `sdc`, `slack`, `clocks` |
+| Throughput (5) | a 1,280-pixel line within 1,024 link cycles | 1,012 cycles (`test=sustained`, MIN_IDLE 6) | `goals` |
+| Utilisation (12) | 52% of the L-shaped core | 51.90% (placed, 765,989 um2 cells + 3,962,509 um2 macros over 9,110,300 um2) | `make floorplan-check` |
+| Signal routing (12) | Metal1 to Metal5 | no signal wire above Metal5 | `routing` |
+| Static IR drop (12) | 2% per rail at 1.25 x peak: 1.6% at peak, 1.15% held for 125 C | 0.265% (VSS, 3.18 mV) at 26.9 mW, `test=sustained`, typ_1p20V_25C | `ir`, `make ir-check` |
+| Current density (10, 12) | 70% of the LEF limit derated to 50%, at 1.25 x peak | worst 0.435 of that share (Metal1), 0.403 on Metal5, 0.359 on TopVia1 | `make current-density` |
+| Clock trunks (12) | twice minimum width and spacing on Metal4 or Metal5 | rule `clock_trunk` 0.40 um width, 0.42 um spacing on both trunks | `make clock-trunk-check` |
+| DRC and LVS (exit 1) | no marker, no error | 0 markers (main and extra rules), LVS clean | `drc`, `lvs` |
+| BIST on the final netlist (4, exit 4) | pass | `test=mbist` passes on the synthesized and final netlists | `gatesim` |
+| Scan shift on the final netlist (exit 4) | every chain | 8 chains of 694, 694, 694, 855, 855, 855, 855 and 1,075 flops shift 512 bits clean | `make scan-flush` |
+| Size (6) | about 30,000 instances | 30,191 cells at synthesis (`TABLE_DEPTH` 28); 44,761 placed with scan, trees, repair and ties | `size` |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches | `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 75.0% | `mutants` |
+
+## Status
+
+1. The level is signed off. The whole `signoff run` of commit `76f3710` gave `SIGNOFF PASS`: 29 checks
+   passed and 5 were not applicable (`frozen`, `rebuilt`, `levels`, `faults`, and `record`, which that run
+   wrote). Its report excerpts are in `runs/signoff_pass.rst`.
+2. The project's own checks passed on the same layout: `make own-checks` gave 13 passed, 0 failed
+   (floorplan and scan, clock trunks, current density, IR drop with room for 125 C, scan flush, BIST on a
+   stuck-at cell, four-state reset check, and each selftest).
+3. RTL freeze is declared at commit `fb8582f`. The RTL has not changed since. A later RTL change needs a
+   reason from a report, a review or a failing test.
+4. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
+   northeast quarter notched. It comes from the placed cell area at 52% utilisation of the L-shaped core.
+5. Power at the peak workload is 26.9 mW (typical corner, `test=sustained`), of which the clock takes
+   8.9 mW and the SRAMs 1.2 mW.
+6. CI runs `make ci` through `.ci/run`. It does not run DRC, LVS, routing or the whole sign-off, which
+   take about 45 minutes and run in `make signoff`.
+
+Open points and known weaknesses:
+
+1. The BIST power case is reported as information. On the first whole run's layout the at-speed BIST drew
+   123.6 mW and went over the current-density share on Metal5 (1.77 of it) and TopVia1 (1.61). The
+   requirements set the grid at the functional peak, so the grid was not widened for it.
+2. Six mutants survive in the last whole run, within the bars: 1 of 30 over all modules and 5 of 20 in
+   control logic. An address bit inverted on BIST reads only while no read is issued changes idle SRAM
+   pins. The control survivors (a late `S_ID` load, two configuration handshakes one cycle late, an extra
+   write one word past the line's end, a March element one step longer) change nothing that the
+   specification fixes at the ports. Each is listed with its reason in `runs/signoff_pass.rst`.
+3. After a BIST that discarded lines already posted, a source's next container can be preceded by a close
+   frame for a container whose frames never left the port. The specification states this outcome.
+4. The hand-off Liberty views leave out the crossing exceptions that `write_timing_model` cannot carry,
+   hold only the functional mode, and read one SPEF for all corners. The abstract LEF is the bounding box
+   with the notch obstructed on every layer, since the kit's LEF has no overlap layer for an L outline.
+5. Sign-off analyses static IR drop at 25 C. The project's own check holds the result to 1.15% for the
+   higher wire resistance at 125 C.
+
+## Build and test
+
+You need the IHP SG13G2 kit in `$PDK_ROOT`, the IHP platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
+Verilator, OpenROAD, KLayout, Python 3 with pytest, and the sign-off command `signoff`. `signoff` is the
+project's sign-off. It is installed on the machine and is not part of this repository. The synthesis,
+layout, simulation and equivalence tools, with their versions and the step that each runs, are named in
+`tools/README.rst`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed layout |
+| `make signoff` | the flow to GDS, the whole `signoff run`, then the project's own checks (`make own-checks`) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each is redone only when the content of its inputs changes |
+| `make handoff` | the hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode |
+| `make model-test` | the reference model's tests |
+| `make bench` | the testbench on the RTL, through `signoff run --only lock,design,bench` |
+| `make floorplan-check`, `equiv-placed` | the floorplan and scan check of the placed layout, and its equivalence with the RTL |
+| `make clock-trunk-check`, `current-density`, `ir-check` | the clock-trunk rule, current density at 1.25 x peak power, and IR drop with room for 125 C |
+| `make scan-flush`, `bist-fault`, `x-check` | scan shift through all 8 chains, the BIST on a stuck-at SRAM cell, and no unknown control output after reset, on the final netlist |
+
+Each own check has a `-selftest` target that feeds it a broken input and expects it to fail.
+`build/` holds every output. It may be a link to a cache folder.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `tb/` | the self-checking testbench |
+| `model/` | the reference model and its tests |
+| `constraints/` | the SDC of each mode: `func`, `shift`, `bist` |
+| `flow/` | the layout scripts: setup, floorplan, power grid, scan, placement, clock, routing, ECO, hand-off |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `scripts/` | the project's own checks |
+| `tests/` | the netlist tests and the checks' selftests; `tests/cases/` holds own test inputs |
+| `signoff/` | the sign-off configuration and the locked limits |
+| `runs/` | the table of runs (`runs/runs.csv`), the sign-off record (`runs/signoff.csv`) and a record of each run that decided something |
+| `doc/` | the specification, interface, integration notes and design review |
