@@ -17,3 +17,6 @@ metal3_free,c0c3a7f+,final,0.174,0.000,0.035,0,37,,"Metal3 adjustment 0, clock l
 hold_margin_010,c0c3a7f+,final,0.082,0.000,0.128,0,37,822139,"hold margin 0.10 ns, ECO floor 0.06 ns, clock pins between Metal5 straps; sign-off setup -0.007 ns at u_slot_1_1.rdata_q[11]; see route_first_gds.rst"
 sram_clock_earliest,c0c3a7f+,final,0.298,0.000,0.127,0,37,,"B_CLK matched to the earliest rdata_q; sign-off slack (0.259/0.112 ns) and clocks passed, electrical failed at rst_n; see route_first_gds.rst"
 final_port_nets_kept,c0c3a7f+,final,0.275,0.000,0.126,0,37,813800,"ports' own nets kept from repairs; ECO routed 2089 nets again; sign-off slack, electrical, clocks passed: setup 0.256 ns, hold 0.110 ns; trunk check passed; see route_first_gds.rst"
+outline_freeze,76f3710,final,0.419,0.000,0.126,0,0,808669,"outline 4,308 x 2,872 um from 52% of the L core; first try overflowed by 1 track in the south strip, which took the spare 16 um; flow's own slack; see signoff_pass.rst"
+signoff_first,c0c3a7f+,signoff,0.261,0.000,0.055,0,0,805969,"whole sign-off of the 4,260 x 2,840 um layout: structure, constrained and record failed; see signoff_first_pass.rst"
+signoff_pass,76f3710,signoff,0.367,0.000,0.076,0,0,808669,"whole sign-off with --record: SIGNOFF PASS; own checks 13 of 13; see signoff_pass.rst"
