@@ -161,7 +161,7 @@ A case is marked shown once its run has passed on the design, with the run named
      - None needed, because the targets are set at the functional peak. The
        BIST case's IR drop and current density are reported as information.
      - The project's IR and current-density report for the BIST case
-     - reported: on the layout of the first whole run the BIST case exceeded the current-density share on Metal5 (1.77) and TopVia1 (1.61); information only
+     - reported: at 121.4 mW the BIST case drops 0.835% and goes over the current-density share at 49 places, worst 1.98 times on Metal5 (final layout of 76f3710); information only
    * - N6
      - Line completions can reach the link side in one cycle.
      - low

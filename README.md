@@ -61,9 +61,12 @@ layout is a black box in DRC and LVS.
 
 Open points and known weaknesses:
 
-1. The BIST power case is reported as information. On the first whole run's layout the at-speed BIST drew
-   123.6 mW and went over the current-density share on Metal5 (1.77 of it) and TopVia1 (1.61). The
-   requirements set the grid at the functional peak, so the grid was not widened for it.
+1. The at-speed BIST power case is reported as information (`signoff run --only power,ir` with
+   `test=mbist` in mode `bist` on the final layout of `76f3710`): 121.4 mW, of which the SRAMs draw
+   87.3 mW, and an IR drop of 0.835%. At 1.25 x that power, 49 supply segments and vias go over the
+   current-density share, the worst at 1.98 times it on Metal5. The requirements set the grid at the
+   functional peak, so the grid was not widened for the BIST case. Wider Metal5 straps where they cross
+   the SRAM supply stripes would cover it.
 2. Six mutants survive in the last whole run, within the bars: 1 of 30 over all modules and 5 of 20 in
    control logic. An address bit inverted on BIST reads only while no read is issued changes idle SRAM
    pins. The control survivors (a late `S_ID` load, two configuration handshakes one cycle late, an extra
