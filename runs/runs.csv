@@ -20,3 +20,4 @@ final_port_nets_kept,c0c3a7f+,final,0.275,0.000,0.126,0,37,813800,"ports' own ne
 outline_freeze,76f3710,final,0.419,0.000,0.126,0,0,808669,"outline 4,308 x 2,872 um from 52% of the L core; first try overflowed by 1 track in the south strip, which took the spare 16 um; flow's own slack; see signoff_pass.rst"
 signoff_first,c0c3a7f+,signoff,0.261,0.000,0.055,0,0,805969,"whole sign-off of the 4,260 x 2,840 um layout: structure, constrained and record failed; see signoff_first_pass.rst"
 signoff_pass,76f3710,signoff,0.367,0.000,0.076,0,0,808669,"whole sign-off with --record: SIGNOFF PASS; own checks 13 of 13; see signoff_pass.rst"
+signoff_second,5fd0efb,signoff,0.367,0.000,0.076,0,0,808669,"whole sign-off without --record: 29 passed, record failed on two new bench figures, since recorded with --only bench; see signoff_pass.rst"

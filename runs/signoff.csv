@@ -1,4 +1,6 @@
 name,figure,value
+aardwolf_advb,bench_bist_from_ns,43881
+aardwolf_advb,bench_bist_to_ns,118597
 aardwolf_advb,bench_line_cycles,1012
 aardwolf_advb,bench_power_from_ns,70858
 aardwolf_advb,bench_power_to_ns,219850

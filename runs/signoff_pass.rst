@@ -64,3 +64,19 @@ Six survived, within both bars (29 of 30 over all modules, 15 of 20 in control l
    reads.
 5. 101: a single-operation March element takes one more step with the same result. The specification
    gives no BIST length in cycles.
+
+Second whole run
+----------------
+
+A whole run without ``--record`` on commit ``5fd0efb`` judged the same layout, since ``make final`` found no
+changed input. Its design, bench, constraints and flow are those of the landing. Every figure repeated
+(setup +0.367 ns, hold +0.076 ns, 26.9 mW, 0.265%, 0 DRC markers), and 29 checks passed. ``record`` failed:
+
+::
+
+   FAIL  record       17 of 18 items passed
+           fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_bist_from_ns, bench_bist_to_ns
+   SIGNOFF FAIL aardwolf_advb (not signed off): 29 passed; failed: record
+
+The bench had begun to print the BIST power window after the first run. ``signoff run --only bench --record``
+wrote both figures to ``runs/signoff.csv``. No whole run was made after that record.

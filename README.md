@@ -44,20 +44,26 @@ layout is a black box in DRC and LVS.
 
 ## Status
 
-1. The level is signed off. The whole `signoff run` of commit `76f3710` gave `SIGNOFF PASS`: 29 checks
-   passed and 5 were not applicable (`frozen`, `rebuilt`, `levels`, `faults`, and `record`, which that run
-   wrote). Its report excerpts are in `runs/signoff_pass.rst`.
-2. The project's own checks passed on the same layout: `make own-checks` gave 13 passed, 0 failed
+1. The level is signed off. The whole `signoff run --record` of commit `76f3710` gave `SIGNOFF PASS`: 29
+   checks passed and 5 were not applicable (`frozen`, `rebuilt`, `levels`, `faults`, and `record`, which
+   that run wrote). Its report excerpts are in `runs/signoff_pass.rst`.
+2. A second whole run, of commit `5fd0efb`, whose design, bench, constraints and flow are those of this
+   landing, repeated every figure and passed the same 29 checks. Its `record` check failed only on two
+   figures that the bench had started to print since (`bench_bist_from_ns`, `bench_bist_to_ns`, the BIST
+   power window). `signoff run --only bench --record` then wrote them to `runs/signoff.csv`. No whole run
+   has been made since that record.
+3. The project's own checks passed on the same layout: `make own-checks` gave 13 passed, 0 failed
    (floorplan and scan, clock trunks, current density, IR drop with room for 125 C, scan flush, BIST on a
    stuck-at cell, four-state reset check, and each selftest).
-3. RTL freeze is declared at commit `fb8582f`. The RTL has not changed since. A later RTL change needs a
+4. RTL freeze is declared at commit `fb8582f`. The RTL has not changed since. A later RTL change needs a
    reason from a report, a review or a failing test.
-4. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
+5. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
    northeast quarter notched. It comes from the placed cell area at 52% utilisation of the L-shaped core.
-5. Power at the peak workload is 26.9 mW (typical corner, `test=sustained`), of which the clock takes
+6. Power at the peak workload is 26.9 mW (typical corner, `test=sustained`), of which the clock takes
    8.9 mW and the SRAMs 1.2 mW.
-6. CI runs `make ci` through `.ci/run`. It does not run DRC, LVS, routing or the whole sign-off, which
-   take about 45 minutes and run in `make signoff`.
+7. CI runs `make ci` through `.ci/run`. On a clean clone of commit `229543d` with an empty `HOME` it gave
+   `ci: 6 passed, 0 failed` in about 6 minutes. It does not run DRC, LVS, routing or the whole sign-off,
+   which take about 50 minutes and run in `make signoff`.
 
 Open points and known weaknesses:
 
