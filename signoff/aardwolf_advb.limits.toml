@@ -87,3 +87,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_line_cycles"
 max = 1024
+
+# Requirement 9: the outline is fixed at RTL freeze. 52% utilisation of the L core gives a 3:2 bounding box
+# of 4,308 x 2,872 um with its northeast quarter notched for the PCS.
+[[goal]]
+figure = "die_area_um2"
+max = 12372576
