@@ -38,7 +38,7 @@ signoff_early() {
 }
 
 mkdir -p build
-CI_SIGNOFF_GROUPS="${CI_SIGNOFF_GROUPS:-lock,design,bench,mutants}"
+CI_SIGNOFF_GROUPS="${CI_SIGNOFF_GROUPS:-lock,design,bench,coverage,mutants}"
 
 run_step model make -s model-test
 run_step signoff-groups signoff_groups
