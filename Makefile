@@ -46,8 +46,11 @@ OWN_CHECKS = floorplan-check floorplan-check-selftest clock-trunk-check clock-tr
   current-density current-density-selftest ir-check ir-check-selftest \
   scan-flush scan-flush-selftest bist-fault x-check x-check-selftest
 
+# SIGNOFF_FLAGS takes --record or --release for a recorded or a release run
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS)
 	scripts/own_checks.sh $(OWN_CHECKS)
 
 own-checks:
