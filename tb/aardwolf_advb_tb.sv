@@ -993,6 +993,152 @@ module aardwolf_advb_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // BIST length at the ports (interface, section BIST; specification, section Memory BIST)
+
+  // the last rising edge of each clock and the clock's period, in ps, from the bench's own clocks
+  longint link_edge_ps = 0;
+  longint link_edge_cycle = 0;
+  longint link_step_ps = 1;
+  longint pix_edge_ps = 0;
+  longint pix_step_ps = 1;
+
+  // the clk_axi edge, counted in clk_link cycles, at which s_axi_bvalid last rose
+  longint bresp_cycle = -1;
+  bit bvalid_before = 1'b0;
+
+  // through a variable: Verilator 5.046 takes $realtime * 1000.0 in whole ns
+  function automatic longint time_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic longint floor_div(longint value, longint divisor);
+    longint quotient;
+    quotient = value / divisor;
+    if (value % divisor != 0 && ((value < 0) != (divisor < 0))) quotient--;
+    return quotient;
+  endfunction
+
+  always @(posedge clk_link) begin : link_edges
+    longint now;
+    now = time_ps();
+    link_step_ps = now - link_edge_ps;
+    link_edge_ps = now;
+    link_edge_cycle = link_cycle;
+  end
+
+  always @(posedge clk_pix) begin : pix_edges
+    longint now;
+    now = time_ps();
+    pix_step_ps = now - pix_edge_ps;
+    pix_edge_ps = now;
+  end
+
+  // sampled half a clk_link cycle after the edge; every clk_axi edge is a clk_link edge
+  always @(negedge clk_link) begin : bresp_monitor
+    if (s_axi_bvalid === 1'b1 && !bvalid_before) bresp_cycle = clk_axi ? link_cycle : link_cycle - 1;
+    bvalid_before = (s_axi_bvalid === 1'b1);
+  end
+
+  // Cycles from the clk_link edge `edge_cycle` at which bist_req changes to the edge at which the
+  // BIST controller acts on the acknowledges: the request crosses two clk_pix flops, the ingest
+  // unit registers its acknowledge at the next clk_pix edge, the acknowledge crosses two clk_link
+  // flops, and the controller acts at the edge after. That is the third clk_link edge after the
+  // third clk_pix edge after `edge_cycle`. The clocks are periodic, so a later edge is known now.
+  // `clear` is 0 when a clk_pix edge meets a clk_link edge, where the order is not defined.
+  function automatic int bist_handshake(longint edge_cycle, output bit clear);
+    longint edge_ps;
+    longint pix_after;
+    longint ack_ps;
+    longint link_after;
+    edge_ps = link_edge_ps + (edge_cycle - link_edge_cycle) * link_step_ps;
+    pix_after = floor_div(edge_ps - pix_edge_ps, pix_step_ps) + 1;
+    ack_ps = pix_edge_ps + (pix_after + 2) * pix_step_ps;
+    link_after = floor_div(ack_ps - link_edge_ps, link_step_ps) + 1;
+    clear = ((edge_ps - pix_edge_ps) % pix_step_ps != 0) && ((ack_ps - link_edge_ps) % link_step_ps != 0);
+    return int'(link_edge_cycle + link_after + 2 - edge_cycle);
+  endfunction
+
+  // the same crossing followed edge by edge as the clocks run, to check the arithmetic above
+  task automatic follow_handshake(longint edge_cycle, output longint act_cycle);
+    while (link_cycle < edge_cycle) @(posedge clk_link);
+    repeat (3) @(posedge clk_pix);
+    repeat (3) @(posedge clk_link);
+    act_cycle = link_cycle;
+  endtask
+
+  // A read of BIST_STATUS whose address is accepted at the clk_axi edge `accept` (a clk_link
+  // cycle), driven on the bus directly so that its timing is exact; the queue must be empty.
+  // RREADY is high from the address on, so the next read can be accepted 6 cycles later.
+  task automatic bist_status_at(longint accept, output logic [31:0] data);
+    data = 32'hFFFFFFFF;
+    if (axi_completed != axi_issued) fail("timed BIST_STATUS read with AXI accesses queued");
+    while (link_cycle < accept - 2) @(posedge clk_axi);
+    if (link_cycle != accept - 2) begin
+      fail($sformatf("timed BIST_STATUS read for cycle %0d started too late, at cycle %0d", accept, link_cycle));
+      return;
+    end
+    #1.0;
+    s_axi_araddr = REG_BIST_STATUS;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    @(negedge clk_link);
+    @(negedge clk_link);
+    if (s_axi_arready !== 1'b1) fail($sformatf("ARREADY low for the timed BIST_STATUS read at cycle %0d", accept));
+    @(posedge clk_axi);
+    if (link_cycle != accept) fail($sformatf("timed BIST_STATUS read accepted at cycle %0d, planned %0d", link_cycle, accept));
+    read_outstanding = 1'b1;
+    #1.0;
+    s_axi_arvalid = 1'b0;
+    @(posedge clk_axi);
+    @(negedge clk_link);
+    if (s_axi_rvalid !== 1'b1) fail($sformatf("timed BIST_STATUS read at cycle %0d got no data one clk_axi cycle later", accept));
+    else if (s_axi_rresp !== 2'b00) fail($sformatf("timed BIST_STATUS read: RRESP %0d", s_axi_rresp));
+    data = s_axi_rdata;
+    @(posedge clk_axi);
+    read_outstanding = 1'b0;
+    #1.0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  // The write of 1 to BIST_CONTROL, accepted at the clk_axi edge `accept` (a clk_link cycle) and
+  // driven on the bus directly; its response rises one clk_axi cycle later. The queue must be empty.
+  task automatic bist_start_at(longint accept);
+    if (axi_completed != axi_issued) fail("timed BIST_CONTROL write with AXI accesses queued");
+    while (link_cycle < accept - 2) @(posedge clk_axi);
+    if (link_cycle != accept - 2) begin
+      fail($sformatf("timed BIST_CONTROL write for cycle %0d started too late, at cycle %0d", accept, link_cycle));
+      return;
+    end
+    #1.0;
+    s_axi_awaddr = REG_BIST_CONTROL;
+    s_axi_wdata = 32'h00000001;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    @(negedge clk_link);
+    @(negedge clk_link);
+    if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1) fail($sformatf("AWREADY or WREADY low for the timed BIST_CONTROL write at cycle %0d", accept));
+    @(posedge clk_axi);
+    write_outstanding = 1'b1;
+    #1.0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    @(posedge clk_axi);
+    @(negedge clk_link);
+    if (s_axi_bvalid !== 1'b1) fail($sformatf("timed BIST_CONTROL write at cycle %0d got no response one clk_axi cycle later", accept));
+    else if (s_axi_bresp !== 2'b00) fail($sformatf("timed BIST_CONTROL write: BRESP %0d", s_axi_bresp));
+    @(posedge clk_axi);
+    if (bresp_cycle != accept + 2) fail($sformatf("timed BIST_CONTROL write: response at cycle %0d, expected %0d", bresp_cycle, accept + 2));
+    write_outstanding = 1'b0;
+    #1.0;
+    s_axi_bready = 1'b0;
+    model_write(REG_BIST_CONTROL, 32'h00000001, 4'hF);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Reset
 
   function automatic void reset_falls();
@@ -2469,8 +2615,9 @@ module aardwolf_advb_tb;
     logic [31:0] status;
     longint start;
     int lines_before;
+    int length;
     realtime bist_start_ns;
-    watchdog_ns = 600000.0;
+    watchdog_ns = 800000.0;
     power_on_reset();
     check_id();
     set_identifiers();
@@ -2531,6 +2678,88 @@ module aardwolf_advb_tb;
       csr_expect(source_register(source, SRC_LINES_DROPPED), 0, $sformatf("LINES_DROPPED[%0d]", source), 32'h0000FFFF);
       csr_expect(source_register(source, SRC_LINES_POSTED), delivered_count[source] + flushed_count(source), $sformatf("LINES_POSTED[%0d]", source), 32'h0000FFFF);
     end
+
+    note("two BISTs with the link idle, each timed at the ports");
+    bist_length(1'b0, length);
+    $display("FIGURE bist_cycles %0d", length);
+    bist_length(1'b1, length);
+  endtask
+
+  // A BIST started with no line on the link, none queued and none being written sets done exactly
+  // L = H_rise + 57 + (the March cycles) + H_fall clk_link cycles after the clk_axi edge at which
+  // the starting write's s_axi_bvalid rises (specification, section Memory BIST). A BIST_STATUS
+  // read accepted D cycles after that edge shows busy for D < L and done for D >= L. D is even,
+  // since every clk_axi edge is a clk_link edge, and two reads are at least 6 cycles apart. The
+  // start is therefore chosen so that L is even, with reads at L (done) and L - 6 (busy), or odd
+  // (`odd` = 1), with reads at L - 1 (busy) and L + 5 (done). Together the two BISTs fail if the
+  // length is one cycle longer or shorter.
+  task automatic bist_length(bit odd, output int length);
+    logic [31:0] early_status;
+    logic [31:0] late_status;
+    longint accept;
+    longint start_edge;
+    longint request_fall;
+    longint act_cycle;
+    int rise;
+    int fall;
+    int early;
+    int late;
+    bit rise_clear;
+    bit fall_clear;
+    bit found;
+    axi_sync();
+    @(posedge clk_axi);
+    found = 1'b0;
+    for (int delay = 0; delay < 32 && !found; delay++) begin
+      // the write is accepted at `accept`, and its response rises one clk_axi cycle later
+      accept = link_cycle + 4 + 2 * delay;
+      start_edge = accept + 3;
+      rise = bist_handshake(start_edge, rise_clear);
+      request_fall = start_edge + rise + BIST_FIXED_CYCLES + bist_march_cycles();
+      fall = bist_handshake(request_fall, fall_clear);
+      length = rise + BIST_FIXED_CYCLES + bist_march_cycles() + fall;
+      found = rise_clear && fall_clear && (length % 2 == int'(odd));
+    end
+    if (!found) begin
+      fail($sformatf("bench: no BIST start within 32 clk_axi cycles gives a length of the wanted parity"));
+      return;
+    end
+    if (rise < BIST_HANDSHAKE_MIN || rise > BIST_HANDSHAKE_MAX || fall < BIST_HANDSHAKE_MIN || fall > BIST_HANDSHAKE_MAX) begin
+      fail($sformatf("bench: BIST handshakes of %0d and %0d cycles, outside %0d to %0d", rise, fall, BIST_HANDSHAKE_MIN, BIST_HANDSHAKE_MAX));
+    end
+    if (odd) begin
+      early = length - 1;
+      late = length + 5;
+    end else begin
+      late = length;
+      early = length - 6;
+    end
+    note($sformatf("BIST started with the link idle: handshakes %0d and %0d cycles, length %0d cycles; BIST_STATUS read at %0d and %0d",
+                   rise, fall, length, early, late));
+    bist_active = 1'b1;
+    model_bist_abort();
+    bist_start_at(accept);
+    fork
+      follow_handshake(request_fall, act_cycle);
+      begin
+        bist_status_at(accept + 2 + early, early_status);
+        bist_status_at(accept + 2 + late, late_status);
+      end
+    join
+    if (act_cycle != request_fall + fall) begin
+      fail($sformatf("bench: the clock arithmetic gives the acknowledges at cycle %0d, the clocks at cycle %0d", request_fall + fall, act_cycle));
+    end
+    if (early_status[2:0] !== 3'b001) begin
+      fail($sformatf("BIST_STATUS read %0d cycles after the start shows %03b, expected busy: the BIST ended early, its length is %0d cycles",
+                     early, early_status[2:0], length));
+    end
+    if (late_status[2:0] !== 3'b010) begin
+      fail($sformatf("BIST_STATUS read %0d cycles after the start shows %03b, expected done without fail: the BIST ended late, its length is %0d cycles",
+                     late, late_status[2:0], length));
+    end
+    csr_expect(REG_BIST_FAIL_MAP, 0, "BIST_FAIL_MAP");
+    bist_active = 1'b0;
+    hold_until = link_cycle + 50;
   endtask
 
   // lines posted and then discarded by a BIST still count as posted

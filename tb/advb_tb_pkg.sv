@@ -87,6 +87,27 @@ package advb_tb_pkg;
     return value;
   endfunction
 
+  // BIST length (specification, section Memory BIST): each March element steps through the
+  // 1,024 addresses, and a read-write element takes one step more, since it writes each address
+  // one step after reading it. Elements: w0, r0 w1, r1 w0, down r0 w1, down r1 w0, r0,
+  // checkerboard write, read, inverse write, read.
+  localparam int BIST_ADDRESSES = 1024;
+  localparam int BIST_ELEMENTS = 10;
+  localparam bit BIST_ELEMENT_RW [BIST_ELEMENTS] = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+  // from the first cycle with every acknowledge seen to bist_req falling: 31 more drain cycles,
+  // 9 flush, 4 quiet and 4 settle before the March elements, 5 settle and 4 quiet after them
+  localparam int BIST_FIXED_CYCLES = 31 + 9 + 4 + 4 + 5 + 4;
+  // the two crossings of bist_req, each 5 to 7 link cycles at the nominal clocks
+  localparam int BIST_HANDSHAKE_MIN = 5;
+  localparam int BIST_HANDSHAKE_MAX = 7;
+
+  function automatic int bist_march_cycles();
+    int cycles;
+    cycles = 0;
+    for (int element = 0; element < BIST_ELEMENTS; element++) cycles += BIST_ADDRESSES + int'(BIST_ELEMENT_RW[element]);
+    return cycles;
+  endfunction
+
   // line sizes in link cycles
   function automatic int line_words(int width);
     return width * 3 / 4;
