@@ -696,3 +696,23 @@ BIST
    set. ``BIST_FAIL_ADDR`` holds the lower macro index.
 5. ``LINK_ENABLE`` cleared during a BIST. The link stays idle after the BIST
    until you set it again.
+6. BIST length. Count ``clk_link`` cycles from the ``clk_axi`` edge at which
+   ``s_axi_bvalid`` of the write that starts the BIST rises. A read of
+   ``BIST_STATUS`` whose address is accepted *D* cycles after that edge
+   returns busy = 1 and done = 0 for *D* < *L*, and busy = 0 and done = 1 for
+   *D* >= *L*. ``STATUS.BIST_BUSY`` reads the same as busy. *D* is even,
+   since every ``clk_axi`` edge is a ``clk_link`` edge. When the BIST starts
+   with no line on the link, none queued and none being written,
+
+      *L* = *H*\ :sub:`rise` + 57 + *M* + *H*\ :sub:`fall`,
+
+      *M* = sum over the ten March elements of (1,024 + 1 if the element
+      reads and writes) = 10 x 1,024 + 4 = 10,244,
+
+   so *L* = *H*\ :sub:`rise` + 10,301 + *H*\ :sub:`fall`. *H*\ :sub:`rise`
+   and *H*\ :sub:`fall` are the two crossings of ``bist_req`` to
+   ``clk_pix`` and back, each 5, 6 or 7 cycles at the nominal clocks,
+   depending on the phase of ``clk_pix``. The clock edges that fix them and
+   the phases that make up the 57 cycles are given in *Aardwolf-ADVB
+   specification*, section Memory BIST. *L* is 10,311 to 10,315 cycles. A
+   line on the link or queued makes the BIST longer.

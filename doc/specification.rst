@@ -425,6 +425,18 @@ Slots
    robin, starting after the slot used last.
 2. If all three slots are full, the whole line is dropped, even if a slot
    frees during it, and it counts in ``LINES_DROPPED``.
+3. A line writes only into the slot it took, through port A. A line of *N*
+   words writes words 0 to *N* - 1, each once and in order. Its first pixel
+   writes nothing, and word 0 is written at its second pixel. A line that
+   ends short or is aborted by a BIST writes words 0 to *k* - 1 of these,
+   *k* < *N*. Outside a BIST nothing else is written into the slot, no word
+   past *N* - 1 and no word at the next line's ``sol`` or ``sof``, until the
+   slot is taken again by a later line. A dropped line writes nothing.
+4. The link reads words 0 to *N* - 1 of a posted slot, with *N* from the
+   line's own metadata, and no register reads a slot. A word written past
+   *N* - 1 of a posted line, or into a slot before a later line takes it,
+   therefore shows at no port or register: that line writes every word the
+   link will read. No check at the ports can see such a break of rule 3.
 
 Active height
 -------------
@@ -570,13 +582,84 @@ brings every slot to rest.
    0x55555555 and 0xAAAAAAAA by address parity, up read, up write the
    inverse, up read. That is 14 operations per address, 14,336 per macro.
 6. A read and a write never fall on one address in one cycle.
-7. After 4 cycles ``bist_en`` falls, and after 4 more ``bist_req`` falls.
-   The slot handshakes are at rest.
-8. ``BIST_STATUS`` shows done = 1 and fail = the OR of the per-macro fail
-   flags. ``BIST_BUSY`` returns to 0.
+7. 5 cycles after the last March step, when the last read has reached the
+   compare, ``bist_en`` falls, and after 4 more ``bist_req`` falls.
+8. When every ingest unit's acknowledge is seen low, the slot handshakes are
+   at rest. ``BIST_STATUS`` shows done = 1 and fail = the OR of the
+   per-macro fail flags. ``BIST_BUSY`` returns to 0.
 
 Video resumes at each enabled source's next ``sof``. The BIST must pass in
 simulation on the final netlist.
+
+BIST length
+-----------
+
+Each March element steps through the 1,024 addresses, one address per
+``clk_link`` cycle. A read-write element writes each address one step after
+it reads it, so it takes one step more, 1,025 cycles. A single-operation
+element takes 1,024. The ten elements, four read-write (r0 w1, r1 w0, down
+r0 w1, down r1 w0) and six single-operation (w0, r0 and the four
+checkerboard elements), take
+
+   sum over the elements of (1,024 + 1 if the element reads and writes)
+   = 10 x 1,024 + 4 = 10,244 cycles.
+
+The controller takes the start at the ``clk_link`` edge after the
+``clk_axi`` edge at which the starting write's ``s_axi_bvalid`` rises.
+``bist_req`` and ``BIST_BUSY`` rise at that edge. When the BIST starts with
+no line on the link, none queued and none being written or posted, its
+phases take these numbers of ``clk_link`` cycles, each ending at an edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Phase
+     - Cycles
+   * - ``bist_req`` crosses to every ingest unit and its acknowledge back
+       (step 2); the drain's first cycle ends it
+     - *H*\ :sub:`rise`
+   * - The rest of the drain: every acknowledge seen and the builder idle for
+       32 cycles in all
+     - 31
+   * - Flush: 8 cycles for late full flags, then one with the poster idle
+       (step 3)
+     - 9
+   * - Enables held low; ``bist_en`` rises at its end (step 4)
+     - 4
+   * - Settle before the first element (step 5)
+     - 4
+   * - The March elements
+     - 10,244
+   * - Settle after the last step; ``bist_en`` falls at its end (step 7)
+     - 5
+   * - Enables held low; ``bist_req`` falls at its end (step 7)
+     - 4
+   * - ``bist_req`` low crosses to every ingest unit and its acknowledge
+       back; done rises and ``BIST_BUSY`` falls at its end (step 8)
+     - *H*\ :sub:`fall`
+
+The BIST's length is therefore
+
+   *L* = *H*\ :sub:`rise` + 57 + 10,244 + *H*\ :sub:`fall`
+   = *H*\ :sub:`rise` + 10,301 + *H*\ :sub:`fall` cycles.
+
+A handshake *H* counts the ``clk_link`` cycles from the edge at which
+``bist_req`` changes to the edge at which the controller acts on the
+acknowledges. The request crosses two ``clk_pix`` flops, the ingest unit
+registers its acknowledge at the next ``clk_pix`` edge, the acknowledge
+crosses two ``clk_link`` flops, and the controller acts at the next
+``clk_link`` edge. The controller therefore acts at the third rising
+``clk_link`` edge after the third rising ``clk_pix`` edge after the edge at
+which ``bist_req`` changed. At the nominal clocks the third ``clk_pix`` edge
+comes 2.86 to 4.29 ``clk_link`` cycles after that edge, so *H* is 5, 6 or 7
+cycles, depending on the phase of ``clk_pix``, and *L* is 10,311 to 10,315
+cycles. What the ports show of this is given in *Aardwolf-ADVB interface*,
+section Requests that meet, BIST.
+
+A line on the link, queued or being posted makes the BIST longer: the drain
+counts its 32 cycles only while the builder is idle, and the flush waits
+until the poster is idle.
 
 
 Test
@@ -842,6 +925,13 @@ Verification
 6. ``rst_n`` is tested in mid-traffic, at the minimum length, from a random
    start state, in each cycle of a transfer between clocks, and with an
    access in the first cycle after reset ends.
+7. The run ``test=mbist`` starts two BISTs with the link idle, at starts
+   chosen so that one length *L* (section Memory BIST, BIST length) is even
+   and the other odd. With *L* even it reads ``BIST_STATUS`` at *D* = *L*,
+   expecting done, and at *L* - 6, expecting busy. With *L* odd it reads at
+   *L* - 1, expecting busy, and at *L* + 5, expecting done. A BIST one cycle
+   longer or shorter than *L* fails. The run prints
+   ``FIGURE bist_cycles N``, the first BIST's *L*.
 
 
 Review cases
