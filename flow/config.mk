@@ -153,6 +153,12 @@ CONGESTION_SCALE = 2
 ECO_HOLD_FLOOR = 0.06
 
 # Hand-off views
+# Layers that the abstract obstructs over the L. TopMetal2 is the chip's; the supply taps there are pins.
+ABSTRACT_OBSTRUCTED_LAYERS = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2
+ABSTRACT_FREE_LAYERS = TopMetal2
+# Capacitance of the max and min RC corners against the nominal rules (RCX_RULES). The factors are the
+# spread of the kit's max and min extraction sets, as sign-off applies it to these rules; resistance stays.
+RC_CORNER_SCALE = max=1.12 nom=1 min=0.88
 KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
 GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_sram/gds/$(SRAM_NAME).gds
 # The SRAM's GDS refers to bit-cell array cells that are empty in the kit.

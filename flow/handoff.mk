@@ -2,33 +2,58 @@
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_SCRIPT = $(FLOW_DIR)/handoff.tcl
-HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SPEF_CORNER_SCRIPT = $(FLOW_DIR)/spef_corner.py
 FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_TOP).v
 FINAL_SPEF = $(FINAL_DIR)/$(DESIGN_TOP).spef
-MODE_SDCS = $(SDC_FILE) $(foreach entry,$(TEST_MODE_SDCS),$(lastword $(subst =, ,$(entry))))
 
-# Kit views by corner
-# The SRAM has no -40 C view; its -55 C view serves the fast corner.
+# Modes and their constraints
+HANDOFF_MODES = $(MAIN_MODE) $(foreach entry,$(TEST_MODE_SDCS),$(firstword $(subst =, ,$(entry))))
+mode_sdc = $(if $(filter $(MAIN_MODE),$(1)),$(SDC_FILE),$(lastword $(subst =, ,$(filter $(1)=%,$(TEST_MODE_SDCS)))))
+MODE_SDCS = $(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,$(mode)))
+
+# Corners, their kit views and their parasitics
+# The SRAM has no -40 C view; its -55 C view serves the fast corner. Each corner's SPEF is the nominal
+# extraction with every capacitance scaled by the corner's factor (RC_CORNER_SCALE in the flow settings).
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SRAM_CORNER_slow_1p08V_125C = slow_1p08V_125C
 SRAM_CORNER_typ_1p20V_25C = typ_1p20V_25C
 SRAM_CORNER_fast_1p32V_m40C = fast_1p32V_m55C
+RC_CORNER_slow_1p08V_125C = max
+RC_CORNER_typ_1p20V_25C = nom
+RC_CORNER_fast_1p32V_m40C = min
 corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_NAME)_$(SRAM_CORNER_$(1)).lib
+corner_scale = $(lastword $(subst =, ,$(filter $(RC_CORNER_$(1))=%,$(RC_CORNER_SCALE))))
 
 # Hand-off files
 HANDOFF_LEF = $(HANDOFF_DIR)/$(DESIGN_TOP).lef
-HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
-HANDOFF_TIMING_SDC = $(HANDOFF_DIR)/$(DESIGN_TOP).timing.sdc
-HANDOFF_FINAL_COPIES = $(addprefix $(HANDOFF_DIR)/,$(notdir $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF)))
+HANDOFF_OUTLINE = $(HANDOFF_DIR)/$(DESIGN_TOP).outline.def
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef)
+HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
+HANDOFF_TIMING_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(DESIGN_TOP).$(mode).timing.sdc)
+HANDOFF_FINAL_COPIES = $(addprefix $(HANDOFF_DIR)/,$(notdir $(FINAL_GDS) $(FINAL_NETLIST)))
 HANDOFF_SDC_COPIES = $(addprefix $(HANDOFF_DIR)/,$(notdir $(MODE_SDCS)))
 HANDOFF_CHECK = $(HANDOFF_DIR)/check.log
 
-# Run one session of the hand-off script with its log
+# Power-grid reports
+# Targets named here write their reports into HANDOFF_GRID_DIR and join the hand-off.
+HANDOFF_GRID_DIR = $(HANDOFF_DIR)/grid
+HANDOFF_GRID_TARGETS ?=
+
+# Sessions of the hand-off script, in the layout tool and in OpenROAD, with the settings that they read
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) FINAL_DB=$(FINAL_DB) ABSTRACT_OBSTRUCTED_LAYERS='$(ABSTRACT_OBSTRUCTED_LAYERS)' \
+  ABSTRACT_FREE_LAYERS='$(ABSTRACT_FREE_LAYERS)' HANDOFF_MODES='$(HANDOFF_MODES)' HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+  HANDOFF_SCALES='$(foreach corner,$(HANDOFF_CORNERS),$(call corner_scale,$(corner)))'
+HANDOFF_RUN = $(HANDOFF_ENV) $(PNR_RUN) $(HANDOFF_SCRIPT)
+HANDOFF_VIEWER_RUN = $(HANDOFF_ENV) $(VIEWER_RUN) $(HANDOFF_SCRIPT)
+
+# Run one step of the hand-off with its log: $(call run_handoff,LOG,COMMAND)
 define run_handoff
-	@mkdir -p $(HANDOFF_LOGS)
+	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK)
 	@echo "Running $(1)"
 	@start=$$(date +%s); \
-	if HANDOFF_VIEW=$(1) HANDOFF_DIR=$(HANDOFF_DIR) FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_SPEF) $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1; then \
+	if $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1; then \
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_LOGS)/$(1).log; \
 	else \
 	  tail -30 $(HANDOFF_LOGS)/$(1).log; echo "$(1) failed, see $(HANDOFF_LOGS)/$(1).log"; exit 1; \
@@ -36,21 +61,30 @@ define run_handoff
 endef
 
 .PHONY: handoff
-handoff: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_FINAL_COPIES) $(HANDOFF_SDC_COPIES) $(HANDOFF_CHECK)
+handoff: $(HANDOFF_LEF) $(HANDOFF_OUTLINE) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_FINAL_COPIES) $(HANDOFF_SDC_COPIES) \
+  $(HANDOFF_CHECK) $(HANDOFF_GRID_TARGETS)
 
-# Functional constraints without port drivers
-$(HANDOFF_TIMING_SDC): $(SDC_FILE) $(HANDOFF_SCRIPT)
-	$(call run_handoff,sdc,$(PNR_RUN) $(HANDOFF_SCRIPT))
+# Abstract and L outline
+$(HANDOFF_LEF) $(HANDOFF_OUTLINE) &: $(FINAL_GDS) $(HANDOFF_SCRIPT)
+	$(call run_handoff,lef,HANDOFF_VIEW=lef $(HANDOFF_RUN))
 
-# Abstract, checked against the layout
-$(HANDOFF_LEF): $(FINAL_GDS) $(HANDOFF_SCRIPT)
-	$(call run_handoff,lef,$(PNR_RUN) $(HANDOFF_SCRIPT))
+# Parasitics of one corner
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(FINAL_GDS) $(SPEF_CORNER_SCRIPT)
+	$(call run_handoff,spef_$*,python3 $(SPEF_CORNER_SCRIPT) $(call corner_scale,$*) $(FINAL_SPEF) $@)
 
-# Timing view of one corner, in a session of its own
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_GDS) $(HANDOFF_TIMING_SDC) $(HANDOFF_SCRIPT)
-	$(call run_handoff,$*,HANDOFF_LIBS='$(call corner_libs,$*)' $(PNR_RUN) $(HANDOFF_SCRIPT))
+# Constraints of one mode without port drivers
+$(HANDOFF_WORK)/$(DESIGN_TOP).%.timing.sdc: $(MODE_SDCS) $(HANDOFF_SCRIPT)
+	$(call run_handoff,sdc_$*,HANDOFF_VIEW=sdc HANDOFF_SDC=$(call mode_sdc,$*) HANDOFF_TIMING_SDC=$@ $(HANDOFF_RUN))
 
-# Copy the layout, netlist and parasitics, which the final stage writes together
+# Timing view of one mode at one corner, in a session of its own
+define timing_view
+$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_$(2).lib: $(FINAL_GDS) $(HANDOFF_WORK)/$(DESIGN_TOP).$(1).timing.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_$(2).spef $(HANDOFF_SCRIPT)
+	$$(call run_handoff,$(1)_$(2),HANDOFF_VIEW=timing HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS='$(call corner_libs,$(2))' \
+	  HANDOFF_TIMING_SDC=$(HANDOFF_WORK)/$(DESIGN_TOP).$(1).timing.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(2).spef $(HANDOFF_RUN))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+
+# Copy the layout and netlist, which the final stage writes together
 $(HANDOFF_FINAL_COPIES): $(FINAL_GDS)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/$(notdir $@) $@
@@ -60,7 +94,11 @@ $(HANDOFF_SDC_COPIES): $(HANDOFF_DIR)/%: $(dir $(SDC_FILE))%
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# Read the timing views in OpenROAD itself and compare their pins with the abstract's
-$(HANDOFF_CHECK): $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SCRIPT)
-	$(call run_handoff,check,HANDOFF_LIBS='$(HANDOFF_LIBS)' $(VIEWER_RUN) $(HANDOFF_SCRIPT))
-	@cp $(HANDOFF_LOGS)/check.log $@
+# Check the abstract and outline against the layout, then every view against the abstract, the netlist and
+# each other. OpenROAD reads the views, as the chip's tools will.
+$(HANDOFF_CHECK): $(HANDOFF_LEF) $(HANDOFF_OUTLINE) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_FINAL_COPIES) $(HANDOFF_SDC_COPIES) \
+  $(HANDOFF_SCRIPT)
+	@rm -f $@
+	$(call run_handoff,abstract,HANDOFF_VIEW=abstract $(HANDOFF_RUN))
+	$(call run_handoff,check,HANDOFF_VIEW=check $(HANDOFF_VIEWER_RUN))
+	@cat $(HANDOFF_LOGS)/abstract.log $(HANDOFF_LOGS)/check.log > $@
