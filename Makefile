@@ -21,7 +21,7 @@ help:
 	@echo "make ci          checks that CI runs on every landing"
 	@echo "make signoff     the flow to GDS, the whole sign-off run and the project's own checks"
 	@echo "make synth | floorplan | place | cts | route | final   flow stages (flow/flow.mk)"
-	@echo "make handoff     GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC"
+	@echo "make handoff     GDS, abstract LEF and L outline, Liberty per mode and corner, netlist, SPEF per corner and SDC"
 	@echo "make own-checks  the project's own checks on the final layout and netlist"
 
 # reference model
@@ -44,7 +44,7 @@ ci:
 # checks that the sign-off command does not make; the power checks read its run
 OWN_CHECKS = floorplan-check floorplan-check-selftest clock-trunk-check clock-trunk-check-selftest \
   current-density current-density-selftest ir-check ir-check-selftest \
-  scan-flush scan-flush-selftest bist-fault x-check x-check-selftest
+  scan-flush scan-flush-selftest bist-fault x-check x-check-selftest tm2-spacing-selftest handoff-check-selftest
 
 signoff: final
 	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS)

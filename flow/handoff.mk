@@ -42,11 +42,11 @@ HANDOFF_GRID_DIR = $(HANDOFF_DIR)/grid
 HANDOFF_GRID_TARGETS ?=
 
 # Sessions of the hand-off script, in the layout tool and in OpenROAD, with the settings that they read
-HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) FINAL_DB=$(FINAL_DB) ABSTRACT_OBSTRUCTED_LAYERS='$(ABSTRACT_OBSTRUCTED_LAYERS)' \
+HANDOFF_ENV = FINAL_DB=$(FINAL_DB) ABSTRACT_OBSTRUCTED_LAYERS='$(ABSTRACT_OBSTRUCTED_LAYERS)' \
   ABSTRACT_FREE_LAYERS='$(ABSTRACT_FREE_LAYERS)' HANDOFF_MODES='$(HANDOFF_MODES)' HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
   HANDOFF_SCALES='$(foreach corner,$(HANDOFF_CORNERS),$(call corner_scale,$(corner)))'
-HANDOFF_RUN = $(HANDOFF_ENV) $(PNR_RUN) $(HANDOFF_SCRIPT)
-HANDOFF_VIEWER_RUN = $(HANDOFF_ENV) $(VIEWER_RUN) $(HANDOFF_SCRIPT)
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_ENV) $(PNR_RUN) $(HANDOFF_SCRIPT)
+HANDOFF_VIEWER_RUN = HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_ENV) $(VIEWER_RUN) $(HANDOFF_SCRIPT)
 
 # Run one step of the hand-off with its log: $(call run_handoff,LOG,COMMAND)
 define run_handoff
@@ -60,7 +60,7 @@ define run_handoff
 	fi
 endef
 
-.PHONY: handoff
+.PHONY: handoff handoff-check-selftest
 handoff: $(HANDOFF_LEF) $(HANDOFF_OUTLINE) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_FINAL_COPIES) $(HANDOFF_SDC_COPIES) \
   $(HANDOFF_CHECK) $(HANDOFF_GRID_TARGETS)
 
@@ -102,3 +102,11 @@ $(HANDOFF_CHECK): $(HANDOFF_LEF) $(HANDOFF_OUTLINE) $(HANDOFF_LIBS) $(HANDOFF_SP
 	$(call run_handoff,abstract,HANDOFF_VIEW=abstract $(HANDOFF_RUN))
 	$(call run_handoff,check,HANDOFF_VIEW=check $(HANDOFF_VIEWER_RUN))
 	@cat $(HANDOFF_LOGS)/abstract.log $(HANDOFF_LOGS)/check.log > $@
+
+# Show the check failing on copies of the views with one fault each
+HANDOFF_SELFTEST_DIR = $(HANDOFF_DIR)_selftest
+
+handoff-check-selftest: $(HANDOFF_CHECK)
+	@python3 tests/handoff_check/selftest.py $(HANDOFF_DIR) $(HANDOFF_SELFTEST_DIR) \
+	  "HANDOFF_VIEW=abstract $(HANDOFF_ENV) $(PNR_RUN) $(abspath $(HANDOFF_SCRIPT))" \
+	  "HANDOFF_VIEW=check $(HANDOFF_ENV) $(VIEWER_RUN) $(abspath $(HANDOFF_SCRIPT))"

@@ -21,7 +21,8 @@ TRUNK_CHECK_SETTINGS = TECH_LEF CELL_LEF SRAM_LEF TRUNK_CLOCKS TRUNK_NDR_LAYERS 
 TRUNK_CHECK_ENV = $(foreach name,$(TRUNK_CHECK_SETTINGS),$(name)='$($(name))')
 TRUNK_CHECK = scripts/check_clock_trunk.tcl
 
-.PHONY: current-density current-density-selftest ir-check ir-check-selftest clock-trunk-check clock-trunk-check-selftest
+.PHONY: current-density current-density-selftest ir-check ir-check-selftest clock-trunk-check clock-trunk-check-selftest \
+  tm2-spacing-selftest
 
 $(POWER_CHECKS_DIR):
 	mkdir -p $@
@@ -56,3 +57,8 @@ clock-trunk-check: | $(POWER_CHECKS_DIR)
 clock-trunk-check-selftest: | $(POWER_CHECKS_DIR)
 	@$(TRUNK_CHECK_ENV) python3 tests/clock_trunk/selftest.py $(TRUNK_CHECK_INPUT) $(POWER_CHECKS_DIR)/clock_trunk_selftest \
 	  $(PNR_RUN) $(TRUNK_CHECK)
+
+# Show the power grid's TopMetal2 spacing check stopping a floorplan whose tap bars stand too close
+# The floorplan runs into a scratch folder; the flow's own stages are untouched.
+tm2-spacing-selftest: $(SYNTH_NETLIST) | $(POWER_CHECKS_DIR)
+	@python3 tests/tm2_spacing/selftest.py $(SYNTH_NETLIST) $(POWER_CHECKS_DIR)/tm2_spacing_selftest $(PNR_RUN) $(FLOW_DIR)/floorplan.tcl
