@@ -36,6 +36,12 @@ HANDOFF_FINAL_COPIES = $(addprefix $(HANDOFF_DIR)/,$(notdir $(FINAL_GDS) $(FINAL
 HANDOFF_SDC_COPIES = $(addprefix $(HANDOFF_DIR)/,$(notdir $(MODE_SDCS)))
 HANDOFF_CHECK = $(HANDOFF_DIR)/check.log
 
+# Final layout that the hand-off reads
+# The hand-off takes the final layout as it stands and never rebuilds it, so that its views are those of the
+# layout that sign-off read, whatever settings or thread count make is given now. Run make final first.
+HANDOFF_LAYOUT = $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF)
+HANDOFF_LAYOUT_STAMP = $(HANDOFF_WORK)/final.sha256
+
 # Power-grid reports
 # Targets named here write their reports into HANDOFF_GRID_DIR and join the hand-off.
 HANDOFF_GRID_DIR = $(HANDOFF_DIR)/grid
@@ -64,12 +70,18 @@ endef
 handoff: $(HANDOFF_LEF) $(HANDOFF_OUTLINE) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_FINAL_COPIES) $(HANDOFF_SDC_COPIES) \
   $(HANDOFF_CHECK) $(HANDOFF_GRID_TARGETS)
 
+# Content stamp of the final layout
+$(HANDOFF_LAYOUT_STAMP): FORCE
+	@mkdir -p $(HANDOFF_WORK)
+	@sha256sum $(HANDOFF_LAYOUT) > $@.new || { rm -f $@.new; echo "handoff: the final layout is incomplete; run make final first"; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): final layout changed"; fi
+
 # Abstract and L outline
-$(HANDOFF_LEF) $(HANDOFF_OUTLINE) &: $(FINAL_GDS) $(HANDOFF_SCRIPT)
+$(HANDOFF_LEF) $(HANDOFF_OUTLINE) &: $(HANDOFF_LAYOUT_STAMP) $(HANDOFF_SCRIPT)
 	$(call run_handoff,lef,HANDOFF_VIEW=lef $(HANDOFF_RUN))
 
 # Parasitics of one corner
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(FINAL_GDS) $(SPEF_CORNER_SCRIPT)
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(HANDOFF_LAYOUT_STAMP) $(SPEF_CORNER_SCRIPT)
 	$(call run_handoff,spef_$*,python3 $(SPEF_CORNER_SCRIPT) $(call corner_scale,$*) $(FINAL_SPEF) $@)
 
 # Constraints of one mode without port drivers
@@ -78,14 +90,14 @@ $(HANDOFF_WORK)/$(DESIGN_TOP).%.timing.sdc: $(MODE_SDCS) $(HANDOFF_SCRIPT)
 
 # Timing view of one mode at one corner, in a session of its own
 define timing_view
-$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_$(2).lib: $(FINAL_GDS) $(HANDOFF_WORK)/$(DESIGN_TOP).$(1).timing.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_$(2).spef $(HANDOFF_SCRIPT)
+$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_$(2).lib: $(HANDOFF_LAYOUT_STAMP) $(HANDOFF_WORK)/$(DESIGN_TOP).$(1).timing.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_$(2).spef $(HANDOFF_SCRIPT)
 	$$(call run_handoff,$(1)_$(2),HANDOFF_VIEW=timing HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS='$(call corner_libs,$(2))' \
 	  HANDOFF_TIMING_SDC=$(HANDOFF_WORK)/$(DESIGN_TOP).$(1).timing.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(2).spef $(HANDOFF_RUN))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
 
 # Copy the layout and netlist, which the final stage writes together
-$(HANDOFF_FINAL_COPIES): $(FINAL_GDS)
+$(HANDOFF_FINAL_COPIES): $(HANDOFF_LAYOUT_STAMP)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/$(notdir $@) $@
 
