@@ -3,34 +3,207 @@ Aardwolf-ADVB integration notes
 =================================
 
 Aardwolf-ADVB is placed in the chip as one hard block with an L-shaped
-outline. The SerDes PCS fills the block's notch, at the die edge by its
-bumps. The capture front end sits against the block's west edge, and the
-AXI fabric is reached from its south edge, across the die. These notes give
-what the chip must provide to the block, and what it gets back.
+outline. The SerDes PCS sits in the block's notch, at the die edge by its
+bumps. The capture front end sits against the block's west edge, and the AXI
+fabric is reached from its south edge, across the die. These notes give what
+the chip must provide to the block, and what it gets back.
 
-The outline, the notch and the pin edges are given in *Aardwolf-ADVB
-specification*, section Floorplan. Every port, with its clock, edge and
-budget, is given in *Aardwolf-ADVB interface*, section Ports. The outline is
-an estimate until RTL freeze. From then on the block's LEF is the reference
-for its outline, pins and blockages.
+Every port, with its clock, edge, driver and load, is given in
+*Aardwolf-ADVB interface*, section Ports. Figures below come from two runs on
+the same final layout. The hand-off run is ``make handoff`` of commit
+``4bc8cc2`` after ``make final`` in an empty build folder. The sign-off run is
+the whole ``signoff run`` of commit ``76f3710``. Both are recorded in
+``runs/``.
 
 
-Placement
-=========
+Hand-off views
+==============
 
-1. The PCS sits in the notch. The block has no cell, row, wire or pin there.
-2. The block's PCS pins and ``clk_link`` lie on the notch's inner edges. Keep
-   the PCS's own pins facing them, so that the wires fit the PCS output
-   budget.
+``make final`` builds the layout, and ``make handoff`` then writes these views
+of it into ``build/handoff``. The hand-off reads the final layout as it stands
+and never rebuilds it, so you must run ``make final`` (or ``make signoff``)
+first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``aardwolf_advb.gds``
+     - The block's layout, with the cells and SRAM macros merged
+   * - ``aardwolf_advb.lef``
+     - Abstract: outline, pins, the L on the ``OVERLAP`` layer, obstructions
+   * - ``aardwolf_advb.outline.def``
+     - The L outline as the ``DIEAREA`` of a DEF, in the block's coordinates
+   * - ``aardwolf_advb.v``
+     - The final netlist, with scan stitched
+   * - ``aardwolf_advb_MODE_CORNER.lib``
+     - Timing view of one mode (func, shift, bist) at one corner
+       (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``)
+   * - ``aardwolf_advb_CORNER.spef``
+     - Parasitics of the routed layout at one corner
+   * - ``aardwolf_advb.MODE.sdc``
+     - The block's constraints of each mode, as sign-off read them. They take
+       the port budgets from the sign-off command's helper
+       ``at_mean_arrival``, which they source from the path in
+       ``SIGNOFF_SDC_HELPER``
+   * - ``grid/``
+     - Power-grid reports: static IR drop per rail and current density in
+       every supply wire and via, at 1.25 times the peak workload's power
+   * - ``check.log``
+     - The hand-off's own check of the views against the layout and each
+       other
+
+The power-grid reports are written by their own target, which
+``HANDOFF_GRID_TARGETS`` in ``flow/handoff.mk`` names. The hand-off run did
+not include them yet.
+
+The check fails, and ``check.log`` is not written, when a view is missing, when
+the abstract or the outline differs from the layout, when a view's pins differ
+from the netlist's ports, when a view belongs to another corner or its
+clock-to-output delays do not rise from fast to slow, or when a SPEF is not
+the nominal one scaled by its corner's factor.
+
+The run takes about 2 minutes with 6 threads. ``make -j3 handoff THREADS=2``
+runs three views at a time in about 1 minute.
+
+
+Outline and placement
+=====================
+
+The block's bounding box is 4,308 x 2,872 um. The notch is the rectangle from
+(2,153.76, 1,436) to (4,308, 2,872) um in the block's coordinates, and the L
+is the rest. The block has no cell, wire, pin or supply shape in the notch.
+
+The abstract says this in two ways. Its ``OVERLAP`` layer holds the two arms of
+the L, the long arm from (0, 0) to (4,308, 1,436) um and the short arm from
+(0, 1,436) to (2,153.76, 2,872) um, so that a tool that reads overlap shapes
+lets another macro into the notch. Its obstructions are the same two arms on
+every layer that the block uses, and none lies in the notch. If your floorplan
+does not read overlap shapes, read the L from ``aardwolf_advb.outline.def``.
+
+1. Place the PCS in the notch with a fixed placement status, by its
+   coordinates. A macro placer that takes the block's bounding box as its
+   footprint will not put it there. Keep the PCS inside the notch rectangle.
+2. The block's PCS pins are on the notch's lower edge (``pcs_txk`` and
+   ``pcs_txd`` on Metal2, x = 2,173.8 to 2,325.2 um), and ``clk_link`` is on
+   its west edge (Metal3, y = 1,464.5 um). Leave the chip's wires from the
+   PCS room to reach them, and keep the PCS's own pins facing them, so that
+   the wires fit the PCS output budget.
 3. The capture front end must sit against the west edge. The pixel input
-   budget assumes the front end's registers are adjacent.
-4. The AXI fabric's wires reach the south edge's west half. The AXI budget
-   assumes a path across the die. ``clk_axi``, ``rst_n`` and the test pins
-   sit beside the AXI pins on the south edge.
-5. The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for
-   its grid. Route nothing of the chip over the block on those layers.
-   TopMetal2 over the block is the chip's, apart from the block's supply
-   taps.
+   budget assumes that its registers are adjacent.
+4. The AXI fabric's wires reach the south edge's west half (x = 806 to
+   1,265 um). ``clk_axi``, ``rst_n`` and the test pins sit beside the AXI
+   pins, from x = 1,264 to 1,347 um.
+
+
+Routing over the block
+======================
+
+Over the L, Metal1 to TopMetal1 and the cuts up to TopVia2 are the block's.
+Route nothing of the chip there. The block routes its signals on Metal1 to
+Metal5 and its grid on Metal5 and TopMetal1. TopMetal2 over the block is the
+chip's, except at the ten supply taps, and the notch is the chip's on every
+layer.
+
+Where the chip's TopMetal2 crosses the block, keep it off the taps of the other
+net and observe the kit's rule TM2.bR. Two TopMetal2 lines that run side by
+side for more than 50 um must stay 5 um apart where either is wider than
+5 um. Every tap is 10 um wide, so the rule holds for every chip line that runs
+beside a tap for more than 50 um. The two bars of one tap are 10 um apart, so
+a chip strap that joins a tap must stay inside that tap's bar where it runs
+beside the other net's bar, or keep 5 um from it.
+
+
+Supply taps
+===========
+
+``VDD`` and ``VSS`` each enter at five TopMetal2 taps, four along the long
+arm's centre line and one at the centre of the short arm. At each tap the
+``VDD`` bar lies 10 um north of the ``VSS`` bar. The taps are the block's
+supply pins in the abstract. Positions and sizes are those of the hand-off
+run's abstract check. The currents come from the power-grid reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 24 24 16 18
+
+   * - Tap
+     - Net
+     - x (um)
+     - y (um)
+     - Size (um)
+     - Current at 1.25 x peak (mA)
+   * - 1
+     - VDD
+     - 513.33 to 594.33
+     - 721.31 to 731.31
+     - 81 x 10
+     -
+   * - 1
+     - VSS
+     - 475.83 to 556.83
+     - 701.31 to 711.31
+     - 81 x 10
+     -
+   * - 2
+     - VDD
+     - 1,563.33 to 1,644.33
+     - 721.31 to 731.31
+     - 81 x 10
+     -
+   * - 2
+     - VSS
+     - 1,600.83 to 1,681.83
+     - 701.31 to 711.31
+     - 81 x 10
+     -
+   * - 3
+     - VDD
+     - 2,613.33 to 2,694.33
+     - 721.31 to 731.31
+     - 81 x 10
+     -
+   * - 3
+     - VSS
+     - 2,650.83 to 2,731.83
+     - 701.31 to 711.31
+     - 81 x 10
+     -
+   * - 4
+     - VDD
+     - 3,738.33 to 3,819.33
+     - 721.31 to 731.31
+     - 81 x 10
+     -
+   * - 4
+     - VSS
+     - 3,700.83 to 3,781.83
+     - 701.31 to 711.31
+     - 81 x 10
+     -
+   * - 5 (short arm)
+     - VDD
+     - 1,038.33 to 1,119.33
+     - 2,144.48 to 2,154.48
+     - 81 x 10
+     -
+   * - 5 (short arm)
+     - VSS
+     - 1,000.83 to 1,081.83
+     - 2,124.48 to 2,134.48
+     - 81 x 10
+     -
+
+1. Connect every tap. The short arm's single tap carries that arm's whole
+   current.
+2. The block's IR-drop limit covers the drop from its taps to its cells. The
+   drop in the chip's grid up to the taps adds to it, so the chip's budget
+   must leave the block its share.
+3. Power in each mode, and the workloads that set it, are given in
+   *Aardwolf-ADVB specification*, section Power. The at-speed BIST case is
+   reported beside the functional peak as information.
 
 
 Clocks
@@ -40,49 +213,234 @@ Clocks
 2. ``clk_pix`` comes from the capture front end. It is asynchronous to the
    other two clocks.
 3. ``clk_axi`` is ``clk_link`` divided by 2 in the chip's clock unit, and it
-   must be the same net that clocks the AXI fabric. The block then sees the
-   same ``clk_axi`` edges as the fabric. Do not give the block a divider of
-   its own, or a second divider for the fabric.
-4. ``clk_axi`` and ``clk_link`` must arrive at the block's ports with their
-   rising edges within 0.3 ns of each other, in either direction, at every
-   corner. The block's timing holds only within that limit.
-5. In your chip SDC, declare ``clk_axi`` as a clock generated from
-   ``clk_link`` divided by 2, so that paths between the two stay timed.
-6. In scan shift the tester drives all three clock ports at 25 MHz.
+   must be the same net that clocks the AXI fabric. Do not give the block a
+   divider of its own. In your SDC, declare ``clk_axi`` as a clock generated
+   from ``clk_link`` divided by 2, so that paths between the two stay timed.
+4. ``clk_axi`` and ``clk_link`` must reach the block's ports with their rising
+   edges within 0.3 ns of each other, in either direction, at every corner.
+   This is an integration limit. The block's timing holds only within it.
+5. In scan shift the tester drives all three clock ports at 25 MHz, with
+   ``clk_axi`` in phase with ``clk_link``.
+
+The block's trees are built. The table gives each clock's arrival at the
+block's flops, from its port, in the hand-off run. The port is undriven there,
+and the arrivals carry the constraints' 5% derate, early and late. They are
+the same in all three modes. The sign-off run, which drives each clock port
+by an ``sg13g2_buf_8``, read mean arrivals 0.04 to 0.12 ns later (see the run
+record of the hand-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - Clock
+     - Corner
+     - Flops
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+   * - ``clk_link``
+     - slow_1p08V_125C
+     - 3,420
+     - 1.282
+     - 1.444
+     - 1.605
+   * - ``clk_link``
+     - typ_1p20V_25C
+     - 3,420
+     - 0.801
+     - 0.895
+     - 0.994
+   * - ``clk_link``
+     - fast_1p32V_m40C
+     - 3,420
+     - 0.531
+     - 0.586
+     - 0.650
+   * - ``clk_axi``
+     - slow_1p08V_125C
+     - 1,075
+     - 1.347
+     - 1.479
+     - 1.671
+   * - ``clk_axi``
+     - typ_1p20V_25C
+     - 1,075
+     - 0.846
+     - 0.928
+     - 1.054
+   * - ``clk_axi``
+     - fast_1p32V_m40C
+     - 1,075
+     - 0.565
+     - 0.622
+     - 0.704
+   * - ``clk_pix``
+     - slow_1p08V_125C
+     - 2,082
+     - 2.018
+     - 2.322
+     - 2.585
+   * - ``clk_pix``
+     - typ_1p20V_25C
+     - 2,082
+     - 1.251
+     - 1.436
+     - 1.600
+   * - ``clk_pix``
+     - fast_1p32V_m40C
+     - 2,082
+     - 0.825
+     - 0.938
+     - 1.039
+
+Inside the block, ``clk_axi`` reaches its flops 0.035, 0.033 and 0.036 ns
+after ``clk_link`` on the mean at the slow, typical and fast corners. This
+adds to the offset between the two ports, which the 0.3 ns limit bounds.
+
+
+Port budgets
+============
+
+Each budget counts from the mean arrival of the port's clock at the block's
+flops, not from the clock port. The chip's register at the other end of each
+port should therefore be clocked at that mean arrival, within the skew that
+the chip allows itself. A smallest delay of 0 ns means that the chip's
+register may be clocked no later than the block's mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 18 20 20
+
+   * - Ports
+     - Clock
+     - Edge
+     - Input delay, max / min
+     - Output delay, max / min
+   * - ``pix<n>_rgb``, ``pix<n>_valid``, ``pix<n>_sol``, ``pix<n>_sof``
+     - ``clk_pix``
+     - West
+     - 5.4 / 0 ns
+     -
+   * - ``pcs_txd``, ``pcs_txk``
+     - ``clk_link``
+     - Notch, lower edge
+     -
+     - 3.3 / 0 ns
+   * - ``s_axi_*`` inputs
+     - ``clk_axi``
+     - South, west half
+     - 10.3 / 0 ns
+     -
+   * - ``s_axi_*`` outputs
+     - ``clk_axi``
+     - South, west half
+     -
+     - 10.3 / 0 ns
+   * - ``scan_in[0..2]``, ``scan_out[0..2]`` (shift)
+     - ``clk_pix``
+     - South
+     - 10.3 / 0 ns
+     - 10.3 / 0 ns
+   * - ``scan_in[3..6]``, ``scan_out[3..6]`` (shift)
+     - ``clk_link``
+     - South
+     - 10.3 / 0 ns
+     - 10.3 / 0 ns
+   * - ``scan_in[7]``, ``scan_out[7]`` (shift)
+     - ``clk_axi``
+     - South
+     - 10.3 / 0 ns
+     - 10.3 / 0 ns
+   * - ``rst_n``
+     - none
+     - South
+     - 9.411 ns to the synchronisers without a hold check (func, bist), and
+       10.3 / 0 ns against each clock (shift)
+     -
+   * - ``test_mode``, ``scan_en``
+     - none
+     - South
+     - static in each mode
+     -
+
+In the shift mode every pixel, PCS and AXI port has a delay of 10.3 ns
+against the 40 ns shift clock. ``scan_in`` reaches only the scan data pins of
+the chains' first flops, so in func and bist it is untimed, and ``scan_out`` is
+0 there.
+
+
+Timing views
+============
+
+The views are Liberty models of the whole block, written by OpenROAD's
+``write_timing_model`` from the routed layout. Each view is one mode at one
+corner, written in a session that loads only that corner's Liberty and reads
+that corner's SPEF. With several corners loaded, the fast view would take the
+slow corner's clock-to-output delays and hide hold misses at the chip level.
+Time each mode of the chip with the views of that mode.
+
+Each view contains:
+
+1. Setup and hold arcs from each input port to its clock port, with the
+   block's clock tree inside them.
+2. Clock-to-output arcs from each clock port to its outputs, early and late,
+   as tables of the output load.
+3. The arrival of each clock at the block's registers, as
+   ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pins.
+   They give the earliest and latest arrival over the flops' and SRAMs'
+   clock pins without the 5% derate, so that the chip's own derate applies
+   to them.
+4. The smallest period and pulse width of each clock, and each pin's
+   capacitance and limits.
+
+The views leave out what a cell model cannot carry:
+
+1. The exceptions between ``clk_pix`` and the other two clocks. Every
+   crossing inside the block is bounded by ``set_max_delay
+   -ignore_clock_latency`` with no hold check, and ``write_timing_model``
+   writes no arc for a path that stays inside the block. Sign-off checked
+   these crossings, and the chip must declare ``clk_pix`` asynchronous to
+   ``clk_link`` and ``clk_axi``.
+2. The reset's own bound. ``rst_n`` shows setup arcs against each clock, and
+   in the shift mode hold arcs as well. Time ``rst_n`` in the chip as the
+   block's SDC does, with a bound of one ``clk_link`` period and no hold
+   check.
+3. Clock definitions, uncertainties and the limit between ``clk_axi`` and
+   ``clk_link``. The views only name the clock pins. Your SDC declares the
+   clocks, the divider and the 0.3 ns limit.
+4. Case analysis on ``test_mode``, ``scan_en`` and the BIST enable. Each
+   view is written with its mode's values, so these pins have no arcs.
+5. The port drivers. The views are written from SDCs without their
+   ``set_driving_cell`` lines, because ``write_timing_model`` would count the
+   driving cell into every arc and those lines name the slow library's cells.
+   The chip's own drivers are timed with the chip.
+
+The SPEFs are for flat timing of the chip. The typical one is the flow's own
+extraction with its nominal rules. The slow and fast ones are the same
+extraction with every capacitance scaled by 1.12 and 0.88, the spread of the
+kit's maximum and minimum extraction rules that sign-off applies to these
+rules. Resistance is not scaled. To time the block flat, read each corner's
+SPEF with ``read_spef -path`` for the block's instance.
+
+The sessions that write the views see the worst setup slack at the slow
+corner and the worst hold slack at the fast corner that the run record of the
+hand-off lists. They differ from sign-off's by up to 0.07 ns, because the ports
+are undriven there and the parasitics are the flow's own.
 
 
 Reset
 =====
 
-1. ``rst_n`` is asserted asynchronously and released inside the block
-   through a synchroniser in each clock. The chip needs no reset sequencing
-   between the block's clocks.
-2. Hold ``rst_n`` low for at least the minimum given in *Aardwolf-ADVB
-   specification*, section Reset, with all three clocks running.
+1. ``rst_n`` is asserted asynchronously and released inside the block through
+   a synchroniser in each clock. The chip needs no reset sequencing between
+   the block's clocks.
+2. Hold ``rst_n`` low for at least 100 ns with all three clocks running. The
+   length is derived in *Aardwolf-ADVB specification*, section Reset.
 3. Asserting ``rst_n`` cuts a frame in flight. The PCS then sees IDLE,
    without the frame's end of frame.
 4. In ``test_mode`` the block's registers follow ``rst_n`` directly, so the
    tester controls reset.
-
-
-Supply
-======
-
-1. ``VDD`` and ``VSS`` each enter at five TopMetal2 taps, four along the
-   long arm's centre line and one at the centre of the short arm. Their
-   positions are given in *Aardwolf-ADVB specification*, section Power, and
-   their shapes in the block's LEF.
-2. Connect every tap. The short arm's single tap carries that arm's whole
-   current.
-3. Keep 5 um between a TopMetal2 line of the chip and a tap where either is
-   wider than 5 um and they run side by side for more than 50 um (the kit's
-   rule TM2.bR).
-4. The block's IR-drop limit covers the drop from its taps to its cells.
-   The drop in the chip's grid up to the taps adds to it, so the chip's
-   budget must leave the block its share.
-5. The block's power-grid reports give its power, IR drop and current
-   density at 1.25 times the peak workload's power. The at-speed BIST case
-   is reported beside them as information.
 
 
 PCS
@@ -93,53 +451,74 @@ PCS
 2. The PCS keeps the running disparity. The block always sends each end of
    frame in its form for negative disparity, and the PCS must replace the
    second character when the disparity is positive.
-3. The block's output registers sit at the inner corner, beside the PCS
-   pins. The output budget leaves the rest of the cycle to the PCS's input
-   setup and the wire.
+3. The block's output registers sit at the inner corner, beside the PCS pins.
+   The output budget leaves the rest of the cycle to the PCS's input setup
+   and the wire.
 
 
-Test
+Scan
 ====
 
-1. Full scan has 8 chains on ``scan_in`` and ``scan_out``, each within one
-   clock domain. The interface gives each chain's clock.
-2. ``test_mode`` = 1 and ``scan_en`` = 1 select scan shift. Both are 0 in
-   functional use. ``scan_out`` is 0 outside ``test_mode``.
-3. The SRAMs are tested by the memory BIST, which is started and read
-   through the AXI registers and runs at speed on ``clk_link``.
-4. Video in flight can be shifted out. The chip's test-access policy governs
-   who may do so.
-
-
-Hand-off
-========
-
-``make`` builds these views of the final layout.
+Every flop of the block is a scan flop, stitched into eight chains, each within
+one clock domain. The lengths are those of ``make scan-flush`` on the final
+netlist of the hand-off run, which shifted 512 bits through every chain without
+an error.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 20 20
 
-   * - View
-     - Contents
-   * - GDS
-     - The block's layout, with the SRAM macros merged
-   * - LEF
-     - Abstract: outline, pins, supply taps and blockages
-   * - Liberty
-     - Timing views of the block, one per corner
-   * - Netlist
-     - The final netlist with scan stitched
-   * - SPEF
-     - Parasitics extracted from the routed layout
-   * - SDC
-     - One per mode: func, shift and bist
-   * - Power-grid reports
-     - Static IR drop per rail and current density in every supply wire and
-       via
+   * - Chain (``scan_in[i]`` to ``scan_out[i]``)
+     - Clock
+     - Flops
+   * - 0, 1, 2
+     - ``clk_pix``
+     - 694 each
+   * - 3, 4, 5, 6
+     - ``clk_link``
+     - 855 each
+   * - 7
+     - ``clk_axi``
+     - 1,075
 
-Every figure in these notes and in the specification is a target until the
-project's table of targets and results shows it measured. Figures that rest on
-the SRAM's abstract LEF, or on its typical-corner power data, are estimates.
-These are the SRAM share of the block's power, IR drop and current density,
-and the BIST power. The SRAM's internal grid is not analysed.
+1. Shift with ``test_mode`` = 1 and ``scan_en`` = 1, all three clocks at
+   25 MHz, ``clk_axi`` in phase with ``clk_link``. Drive ``scan_in`` after
+   the falling edge. A bit driven into chain *i* appears on ``scan_out[i]``
+   after as many rising edges as the chain has flops.
+2. Capture with ``test_mode`` = 1 and ``scan_en`` = 0, at the shift
+   frequency. The block has no SDC of its own for capture.
+3. In functional use ``test_mode`` and ``scan_en`` are 0, and ``scan_out`` is
+   0.
+4. Scan does not reach inside the SRAMs, which the memory BIST tests.
+5. Video in flight can be shifted out. The chip's test-access policy governs
+   who may do so.
+
+
+Memory BIST
+===========
+
+The BIST tests all 15 SRAM macros at once, at speed on ``clk_link``. You run it
+through the AXI registers, with all three clocks running.
+
+1. Read ``BIST_STATUS`` (0x01C) and wait until busy is 0.
+2. Write 1 to ``BIST_CONTROL`` (0x018). Video stops at the end of the line
+   in flight, and every queued line is lost.
+3. Poll ``BIST_STATUS`` until done is 1 and busy is 0. The run takes the
+   number of ``clk_link`` cycles given in *Aardwolf-ADVB interface*, section
+   BIST.
+4. Read fail in ``BIST_STATUS``. If it is 1, ``BIST_FAIL_MAP`` (0x020) shows
+   the failing macros and ``BIST_FAIL_ADDR`` (0x024) the first failing
+   address.
+
+Each enabled source resumes at its next ``sof``. The other cases, such as a
+start while a source has stopped in mid-line, are given in the same section
+of the interface.
+
+
+Estimates
+=========
+
+Figures that rest on the SRAM's abstract LEF, or on its typical-corner power
+data, are estimates. These are the SRAM share of the block's power, IR drop
+and current density, and the BIST power. The SRAM's internal grid is not
+analysed.
