@@ -54,7 +54,9 @@ layout is a black box in DRC and LVS.
    has been made since that record.
 3. The project's own checks passed on the same layout: `make own-checks` gave 13 passed, 0 failed
    (floorplan and scan, clock trunks, current density, IR drop with room for 125 C, scan flush, BIST on a
-   stuck-at cell, four-state reset check, and each selftest).
+   stuck-at cell, four-state reset check, and each selftest). Two selftests have joined them since, of the
+   power grid's TopMetal2 spacing check and of the hand-off check. Each passed on its own
+   (`runs/handoff_views.rst`); the whole set has not been run again.
 4. RTL freeze is declared at commit `fb8582f`. The RTL has not changed since. A later RTL change needs a
    reason from a report, a review or a failing test.
 5. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
@@ -80,10 +82,15 @@ Open points and known weaknesses:
    specification fixes at the ports. Each is listed with its reason in `runs/signoff_pass.rst`.
 3. After a BIST that discarded lines already posted, a source's next container can be preceded by a close
    frame for a container whose frames never left the port. The specification states this outcome.
-4. The hand-off Liberty views leave out the crossing exceptions that `write_timing_model` cannot carry,
-   hold only the functional mode, and read one SPEF for all corners. The abstract LEF is the bounding box
-   with the notch obstructed on every layer, since the kit's LEF has no overlap layer for an L outline.
-5. Sign-off analyses static IR drop at 25 C. The project's own check holds the result to 1.15% for the
+4. The hand-off Liberty views cover func, shift and bist at each corner, each from its corner's SPEF. They
+   leave out the crossing exceptions that `write_timing_model` cannot carry, the reset's own bound and the
+   clock definitions, which the chip's SDC must give (`doc/integration.rst`). The slow and fast SPEFs scale
+   only capacitance, as sign-off does. The abstract gives the L on the `OVERLAP` layer, and the L goes out as
+   an outline DEF too, but no chip floorplan has read either yet.
+5. The power grid's TopMetal2 check cannot fail through the tap spacing alone: each tap's VDD and VSS bars
+   run side by side for 43.5 um, under the 50 um of TM2.bR. Its selftest breaks the rule with wider
+   TopMetal1 straps as well.
+6. Sign-off analyses static IR drop at 25 C. The project's own check holds the result to 1.15% for the
    higher wire resistance at 125 C.
 
 ## Build and test
@@ -99,7 +106,7 @@ layout, simulation and equivalence tools, with their versions and the step that 
 | `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed layout |
 | `make signoff` | the flow to GDS, the whole `signoff run`, then the project's own checks (`make own-checks`) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each is redone only when the content of its inputs changes |
-| `make handoff` | the hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode |
+| `make handoff` | the hand-off views of the final layout, after `make final`: GDS, abstract LEF and L outline, Liberty for each mode and corner, netlist, SPEF for each corner and the SDC of each mode |
 | `make model-test` | the reference model's tests |
 | `make bench` | the testbench on the RTL, through `signoff run --only lock,design,bench` |
 | `make floorplan-check`, `equiv-placed` | the floorplan and scan check of the placed layout, and its equivalence with the RTL |
