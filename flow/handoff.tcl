@@ -397,10 +397,12 @@ switch $view {
     }
 
     # Check each view's corner and the order of its clock-to-output delays
-    # A view written with several corners loaded takes the slow corner's clock-to-output at every corner.
+    # Corners are taken from the least capacitance to the most. A view written with several corners loaded
+    # takes the slow corner's clock-to-output at every corner.
+    set by_scale [lsort -real -index 1 [lmap corner $::env(HANDOFF_CORNERS) scale $::env(HANDOFF_SCALES) {list $corner $scale}]]
     foreach mode $::env(HANDOFF_MODES) {
       set previous ""
-      foreach corner {fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C} {
+      foreach corner [lmap entry $by_scale {lindex $entry 0}] {
         set channel [open $out/${top}_${mode}_$corner.lib r]
         set text [read $channel]
         close $channel
