@@ -31,7 +31,6 @@ HANDOFF_LEF = $(HANDOFF_DIR)/$(DESIGN_TOP).lef
 HANDOFF_OUTLINE = $(HANDOFF_DIR)/$(DESIGN_TOP).outline.def
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef)
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
-HANDOFF_TIMING_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(DESIGN_TOP).$(mode).timing.sdc)
 HANDOFF_FINAL_COPIES = $(addprefix $(HANDOFF_DIR)/,$(notdir $(FINAL_GDS) $(FINAL_NETLIST)))
 HANDOFF_SDC_COPIES = $(addprefix $(HANDOFF_DIR)/,$(notdir $(MODE_SDCS)))
 HANDOFF_CHECK = $(HANDOFF_DIR)/check.log
