@@ -22,3 +22,4 @@ signoff_first,c0c3a7f+,signoff,0.261,0.000,0.055,0,0,805969,"whole sign-off of t
 signoff_pass,76f3710,signoff,0.367,0.000,0.076,0,0,808669,"whole sign-off with --record: SIGNOFF PASS; own checks 13 of 13; see signoff_pass.rst"
 signoff_second,5fd0efb,signoff,0.367,0.000,0.076,0,0,808669,"whole sign-off without --record: 29 passed, record failed on two new bench figures, since recorded with --only bench; see signoff_pass.rst"
 mutants_bist_length,99db583,function,,,,,,,"lock, design, bench, coverage and mutants with the BIST length timed in test=mbist: 101 caught; 29 of 30 and 16 of 20; 6 min 6 s at -j 4; see mutants_bist_length.rst"
+handoff_views,4bc8cc2,handoff,0.305,0.000,0.116,,,808669,"make handoff on a clean clone after make final: 9 Liberty views, 3 SPEFs, abstract with the L on OVERLAP and no TopMetal2 obstruction, outline DEF; view sessions' own slack; 1 min 53 s; see handoff_views.rst"
