@@ -47,10 +47,12 @@ OWN_CHECKS = floorplan-check floorplan-check-selftest clock-trunk-check clock-tr
   scan-flush scan-flush-selftest bist-fault x-check x-check-selftest tm2-spacing-selftest handoff-check-selftest
 
 # SIGNOFF_FLAGS takes --record or --release for a recorded or a release run
+# The layout stages' stamps hold THREADS, so the sign-off's cores are set apart by SIGNOFF_JOBS.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: final
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) -j $(SIGNOFF_JOBS)
 	scripts/own_checks.sh $(OWN_CHECKS)
 
 own-checks:

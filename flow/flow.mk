@@ -56,7 +56,7 @@ export $(sort $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(FINAL_
 # so a stage reruns when the content of its inputs changes, not their dates.
 define content_stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) $(3); } | sha256sum > $@.new
+	@set -o pipefail; { sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) $(3); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
