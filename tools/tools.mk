@@ -19,6 +19,13 @@ PNR_ROUTE_HOOK = tools/trunk_first.tcl
 VIEWER = openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 
+# Power and supply grid analysis
+# The place-and-route tool takes the commands, but it gives every flop half the clock-pin internal power that
+# OpenROAD gives (sg13g2_sdfrbp_1 u_axil.ar_full_q: 1.131 against 2.263 uW), 21.6 against 26.9 mW over the
+# block. OpenROAD, which the sign-off command also runs, makes the analysis.
+GRID_TOOL = openroad
+GRID_RUN = $(GRID_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
 # Simulation
 SIM = poppy
 SIM_RUN = $(SIM) sim
