@@ -505,7 +505,7 @@ def judge_net(net, ir_dir, layout, layers, scale, share):
             width, kind = found
             milliamperes = abs(amperes) * 1000 * scale
             allowed = share * limits[layer0] * width
-            entries.append({"layer": layer0, "net": net, "ratio": milliamperes / allowed, "current_ma": milliamperes,
+            entries.append({"kind": "wire", "layer": layer0, "net": net, "ratio": milliamperes / allowed, "current_ma": milliamperes,
                             "allowed_ma": allowed, "where": f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})",
                             "what": f"{width:.2f} um wide, {kind}"})
             continue
@@ -528,7 +528,7 @@ def judge_net(net, ir_dir, layout, layers, scale, share):
         cut = via["cut"]
         milliamperes = via["amperes"] * 1000 * scale / via["cuts"]
         allowed = share * limits[cut]
-        entries.append({"layer": cut, "net": net, "ratio": milliamperes / allowed, "current_ma": milliamperes,
+        entries.append({"kind": "via", "layer": cut, "net": net, "ratio": milliamperes / allowed, "current_ma": milliamperes,
                         "allowed_ma": allowed, "where": f"({via['x']:.2f}, {via['y']:.2f})",
                         "what": f"{via['name']}, {via['cuts']} cuts, per cut"})
 
@@ -544,7 +544,8 @@ def judge_net(net, ir_dir, layout, layers, scale, share):
         milliamperes = total * 1000 * scale
         width = min(x2 - x1, y2 - y1)
         allowed = share * limits[layer] * width
-        entries.append({"layer": layer, "net": net, "ratio": milliamperes / allowed, "current_ma": milliamperes,
+        entries.append({"kind": "tap", "layer": layer, "net": net, "ratio": milliamperes / allowed,
+                        "current_ma": milliamperes, "x": (x1 + x2) / 2, "y": (y1 + y2) / 2, "size": (x2 - x1, y2 - y1),
                         "allowed_ma": allowed, "where": f"({(x1 + x2) / 2:.2f}, {(y1 + y2) / 2:.2f})",
                         "what": f"tap {x2 - x1:.1f} x {y2 - y1:.1f} um, whole current across {width:.1f} um"})
 

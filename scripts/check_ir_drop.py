@@ -51,9 +51,9 @@ def report_net_drop(report, net):
 # Read the pin voltages
 
 def voltage_drop(path, net, supply_v, ground):
-    """Return the largest drop in percent of the supply over the pins in a signoff voltage file, and its place."""
+    """Return the largest drop in percent of the supply over the pins in a voltage file, and its place."""
     if not os.path.isfile(path):
-        return None
+        raise CheckError(f"voltage file {path} not found")
     worst = None
     with open(path, newline="") as table:
         reader = csv.reader(table)
@@ -76,10 +76,20 @@ def voltage_drop(path, net, supply_v, ground):
     return 100.0 * worst[0] / supply_v, worst[1]
 
 
+def analysed_power(path):
+    """Return the total power in mW of the analysis that wrote the pin voltages."""
+    report = read_report(path)
+    try:
+        return 1e3 * float(report["Total"]["total"])
+    except (KeyError, TypeError, ValueError):
+        raise CheckError(f"{path}: no total power")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop per rail against the limit with room for 125 C")
     parser.add_argument("--report", required=True, help="the sign-off run's report.json")
-    parser.add_argument("--ir-dir", help="the sign-off run's ir folder, for the pin voltages")
+    parser.add_argument("--ir-dir", help="folder of NET.voltage.csv, the pin voltages of the analysis judged")
+    parser.add_argument("--power", help="power report (JSON) of that analysis, for the power it used")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--ground-nets", nargs="*", default=["VSS"])
     parser.add_argument("--supply-v", type=float, default=1.2, help="supply of the analysed corner")
@@ -87,11 +97,18 @@ def main():
     arguments = parser.parse_args()
 
     failures = 0
+    pin_drops = []
     try:
         print(f"Reading {arguments.report}")
         report = read_report(arguments.report)
         worst = report_figure(report, arguments.report)
-        print(f"  figure ir_drop_pct {worst:.4f} % (worst rail)")
+        run_power = report.get("figures", {}).get("power_mw")
+        run_text = f" at {run_power:.3f} mW" if run_power is not None else ""
+        print(f"  run {report.get('name', '?')}, verdict {report.get('verdict', '?')}: "
+              f"figure ir_drop_pct {worst:.4f} % (worst rail){run_text}")
+        if arguments.power:
+            print(f"Reading {arguments.power}")
+            print(f"  pin voltages analysed at {analysed_power(arguments.power):.3f} mW")
         print(f"Static drop per rail at the analysed workload's power, limit {arguments.limit_pct:g} %")
         print(f"  {'net':<6} {'report %':>9} {'pins %':>9}  {'verdict':<7} place")
         for net in arguments.nets:
@@ -100,6 +117,7 @@ def main():
             if arguments.ir_dir:
                 path = os.path.join(arguments.ir_dir, f"{net}.voltage.csv")
                 from_pins = voltage_drop(path, net, arguments.supply_v, net in arguments.ground_nets)
+                pin_drops.append(from_pins[0])
             if from_report is None and from_pins is None:
                 raise CheckError(f"no drop figure for {net} in the report or the pin voltages")
 
@@ -118,6 +136,7 @@ def main():
         if worst > arguments.limit_pct and failures == 0:
             failures += 1
             print(f"  figure ir_drop_pct {worst:.4f} % is over {arguments.limit_pct:g} %")
+        worst = max([worst] + [figure for figure in pin_drops])
     except CheckError as error:
         print(f"ir drop: {error}")
         print("ir drop: FAIL (the check could not run)")

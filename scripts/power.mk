@@ -14,6 +14,71 @@ PEAK_POWER_SCALE = 1.25
 IR_DROP_LIMIT_PCT = 1.15
 IR_SUPPLY_V = 1.2
 
+# Corrected power and grid analysis of each run
+# The runs' own power takes each SRAM port's memory enable and its read or write enable as independent, so a
+# port's access state gets the square of the enable's duty. The analysis sets the memory enable's duty to 1.
+GRID_DIR = $(POWER_CHECKS_DIR)/grid
+BIST_GRID_DIR = $(POWER_CHECKS_DIR)/grid_bist
+BIST_PEAK_GRID_DIR = $(POWER_CHECKS_DIR)/grid_bist_peak
+POWER_CORNER = typ_1p20V_25C
+POWER_LIBS = $(call corner_libs,$(POWER_CORNER))
+SRAM_TYP_LIB = $(lastword $(POWER_LIBS))
+SRAM_ENABLE_PINS = A_MEN:A_WEN B_MEN:B_REN A_BIST_MEN:A_BIST_WEN B_BIST_MEN:B_BIST_REN
+SUPPLY_NETS = VDD VSS
+BIST_SDC = constraints/$(DESIGN_TOP).bist.sdc
+GRID_SETTINGS = TECH_LEF CELL_LEF SRAM_LEF POWER_LIBS SRAM_NAME SRAM_ENABLE_PINS IR_SUPPLY_V SUPPLY_NETS SIGNOFF_SDC_HELPER
+GRID_ENV = $(foreach name,$(GRID_SETTINGS),$(name)='$($(name))')
+GRID_SCRIPT = scripts/grid_power.tcl
+RUN_INPUTS = report.json layout/final.def parasitics/$(POWER_CORNER).spef activity/activity.tcl power/instances.tsv
+GRID_OUTPUTS = power_corrected.json instances.tsv $(foreach net,$(SUPPLY_NETS),$(net).voltage.csv $(net).current.csv)
+# The read-write elements of March C- access every macro on both ports in each cycle.
+BIST_PEAK_ACCESS_DUTY = 1.0
+
+# Stop where a file is missing
+require = @for input in $(1); do test -f $$input || { echo "$(2): input $$input missing"; exit 1; }; done
+
+# Analyse one sign-off run: run folder, mode SDC, output folder, extra settings
+define grid_analysis
+	$(call require,$(addprefix $(1)/,$(RUN_INPUTS)) $(GRID_SCRIPT),grid analysis)
+	@rm -rf $(3) && mkdir -p $(3)
+	@echo "Analysing $(1) into $(3)"
+	@$(GRID_ENV) GRID_DEF=$(1)/layout/final.def GRID_SPEF=$(1)/parasitics/$(POWER_CORNER).spef \
+	  GRID_ACTIVITY=$(1)/activity/activity.tcl GRID_SDC=$(2) GRID_OUT=$(3) $(4) $(GRID_RUN) $(GRID_SCRIPT) \
+	  > $(3)/grid_power.log 2>&1 || { tail -n 20 $(3)/grid_power.log; echo "grid analysis: FAIL"; exit 1; }
+	@grep -E '^(Annotated|Set the|Total|Analysing|Worstcase IR|Percentage|grid power)' $(3)/grid_power.log
+	@touch $(3)/done
+endef
+
+$(GRID_DIR)/done: $(wildcard $(addprefix $(IR_RUN_DIR)/,$(RUN_INPUTS))) $(GRID_SCRIPT) $(SDC_FILE)
+	$(call grid_analysis,$(IR_RUN_DIR),$(SDC_FILE),$(GRID_DIR))
+
+$(BIST_GRID_DIR)/done: $(wildcard $(addprefix $(BIST_IR_RUN_DIR)/,$(RUN_INPUTS))) $(GRID_SCRIPT) $(BIST_SDC)
+	$(call grid_analysis,$(BIST_IR_RUN_DIR),$(BIST_SDC),$(BIST_GRID_DIR))
+
+$(BIST_PEAK_GRID_DIR)/done: $(wildcard $(addprefix $(BIST_IR_RUN_DIR)/,$(RUN_INPUTS))) $(GRID_SCRIPT) $(BIST_SDC)
+	$(call grid_analysis,$(BIST_IR_RUN_DIR),$(BIST_SDC),$(BIST_PEAK_GRID_DIR),SRAM_ACCESS_DUTY=$(BIST_PEAK_ACCESS_DUTY))
+
+# Count each macro's accesses in a run's window and the power they draw: run folder, its analysis, name, log
+define sram_count
+	$(call require,$(addprefix $(1)/,$(RUN_INPUTS)) $(addprefix $(2)/,$(GRID_OUTPUTS)),sram power)
+	@set -o pipefail; python3 scripts/sram_accesses.py --report $(1)/report.json --activity $(1)/activity/activity.tcl \
+	  --liberty $(SRAM_TYP_LIB) --instances $(1)/power/instances.tsv --corrected $(2)/instances.tsv \
+	  --corrected-power $(2)/power_corrected.json --name '$(3)' 2>&1 | tee $(4)
+endef
+
+# Hand-off reports of the grid
+GRID_REPORTS_DIR = $(HANDOFF_DIR)/grid
+# A commit with uncommitted changes to tracked files is marked with a plus.
+GRID_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+)
+
+# Write the reports of one analysis: run folder, analysis, output folder, make target, case
+define grid_report
+	@python3 scripts/grid_reports.py --analysis $(2) --power $(2)/power_corrected.json --report $(1)/report.json \
+	  --def $(1)/layout/final.def --layout-key $(FINAL_DEF) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) $(SRAM_LEF) \
+	  --out $(3) --commit $(GRID_COMMIT) --target $(4) --case '$(5)' --corner $(POWER_CORNER) --supply-v $(IR_SUPPLY_V) \
+	  --scale $(PEAK_POWER_SCALE) --share $(CURRENT_SHARE) --limit-pct $(IR_DROP_LIMIT_PCT)
+endef
+
 # Layout whose clock trunks are checked
 TRUNK_CHECK_INPUT ?= $(FINAL_DEF)
 TRUNK_CHECK_SETTINGS = TECH_LEF CELL_LEF SRAM_LEF TRUNK_CLOCKS TRUNK_NDR_LAYERS SLOW_LIBS SDC_FILE RC_FILE RCX_RULES \
@@ -21,26 +86,51 @@ TRUNK_CHECK_SETTINGS = TECH_LEF CELL_LEF SRAM_LEF TRUNK_CLOCKS TRUNK_NDR_LAYERS 
 TRUNK_CHECK_ENV = $(foreach name,$(TRUNK_CHECK_SETTINGS),$(name)='$($(name))')
 TRUNK_CHECK = scripts/check_clock_trunk.tcl
 
-.PHONY: current-density current-density-selftest ir-check ir-check-selftest clock-trunk-check clock-trunk-check-selftest
+.PHONY: current-density current-density-selftest ir-check ir-check-selftest clock-trunk-check clock-trunk-check-selftest \
+  grid-power sram-power bist-power grid-reports
 
 $(POWER_CHECKS_DIR):
 	mkdir -p $@
 
-# Current density of every supply wire and via at 1.25 times peak power
-current-density: | $(POWER_CHECKS_DIR)
-	@set -o pipefail; python3 scripts/check_current_density.py --ir-dir $(IR_RUN_DIR)/ir --def $(IR_RUN_DIR)/layout/final.def \
+# Corrected power and grid of the peak workload
+grid-power: $(GRID_DIR)/done
+
+# SRAM accesses of the peak workload and the power from them
+sram-power: $(GRID_DIR)/done | $(POWER_CHECKS_DIR)
+	$(call sram_count,$(IR_RUN_DIR),$(GRID_DIR),peak workload,$(POWER_CHECKS_DIR)/sram_power.log)
+
+# The at-speed BIST case, for information: its window and its read-write elements
+bist-power: $(BIST_GRID_DIR)/done $(BIST_PEAK_GRID_DIR)/done | $(POWER_CHECKS_DIR)
+	$(call sram_count,$(BIST_IR_RUN_DIR),$(BIST_GRID_DIR),BIST workload,$(POWER_CHECKS_DIR)/bist_power.log)
+	$(call grid_report,$(BIST_IR_RUN_DIR),$(BIST_GRID_DIR),$(POWER_CHECKS_DIR)/bist_reports,bist-power,BIST window)
+	$(call grid_report,$(BIST_IR_RUN_DIR),$(BIST_PEAK_GRID_DIR),$(POWER_CHECKS_DIR)/bist_peak_reports,bist-power,BIST read-write elements)
+	@grep -hE '^(Power analysed|VDD |VSS |Largest)' $(POWER_CHECKS_DIR)/bist_reports/ir_drop.rpt \
+	  $(POWER_CHECKS_DIR)/bist_peak_reports/ir_drop.rpt | tee -a $(POWER_CHECKS_DIR)/bist_power.log
+
+# IR drop, current density and tap reports at the corrected peak power, for the hand-off
+grid-reports: $(GRID_DIR)/done
+	$(call require,$(IR_RUN_DIR)/report.json $(IR_RUN_DIR)/layout/final.def $(addprefix $(GRID_DIR)/,$(GRID_OUTPUTS)),grid reports)
+	@rm -rf $(GRID_REPORTS_DIR)
+	$(call grid_report,$(IR_RUN_DIR),$(GRID_DIR),$(GRID_REPORTS_DIR),grid-reports,corrected peak power)
+
+# Current density of every supply wire and via at 1.25 times the corrected peak power
+current-density: $(GRID_DIR)/done | $(POWER_CHECKS_DIR)
+	$(call require,$(IR_RUN_DIR)/layout/final.def $(addprefix $(GRID_DIR)/,$(GRID_OUTPUTS)),current density)
+	@set -o pipefail; python3 scripts/check_current_density.py --ir-dir $(GRID_DIR) --def $(IR_RUN_DIR)/layout/final.def \
 	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) $(SRAM_LEF) --scale $(PEAK_POWER_SCALE) --share $(CURRENT_SHARE) \
-	  --info-ir-dir $(BIST_IR_RUN_DIR)/ir --info-def $(BIST_IR_RUN_DIR)/layout/final.def \
+	  $$(test -f $(BIST_GRID_DIR)/done && echo --info-ir-dir $(BIST_GRID_DIR) --info-def $(BIST_IR_RUN_DIR)/layout/final.def) \
 	  2>&1 | tee $(POWER_CHECKS_DIR)/current_density.log
 
 # Show the check failing on a segment over the limit and on broken inputs
 current-density-selftest: | $(POWER_CHECKS_DIR)
 	@python3 tests/current_density/selftest.py $(POWER_CHECKS_DIR)/current_density_selftest
 
-# Static IR drop per rail with room for 125 C
-ir-check: | $(POWER_CHECKS_DIR)
-	@set -o pipefail; python3 scripts/check_ir_drop.py --report $(IR_RUN_DIR)/report.json --ir-dir $(IR_RUN_DIR)/ir \
-	  --limit-pct $(IR_DROP_LIMIT_PCT) --supply-v $(IR_SUPPLY_V) 2>&1 | tee $(POWER_CHECKS_DIR)/ir_drop.log
+# Static IR drop per rail at the corrected peak power, with room for 125 C
+ir-check: $(GRID_DIR)/done | $(POWER_CHECKS_DIR)
+	$(call require,$(IR_RUN_DIR)/report.json $(addprefix $(GRID_DIR)/,$(GRID_OUTPUTS)),ir drop)
+	@set -o pipefail; python3 scripts/check_ir_drop.py --report $(IR_RUN_DIR)/report.json --ir-dir $(GRID_DIR) \
+	  --power $(GRID_DIR)/power_corrected.json --limit-pct $(IR_DROP_LIMIT_PCT) --supply-v $(IR_SUPPLY_V) \
+	  2>&1 | tee $(POWER_CHECKS_DIR)/ir_drop.log
 
 # Show the check failing on a made-up report over the limit and on a missing figure
 ir-check-selftest: | $(POWER_CHECKS_DIR)
