@@ -17,9 +17,10 @@ IR_SUPPLY_V = 1.2
 # Corrected power and grid analysis of each run
 # The runs' own power takes each SRAM port's memory enable and its read or write enable as independent, so a
 # port's access state gets the square of the enable's duty. The analysis sets the memory enable's duty to 1.
-GRID_DIR = $(POWER_CHECKS_DIR)/grid
-BIST_GRID_DIR = $(POWER_CHECKS_DIR)/grid_bist
-BIST_PEAK_GRID_DIR = $(POWER_CHECKS_DIR)/grid_bist_peak
+# Each run has its own folder, so that a run read by another IR_RUN_DIR is analysed anew.
+GRID_DIR = $(POWER_CHECKS_DIR)/grid_$(notdir $(IR_RUN_DIR))
+BIST_GRID_DIR = $(POWER_CHECKS_DIR)/grid_$(notdir $(BIST_IR_RUN_DIR))
+BIST_PEAK_GRID_DIR = $(BIST_GRID_DIR)_peak
 POWER_CORNER = typ_1p20V_25C
 POWER_LIBS = $(call corner_libs,$(POWER_CORNER))
 SRAM_TYP_LIB = $(lastword $(POWER_LIBS))
