@@ -727,14 +727,160 @@ with only ``MIN_IDLE`` between frames through the measured window.
 3. Link and pixel clock trunks, from the pin to the first buffer level, use a
    non-default rule of twice the minimum width and spacing on Metal4 or
    Metal5. The project's own script checks it on the routed database.
-4. At-speed BIST on all 15 macros draws about 85 mW of SRAM power, about
-   eight times the functional SRAM power. This figure is an estimate. The IR
-   drop and current density of the BIST case are reported beside the
+4. At-speed BIST on all 15 macros draws about 120 mW of SRAM power over the
+   whole March run and 171 mW in its read-write elements, twelve and
+   seventeen times the functional peak's 10 mW (section At-speed BIST). The
+   IR drop and current density of the BIST case are reported beside the
    functional peak as information.
 
 Figures that rest on the SRAM's abstract LEF or its Liberty power data are
 estimates. This holds for the SRAM share of every power, IR drop and current
 figure.
+
+Peak power
+----------
+
+The peak workload draws 35.8 mW at the typical corner, of which the SRAMs
+draw 10.2 mW. The sign-off command reports 26.9 mW with 1.2 mW in the SRAMs
+for the same run, and that figure is too low. The SRAM's Liberty gives each
+port's access energy on its clock pin, for a state of the memory enable and
+the read or write enable. The command's power analysis takes the pins of such
+a state as independent, so it multiplies their duties. ``advb_slot`` drives
+``A_MEN`` and ``A_WEN`` from the write enable and ``B_MEN`` and ``B_REN`` from
+the read enable. The state's probability is therefore the enable's duty
+(0.087 on a write port and 0.061 on a read port in the window), but the
+analysis takes its square.
+
+The project's own analysis (``make grid-power``) reads the sign-off run's
+layout, typical parasitics and activity in OpenROAD, follows each memory
+enable and its partner back through buffers to one net, sets the memory
+enable's duty to 1 and recomputes every instance's power. The supply grid is
+then solved from the five TopMetal2 taps of each rail. Before the change the
+analysis gives 26.845 mW and the sign-off run's drops (2.81 and 3.18 mV), so
+the change alone moves the figure. ``make sram-power`` counts each macro's
+accesses in the window from the activity file and prices them with the
+Liberty's state energies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Peak workload (``test=sustained``, 70,858 to 219,850 ns)
+     - Sign-off run
+     - Corrected
+   * - Accesses in the window
+     - 12,984 writes, 14,400 reads
+     - the same
+   * - SRAM access power
+     - 0.72 mW
+     - 9.80 mW counted
+   * - SRAM power
+     - 1.209 mW
+     - 10.19 mW
+   * - Total power
+     - 26.908 mW
+     - 35.846 mW (35.99 mW from the counts)
+   * - Static IR drop, VDD and VSS
+     - 0.234% and 0.265%
+     - 0.271% and 0.318%
+   * - Worst current density, share of the allowed
+     - 0.432 (Metal1)
+     - 0.552 (Metal5)
+
+A write costs 58.92 pJ (``A_MEN & A_WEN & !A_REN``) and a read 48.27 pJ
+(``B_MEN & !B_WEN & B_REN``). Over whole line periods every port type sees
+5 x 960 words per 5,440 link cycles, or 93.75 M words/s, which gives
+5.52 + 4.52 = 10.05 mW. The window is 2.9 line periods long, so it holds 7%
+fewer writes and 3% more reads than that rate. The corrected figures come from
+commit ``6dc4bd3`` with ``make grid-power sram-power ir-check current-density``
+on the whole sign-off run of the final layout of commit ``76f3710``. The
+sign-off command's ``power`` and ``ir`` checks are left as they are. Their
+figures stay low because the command takes the state's pins as independent,
+and the project's own checks carry the corrected power.
+
+At-speed BIST
+-------------
+
+``advb_mbist`` runs March C- and a checkerboard pass on all 15 macros in
+parallel, at the link clock. It writes on each macro's port A BIST pins and
+reads on port B's. ``A_BIST_MEN`` and ``A_BIST_WEN`` are both driven from
+``bist_wr_en``, ``B_BIST_MEN`` and ``B_BIST_REN`` from ``bist_rd_en``, and
+``B_BIST_WEN`` is tied low, so the same correction holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Element
+     - Operations
+     - Cycles
+     - Accesses per macro
+   * - 0
+     - w0
+     - 1,024
+     - 1,024 writes
+   * - 1 to 4
+     - r0 w1, r1 w0, r0 w1 down, r1 w0 down
+     - 4 x 1,025
+     - 4,096 reads, 4,096 writes
+   * - 5
+     - r0
+     - 1,024
+     - 1,024 reads
+   * - 6 to 9
+     - write and read the checkerboard, then its inverse
+     - 4 x 1,024
+     - 2,048 writes, 2,048 reads
+
+A run takes 10,244 link cycles (96.4 us) with 7,168 writes and 7,168 reads per
+macro. Averaged over the run, the SRAMs draw 15 x 7,168 x (58.92 + 48.27) pJ
+/ 96.4 us = 119.5 mW. In the read-write elements every macro reads and writes
+in every cycle for 38.6 us, which is 15 x 107.19 pJ x 106.25 MHz = 170.8 mW.
+The sign-off BIST run (``signoff run --only power,ir`` with ``test=mbist`` in
+mode ``bist``) counts activity from 43,881 to 118,597 ns, 7,939 cycles that
+hold 5,400 writes and 5,886 reads per macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - BIST case, typical corner
+     - Sign-off BIST run
+     - Corrected window
+     - Read-write elements
+   * - SRAM power
+     - 87.3 mW
+     - 122.1 mW
+     - 172.0 mW
+   * - Total power
+     - 121.4 mW
+     - 155.9 mW
+     - 205.8 mW
+   * - Static IR drop, VDD and VSS
+     - 0.644% and 0.835%
+     - 0.846% and 1.056%
+     - 1.142% and 1.376%
+   * - Largest VDD drop plus VSS rise at one instance
+     -
+     - 21.8 mV
+     - 28.7 mV
+   * - Worst current density, share of the allowed
+     - 1.98 (Metal5)
+     - 2.61 (Metal5), 121 items over
+     - 3.52 (Metal5), 260 items over
+
+The last two columns come from ``make bist-power`` at commit ``6dc4bd3`` on
+that run. The read-write elements are analysed with every BIST enable at duty
+1, and the other pins keep the window's activity.
+
+The slow corner times the cells at 1.08 V. At 125 C the wire resistance is
+about 40% higher than the 25 C of these analyses, so the read-write elements
+take 1.4 x 28.7 = 40.2 mV from the cells' supply, VDD drop and VSS rise
+together. For a BIST at speed to meet the slow corner's timing, the chip must
+hold the block's taps at 1.08 + 0.040 = 1.120 V or more during the test. At
+the functional peak the same sum is 1.4 x 7.1 = 9.9 mV, so the taps must stay
+at 1.090 V or more. The requirements give no supply tolerance at the taps, so
+these are the values that the chip must guarantee.
 
 
 Sizes and margins

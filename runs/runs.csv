@@ -21,3 +21,4 @@ outline_freeze,76f3710,final,0.419,0.000,0.126,0,0,808669,"outline 4,308 x 2,872
 signoff_first,c0c3a7f+,signoff,0.261,0.000,0.055,0,0,805969,"whole sign-off of the 4,260 x 2,840 um layout: structure, constrained and record failed; see signoff_first_pass.rst"
 signoff_pass,76f3710,signoff,0.367,0.000,0.076,0,0,808669,"whole sign-off with --record: SIGNOFF PASS; own checks 13 of 13; see signoff_pass.rst"
 signoff_second,5fd0efb,signoff,0.367,0.000,0.076,0,0,808669,"whole sign-off without --record: 29 passed, record failed on two new bench figures, since recorded with --only bench; see signoff_pass.rst"
+peak_power_sram,6dc4bd3,power,,,,,,,"project analysis with each SRAM memory enable at duty 1: peak 35.846 mW (sign-off 26.908), drop 0.318% VSS, current density 0.552 Metal5; BIST read-write elements 205.8 mW, 1.376% VSS; see peak_power_sram.rst"
