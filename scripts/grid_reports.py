@@ -14,6 +14,7 @@ import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_current_density as density  # noqa: E402
+import sram_accesses as accesses  # noqa: E402
 
 PICTURE_BIN_UM = 10.0
 PICTURE_SCALE = 2
@@ -40,15 +41,11 @@ GLYPHS = {
 }
 
 
-class ReportError(Exception):
-    pass
+ReportError = density.CheckError
 
 
 def read_json(path, what):
-    if not os.path.isfile(path):
-        raise ReportError(f"{what} {path} not found")
-    with open(path) as stream:
-        return json.load(stream)
+    return json.loads(accesses.read_text(path, what))
 
 
 # Name the run
@@ -349,7 +346,7 @@ def main():
             run_header(arguments, f"Current of each TopMetal2 tap, {arguments.case}")[0], power_w)
         write_lines(os.path.join(arguments.out, "current_density.rpt"), density_lines)
         write_lines(os.path.join(arguments.out, "taps.rpt"), tap_lines)
-    except (ReportError, density.CheckError) as error:
+    except (density.CheckError, accesses.CheckError) as error:
         print(f"grid reports: {error}")
         print("grid reports: FAIL")
         return 1
