@@ -15,7 +15,7 @@ include scripts/power.mk
 include tools/equiv.mk
 include tests/tests.mk
 
-.PHONY: help model-test lock bench early ci signoff own-checks clean
+.PHONY: help model-test lock bench early ci signoff bist-signoff own-checks clean
 
 help:
 	@echo "make ci          checks that CI runs on every landing"
@@ -53,7 +53,14 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: final
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) -j $(SIGNOFF_JOBS)
+	$(MAKE) -s bist-signoff
+	$(MAKE) -s bist-power
 	scripts/own_checks.sh $(OWN_CHECKS)
+
+# The at-speed BIST power case, reported as information beside the peak workload
+bist-signoff:
+	signoff run $(CONFIG) --only power,ir -D power_mode=bist -D power_workload=test=mbist -D power_from=bist_from_ns \
+	  -D power_to=bist_to_ns --out $(BUILD)/signoff/$(DESIGN)_bist -j $(SIGNOFF_JOBS)
 
 own-checks:
 	scripts/own_checks.sh $(OWN_CHECKS)

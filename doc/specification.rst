@@ -1037,12 +1037,13 @@ IR drop and current density
 2. The sign-off command analyses IR drop at the typical corner, with 25 C
    wire resistance. At the product's 125 C junction temperature, metal
    resistance is about 40% higher. The project's own check therefore holds
-   the drop to 1.15% (13.8 mV) at the workload's power, and the grid is
-   sized for that.
+   the drop to 1.15% (13.8 mV) at the workload's corrected peak power, and
+   the grid is sized for that.
 3. The LEF's DC limits are derated to 50% for a 20-year powered life at
    125 C. 70% of that is 35% of the LEF limit at 1.25 times the peak power,
    or 28% at the workload's own power. The project's own check compares the
-   sign-off command's per-segment currents at the workload's power with 28%.
+   per-segment currents of its own grid analysis at the corrected peak power
+   (section Power, Peak power) with 28%.
 
 
 Verification

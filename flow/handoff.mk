@@ -44,7 +44,7 @@ HANDOFF_LAYOUT_STAMP = $(HANDOFF_WORK)/final.sha256
 # Power-grid reports
 # Targets named here write their reports into HANDOFF_GRID_DIR and join the hand-off.
 HANDOFF_GRID_DIR = $(HANDOFF_DIR)/grid
-HANDOFF_GRID_TARGETS ?=
+HANDOFF_GRID_TARGETS ?= grid-reports
 
 # Sessions of the hand-off script, in the layout tool and in OpenROAD, with the settings that they read
 HANDOFF_ENV = FINAL_DB=$(FINAL_DB) ABSTRACT_OBSTRUCTED_LAYERS='$(ABSTRACT_OBSTRUCTED_LAYERS)' \
