@@ -123,7 +123,19 @@ Supply taps
 arm's centre line and one at the centre of the short arm. At each tap the
 ``VDD`` bar lies 10 um north of the ``VSS`` bar. The taps are the block's
 supply pins in the abstract. Positions and sizes are those of the hand-off
-run's abstract check. The currents come from the power-grid reports.
+run's abstract check. The currents come from the power-grid reports
+(``grid/taps.rpt``) of the whole sign-off run of commit ``4445ee2``, at 1.25
+times the corrected peak power of 35.8 mW. Each rail's taps carry 29.9 mA
+at the peak power itself. The busiest tap, the short arm's ``VSS``, carries
+0.185 of its share of the derated limit.
+
+.. figure:: images/ir_drop_vss.png
+
+   Static drop on ``VSS`` at the corrected peak power, the worst pin in each
+   10 um bin, with the taps outlined in black. ``make grid-reports`` draws it
+   (``grid/ir_drop_VSS.png``), and the copy here is that of commit
+   ``4445ee2``. The worst drop, 3.8 mV, lies at the inner corner, where the
+   clock roots and the frame builder sit farthest from the taps.
 
 .. list-table::
    :header-rows: 1
@@ -140,61 +152,61 @@ run's abstract check. The currents come from the power-grid reports.
      - 513.33 to 594.33
      - 721.31 to 731.31
      - 81 x 10
-     -
+     - 8.68
    * - 1
      - VSS
      - 475.83 to 556.83
      - 701.31 to 711.31
      - 81 x 10
-     -
+     - 8.02
    * - 2
      - VDD
      - 1,563.33 to 1,644.33
      - 721.31 to 731.31
      - 81 x 10
-     -
+     - 9.15
    * - 2
      - VSS
      - 1,600.83 to 1,681.83
      - 701.31 to 711.31
      - 81 x 10
-     -
+     - 9.08
    * - 3
      - VDD
      - 2,613.33 to 2,694.33
      - 721.31 to 731.31
      - 81 x 10
-     -
+     - 7.88
    * - 3
      - VSS
      - 2,650.83 to 2,731.83
      - 701.31 to 711.31
      - 81 x 10
-     -
+     - 7.41
    * - 4
      - VDD
      - 3,738.33 to 3,819.33
      - 721.31 to 731.31
      - 81 x 10
-     -
+     - 2.57
    * - 4
      - VSS
      - 3,700.83 to 3,781.83
      - 701.31 to 711.31
      - 81 x 10
-     -
+     - 2.45
    * - 5 (short arm)
      - VDD
      - 1,038.33 to 1,119.33
      - 2,144.48 to 2,154.48
      - 81 x 10
-     -
+     - 9.06
    * - 5 (short arm)
      - VSS
      - 1,000.83 to 1,081.83
      - 2,124.48 to 2,134.48
      - 81 x 10
-     -
+     - 10.38
 
 1. Connect every tap. The short arm's single tap carries that arm's whole
    current.

@@ -876,7 +876,9 @@ A write costs 58.92 pJ (``A_MEN & A_WEN & !A_REN``) and a read 48.27 pJ
 5.52 + 4.52 = 10.05 mW. The window is 2.9 line periods long, so it holds 7%
 fewer writes and 3% more reads than that rate. The corrected figures come from
 commit ``6dc4bd3`` with ``make grid-power sram-power ir-check current-density``
-on the whole sign-off run of the final layout of commit ``76f3710``. The
+on the whole sign-off run of the final layout of commit ``76f3710``, and the
+whole sign-off run of commit ``4445ee2`` with its own checks repeated every
+figure. The
 sign-off command's ``power`` and ``ir`` checks are left as they are. Their
 figures stay low because the command takes the state's pins as independent,
 and the project's own checks carry the corrected power.

@@ -24,3 +24,4 @@ signoff_second,5fd0efb,signoff,0.367,0.000,0.076,0,0,808669,"whole sign-off with
 mutants_bist_length,99db583,function,,,,,,,"lock, design, bench, coverage and mutants with the BIST length timed in test=mbist: 101 caught; 29 of 30 and 16 of 20; 6 min 6 s at -j 4; see mutants_bist_length.rst"
 handoff_views,4bc8cc2,handoff,0.305,0.000,0.116,,,808669,"make handoff on a clean clone after make final: 9 Liberty views, 3 SPEFs, abstract with the L on OVERLAP and no TopMetal2 obstruction, outline DEF; view sessions' own slack; 1 min 53 s; see handoff_views.rst"
 peak_power_sram,6dc4bd3,power,,,,,,,"project analysis with each SRAM memory enable at duty 1: peak 35.846 mW (sign-off 26.908), drop 0.318% VSS, current density 0.552 Metal5; BIST read-write elements 205.8 mW, 1.376% VSS; see peak_power_sram.rst"
+signoff_closure,4445ee2,signoff,0.367,0.000,0.076,0,0,808669,"whole sign-off with --record on a clean clone and empty build: SIGNOFF PASS, 29 passed; own checks 15 of 15 at the corrected peak power (35.846 mW, 0.318%, 0.552); hand-off built and checked; see signoff_closure.rst"

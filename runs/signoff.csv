@@ -1,4 +1,5 @@
 name,figure,value
+aardwolf_advb,bench_bist_cycles,10314
 aardwolf_advb,bench_bist_from_ns,43881
 aardwolf_advb,bench_bist_to_ns,118597
 aardwolf_advb,bench_line_cycles,1012

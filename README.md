@@ -16,10 +16,11 @@ integration in `doc/integration.rst`, the review of the plan in `doc/design_revi
 
 ## Targets and results
 
-Every figure below comes from the whole `signoff run` of commit `76f3710` (flow rebuilt from that
-commit, all three modes at the slow, typical and fast corners), unless the row names another check.
-SRAM timing and power rest on the kit's Liberty for the macro, which is a characterised view; the SRAM's
-layout is a black box in DRC and LVS.
+Every figure below comes from the whole `signoff run --record` of commit `4445ee2`, made on a clean clone
+with an empty build folder (flow rebuilt from that commit, all three modes at the slow, typical and fast
+corners), unless the row names another check. The project's own checks (`make` targets) ran on the same
+layout after it. SRAM timing and power rest on the kit's Liberty for the macro, which is a characterised
+view; the SRAM's layout is a black box in DRC and LVS.
 
 | target (requirement) | limit | measured | check |
 |---|---|---|---|
@@ -30,68 +31,89 @@ layout is a black box in DRC and LVS.
 | Hold (8, 12) | 0.050 ns uncertainty, every mode, fast and slow | hold slack +0.076 ns (every mode, fast_1p32V_m40C) | `slack` |
 | Port budgets (12) | `pix*` 5.4 ns, `pcs_*` 3.3 ns, `s_axi_*` 10.3 ns | met; port skew 0.189 ns | `sdc`, `slack`, `clocks` |
 | Throughput (5) | a 1,280-pixel line within 1,024 link cycles | 1,012 cycles (`test=sustained`, MIN_IDLE 6) | `goals` |
+| Outline (9) | fixed at RTL freeze: `die_area_um2` at most 12,372,576 | 4,308 x 2,872 um box, 12,372,576 um2, northeast quarter notched | `goals` |
 | Utilisation (12) | 52% of the L-shaped core | 51.90% (placed, 765,989 um2 cells + 3,962,509 um2 macros over 9,110,300 um2) | `make floorplan-check` |
 | Signal routing (12) | Metal1 to Metal5 | no signal wire above Metal5 | `routing` |
-| Static IR drop (12) | 2% per rail at 1.25 x peak: 1.6% at peak, 1.15% held for 125 C | 0.265% (VSS, 3.18 mV) at 26.9 mW, `test=sustained`, typ_1p20V_25C | `ir`, `make ir-check` |
-| Current density (10, 12) | 70% of the LEF limit derated to 50%, at 1.25 x peak | worst 0.435 of that share (Metal1), 0.403 on Metal5, 0.359 on TopVia1 | `make current-density` |
+| Peak power (10) | the workload of `test=sustained` | 35.8 mW, SRAMs 10.2 mW (sign-off command: 26.9 mW, SRAMs 1.2 mW; see below) | `make sram-power`, `power` |
+| Static IR drop (12) | 2% per rail at 1.25 x peak: 1.6% at peak, 1.15% held for 125 C | 0.318% (VSS, 3.82 mV; VDD 0.271%, 3.26 mV) at the corrected peak of 35.8 mW, `test=sustained`, typ_1p20V_25C; the sign-off command reads 0.265% at 26.9 mW | `make ir-check`, `ir` |
+| Current density (10, 12) | 70% of the LEF limit derated to 50%, at 1.25 x peak | worst 0.552 of that share (Metal5), 0.482 on TopVia1, 0.432 on Metal1, at 1.25 x 35.8 mW; busiest tap 0.185 (VSS, short arm) | `make current-density`, `make grid-reports` |
 | Clock trunks (12) | twice minimum width and spacing on Metal4 or Metal5 | rule `clock_trunk` 0.40 um width, 0.42 um spacing on both trunks | `make clock-trunk-check` |
 | DRC and LVS (exit 1) | no marker, no error | 0 markers (main and extra rules), LVS clean | `drc`, `lvs` |
-| BIST on the final netlist (4, exit 4) | pass | `test=mbist` passes on the synthesized and final netlists | `gatesim` |
+| BIST on the final netlist (4, exit 4) | pass | `test=mbist` passes on the synthesized and final netlists, with its length checked to the cycle (10,314 link cycles) | `gatesim` |
 | Scan shift on the final netlist (exit 4) | every chain | 8 chains of 694, 694, 694, 855, 855, 855, 855 and 1,075 flops shift 512 bits clean | `make scan-flush` |
 | Size (6) | about 30,000 instances | 30,191 cells at synthesis (`TABLE_DEPTH` 28); 44,761 placed with scan, trees, repair and ties | `size` |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches | `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 75.0% | `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 80.0% (16 of 20) | `mutants` |
+
+The sign-off command's power analysis takes each SRAM port's memory enable and its read or write enable
+as independent pins, so it prices an access state at the square of the enable's duty. The RTL drives both
+pins of a port from one enable. The project's own analysis (`make grid-power`) sets each memory enable's
+duty to 1 and recomputes the power and the grid, and `make sram-power` counts each macro's accesses in the
+window (12,984 writes and 14,400 reads). The own IR-drop and current-density checks judge that corrected
+power. The specification's section Power, Peak power gives the method and the figures.
 
 ## Status
 
-1. The level is signed off. The whole `signoff run --record` of commit `76f3710` gave `SIGNOFF PASS`: 29
-   checks passed and 5 were not applicable (`frozen`, `rebuilt`, `levels`, `faults`, and `record`, which
-   that run wrote). Its report excerpts are in `runs/signoff_pass.rst`.
-2. A second whole run, of commit `5fd0efb`, whose design, bench, constraints and flow are those of this
-   landing, repeated every figure and passed the same 29 checks. Its `record` check failed only on two
-   figures that the bench had started to print since (`bench_bist_from_ns`, `bench_bist_to_ns`, the BIST
-   power window). `signoff run --only bench --record` then wrote them to `runs/signoff.csv`. No whole run
-   has been made since that record.
-3. The project's own checks passed on the same layout: `make own-checks` gave 13 passed, 0 failed
-   (floorplan and scan, clock trunks, current density, IR drop with room for 125 C, scan flush, BIST on a
-   stuck-at cell, four-state reset check, and each selftest). Two selftests have joined them since, of the
-   power grid's TopMetal2 spacing check and of the hand-off check. Each passed on its own
-   (`runs/handoff_views.rst`); the whole set has not been run again.
-4. RTL freeze is declared at commit `fb8582f`. The RTL has not changed since. A later RTL change needs a
+1. The level is signed off. The whole `signoff run --record` of commit `4445ee2`, on a clean clone with an
+   empty build folder, gave `SIGNOFF PASS`: 29 checks passed and 5 were not applicable (`frozen`,
+   `rebuilt`, `levels`, `faults`, and `record`, which that run wrote). Every figure repeated the earlier
+   passing run of commit `76f3710`, and the bench adds `bench_bist_cycles` 10,314. The record with the
+   report's lines is `runs/signoff_closure.rst`.
+2. The project's own checks passed on the same layout: `make own-checks` gave 15 passed, 0 failed
+   (floorplan and scan, clock trunks, current density and IR drop at the corrected peak power, scan flush,
+   BIST on a stuck-at cell, four-state reset check, and the selftest of each, including the power grid's
+   TopMetal2 spacing check and the hand-off check). `make handoff` then built and checked every view.
+3. RTL freeze is declared at commit `fb8582f`. The RTL has not changed since. A later RTL change needs a
    reason from a report, a review or a failing test.
-5. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
-   northeast quarter notched. It comes from the placed cell area at 52% utilisation of the L-shaped core.
-6. Power at the peak workload is 26.9 mW (typical corner, `test=sustained`), of which the clock takes
-   8.9 mW and the SRAMs 1.2 mW.
-7. CI runs `make ci` through `.ci/run`. On a clean clone of commit `229543d` with an empty `HOME` it gave
-   `ci: 6 passed, 0 failed` in about 6 minutes. It does not run DRC, LVS, routing or the whole sign-off,
-   which take about 50 minutes and run in `make signoff`.
+4. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
+   northeast quarter notched. It comes from the placed cell area at 52% utilisation of the L-shaped core,
+   and the locked limits hold it as a goal.
+5. Power at the peak workload is 35.8 mW (typical corner, `test=sustained`), of which the SRAMs draw
+   10.2 mW and the clock 8.9 mW. The sign-off command's own figure is 26.9 mW.
+6. CI runs `make ci` through `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`,
+   the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with
+   the RTL, and `signoff run --early`. On a clean clone of commit `f4c73fc` with an empty `HOME` it gave
+   `ci: 6 passed, 0 failed` in 4 minutes 42 seconds, of which coverage took 40 seconds. It does not run
+   DRC, LVS, routing or the whole sign-off, which run in `make signoff` (about 70 minutes with the own
+   checks).
 
 Open points and known weaknesses:
 
-1. The at-speed BIST power case is reported as information (`signoff run --only power,ir` with
-   `test=mbist` in mode `bist` on the final layout of `76f3710`): 121.4 mW, of which the SRAMs draw
-   87.3 mW, and an IR drop of 0.835%. At 1.25 x that power, 49 supply segments and vias go over the
-   current-density share, the worst at 1.98 times it on Metal5. The requirements set the grid at the
-   functional peak, so the grid was not widened for the BIST case. Wider Metal5 straps where they cross
-   the SRAM supply stripes would cover it.
-2. Six mutants survive in the last whole run, within the bars: 1 of 30 over all modules and 5 of 20 in
-   control logic. An address bit inverted on BIST reads only while no read is issued changes idle SRAM
-   pins. The control survivors (a late `S_ID` load, two configuration handshakes one cycle late, an extra
-   write one word past the line's end, a March element one step longer) change nothing that the
-   specification fixes at the ports. Each is listed with its reason in `runs/signoff_pass.rst`.
+1. The at-speed BIST power case is reported as information. The sign-off BIST run (`make bist-signoff`:
+   `signoff run --only power,ir` with `test=mbist` in mode `bist`) gives 121.4 mW, of which the SRAMs draw
+   87.3 mW, with the enables' duty squared. With their true probability (`make bist-power`), the BIST draws
+   155.9 mW in that run's window, and 205.8 mW in the March read-write elements (SRAMs 172.0 mW, 38.6 us
+   per run). In those elements the static drops are 1.14% (VDD) and 1.38% (VSS) at 25 C. At 1.25 x that
+   power, 260 supply segments, vias and taps go over the current-density share, the worst on Metal5 at
+   3.52 times it, and the short arm's VSS tap carries 1.08 times its share. The requirements set the grid
+   at the functional peak, so the grid was not widened for the BIST case. For the slow corner to hold
+   during an at-speed BIST, the chip must keep the block's taps at 1.120 V or more (1.08 V plus
+   1.4 x 28.7 mV for 125 C wire resistance); at the functional peak, 1.090 V or more.
+2. Five mutants survive in the whole run, within the bars: 1 of 30 over all modules and 4 of 20 in control
+   logic. An address bit inverted on BIST reads only while no read is issued (30) changes idle SRAM pins.
+   A late `S_ID` load (90) and two configuration handshakes one `clk_pix` cycle late (97, 104) change
+   nothing that the specification fixes at the ports. An extra write at a line's first pixel (98) lands
+   at word N of the previous line's slot, one past its last word, which the link never reads, or in an
+   aborted line's slot, which the next line rewrites before it is posted. No register reads the SRAMs, the
+   BIST writes every word before it reads it, and the mutants are simulated without the RTL's assertions,
+   so no port-level test can catch it. The specification states the words that a line writes (section
+   Ingest rules, Slots). The March element one step longer, a survivor before, is now caught by the BIST's
+   length checked to the cycle at the ports (`runs/mutants_bist_length.rst`).
 3. After a BIST that discarded lines already posted, a source's next container can be preceded by a close
    frame for a container whose frames never left the port. The specification states this outcome.
 4. The hand-off Liberty views cover func, shift and bist at each corner, each from its corner's SPEF. They
    leave out the crossing exceptions that `write_timing_model` cannot carry, the reset's own bound and the
    clock definitions, which the chip's SDC must give (`doc/integration.rst`). The slow and fast SPEFs scale
-   only capacitance, as sign-off does. The abstract gives the L on the `OVERLAP` layer, and the L goes out as
-   an outline DEF too, but no chip floorplan has read either yet.
+   only capacitance, as sign-off does, while the kit's max and min rule sets also move resistance. The
+   abstract gives the L on the `OVERLAP` layer, and the L goes out as an outline DEF too, but no chip
+   floorplan has read either yet.
 5. The power grid's TopMetal2 check cannot fail through the tap spacing alone: each tap's VDD and VSS bars
    run side by side for 43.5 um, under the 50 um of TM2.bR. Its selftest breaks the rule with wider
    TopMetal1 straps as well.
 6. Sign-off analyses static IR drop at 25 C. The project's own check holds the result to 1.15% for the
-   higher wire resistance at 125 C.
+   higher wire resistance at 125 C, and does not analyse the SRAM's internal grid.
+7. The mode SDCs source the sign-off command's port-budget helper, so a chip team that reads them needs
+   that file.
 
 ## Build and test
 
@@ -103,14 +125,15 @@ layout, simulation and equivalence tools, with their versions and the step that 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed layout |
-| `make signoff` | the flow to GDS, the whole `signoff run`, then the project's own checks (`make own-checks`) |
+| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed layout |
+| `make signoff` | the flow to GDS, the whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release`), the BIST power case (`make bist-signoff`, `make bist-power`), then the project's own checks (`make own-checks`) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each is redone only when the content of its inputs changes |
 | `make handoff` | the hand-off views of the final layout, after `make final`: GDS, abstract LEF and L outline, Liberty for each mode and corner, netlist, SPEF for each corner and the SDC of each mode |
 | `make model-test` | the reference model's tests |
 | `make bench` | the testbench on the RTL, through `signoff run --only lock,design,bench` |
 | `make floorplan-check`, `equiv-placed` | the floorplan and scan check of the placed layout, and its equivalence with the RTL |
-| `make clock-trunk-check`, `current-density`, `ir-check` | the clock-trunk rule, current density at 1.25 x peak power, and IR drop with room for 125 C |
+| `make clock-trunk-check`, `current-density`, `ir-check` | the clock-trunk rule, current density at 1.25 x peak power, and IR drop with room for 125 C, both at the corrected peak power |
+| `make grid-power`, `sram-power`, `grid-reports` | the corrected power and grid analysis of the peak workload, its SRAM access counts, and the hand-off's grid reports |
 | `make scan-flush`, `bist-fault`, `x-check` | scan shift through all 8 chains, the BIST on a stuck-at SRAM cell, and no unknown control output after reset, on the final netlist |
 
 Each own check has a `-selftest` target that feeds it a broken input and expects it to fail.
