@@ -701,18 +701,9 @@ BIST
    ``BIST_STATUS`` whose address is accepted *D* cycles after that edge
    returns busy = 1 and done = 0 for *D* < *L*, and busy = 0 and done = 1 for
    *D* >= *L*. ``STATUS.BIST_BUSY`` reads the same as busy. *D* is even,
-   since every ``clk_axi`` edge is a ``clk_link`` edge. When the BIST starts
-   with no line on the link, none queued and none being written,
-
-      *L* = *H*\ :sub:`rise` + 57 + *M* + *H*\ :sub:`fall`,
-
-      *M* = sum over the ten March elements of (1,024 + 1 if the element
-      reads and writes) = 10 x 1,024 + 4 = 10,244,
-
-   so *L* = *H*\ :sub:`rise` + 10,301 + *H*\ :sub:`fall`. *H*\ :sub:`rise`
-   and *H*\ :sub:`fall` are the two crossings of ``bist_req`` to
-   ``clk_pix`` and back, each 5, 6 or 7 cycles at the nominal clocks,
-   depending on the phase of ``clk_pix``. The clock edges that fix them and
-   the phases that make up the 57 cycles are given in *Aardwolf-ADVB
-   specification*, section Memory BIST. *L* is 10,311 to 10,315 cycles. A
-   line on the link or queued makes the BIST longer.
+   since every ``clk_axi`` edge is a ``clk_link`` edge. *L* is exact for a
+   given phase of ``clk_pix``. It is derived, phase by phase, in
+   *Aardwolf-ADVB specification*, section Memory BIST, BIST length, and is
+   10,311 to 10,315 cycles at the nominal clocks when the BIST starts with no
+   line on the link, none queued and none being written. A line on the link
+   or queued makes the BIST longer.

@@ -25,3 +25,4 @@ mutants_bist_length,99db583,function,,,,,,,"lock, design, bench, coverage and mu
 handoff_views,4bc8cc2,handoff,0.305,0.000,0.116,,,808669,"make handoff on a clean clone after make final: 9 Liberty views, 3 SPEFs, abstract with the L on OVERLAP and no TopMetal2 obstruction, outline DEF; view sessions' own slack; 1 min 53 s; see handoff_views.rst"
 peak_power_sram,6dc4bd3,power,,,,,,,"project analysis with each SRAM memory enable at duty 1: peak 35.846 mW (sign-off 26.908), drop 0.318% VSS, current density 0.552 Metal5; BIST read-write elements 205.8 mW, 1.376% VSS; see peak_power_sram.rst"
 signoff_closure,4445ee2,signoff,0.367,0.000,0.076,0,0,808669,"whole sign-off with --record on a clean clone and empty build: SIGNOFF PASS, 29 passed; own checks 15 of 15 at the corrected peak power (35.846 mW, 0.318%, 0.552); hand-off built and checked; see signoff_closure.rst"
+release_1_0,f5645ec,signoff,0.367,0.000,0.076,0,0,808669,"whole sign-off with --release on a clean clone and empty build: SIGNOFF PASS, 30 passed, record within 2%; own checks 15 of 15; hand-off built and checked; 52 min; see release_1_0.rst"

@@ -16,11 +16,12 @@ integration in `doc/integration.rst`, the review of the plan in `doc/design_revi
 
 ## Targets and results
 
-Every figure below comes from the whole `signoff run --record` of commit `4445ee2`, made on a clean clone
-with an empty build folder (flow rebuilt from that commit, all three modes at the slow, typical and fast
-corners), unless the row names another check. The project's own checks (`make` targets) ran on the same
-layout after it. SRAM timing and power rest on the kit's Liberty for the macro, which is a characterised
-view; the SRAM's layout is a black box in DRC and LVS.
+Every figure below comes from the release run: the whole `signoff run --release` of commit `f5645ec`, made
+by `make signoff` on a clean clone with an empty build folder (flow rebuilt from that commit, all three modes
+at the slow, typical and fast corners), unless the row names another check. The project's own checks (`make`
+targets) ran on the same layout after it. The closure run of commit `4445ee2` gave the same figures. SRAM
+timing and power rest on the kit's Liberty for the macro, which is a characterised view; the SRAM's layout
+is a black box in DRC and LVS.
 
 | target (requirement) | limit | measured | check |
 |---|---|---|---|
@@ -38,7 +39,7 @@ view; the SRAM's layout is a black box in DRC and LVS.
 | Static IR drop (12) | 2% per rail at 1.25 x peak: 1.6% at peak, 1.15% held for 125 C | 0.318% (VSS, 3.82 mV; VDD 0.271%, 3.26 mV) at the corrected peak of 35.8 mW, `test=sustained`, typ_1p20V_25C; the sign-off command reads 0.265% at 26.9 mW | `make ir-check`, `ir` |
 | Current density (10, 12) | 70% of the LEF limit derated to 50%, at 1.25 x peak | worst 0.552 of that share (Metal5), 0.482 on TopVia1, 0.432 on Metal1, at 1.25 x 35.8 mW; busiest tap 0.185 (VSS, short arm) | `make current-density`, `make grid-reports` |
 | Clock trunks (12) | twice minimum width and spacing on Metal4 or Metal5 | rule `clock_trunk` 0.40 um width, 0.42 um spacing on both trunks | `make clock-trunk-check` |
-| DRC and LVS (exit 1) | no marker, no error | 0 markers (main and extra rules), LVS clean | `drc`, `lvs` |
+| DRC and LVS (exit 1) | no marker, no error | 0 markers with the main rules, LVS clean; the closure run of `4445ee2` also ran the extra rules, 0 markers | `drc`, `lvs` |
 | BIST on the final netlist (4, exit 4) | pass | `test=mbist` passes on the synthesized and final netlists, with its length checked to the cycle (10,314 link cycles) | `gatesim` |
 | Scan shift on the final netlist (exit 4) | every chain | 8 chains of 694, 694, 694, 855, 855, 855, 855 and 1,075 flops shift 512 bits clean | `make scan-flush` |
 | Size (6) | about 30,000 instances | 30,191 cells at synthesis (`TABLE_DEPTH` 28); 44,761 placed with scan, trees, repair and ties | `size` |
@@ -54,12 +55,13 @@ power. The specification's section Power, Peak power gives the method and the fi
 
 ## Status
 
-1. The level is signed off. The whole `signoff run --record` of commit `4445ee2`, on a clean clone with an
-   empty build folder, gave `SIGNOFF PASS`: 29 checks passed and 5 were not applicable (`frozen`,
-   `rebuilt`, `levels`, `faults`, and `record`, which that run wrote). Every figure repeated the earlier
-   passing run of commit `76f3710`, and the bench adds `bench_bist_cycles` 10,314. The record with the
-   report's lines is `runs/signoff_closure.rst`.
-2. The project's own checks passed on the same layout: `make own-checks` gave 15 passed, 0 failed
+1. The level is signed off and released. The whole `signoff run --release` of commit `f5645ec` gave
+   `SIGNOFF PASS`: 30 checks passed, `record` among them (every figure within 2% of `runs/signoff.csv`), and
+   4 were not applicable (`frozen`, `rebuilt`, `levels`, `faults`). Before it, the whole
+   `signoff run --record` of commit `4445ee2`, also from an empty build folder, gave `SIGNOFF PASS` with
+   29 checks passed and wrote the record, which adds `bench_bist_cycles` 10,314. The records with the
+   reports' lines are `runs/release_1_0.rst` and `runs/signoff_closure.rst`.
+2. The project's own checks passed on the layout of each run: `make own-checks` gave 15 passed, 0 failed
    (floorplan and scan, clock trunks, current density and IR drop at the corrected peak power, scan flush,
    BIST on a stuck-at cell, four-state reset check, and the selftest of each, including the power grid's
    TopMetal2 spacing check and the hand-off check). `make handoff` then built and checked every view.
@@ -74,8 +76,8 @@ power. The specification's section Power, Peak power gives the method and the fi
    the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with
    the RTL, and `signoff run --early`. On a clean clone of commit `f4c73fc` with an empty `HOME` it gave
    `ci: 6 passed, 0 failed` in 4 minutes 42 seconds, of which coverage took 40 seconds. It does not run
-   DRC, LVS, routing or the whole sign-off, which run in `make signoff` (about 70 minutes with the own
-   checks).
+   DRC, LVS, routing or the whole sign-off, which run in `make signoff` (52 minutes for the release run,
+   72 minutes for the closure run with the extra DRC rules, each with the own checks and the hand-off).
 
 Open points and known weaknesses:
 
@@ -89,16 +91,17 @@ Open points and known weaknesses:
    at the functional peak, so the grid was not widened for the BIST case. For the slow corner to hold
    during an at-speed BIST, the chip must keep the block's taps at 1.120 V or more (1.08 V plus
    1.4 x 28.7 mV for 125 C wire resistance); at the functional peak, 1.090 V or more.
-2. Five mutants survive in the whole run, within the bars: 1 of 30 over all modules and 4 of 20 in control
-   logic. An address bit inverted on BIST reads only while no read is issued (30) changes idle SRAM pins.
-   A late `S_ID` load (90) and two configuration handshakes one `clk_pix` cycle late (97, 104) change
-   nothing that the specification fixes at the ports. An extra write at a line's first pixel (98) lands
-   at word N of the previous line's slot, one past its last word, which the link never reads, or in an
-   aborted line's slot, which the next line rewrites before it is posted. No register reads the SRAMs, the
-   BIST writes every word before it reads it, and the mutants are simulated without the RTL's assertions,
-   so no port-level test can catch it. The specification states the words that a line writes (section
-   Ingest rules, Slots). The March element one step longer, a survivor before, is now caught by the BIST's
-   length checked to the cycle at the ports (`runs/mutants_bist_length.rst`).
+2. Five mutants survive in the release run, within the bars: 1 of 30 over all modules and 4 of 20 in
+   control logic (numbers as that run drew them). An address bit inverted on BIST reads only while no read
+   is issued (30) changes idle SRAM pins. A late `S_ID` load (90) and two configuration handshakes one
+   `clk_pix` cycle late (98, 104) change nothing that the specification fixes at the ports. An extra write
+   at a line's first pixel (99) lands at word N of the previous line's slot, one past its last word, which
+   the link never reads, or in an aborted line's slot, which the next line rewrites before it is posted.
+   No register reads the SRAMs, the BIST writes every word before it reads it, and the mutants are
+   simulated without the RTL's assertions, so no port-level test can catch it. The specification states
+   the words that a line writes (section Ingest rules, Slots). The March element one step longer, a
+   survivor before, is now caught by the BIST's length checked to the cycle at the ports
+   (`runs/mutants_bist_length.rst`).
 3. After a BIST that discarded lines already posted, a source's next container can be preceded by a close
    frame for a container whose frames never left the port. The specification states this outcome.
 4. The hand-off Liberty views cover func, shift and bist at each corner, each from its corner's SPEF. They
@@ -114,6 +117,35 @@ Open points and known weaknesses:
    higher wire resistance at 125 C, and does not analyse the SRAM's internal grid.
 7. The mode SDCs source the sign-off command's port-budget helper, so a chip team that reads them needs
    that file.
+
+## Release 1.0
+
+Release 1.0 is commit `f5645ec`. It was signed off by `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of that commit with an empty build folder and an empty `HOME`, which gave
+`SIGNOFF PASS aardwolf_advb: 30 passed; not applicable: frozen, rebuilt, levels, faults`. The project's
+own checks gave `own checks: 15 passed, 0 failed` on the same layout, and `make handoff` built and checked
+every view (`Hand-off views agree with the abstract, the netlist and each other`). The whole sequence took
+52 minutes. The record with the report's lines is `runs/release_1_0.rst`. No figure moved from the closure
+run of `4445ee2`, so the release run did not record. At a release of this size the sign-off leaves out the
+kit's extra DRC rules, which the closure run ran with 0 markers.
+
+`make handoff` writes the hand-off into `build/handoff/`:
+
+| file | contents |
+|---|---|
+| `aardwolf_advb.gds` | the layout, with the cells and SRAM macros merged |
+| `aardwolf_advb.lef`, `aardwolf_advb.outline.def` | the abstract, with the L on `OVERLAP` and TopMetal2 free but for the taps, and the L outline as a DEF |
+| `aardwolf_advb.v` | the final netlist, scan stitched |
+| `aardwolf_advb_MODE_CORNER.lib` | a timing view for each mode (`func`, `shift`, `bist`) at each corner |
+| `aardwolf_advb_CORNER.spef` | the parasitics at each corner |
+| `aardwolf_advb.MODE.sdc` | the constraints of each mode |
+| `grid/` | IR drop per rail with pictures, current density by layer and the tap currents, at the corrected peak power |
+| `check.log` | the hand-off's check of the views against the layout |
+
+The chip integration notes (`doc/integration.rst`) say how to place the block and what the views leave
+out. What stays open at the release is listed under Open points above. The released design rebuilds from
+its commit. A change to the released block comes as an ECO on its database, or as a derivative with its
+own configuration, and leaves the released RTL and scripts as they are.
 
 ## Build and test
 
