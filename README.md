@@ -74,8 +74,8 @@ power. The specification's section Power, Peak power gives the method and the fi
    10.2 mW and the clock 8.9 mW. The sign-off command's own figure is 26.9 mW.
 6. CI runs `make ci` through `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`,
    the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with
-   the RTL, and `signoff run --early`. On a clean clone of commit `f4c73fc` with an empty `HOME` it gave
-   `ci: 6 passed, 0 failed` in 4 minutes 42 seconds, of which coverage took 40 seconds. It does not run
+   the RTL, and `signoff run --early`. On a clean clone of commit `35f15e2` with an empty `HOME` it gave
+   `ci: 6 passed, 0 failed` in 5 minutes 23 seconds, of which coverage took 48 seconds. It does not run
    DRC, LVS, routing or the whole sign-off, which run in `make signoff` (52 minutes for the release run,
    72 minutes for the closure run with the extra DRC rules, each with the own checks and the hand-off).
 
