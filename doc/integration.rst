@@ -13,7 +13,9 @@ Every port, with its clock, edge, driver and load, is given in
 the same final layout. The hand-off run is ``make handoff`` of commit
 ``4bc8cc2`` after ``make final`` in an empty build folder. The sign-off run is
 the whole ``signoff run`` of commit ``76f3710``. Both are recorded in
-``runs/``.
+``runs/``. The release run of commit ``f5645ec`` rebuilt the same layout (the
+final DEF is byte-identical), and its hand-off check and grid reports repeat
+every figure below.
 
 
 Hand-off views
