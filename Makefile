@@ -14,6 +14,7 @@ include scripts/checks.mk
 include scripts/power.mk
 include tools/equiv.mk
 include tests/tests.mk
+include eco/eco.mk
 
 .PHONY: help model-test lock bench early ci signoff bist-signoff own-checks clean
 
