@@ -399,6 +399,22 @@ Close frame
    0x080000, no container header, no payload, the CRC over the six header
    words, and EOFt.
 
+Containers
+   For each source, every SOFi3 is followed by exactly one frame of that
+   source that ends with EOFt before the source's next SOFi3. A close frame
+   is sent only for a container whose SOFi3 has left the port and whose EOFt
+   has not, ahead of frame A of the source's next container. This holds
+   across BISTs, line drops, short containers and framing errors (ECO 1,
+   release 1.1). Frames of a source with SOFn3 other than a close frame
+   leave only while one of its containers is open.
+
+Release 1.0 rule
+   A close frame was sent ahead of every line that carried ``close_prev``.
+   After a BIST it could close a container whose SOFi3 had never left the
+   port, and a container whose queued lines the BIST discarded after its last
+   line had been posted got no EOFt. A receiver had to ignore a close frame
+   that followed an EOFt of the same source.
+
 Timing at the port
 ------------------
 
@@ -684,8 +700,12 @@ BIST
    b. Every line queued in the table, and every line being written, is
       lost. The pixel inputs are ignored until ``bist_req`` falls.
    c. After the BIST, each enabled source starts again at its next ``sof``.
-      A container that lost lines is closed under the rules of the
-      specification, section Ingest rules.
+      A container whose SOFi3 had left the port and whose EOFt had not is
+      closed by a close frame ahead of the source's next container. A
+      container none of whose frames had left the port gets no close frame.
+      The cases are worked in *Aardwolf-ADVB specification*, section Ingest
+      rules, BIST abort. In release 1.0 the close frame followed the ingest
+      unit's close flag instead, as that section states.
    d. The AXI slave keeps working. Refills go on, and no credit is debited
       for lost lines.
 

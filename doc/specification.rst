@@ -346,10 +346,11 @@ frame is sent in this order.
    every other frame.
 2. The end of frame is EOFt on a container's last frame (frame B of a line
    marked ``last``) and on every close frame, and EOFn on every other frame.
-3. A close frame ends a container that lost its last line or ended short
-   (section Ingest rules). It has a header but no container header and no
-   payload. It is sent before frame A of the next delivered line of the
-   source.
+3. A close frame ends a container of the source that is open at the port
+   (below, Containers at the port). It has a header but no container header and no payload. It is
+   sent before frame A of the source's next delivered line that carries
+   ``first`` or ``close_prev``, and only while that source's container is
+   open.
 4. ``MIN_IDLE`` is 6 after reset and can be set from 6 to 12.
 5. The word encodings, header fields, container header and CRC are given in
    *Aardwolf-ADVB interface*, section Frame format.
@@ -383,6 +384,29 @@ The builder sends a line as follows.
    new value applies from the next line.
 6. When ``LINK_ENABLE`` is 0 the builder finishes the line in flight and then
    sends IDLE. With no eligible line it sends IDLE.
+
+
+Containers at the port
+----------------------
+
+For each source, the frames at the port form well-formed containers across
+BISTs, line drops, short containers and framing errors. Every SOFi3 of a
+source is followed by exactly one frame of that source that ends with EOFt
+before the source's next SOFi3. A close frame is sent only for a container
+whose SOFi3 has left the port and whose EOFt has not. This is the rule of
+ECO 1 (section ECO 1), and release 1.1 keeps it.
+
+The builder keeps one open flag per source, ``container_open[n]``. It is set
+when frame A of a line marked ``first`` is started (its SOFi3) and cleared
+when frame B of a line marked ``last`` is started, or by a close frame (their
+EOFt). Reset clears it. A line that carries ``first`` or ``close_prev`` gets a
+close frame ahead of its frame A exactly when its source's flag is set.
+
+Release 1.0 rule. In release 1.0 the close frame followed the ingest unit's
+close flag alone. It was sent before frame A of every line that carried
+``close_prev``, whether or not the container it closed had been opened at the
+port, and no close frame was sent for a container whose remaining lines a
+BIST discarded after its last line had been posted (section BIST abort).
 
 
 Ingest rules
@@ -460,8 +484,11 @@ short, or when a BIST discards it.
    the container header.
 2. Close. The source's close flag is set when a container from which at
    least one line was posted loses its last line, or ends short. The next
-   posted line carries ``close_prev``, and the link sends a close frame
-   before its frame A. Posting that line clears the flag.
+   posted line carries ``close_prev``. Posting that line clears the flag.
+   The link sends a close frame before that line's frame A if the source's
+   container is open at the port (section Frame formats, Containers at the
+   port). In release 1.0 the link sent it for every line that carried
+   ``close_prev``.
 3. A container whose lines are all lost sends nothing.
 
 BIST abort
@@ -473,10 +500,26 @@ BIST abort
 2. An abort sets the close flag under the rule above. Lines lost to a BIST
    are counted in no counter.
 3. The BIST also discards lines that were posted but had not left the port.
-   The close flag therefore follows what the ingest unit delivered, not what
-   the link sent. If none of the interrupted container's frames had left the
-   port, the close frame before the source's next container closes a
-   container that the receiver never saw open. A receiver must ignore a close
+   The close flag follows what the ingest unit delivered, but the close frame
+   follows what the port sent (section Frame formats, Containers at the
+   port). The source's next container therefore gets a close frame exactly
+   when a container of the source is open at the port. The cases are these.
+
+   a. Lines of a container were posted and none of its frames had left the
+      port. No close frame is sent, although the next line carries
+      ``close_prev``.
+   b. The container's SOFi3 had left the port, its last line had been
+      posted, and the BIST discarded lines still queued. The ingest unit set
+      no close flag, but the container is open at the port, so a close frame
+      goes ahead of the source's next container.
+   c. The container's SOFi3 had left the port and lines were still to come
+      at ingest. The abort sets the close flag, and a close frame goes ahead
+      of the source's next container, as in release 1.0.
+
+   Release 1.0 rule. The close frame followed the close flag alone. In case
+   a it closed a container that the receiver never saw open, and in case b no
+   close frame was sent, so the source's next SOFi3 arrived while its
+   container was open. Release 1.0 asked the receiver to ignore a close
    frame that follows an EOFt of the same source.
 4. When ``bist_req`` falls, the unit waits for the next ``sof``. That
    ``sof`` is not counted as a framing error.
@@ -528,7 +571,11 @@ Credit
 1. Each source has a signed 18-bit credit in link cycles, 0 after reset.
 2. A line's cost is its length at the port (section Frame formats) plus 9 +
    ``MIN_IDLE`` when it carries ``close_prev``. The poster computes it with
-   the ``MIN_IDLE`` in force when it posts the line.
+   the ``MIN_IDLE`` in force when it posts the line. The cost does not follow
+   the open flag at the port. After a BIST, a source's first line can
+   therefore be debited a close frame that is not sent (case a of BIST
+   abort), or send one that was not debited (case b), once per source and
+   BIST.
 3. The largest cost of source *n*, ``largest[n]``, is 3/4 of its
    ``ACTIVE_WIDTH`` + 22 + 2 x (9 + ``MIN_IDLE``), from the registers as they
    stand. This is the length of a container's first line at that width.

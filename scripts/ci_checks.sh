@@ -31,6 +31,15 @@ signoff_groups() {
   [ "${status}" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" build/ci-groups.log
 }
 
+# the ECO level judges its patched copies of the RTL and testbench
+eco_groups() {
+  local out="build/signoff/ci-eco-groups"
+  make -s eco-sources || return 1
+  signoff run signoff/aardwolf_advb_eco1.toml --only "${CI_ECO_GROUPS}" --out "${out}" -j "${THREADS:-8}" | tee build/ci-eco-groups.log
+  local status=${PIPESTATUS[0]}
+  [ "${status}" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" build/ci-eco-groups.log
+}
+
 signoff_early() {
   signoff run signoff/aardwolf_advb.toml --early "$(make -s print-placed-def)" --out build/signoff/ci-early | tee build/ci-early.log
   local status=${PIPESTATUS[0]}
@@ -39,9 +48,11 @@ signoff_early() {
 
 mkdir -p build
 CI_SIGNOFF_GROUPS="${CI_SIGNOFF_GROUPS:-lock,design,bench,coverage,mutants}"
+CI_ECO_GROUPS="${CI_ECO_GROUPS:-lock,design,bench}"
 
 run_step model make -s model-test
 run_step signoff-groups signoff_groups
+run_step eco-groups eco_groups
 run_step place make -s place
 run_step floorplan-check make -s floorplan-check
 run_step equivalence make -s equiv-placed
