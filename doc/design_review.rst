@@ -210,3 +210,149 @@ A case is marked shown once its run has passed on the design, with the run named
        power. The grid is sized for that.
      - The project's IR check on the sign-off IR result
      - shown: 0.22% on the worst rail against 1.15% (the project's IR check on the whole sign-off run of 76f3710)
+
+
+ECO 1: open containers at the port
+==================================
+
+ECO 1 moves the decision to send a close frame from the ingest unit's close
+flag to the frame builder. The builder keeps one open flag per source. The
+flag is set at frame A of a line marked ``first``, and cleared at frame B of
+a line marked ``last`` and by a close frame. A close frame is sent ahead of
+frame A only while the source's flag is set and the line carries ``first``
+or ``close_prev``. The credit debit is unchanged.
+
+The change was reviewed before gates were placed, against the released RTL
+and the ECO's RTL patch. Cases were worked cycle by cycle through the ingest
+unit, poster, table, scheduler, builder and BIST controller. Cases E1 and E2
+were also run in a directed simulation outside the bench, on the released
+and on the patched RTL, with a port monitor that checks every SOFi3 and EOFt
+per source. That run is not part of the project, so no row is marked shown
+by it. E5 and E6 are notes below the bar. Severity follows the scale above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 24 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - E1
+     - Release 1.0. ``ACTIVE_HEIGHT`` = 2. Line 0 leaves as SOFi3 ... EOFn,
+       ``LINK_ENABLE`` is cleared, line 1 is posted and queued, and a BIST
+       flushes it. The ingest unit had posted the last line, so no close flag
+       is set. The next container's SOFi3 leaves with the first one still
+       open and no close frame between them. The released bench never
+       reaches this case, because its BIST runs finish every started line
+       or flush whole containers.
+     - medium
+     - The open flag follows the port, so the next line is preceded by a
+       close frame with the open container's SEQ_ID.
+     - Proposed ``test=bist_open_containers``: a BIST with a container's
+       last line queued after its SOFi3 left, and a scoreboard check of one
+       EOFt per SOFi3 for each source
+     - open
+   * - E2
+     - Release 1.0. The first line of a source's first container is posted
+       and queued with the link disabled, and a BIST flushes it. The next
+       container is preceded by a close frame with SEQ_ID 0xFF for a
+       container that never left the port.
+     - medium
+     - No close frame is sent while the source's open flag is clear.
+     - Proposed ``test=bist_open_containers``, with a second source whose
+       first line is flushed before any of its frames is sent
+     - open
+   * - E3
+     - With the patch, the specification no longer describes the port. In
+       E2 no close frame is sent, although the line carries ``close_prev``
+       (Frame formats item 3, Ingest rules, Delivery across drops item 2).
+       In E1 a close frame is sent for a line without ``close_prev``. Ingest
+       rules, BIST abort item 3 and the README's known limitations still
+       state the release 1.0 outcome.
+     - low, documentation
+     - State the rule by what the port sent. A close frame is sent ahead of a
+       source's next frame A while that source's container is open at the
+       port. Note that the close frame waits for that line, so a source that
+       stops after the BIST leaves its container open meanwhile. Remove the
+       receiver rule for a close frame after an EOFt.
+     - Review of the specification and interface document against the patch
+     - open
+   * - E4
+     - The debit still follows ``close_prev``. In E2 the line is debited a
+       close frame that is not sent, and in E1 the close frame is sent but not
+       debited. At 256 pixels and ``MIN_IDLE`` = 6 that is 259 cycles debited
+       against 244 sent, and 244 debited against 259 sent. At 1,280 pixels and
+       ``MIN_IDLE`` = 12 it is 1,045 against 1,024.
+     - low, accounting only
+     - None in the RTL. The difference is one close frame of 15 to 21
+       cycles per source per BIST. An exact debit would put the builder's
+       open flag into the one-cycle pick and debit loop. The specification
+       states the exception under Deadlines and credit.
+     - ``test=bist_open_containers``, with ``CREDIT`` read before and after
+       the first line after the BIST
+     - open
+   * - E5
+     - A reset of the link domain alone clears the open flags, while the
+       pixel domain keeps its close flag. A container open at the port that
+       then loses its last line would get no close frame, where release 1.0
+       sends one. A reset of the pixel domain alone that cuts a container
+       whose SOFi3 has left now gets a close frame, where release 1.0 sent
+       none.
+     - low
+     - None needed, because ``rst_n`` asserts all three resets together, in
+       ``test_mode`` too. After ``rst_n`` every open flag, close flag and
+       container count is clear, as in release 1.0.
+     - ``test=reset``
+     - open
+   * - E6
+     - The patch adds five ``clk_link`` registers to the builder, each with
+       an asynchronous reset on ``rst_link_n``. Placed on the released layout
+       as plain flops, they would break full scan.
+     - low
+     - The layout ECO places them as ``sg13g2_sdfrbp_1`` and stitches them
+       into a link chain (chains 3 to 6), within the 10% length rule.
+     - Scan shift simulation and equivalence on the ECO's netlist
+     - open
+
+These cases were worked through the patched design and hold. Outside a BIST
+and a reset, the patch sends exactly the close frames of release 1.0, because
+every posted line then leaves the port.
+
+1. A BIST before any line of the container is posted. No close flag is set
+   and the container opens no flag, so nothing is sent for it.
+2. A BIST with the SOFi3 sent and later lines queued, the last not yet
+   posted. The close flag and the open flag are both set, so the close frame
+   is sent and debited.
+3. A BIST while frame A has left and frame B is pending. Frame B is granted
+   without a pick during the BIST request and ends with EOFt when the line
+   is last.
+4. A BIST while a close frame is pending or in flight. The close frame, frame
+   A and frame B all leave before the drain counts idle cycles.
+5. A BIST between containers. Neither flag is set, and nothing is sent.
+6. A BIST while the previous container's last line is queued and the next
+   container's first line is being written or is posted. The close frame
+   carries the previous container's SEQ_ID, since the container count moves
+   only at a sent SOFi3.
+7. Line drops. A dropped first line moves the first mark. A dropped last line
+   or a short container gets a close frame. A container whose lines are all
+   dropped sends nothing, and a close flag owed to the container before it
+   carries over to the next delivered line.
+8. ``sof`` after the active height. The last line was posted, so the
+   container ends with EOFt and the dropped lines owe nothing.
+9. ``ACTIVE_HEIGHT`` = 1. Every line is first and last, the flag is open only
+   between frames A and B of one line, and no close frame is ever sent.
+10. All five sources interleaved with BISTs. Each source has its own flag and
+    container count, and a close frame goes only ahead of its own source's
+    frame A.
+11. ``MIN_IDLE`` of 6 and 12 and a change between lines. The close frame
+    takes ``MIN_IDLE`` from its line's grant, as in release 1.0, and the
+    exact-idle and grant-to-SOF assertions are unchanged.
+12. ``LINK_ENABLE`` = 0 around a BIST. Lines queue and are flushed, and the
+    flag keeps what the port sent.
+13. Timing of the new path. The open flag is read and written at
+    ``starting[0]``, the cycle after the grant, from registers only. It adds
+    a 5-to-1 select and a gate ahead of ``sending_close``, so the grant to
+    start-of-frame path stays a fixed 5 cycles.
