@@ -60,7 +60,9 @@
       "+test=container_edges",
       "+test=deadline_wrap",
       "+test=mbist",
-      "+test=reset"
+      "+test=reset",
+      "+test=bist_containers",
+      "+test=bist_containers_idle12"
     ]
   },
   "spec": "doc/specification.rst",

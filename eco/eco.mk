@@ -32,3 +32,33 @@ $(ECO_SOURCES)/stamp: $(ECO_BUILD)/stamps/sources.sha256
 # The file list is passed on, since the flow exports the released one.
 eco-synth: eco-sources
 	$(MAKE) -s synth BUILD_DIR=$(ECO_FLOW_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON) RTL_FILES="$(ECO_RTL_FILES)"
+
+# Patched testbench on the simulator, against the ECO's RTL and against the released RTL
+# The released RTL breaks the container rule in the BIST tests, so eco-tests-released fails and stays out of CI.
+ECO_TESTS_DIR = $(ECO_BUILD)/tests
+ECO_BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(ECO_DESIGN_JSON)"))["bench"]["top"])')
+ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["bench"]["files"]))')
+ECO_BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(entry.removeprefix("+test=") for entry in json.load(open("$(ECO_DESIGN_JSON)"))["bench"]["plusargs"]))')
+RELEASED_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Run every bench test on one RTL: $(call eco_bench_tests,LABEL,RTL_FILES)
+# A test passes only when its run exits 0 and its last line is BENCH PASS.
+eco_bench_tests = mkdir -p $(ECO_TESTS_DIR); start=$$EPOCHREALTIME; passed=0; failed=0; \
+  printf '%s\n' $(SIM_MODEL_OPTIONS) $(KIT_MODELS) $(2) $(ECO_BENCH_FILES) > $(ECO_TESTS_DIR)/$(1).f; \
+  for test in $(ECO_BENCH_TESTS); do \
+    log=$(ECO_TESTS_DIR)/$(1)_$$test.log; test_start=$$EPOCHREALTIME; \
+    echo "$@: test=$$test"; \
+    if ( set -o pipefail; $(call sim_run,$(ECO_TESTS_DIR)/$(1).f,$(ECO_BENCH_TOP),+test=$$test) > $$log 2>&1 ) && \
+       [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then result=PASS; passed=$$((passed + 1)); \
+    else result=FAIL; failed=$$((failed + 1)); grep -E '^(ERROR|BENCH FAIL)' $$log | head -n 12; fi; \
+    echo "test=$$test: $$(awk "BEGIN { printf \"%.1f\", $$EPOCHREALTIME - $$test_start }") s, $$result"; \
+  done; \
+  $(test_close)
+
+.PHONY: eco-tests eco-tests-released
+
+eco-tests: eco-sources
+	@$(call eco_bench_tests,eco,$(ECO_RTL_FILES))
+
+eco-tests-released: eco-sources
+	@$(call eco_bench_tests,released,$(RELEASED_RTL_FILES))
