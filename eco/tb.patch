@@ -1,5 +1,5 @@
 diff --git a/tb/aardwolf_advb_tb.sv b/tb/aardwolf_advb_tb.sv
-index 01cc132..85ab473 100644
+index 01cc132..56767e3 100644
 --- a/tb/aardwolf_advb_tb.sv
 +++ b/tb/aardwolf_advb_tb.sv
 @@ -198,6 +198,7 @@ module aardwolf_advb_tb;
@@ -203,7 +203,7 @@ index 01cc132..85ab473 100644
      note($sformatf("%0d frames checked, %0d lines delivered (%0d %0d %0d %0d %0d), %0d exact-idle checks, %0d deadline-order checks, %0d other posts within 4 cycles of a pick",
                     frames_checked, delivered_total, delivered_count[0], delivered_count[1], delivered_count[2], delivered_count[3], delivered_count[4],
                     exact_checks, edf_checks, near_picks));
-@@ -2817,6 +2942,245 @@ module aardwolf_advb_tb;
+@@ -2817,6 +2942,244 @@ module aardwolf_advb_tb;
      drain(20000);
    endtask
  
@@ -308,9 +308,8 @@ index 01cc132..85ab473 100644
 +    end
 +  endtask
 +
-+  // Link disabled while lines queue. Sources 0 and 1 post two of four lines and send none,
-+  // sources 2 and 3 send their first line and post the rest, source 4 sends two of four
-+  // and posts a third.
++  // BIST with the link disabled: sources 0 and 1 post two of four lines and send none, sources 2
++  // and 3 send their first line and post the rest, and source 4 sends two of four and posts a third
 +  task automatic test_bist_containers();
 +    int height [NUM_SOURCES];
 +    int closes_before [NUM_SOURCES];
@@ -373,9 +372,9 @@ index 01cc132..85ab473 100644
 +    resume_containers(height, closes_before);
 +  endtask
 +
-+  // MIN_IDLE 12 and the BIST started while a line is on the link. Sources 0 and 1 send their
-+  // first line and post the rest; source 2 posts one line and source 3 one more with a second
-+  // stopped in mid-line, none sent; source 4 has a line on the link with two still to come.
++  // BIST at MIN_IDLE 12 with a line on the link: sources 0 and 1 send their first line and post
++  // the rest, source 2 posts one line, source 3 posts one and stops in mid-line in the next, and
++  // source 4 has its second line on the link and two still to come
 +  task automatic test_bist_containers_idle12();
 +    int height [NUM_SOURCES];
 +    int closes_before [NUM_SOURCES];
@@ -428,7 +427,7 @@ index 01cc132..85ab473 100644
 +    wait_link(POST_MARGIN + 100);
 +    csr_expect(REG_TABLE_STATUS, 2 * 6, "TABLE_STATUS with six lines queued", 32'h0000003F);
 +
-+    // Start the BIST at once after frame A, so that it stops the scheduler before frame B ends.
++    // Start the BIST at once after frame A, so that its request reaches the scheduler before the builder asks for the next line.
 +    note("link enabled; the BIST starts after frame A of source 4's line");
 +    set_link(1'b1);
 +    start = link_cycle;
@@ -449,7 +448,7 @@ index 01cc132..85ab473 100644
    // resets of minimum length in mid-traffic and across each crossing
    bit traffic_on = 1'b0;
    bit traffic_stop = 1'b0;
-@@ -3004,6 +3368,8 @@ module aardwolf_advb_tb;
+@@ -3004,6 +3367,8 @@ module aardwolf_advb_tb;
        "deadline_wrap": test_deadline_wrap();
        "mbist": test_mbist();
        "reset": test_reset();
