@@ -26,3 +26,4 @@ handoff_views,4bc8cc2,handoff,0.305,0.000,0.116,,,808669,"make handoff on a clea
 peak_power_sram,6dc4bd3,power,,,,,,,"project analysis with each SRAM memory enable at duty 1: peak 35.846 mW (sign-off 26.908), drop 0.318% VSS, current density 0.552 Metal5; BIST read-write elements 205.8 mW, 1.376% VSS; see peak_power_sram.rst"
 signoff_closure,4445ee2,signoff,0.367,0.000,0.076,0,0,808669,"whole sign-off with --record on a clean clone and empty build: SIGNOFF PASS, 29 passed; own checks 15 of 15 at the corrected peak power (35.846 mW, 0.318%, 0.552); hand-off built and checked; see signoff_closure.rst"
 release_1_0,f5645ec,signoff,0.367,0.000,0.076,0,0,808669,"whole sign-off with --release on a clean clone and empty build: SIGNOFF PASS, 30 passed, record within 2%; own checks 15 of 15; hand-off built and checked; 52 min; see release_1_0.rst"
+eco1_tests,b7d2f1d,function,,,,,,,"ECO 1 testbench patch: released RTL 10 of 12 tests pass, bist_containers and bist_containers_idle12 fail with 12 errors each; ECO RTL 12 of 12, lock, design and bench pass, coverage 99.249% lines and 98.077% branches, mutants 29 of 30 and 16 of 20; see eco1_tests.rst"
