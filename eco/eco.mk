@@ -11,7 +11,7 @@ ECO_FLOW_DIR = $(ECO_BUILD)/flow
 ECO_SYNTH_NETLIST = $(ECO_FLOW_DIR)/synth/$(DESIGN_TOP).synth.v
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))')
 
-.PHONY: eco-sources eco-synth
+.PHONY: eco-sources eco-synth eco-layout
 
 # Patched copies of the released RTL and testbench
 eco-sources: $(ECO_SOURCES)/stamp
@@ -32,3 +32,33 @@ $(ECO_SOURCES)/stamp: $(ECO_BUILD)/stamps/sources.sha256
 # The file list is passed on, since the flow exports the released one.
 eco-synth: eco-sources
 	$(MAKE) -s synth BUILD_DIR=$(ECO_FLOW_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON) RTL_FILES="$(ECO_RTL_FILES)"
+
+# ECO stage on the released routed layout
+# The release's final database is its start. The stage's stamp, reports and logs stay in the ECO's folder;
+# the settings are private so that the release's stages, built first, keep their own.
+ECO_FINAL_DIR = $(ECO_BUILD)/final
+ECO_FINAL_DB = $(ECO_FINAL_DIR)/$(DESIGN_TOP).odb
+ECO_FINAL_DEF = $(ECO_FINAL_DIR)/$(DESIGN_TOP).def
+ECO_FINAL_GDS = $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds
+ECO_FINAL_PICTURE = $(ECO_FINAL_DIR)/$(DESIGN_TOP).png
+ECO_LAYOUT_STAMP = $(ECO_BUILD)/stamps/layout.sha256
+ECO_LAYOUT_SCRIPTS = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/eco1.tcl $(FLOW_DIR)/stream.py $(FLOW_DIR)/picture.tcl
+ECO_STREAM_RUN = $(STREAM) -zz -r $(FLOW_DIR)/stream.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+  -rd cells="$(GDS_CELLS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd design=$(ECO_FINAL_DEF) -rd gds=$(ECO_FINAL_GDS)
+# Liberty's default_max_fanout of the cells, which new loads on the released nets must respect
+FANOUT_LIMIT = 8
+export FANOUT_LIMIT
+
+eco-layout: $(ECO_FINAL_GDS)
+
+$(ECO_LAYOUT_STAMP): private STAMPS = $(ECO_BUILD)/stamps
+$(ECO_LAYOUT_STAMP): $(FINAL_GDS) $(SDC_FILES) $(ECO_LAYOUT_SCRIPTS) FORCE
+	$(call content_stamp,$(FINAL_DB) $(SDC_FILES) $(SIGNOFF_SDC_HELPER) $(ECO_LAYOUT_SCRIPTS) $(GDS_CELLS),$(FINAL_SETTINGS) FANOUT_LIMIT,$(PNR) --version; $(STREAM) -v)
+
+$(ECO_FINAL_GDS): private REPORTS = $(ECO_BUILD)/reports
+$(ECO_FINAL_GDS): private LOGS = $(ECO_BUILD)/logs
+$(ECO_FINAL_GDS): $(ECO_LAYOUT_STAMP)
+	@mkdir -p $(ECO_FINAL_DIR)
+	$(call run_stage,eco1_layout,STAGE_INPUT=$(FINAL_DB) STAGE_OUTPUT=$(ECO_FINAL_DB) FLOW_REPORTS=$(REPORTS) $(PNR_RUN) $(FLOW_DIR)/eco1.tcl)
+	$(call run_stage,eco1_gds,$(ECO_STREAM_RUN))
+	$(call run_stage,eco1_picture,PICTURE_GRID=0 STAGE_INPUT=$(ECO_FINAL_DEF) STAGE_OUTPUT=$(ECO_FINAL_PICTURE) $(VIEWER_RUN) $(FLOW_DIR)/picture.tcl)
