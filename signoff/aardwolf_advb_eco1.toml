@@ -18,12 +18,12 @@ synth = "build/eco1/flow/synth/aardwolf_advb.synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# The released layout, as the released scripts rebuild it, is the ECO's start.
+# The released layout, as the released scripts rebuild it, is the ECO's start. The comparison reads its DEF.
 [frozen]
-start = "build/flow/final/aardwolf_advb.odb"
+start = "build/flow/final/aardwolf_advb.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "u_fb.container_open*"]
-reason = "fillers are removed where the new cells go and the rows are filled again; the five new registers join the clock tree"
+except = ["u_fb.container_open*", "eco1_clkbuf_leaf_clk_link"]
+reason = "the five new registers join the clock tree; every leaf beside them drives eight pins, so they get a leaf buffer of their own on the input net of their neighbours' leaves"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
