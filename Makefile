@@ -16,7 +16,7 @@ include tools/equiv.mk
 include tests/tests.mk
 include eco/eco.mk
 
-.PHONY: help model-test lock bench early ci signoff bist-signoff own-checks clean
+.PHONY: help model-test lock bench early ci signoff bist-signoff own-checks eco-own-checks eco-bist-signoff eco-bist-power clean
 
 help:
 	@echo "make ci          checks that CI runs on every landing"
@@ -24,6 +24,7 @@ help:
 	@echo "make synth | floorplan | place | cts | route | final   flow stages (flow/flow.mk)"
 	@echo "make handoff     GDS, abstract LEF and L outline, Liberty per mode and corner, netlist, SPEF per corner and SDC"
 	@echo "make own-checks  the project's own checks on the final layout and netlist"
+	@echo "make eco-own-checks  the same checks on the ECO level (eco-bist-signoff and eco-bist-power first)"
 
 # reference model
 model-test:
@@ -59,12 +60,35 @@ signoff: final
 	scripts/own_checks.sh $(OWN_CHECKS)
 
 # The at-speed BIST power case, reported as information beside the peak workload
+# Its run folder is the one that the power checks read.
 bist-signoff:
 	signoff run $(CONFIG) --only power,ir -D power_mode=bist -D power_workload=test=mbist -D power_from=bist_from_ns \
-	  -D power_to=bist_to_ns --out $(BUILD)/signoff/$(DESIGN)_bist -j $(SIGNOFF_JOBS)
+	  -D power_to=bist_to_ns --out $(BIST_IR_RUN_DIR) -j $(SIGNOFF_JOBS)
 
 own-checks:
 	scripts/own_checks.sh $(OWN_CHECKS)
+
+# The own checks of the ECO level, on its layout, netlist and sign-off runs, with results in its own folders
+# The ECO keeps the released placement, so the floorplan check reads the ECO's final layout without its fillers.
+# The grid spacing and hand-off self-tests read only the released level's files.
+ECO_OWN_CHECKS = $(filter-out tm2-spacing-selftest handoff-check-selftest,$(OWN_CHECKS))
+ECO_FINAL_DIR = $(ECO_BUILD)/final
+ECO_CHECKS_DIR = $(ECO_BUILD)/checks
+ECO_PLACED_DEF = $(ECO_CHECKS_DIR)/$(DESIGN).placed.def
+ECO_CHECK_SETTINGS = NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v FINAL_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def \
+  FLOORPLAN_CHECK_INPUT=$(ECO_PLACED_DEF) FLOORPLAN_CHECK_SOURCE=$(ECO_PLACED_DEF) \
+  IR_RUN_DIR=$(BUILD)/signoff/$(ECO_NAME) BIST_IR_RUN_DIR=$(BUILD)/signoff/$(ECO_NAME)_bist \
+  CHECKS_DIR=$(ECO_CHECKS_DIR) GATE_TESTS_DIR=$(ECO_BUILD)/gatetests \
+  X_CHECK_RTL_FILES='$(ECO_RTL_FILES)' X_CHECK_REGISTERS=u_fb.container_open
+
+eco-own-checks: eco-sources
+	$(MAKE) -s own-checks OWN_CHECKS='$(ECO_OWN_CHECKS)' $(ECO_CHECK_SETTINGS)
+
+eco-bist-signoff:
+	$(MAKE) -s bist-signoff CONFIG=$(ECO_CONFIG) BIST_IR_RUN_DIR=$(BUILD)/signoff/$(ECO_NAME)_bist
+
+eco-bist-power:
+	$(MAKE) -s bist-power $(ECO_CHECK_SETTINGS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,6 +1,6 @@
 # Checks of the placed design
 
-CHECKS_DIR = build/checks
+CHECKS_DIR ?= build/checks
 PLACED_DEF = $(PLACE_DEF)
 LIMITS_FILE = signoff/$(DESIGN_TOP).limits.toml
 FLOORPLAN_CHECK = scripts/check_floorplan.tcl
@@ -11,21 +11,39 @@ FLOORPLAN_CHECK_SETTINGS = TECH_LEF CELL_LEF SRAM_LEF LIMITS_FILE TARGET_UTILISA
   SIGNAL_LAYERS SCAN_CELL SCAN_CHAINS DIE_WIDTH DIE_HEIGHT
 FLOORPLAN_CHECK_RUN = $(foreach name,$(FLOORPLAN_CHECK_SETTINGS),$(name)='$($(name))') $(PNR_RUN) $(FLOORPLAN_CHECK)
 
-.PHONY: floorplan-check floorplan-check-selftest print-placed-def
+.PHONY: floorplan-check floorplan-check-selftest print-placed-def print-check-inputs
 
 $(CHECKS_DIR):
 	mkdir -p $@
 
+# Placed design that the floorplan check reads, and the file that it is made from
+FLOORPLAN_CHECK_INPUT ?= $(PLACE_DEF)
+FLOORPLAN_CHECK_SOURCE ?= $(PLACE_DB)
+
 # Floorplan, pin and scan targets on the placed design
 # The check reads the DEF that the placement writes beside its database, as the self-test does.
-floorplan-check: $(PLACE_DB) | $(CHECKS_DIR)
-	@set -o pipefail; CHECK_INPUT=$(PLACE_DEF) $(FLOORPLAN_CHECK_RUN) 2>&1 | tee $(CHECKS_DIR)/floorplan_check.log \
+floorplan-check: $(FLOORPLAN_CHECK_SOURCE) | $(CHECKS_DIR)
+	@set -o pipefail; CHECK_INPUT=$(FLOORPLAN_CHECK_INPUT) $(FLOORPLAN_CHECK_RUN) 2>&1 | tee $(CHECKS_DIR)/floorplan_check.log \
 	  | grep -E '^(Checking|PASS|FAIL|      |floorplan check)'
 
 # Show the check failing on placed designs with one fault each
-floorplan-check-selftest: $(PLACE_DB) | $(CHECKS_DIR)
+floorplan-check-selftest: $(FLOORPLAN_CHECK_SOURCE) | $(CHECKS_DIR)
 	@$(foreach name,$(FLOORPLAN_CHECK_SETTINGS),$(name)='$($(name))') python3 $(FLOORPLAN_SELFTEST) \
-	  $(PLACE_DEF) $(CHECKS_DIR)/floorplan_selftest $(PNR_RUN) $(FLOORPLAN_CHECK)
+	  $(FLOORPLAN_CHECK_INPUT) $(CHECKS_DIR)/floorplan_selftest $(PNR_RUN) $(FLOORPLAN_CHECK)
+
+# Placed view of a final layout, for a level that has no placed design of its own
+# The fillers are left out, since the check counts every cell in the utilisation.
+FINAL_PLACED_DEF = $(CHECKS_DIR)/$(DESIGN_TOP).placed.def
+
+$(FINAL_PLACED_DEF): $(FINAL_DEF) tests/floorplan_check/drop_fillers.py | $(CHECKS_DIR)
+	@python3 tests/floorplan_check/drop_fillers.py $(FINAL_DEF) $@ $(FILL_CELLS)
 
 print-placed-def:
 	@echo $(PLACED_DEF)
+
+# Files that the own checks read and the folders they write
+print-check-inputs:
+	@echo "netlist $(NETLIST)"
+	@echo "layout $(FINAL_DEF), placed design $(FLOORPLAN_CHECK_INPUT)"
+	@echo "sign-off runs $(IR_RUN_DIR), $(BIST_IR_RUN_DIR)"
+	@echo "results in $(CHECKS_DIR), $(POWER_CHECKS_DIR), $(GATE_TESTS_DIR)"

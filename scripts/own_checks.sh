@@ -7,6 +7,9 @@ passed=0
 failed=0
 failed_checks=()
 
+# Name the files under check
+make -s print-check-inputs || exit 1
+
 for check in "$@"; do
   echo "=== check ${check}"
   start=$SECONDS

@@ -1,6 +1,6 @@
 # Power grid and clock trunk checks
 
-POWER_CHECKS_DIR = build/checks/power
+POWER_CHECKS_DIR ?= $(CHECKS_DIR)/power
 
 # Sign-off runs that the checks read
 # The power and IR run of the peak workload; a run of the BIST workload is reported beside it when one stands.

@@ -28,6 +28,12 @@ STUCK_MODEL = tests/cases/sram_stuck_cell.sv
 X_SELFTEST_REGISTER = u_axil.bvalid_q
 X_SELFTEST_OUTPUT = s_axi_bvalid
 
+# Sources of the x-check's RTL run, and registers that must stand in the netlist as flops with a reset
+# The testbench sees only the outputs, so a new register that drives none of them after reset is listed here.
+X_CHECK_RTL_FILES ?= $(RTL_FILES)
+X_CHECK_REGISTERS ?=
+FIND_REGISTERS = tests/x_check/find_registers.tcl
+
 # Fail unless the netlist exists
 test_need_netlist = if [ ! -f $(NETLIST) ]; then echo "$@: netlist $(NETLIST) not found, FAIL"; exit 1; fi
 
@@ -99,9 +105,10 @@ bist-fault:
 x-check:
 	@$(test_need_netlist); mkdir -p $(GATE_TESTS_DIR); start=$$EPOCHREALTIME; passed=0; failed=0; \
 	echo "x-check: netlist $(NETLIST)"; \
+	$(if $(X_CHECK_REGISTERS),$(call test_tally,tclsh $(FIND_REGISTERS) $(NETLIST) $(X_CHECK_REGISTERS),registers in the netlist);) \
 	$(call test_tally,$(call test_simulate,x_check_netlist,$(KIT_MODELS) $(NETLIST) $(X_CHECK_TB),x_check_tb,),netlist); \
-	echo "x-check: RTL"; \
-	$(call test_tally,$(call test_simulate,x_check_rtl,$(KIT_MODELS) $(RTL_FILES) $(X_CHECK_TB),x_check_tb,),RTL); \
+	echo "x-check: RTL from $(sort $(dir $(X_CHECK_RTL_FILES)))"; \
+	$(call test_tally,$(call test_simulate,x_check_rtl,$(KIT_MODELS) $(X_CHECK_RTL_FILES) $(X_CHECK_TB),x_check_tb,),RTL); \
 	$(test_close)
 
 # Remove one output register's reset in a copy of the netlist; the check must fail on that output
@@ -117,5 +124,15 @@ x-check-selftest:
 	  echo "selftest: the check failed on $(X_SELFTEST_OUTPUT) as expected, PASS"; passed=$$((passed + 1)); \
 	else \
 	  echo "selftest: the check did not report $(X_SELFTEST_OUTPUT) unknown, FAIL"; failed=$$((failed + 1)); \
+	fi; \
+	echo "x-check-selftest: register search on the copy without reset"; \
+	if [ ! -f $(GATE_TESTS_DIR)/x_check_no_reset.v ]; then \
+	  echo "selftest: no copy to search, FAIL"; failed=$$((failed + 1)); \
+	elif tclsh $(FIND_REGISTERS) $(GATE_TESTS_DIR)/x_check_no_reset.v $(X_SELFTEST_REGISTER) > $(GATE_TESTS_DIR)/x_check_registers.log; then \
+	  echo "selftest: the search passed a register without reset, FAIL"; failed=$$((failed + 1)); \
+	elif grep -qE '^$(X_SELFTEST_REGISTER): .*without a reset, FAIL$$' $(GATE_TESTS_DIR)/x_check_registers.log; then \
+	  echo "selftest: the search failed on $(X_SELFTEST_REGISTER) as expected, PASS"; passed=$$((passed + 1)); \
+	else \
+	  echo "selftest: the search did not report $(X_SELFTEST_REGISTER) without a reset, FAIL"; failed=$$((failed + 1)); \
 	fi; \
 	$(test_close)
