@@ -16,11 +16,11 @@ include tools/equiv.mk
 include tests/tests.mk
 include eco/eco.mk
 
-.PHONY: help model-test lock bench early ci signoff bist-signoff own-checks eco-own-checks eco-bist-signoff eco-bist-power clean
+.PHONY: help model-test lock bench early ci signoff signoff-release signoff-eco bist-signoff own-checks eco-own-checks eco-bist-signoff eco-bist-power clean
 
 help:
 	@echo "make ci          checks that CI runs on every landing"
-	@echo "make signoff     the flow to GDS, the whole sign-off run and the project's own checks"
+	@echo "make signoff     both levels: the flow to GDS and ECO 1 on it, each level's whole sign-off run and own checks"
 	@echo "make synth | floorplan | place | cts | route | final   flow stages (flow/flow.mk)"
 	@echo "make handoff     GDS, abstract LEF and L outline, Liberty per mode and corner, netlist, SPEF per corner and SDC"
 	@echo "make own-checks  the project's own checks on the final layout and netlist"
@@ -53,11 +53,26 @@ OWN_CHECKS = floorplan-check floorplan-check-selftest clock-trunk-check clock-tr
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: final
+# Both levels, one whole sign-off at a time: release 1.0's layout, then ECO 1 on it.
+# The ECO level is judged even when the released level failed; the target then fails.
+signoff:
+	@status=0; \
+	$(MAKE) -s signoff-release || status=1; \
+	$(MAKE) -s signoff-eco || status=1; \
+	echo "sign-off of both levels: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
+	exit $$status
+
+signoff-release: final
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) -j $(SIGNOFF_JOBS)
 	$(MAKE) -s bist-signoff
 	$(MAKE) -s bist-power
 	scripts/own_checks.sh $(OWN_CHECKS)
+
+signoff-eco: eco-layout eco-synth
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO_NAME) -j $(SIGNOFF_JOBS)
+	$(MAKE) -s eco-bist-signoff
+	$(MAKE) -s eco-bist-power
+	$(MAKE) -s eco-own-checks
 
 # The at-speed BIST power case, reported as information beside the peak workload
 # Its run folder is the one that the power checks read.
@@ -72,7 +87,6 @@ own-checks:
 # The ECO keeps the released placement, so the floorplan check reads the ECO's final layout without its fillers.
 # The grid spacing and hand-off self-tests read only the released level's files.
 ECO_OWN_CHECKS = $(filter-out tm2-spacing-selftest handoff-check-selftest,$(OWN_CHECKS))
-ECO_FINAL_DIR = $(ECO_BUILD)/final
 ECO_CHECKS_DIR = $(ECO_BUILD)/checks
 ECO_PLACED_DEF = $(ECO_CHECKS_DIR)/$(DESIGN).placed.def
 ECO_CHECK_SETTINGS = NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v FINAL_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def \
