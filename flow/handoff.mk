@@ -32,7 +32,8 @@ HANDOFF_OUTLINE = $(HANDOFF_DIR)/$(DESIGN_TOP).outline.def
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef)
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
 HANDOFF_FINAL_COPIES = $(addprefix $(HANDOFF_DIR)/,$(notdir $(FINAL_GDS) $(FINAL_NETLIST)))
-HANDOFF_SDC_COPIES = $(addprefix $(HANDOFF_DIR)/,$(notdir $(MODE_SDCS)))
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
+HANDOFF_SDC_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/constraints_check_$(mode)_$(corner).done))
 HANDOFF_CHECK = $(HANDOFF_DIR)/check.log
 
 # Final layout that the hand-off reads
@@ -47,11 +48,14 @@ HANDOFF_GRID_DIR = $(HANDOFF_DIR)/grid
 HANDOFF_GRID_TARGETS ?= grid-reports
 
 # Sessions of the hand-off script, in the layout tool and in OpenROAD, with the settings that they read
-HANDOFF_ENV = FINAL_DB=$(FINAL_DB) ABSTRACT_OBSTRUCTED_LAYERS='$(ABSTRACT_OBSTRUCTED_LAYERS)' \
-  ABSTRACT_FREE_LAYERS='$(ABSTRACT_FREE_LAYERS)' HANDOFF_MODES='$(HANDOFF_MODES)' HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+HANDOFF_ENV = FINAL_DB=$(FINAL_DB) FINAL_NETLIST=$(FINAL_NETLIST) HANDOFF_LEVEL='$(HANDOFF_LEVEL)' \
+  ABSTRACT_OBSTRUCTED_LAYERS='$(ABSTRACT_OBSTRUCTED_LAYERS)' ABSTRACT_FREE_LAYERS='$(ABSTRACT_FREE_LAYERS)' \
+  HANDOFF_MODES='$(HANDOFF_MODES)' HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
   HANDOFF_SCALES='$(foreach corner,$(HANDOFF_CORNERS),$(call corner_scale,$(corner)))'
 HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_ENV) $(PNR_RUN) $(HANDOFF_SCRIPT)
 HANDOFF_VIEWER_RUN = HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_ENV) $(VIEWER_RUN) $(HANDOFF_SCRIPT)
+# The check of the stand-alone constraints runs without the port budget helper's path.
+HANDOFF_BARE_RUN = env -u SIGNOFF_SDC_HELPER HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_ENV) $(VIEWER_RUN) $(HANDOFF_SCRIPT)
 
 # Run one step of the hand-off with its log: $(call run_handoff,LOG,COMMAND)
 define run_handoff
@@ -65,8 +69,11 @@ define run_handoff
 	fi
 endef
 
+# Level whose views these are, for the files that name it
+HANDOFF_LEVEL ?= release 1.0
+
 .PHONY: handoff handoff-check-selftest
-handoff: $(HANDOFF_LEF) $(HANDOFF_OUTLINE) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_FINAL_COPIES) $(HANDOFF_SDC_COPIES) \
+handoff: $(HANDOFF_LEF) $(HANDOFF_OUTLINE) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_FINAL_COPIES) $(HANDOFF_SDCS) \
   $(HANDOFF_CHECK) $(HANDOFF_GRID_TARGETS)
 
 # Content stamp of the final layout
@@ -100,19 +107,34 @@ $(HANDOFF_FINAL_COPIES): $(HANDOFF_LAYOUT_STAMP)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/$(notdir $@) $@
 
-# Copy the mode constraints
-$(HANDOFF_SDC_COPIES): $(HANDOFF_DIR)/%: $(dir $(SDC_FILE))%
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# Constraints of one mode at one corner that read without the port budget helper
+# OpenROAD reads the mode's constraints with the helper as sign-off does, and writes them with the clock arrivals
+# that the helper measured as values. The layout tool's session picks other reference registers than sign-off's.
+define standalone_sdc
+$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_$(2).sdc: $(HANDOFF_LAYOUT_STAMP) $(call mode_sdc,$(1)) $(HANDOFF_DIR)/$(DESIGN_TOP)_$(2).spef \
+  $(HANDOFF_SCRIPT) $(SIGNOFF_SDC_HELPER)
+	$$(call run_handoff,constraints_$(1)_$(2),HANDOFF_VIEW=constraints HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_LIBS='$(call corner_libs,$(2))' HANDOFF_SDC=$(call mode_sdc,$(1)) HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(2).spef \
+	  $(HANDOFF_VIEWER_RUN))
+
+# Read them in a bare session and compare their timing with the project's constraints
+$(HANDOFF_WORK)/constraints_check_$(1)_$(2).done: $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_$(2).sdc $(HANDOFF_FINAL_COPIES) $(HANDOFF_SCRIPT)
+	@rm -f $$@
+	$$(call run_handoff,constraints_check_$(1)_$(2),HANDOFF_VIEW=constraints_check HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_LIBS='$(call corner_libs,$(2))' $(HANDOFF_BARE_RUN))
+	@touch $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call standalone_sdc,$(mode),$(corner)))))
 
 # Check the abstract and outline against the layout, then every view against the abstract, the netlist and
 # each other. OpenROAD reads the views, as the chip's tools will.
-$(HANDOFF_CHECK): $(HANDOFF_LEF) $(HANDOFF_OUTLINE) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_FINAL_COPIES) $(HANDOFF_SDC_COPIES) \
-  $(HANDOFF_SCRIPT)
+$(HANDOFF_CHECK): $(HANDOFF_LEF) $(HANDOFF_OUTLINE) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_FINAL_COPIES) $(HANDOFF_SDCS) \
+  $(HANDOFF_SDC_CHECKS) $(HANDOFF_SCRIPT)
 	@rm -f $@
 	$(call run_handoff,abstract,HANDOFF_VIEW=abstract $(HANDOFF_RUN))
 	$(call run_handoff,check,HANDOFF_VIEW=check $(HANDOFF_VIEWER_RUN))
-	@cat $(HANDOFF_LOGS)/abstract.log $(HANDOFF_LOGS)/check.log > $@
+	@cat $(HANDOFF_LOGS)/abstract.log $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(HANDOFF_LOGS)/constraints_check_$(mode)_$(corner).log)) $(HANDOFF_LOGS)/check.log > $@
 
 # Show the check failing on copies of the views with one fault each
 HANDOFF_SELFTEST_DIR = $(HANDOFF_DIR)_selftest
@@ -120,4 +142,7 @@ HANDOFF_SELFTEST_DIR = $(HANDOFF_DIR)_selftest
 handoff-check-selftest: $(HANDOFF_CHECK)
 	@python3 tests/handoff_check/selftest.py $(HANDOFF_DIR) $(HANDOFF_SELFTEST_DIR) \
 	  "HANDOFF_VIEW=abstract $(HANDOFF_ENV) $(PNR_RUN) $(abspath $(HANDOFF_SCRIPT))" \
-	  "HANDOFF_VIEW=check $(HANDOFF_ENV) $(VIEWER_RUN) $(abspath $(HANDOFF_SCRIPT))"
+	  "HANDOFF_VIEW=check $(HANDOFF_ENV) $(VIEWER_RUN) $(abspath $(HANDOFF_SCRIPT))" \
+	  "HANDOFF_VIEW=constraints_check HANDOFF_MODE=$(MAIN_MODE) HANDOFF_CORNER=slow_1p08V_125C \
+	  HANDOFF_LIBS='$(call corner_libs,slow_1p08V_125C)' env -u SIGNOFF_SDC_HELPER $(HANDOFF_ENV) $(VIEWER_RUN) \
+	  $(abspath $(HANDOFF_SCRIPT))" $(SDC_FILE)

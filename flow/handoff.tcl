@@ -32,6 +32,95 @@ proc wire_in_notch {wire} {
   return 0
 }
 
+# Read a netlist on the kit's views and one corner's libraries
+proc read_corner {netlist} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  read_lef $::env(SRAM_LEF)
+  foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+  }
+  read_verilog $netlist
+  link_design $::env(DESIGN_TOP)
+}
+
+# Worst slack of the paths that the options select, in ns, or none
+# With outputs set to skip, paths that end at an output port are passed over. A group lists one path for each
+# port, so a list one longer than the outputs holds the group's worst other path.
+proc worst_slack {side outputs args} {
+  set count [expr {$outputs eq "skip" ? [llength [all_outputs]] + 1 : 1}]
+  set worst ""
+  foreach end [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 {*}$args] {
+    if {$outputs eq "skip" && [[$end pin] is_top_level_port]} {
+      continue
+    }
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return none
+  }
+  return [format %.4f $worst]
+}
+
+# Worst slack at each endpoint of the paths that the options select, in ns, keyed by a label and the endpoint
+# With outputs set to skip, output ports are passed over.
+proc endpoint_slacks {side label outputs args} {
+  set slacks {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 {*}$args] {
+    if {$outputs eq "skip" && [[$end pin] is_top_level_port]} {
+      continue
+    }
+    set name "$label [get_full_name [$end pin]]"
+    set slack [sta::time_sta_ui [$end slack]]
+    if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+      dict set slacks $name $slack
+    }
+  }
+  return $slacks
+}
+
+# Clocks, worst slacks, the timing at each port, and what check_setup finds
+# The worst slack is taken over every path but those from an input port to an output port, and then over the
+# paths from inputs, from registers to outputs and from inputs to outputs. Each endpoint of a path from an input
+# gives its worst slack from the inputs, and each output port its worst slack from the registers.
+proc timing_figures {} {
+  set figures {}
+  set outputs [all_outputs]
+  foreach {side check} {max setup min hold} {
+    set slacks [endpoint_slacks $side ${check}_to keep -from [all_registers] -to $outputs]
+    set output_worst none
+    if {[dict size $slacks] > 0} {
+      set output_worst [format %.4f [tcl::mathfunc::min {*}[dict values $slacks]]]
+    }
+    set found [lsearch -all -inline -not [list [worst_slack $side skip] $output_worst] none]
+    set worst none
+    if {[llength $found] > 0} {
+      set worst [format %.4f [tcl::mathfunc::min {*}$found]]
+    }
+    lappend figures $check $worst input_$check [worst_slack $side skip -from [all_inputs]] output_$check $output_worst \
+      feedthrough_$check [worst_slack $side keep -from [all_inputs] -to $outputs]
+    dict for {name slack} $slacks {
+      lappend figures $name [format %.4f $slack]
+    }
+    dict for {name slack} [endpoint_slacks $side ${check}_from_inputs skip -from [all_inputs]] {
+      lappend figures $name [format %.4f $slack]
+    }
+  }
+
+  # A generated clock's period is known once the timing is updated.
+  set clocks [lsort [lmap clock [all_clocks] {format %s/%.3f [get_name $clock] [get_property $clock period]}]]
+  lappend figures clocks [join $clocks ,]
+
+  # List the ports and endpoints that check_setup finds unconstrained
+  sta::redirect_string_begin
+  check_setup -verbose
+  set findings [lsearch -all -inline -not [split [sta::redirect_string_end] "\n"] {}]
+  return [list $figures $findings]
+}
+
 # Read the L and the overlap layer from the layout
 # The floorplan keeps the notch corner in the block's properties.
 proc read_outline {} {
@@ -311,9 +400,8 @@ switch $view {
     # Check that every view is there
     set views [list $lef_file $outline_file $out/$top.gds $out/$top.v]
     foreach mode $::env(HANDOFF_MODES) {
-      lappend views $out/$top.$mode.sdc
       foreach corner $::env(HANDOFF_CORNERS) {
-        lappend views $out/${top}_${mode}_$corner.lib
+        lappend views $out/${top}_${mode}_$corner.lib $out/${top}_${mode}_$corner.sdc
       }
     }
     foreach corner $::env(HANDOFF_CORNERS) {
@@ -558,6 +646,225 @@ switch $view {
     set lib_file $out/${top}_${mode}_$corner.lib
     write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $lib_file
     puts "Wrote $lib_file"
+  }
+
+  constraints {
+    # Read the final netlist with one corner's libraries and parasitics
+    set mode $::env(HANDOFF_MODE)
+    set corner $::env(HANDOFF_CORNER)
+    read_corner $::env(FINAL_NETLIST)
+    read_spef $::env(HANDOFF_SPEF)
+
+    # Read the mode's constraints as sign-off does, noting each clock's reference register
+    # The port budget helper picks the register nearest the mean arrival of the clock's tree, and the port
+    # delays count from that register's clock pin.
+    source $::env(SIGNOFF_SDC_HELPER)
+    rename at_mean_arrival helper_at_mean_arrival
+    set references [dict create]
+    proc at_mean_arrival {clock} {
+      set words [helper_at_mean_arrival $clock]
+      set at [lsearch -exact $words -reference_pin]
+      if {$at < 0} {
+        utl::error FLW 215 "The port budget helper gives $clock no reference register."
+      }
+      set pin [lindex $words $at+1]
+      if {[dict exists $::references $clock] && [get_full_name [dict get $::references $clock]] ne [get_full_name $pin]} {
+        utl::error FLW 216 "The port budget helper gives $clock two reference registers."
+      }
+      dict set ::references $clock $pin
+      return $words
+    }
+    set clock_tree_built 1
+    read_sdc $::env(HANDOFF_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(HANDOFF_SPEF)
+
+    # Note the timing that the project's constraints give
+    lassign [timing_figures] figures findings
+    set channel [open $work/constraints_${mode}_$corner.txt w]
+    dict for {name value} $figures {
+      puts $channel [list $name $value]
+      if {[llength $name] == 1} {
+        puts "Project constraints: $name $value"
+      }
+    }
+    foreach line $findings {
+      puts $channel [list finding $line]
+    }
+    close $channel
+
+    # Measure the rising edge's early and late arrival at each reference register
+    set arrivals {}
+    dict for {clock pin} $references {
+      set pin_name [get_full_name $pin]
+      set pin_clocks [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]
+      if {$pin_clocks ne [list $clock]} {
+        utl::error FLW 217 "$pin_name is clocked by $pin_clocks, not by $clock alone."
+      }
+      set edge [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+      set early [expr {[get_property $pin arrival_min_rise] - $edge}]
+      set late [expr {[get_property $pin arrival_max_rise] - $edge}]
+      lappend arrivals [list $clock $pin_name $early $late]
+      puts [format "Clock %s: reference %s, early %.4f ns, late %.4f ns" $clock $pin_name $early $late]
+    }
+
+    # Find the block that sources the helper and the comment above it
+    set channel [open $::env(HANDOFF_SDC) r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set start [lsearch -regexp $lines {^if \{\[info commands at_mean_arrival\] eq ""\} \{$}]
+    if {$start < 0 || ![regexp {^\s*source \$::env\(SIGNOFF_SDC_HELPER\)$} [lindex $lines $start+1]]
+      || [lindex $lines $start+2] ne "\}"} {
+      utl::error FLW 218 "$::env(HANDOFF_SDC) has no block that sources the port budget helper."
+    }
+    set first $start
+    while {$first > 0 && [string match "#*" [lindex $lines $first-1]]} {
+      incr first -1
+    }
+
+    # Put the built trees and the arrivals in its place
+    set netlist_hash [string range [lindex [exec sha256sum $::env(FINAL_NETLIST)] 0] 0 11]
+    set spef_hash [string range [lindex [exec sha256sum $::env(HANDOFF_SPEF)] 0] 0 11]
+    set block [list "# Built clock trees" "set_propagated_clock \[all_clocks\]" "" \
+      "# Clock arrivals at the port registers" \
+      "# Port delays count from each clock's arrival at the register nearest the mean arrival of its tree. An" \
+      "# input delay adds that arrival and an output delay subtracts it, the late one for -max and the early one" \
+      "# for -min. The arrivals (ns) are those of the rising edge at $corner on the final layout of" \
+      "# $::env(HANDOFF_LEVEL), netlist [file tail $::env(FINAL_NETLIST)] (sha256 $netlist_hash) with" \
+      "# [file tail $::env(HANDOFF_SPEF)] (sha256 $spef_hash). OpenROAD measured them with get_property" \
+      "# arrival_min_rise and arrival_max_rise at the register's clock pin, after the constraints above." \
+      "# They hold at $corner alone, and each corner has its own file."]
+    foreach entry $arrivals {
+      lassign $entry clock pin_name early late
+      lappend block "# $clock at $pin_name" [format "set early_arrival(%s) %.4f" $clock $early] \
+        [format "set late_arrival(%s) %.4f" $clock $late]
+    }
+
+    # Count each port delay from the clock port with the arrival added or subtracted
+    set variables {}
+    set written {}
+    foreach line [concat [lrange $lines 0 $first-1] $block [lrange $lines $start+3 end]] {
+      if {[regexp {^(\s*set (\w+) )\[at_mean_arrival (\S+)\]$} $line -> head variable clock]} {
+        lappend variables $variable
+        set line $head$clock
+      }
+      foreach variable $variables {
+        if {[string first "\{*\}\$$variable " $line] < 0} {
+          continue
+        }
+        if {![regexp {^\s*(set_input_delay|set_output_delay) } $line -> command]} {
+          utl::error FLW 223 "Unexpected use of \$$variable: $line"
+        }
+        set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
+        set line [string map [list "\{*\}\$$variable " "-clock \$$variable "] $line]
+        set count [regsub -- {-max (-?[0-9.]+)} $line [format {-max [expr {\1 %s $late_arrival($%s)}]} $sign $variable] line]
+        incr count [regsub -- {-min (-?[0-9.]+)} $line [format {-min [expr {\1 %s $early_arrival($%s)}]} $sign $variable] line]
+        if {$count != 1} {
+          utl::error FLW 223 "A port delay needs exactly one of -max and -min: $line"
+        }
+      }
+      lappend written $line
+    }
+    set left [lsearch -all -inline -regexp $written {at_mean_arrival|mean_clock_arrival|SIGNOFF_SDC_HELPER}]
+    if {[llength $left] > 0} {
+      utl::error FLW 224 "The stand-alone constraints still use the helper: [lindex $left 0]"
+    }
+    set sdc_file $out/${top}_${mode}_$corner.sdc
+    set channel [open $sdc_file w]
+    puts -nonewline $channel [join $written "\n"]
+    close $channel
+    puts "Wrote $sdc_file"
+  }
+
+  constraints_check {
+    # Read the hand-off's netlist with one corner's libraries, and nothing of the project
+    set mode $::env(HANDOFF_MODE)
+    set corner $::env(HANDOFF_CORNER)
+    set sdc_file $out/${top}_${mode}_$corner.sdc
+    read_corner $out/$top.v
+
+    # Read the constraints alone, then the parasitics
+    # A file that needs the helper fails to read here, and one that sources it by its path defines its procedures.
+    if {[catch {read_sdc $sdc_file} message]} {
+      utl::error FLW 219 "[file tail $sdc_file] does not read in a bare session: $message"
+    }
+    set helper [concat [info commands at_mean_arrival] [info commands mean_clock_arrival] [namespace children :: ::clock_arrival]]
+    if {[llength $helper] > 0} {
+      utl::error FLW 220 "[file tail $sdc_file] sources the port budget helper, which defines [join $helper {, }]."
+    }
+    read_spef $out/${top}_$corner.spef
+
+    # Read the project's timing, noted when the file was written
+    set record $work/constraints_${mode}_$corner.txt
+    if {![file exists $record]} {
+      utl::error FLW 221 "No record of the project's timing at $mode $corner: $record"
+    }
+    set project [dict create]
+    set project_findings {}
+    set channel [open $record r]
+    foreach line [split [string trim [read $channel]] "\n"] {
+      lassign $line name value
+      if {$name eq "finding"} {
+        lappend project_findings $value
+      } else {
+        dict set project $name $value
+      }
+    }
+    close $channel
+
+    # Compare clocks, worst slacks and unconstrained ports and endpoints with the project's
+    # Both sessions read the same netlist and parasitics, so only the arrivals' rounding to 0.1 ps may differ.
+    # Paths from an input to an output are listed but not compared. Under set_max_delay -ignore_clock_latency
+    # the timer drops the reference register's arrival from an output delay and keeps it in an input delay,
+    # which no delay value can copy.
+    lassign [timing_figures] figures findings
+    set faults 0
+    set endpoint_figures 0
+    puts [format "%s %s: %-17s %12s %12s" $mode $corner figure project stand-alone]
+    foreach name [lsort -unique [concat [dict keys $figures] [dict keys $project]]] {
+      set value missing
+      if {[dict exists $figures $name]} {
+        set value [dict get $figures $name]
+      }
+      set expected missing
+      if {[dict exists $project $name]} {
+        set expected [dict get $project $name]
+      }
+      if {[llength $name] == 1} {
+        puts [format "%s %s: %-17s %12s %12s" $mode $corner $name $expected $value]
+      } else {
+        incr endpoint_figures
+      }
+      if {[string match feedthrough_* $name]} {
+        continue
+      }
+      if {[string is double -strict $value] && [string is double -strict $expected]} {
+        set differs [expr {abs($value - $expected) > 0.001}]
+      } else {
+        set differs [expr {$value ne $expected}]
+      }
+      if {$differs} {
+        puts "  $name differs from the project's: $value against $expected"
+        incr faults
+      }
+    }
+    puts "$mode $corner: $endpoint_figures endpoint slacks compared, of paths from the inputs and of paths to the outputs"
+    foreach line $findings {
+      if {$line ni $project_findings} {
+        puts "  check_setup: '$line', which the project's constraints do not leave"
+        incr faults
+      }
+    }
+    foreach line $project_findings {
+      if {$line ni $findings} {
+        puts "  check_setup: no '$line', which the project's constraints leave"
+        incr faults
+      }
+    }
+    if {$faults > 0} {
+      utl::error FLW 222 "$faults differences between [file tail $sdc_file] and the project's constraints."
+    }
+    puts "[file tail $sdc_file] reads alone and times as the project's constraints"
   }
 
   default {

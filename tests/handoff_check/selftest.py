@@ -7,6 +7,7 @@ import subprocess
 import sys
 
 TOP = "aardwolf_advb"
+PROJECT_SDC = ""
 
 
 def replace_file(folder, name, text):
@@ -64,6 +65,51 @@ def box_outline(handoff, folder):
     return count
 
 
+# Hand off the project's own func constraints, which source the port budget helper
+def project_sdc(handoff, folder):
+    with open(PROJECT_SDC) as source:
+        text = source.read()
+    replace_file(folder, f"{TOP}_func_slow_1p08V_125C.sdc", text)
+    return text.count("SIGNOFF_SDC_HELPER")
+
+
+# Take the clk_link reference register from the helper's procedure
+def helper_call(handoff, folder):
+    name = f"{TOP}_func_slow_1p08V_125C.sdc"
+    text, count = re.subn(r"^set outside clk_link$", "set outside [lindex [at_mean_arrival clk_link] 1]",
+                          read_view(handoff, name), count=1, flags=re.M)
+    replace_file(folder, name, text)
+    return count
+
+
+# Source the helper file by its path
+def helper_path(handoff, folder):
+    helper = os.environ.get("SIGNOFF_SDC_HELPER", "")
+    if not os.path.isfile(helper):
+        return 0
+    name = f"{TOP}_func_slow_1p08V_125C.sdc"
+    text, count = re.subn(r"^(# .*\n)", rf"\g<1>\nsource {helper}\n", read_view(handoff, name), count=1)
+    replace_file(folder, name, text)
+    return count
+
+
+# Leave the PCS outputs without an output delay
+def no_pcs_delay(handoff, folder):
+    name = f"{TOP}_func_slow_1p08V_125C.sdc"
+    text, count = re.subn(r"^set_output_delay .*\$pcs_outputs\n", "", read_view(handoff, name), flags=re.M)
+    replace_file(folder, name, text)
+    return count
+
+
+# Make every late arrival 0.1 ns later
+def late_arrivals(handoff, folder):
+    name = f"{TOP}_func_slow_1p08V_125C.sdc"
+    text, count = re.subn(r"^(set late_arrival\(\w+\)) ([-0-9.]+)$", lambda match: f"{match[1]} {float(match[2]) + 0.1:.4f}",
+                          read_view(handoff, name), flags=re.M)
+    replace_file(folder, name, text)
+    return count
+
+
 # Case, edit, session that must fail, and the lines that its log must hold
 CASES = [
     ("timing view missing", drop_view, "check", [r"Missing view: .*_shift_typ_1p20V_25C\.lib", r"FLW-0209"]),
@@ -73,6 +119,14 @@ CASES = [
     ("abstract obstructs TopMetal2", obstruct_topmetal2, "abstract", [r"Obstructions on TopMetal2: 1 boxes on a layer left to the chip", r"FLW-0204"]),
     ("abstract obstructs the notch", obstruct_notch, "abstract", [r"Obstruction on Metal3 reaches into the notch", r"FLW-0204"]),
     ("outline DEF is the bounding box", box_outline, "abstract", [r"FLW-0214"]),
+    ("SDC that sources the helper", project_sdc, "constraints", [r"does not read in a bare session", r"FLW-0219"]),
+    ("SDC that calls the helper's procedure", helper_call, "constraints",
+     [r'invalid command name "at_mean_arrival"', r"FLW-0219"]),
+    ("SDC that sources the helper by its path", helper_path, "constraints",
+     [r"sources the port budget helper, which defines at_mean_arrival", r"FLW-0220"]),
+    ("PCS outputs without an output delay", no_pcs_delay, "constraints",
+     [r"check_setup: .*, which the project's constraints do not leave", r"FLW-0222"]),
+    ("late arrivals 0.1 ns later", late_arrivals, "constraints", [r"setup_from_inputs \S+ differs from the project's", r"FLW-0222"]),
 ]
 
 
@@ -93,8 +147,10 @@ def run_session(command, folder, log_path):
 
 
 def main():
+    global PROJECT_SDC
     handoff, scratch = os.path.abspath(sys.argv[1]), os.path.abspath(sys.argv[2])
-    commands = {"abstract": sys.argv[3], "check": sys.argv[4]}
+    commands = {"abstract": sys.argv[3], "check": sys.argv[4], "constraints": sys.argv[5]}
+    PROJECT_SDC = os.path.abspath(sys.argv[6])
     shutil.rmtree(scratch, ignore_errors=True)
     passed = 0
     failed = 0
@@ -103,7 +159,7 @@ def main():
     print(f"Checking the views of {handoff} as they are")
     folder = os.path.join(scratch, "unchanged")
     link_views(handoff, folder)
-    for session in ("abstract", "check"):
+    for session in ("abstract", "check", "constraints"):
         status, _ = run_session(commands[session], folder, os.path.join(scratch, f"unchanged_{session}.log"))
         if status == 0:
             print(f"  {session}: exit 0")
