@@ -69,17 +69,36 @@ define run_handoff
 	fi
 endef
 
-# Level whose views these are, for the files that name it
+# Levels
+# make handoff writes the views of release 1.0 and of ECO 1, each from its own final layout and sign-off run.
+# handoff-views writes one level's, from FINAL_DIR into HANDOFF_DIR, with the power run in IR_RUN_DIR.
+# The ECO's grid reports join when its sign-off run has the power files that they read.
 HANDOFF_LEVEL ?= release 1.0
+HANDOFF_ECO_FINAL_DIR = $(ECO_BUILD)/final
+HANDOFF_ECO_DIR = $(ECO_BUILD)/handoff
+HANDOFF_ECO_RUN_DIR = build/signoff/$(ECO_NAME)
+HANDOFF_ECO_POWER_FILES = $(addprefix $(HANDOFF_ECO_RUN_DIR)/,$(RUN_INPUTS))
+HANDOFF_ECO_GRID_TARGETS = $(if $(filter $(words $(HANDOFF_ECO_POWER_FILES)),$(words $(wildcard $(HANDOFF_ECO_POWER_FILES)))),grid-reports)
 
-.PHONY: handoff handoff-check-selftest
-handoff: $(HANDOFF_LEF) $(HANDOFF_OUTLINE) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_FINAL_COPIES) $(HANDOFF_SDCS) \
+.PHONY: handoff handoff-views handoff-eco1 handoff-check-selftest
+handoff: handoff-views handoff-eco1
+
+handoff-views: $(HANDOFF_LEF) $(HANDOFF_OUTLINE) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_FINAL_COPIES) $(HANDOFF_SDCS) \
   $(HANDOFF_CHECK) $(HANDOFF_GRID_TARGETS)
+
+handoff-eco1:
+	@echo "Hand-off of ECO 1 into $(HANDOFF_ECO_DIR)"
+	$(if $(HANDOFF_ECO_GRID_TARGETS),,@echo "handoff: $(HANDOFF_ECO_RUN_DIR) has no power run, so ECO 1 is handed off without grid reports")
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_LEVEL='ECO 1' FINAL_DIR=$(HANDOFF_ECO_FINAL_DIR) \
+	  HANDOFF_DIR=$(HANDOFF_ECO_DIR) IR_RUN_DIR=$(HANDOFF_ECO_RUN_DIR) HANDOFF_GRID_TARGETS='$(HANDOFF_ECO_GRID_TARGETS)'
 
 # Content stamp of the final layout
 $(HANDOFF_LAYOUT_STAMP): FORCE
 	@mkdir -p $(HANDOFF_WORK)
-	@sha256sum $(HANDOFF_LAYOUT) > $@.new || { rm -f $@.new; echo "handoff: the final layout is incomplete; run make final first"; exit 1; }
+	@for file in $(HANDOFF_LAYOUT); do \
+	  test -s $$file || { echo "handoff: $$file is missing; build the final layout of $(HANDOFF_LEVEL) first"; exit 1; }; \
+	done
+	@sha256sum $(HANDOFF_LAYOUT) > $@.new || { rm -f $@.new; echo "handoff: the final layout is unreadable"; exit 1; }
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): final layout changed"; fi
 
 # Abstract and L outline
