@@ -25,6 +25,19 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_fb.container_open*", "eco1_clkbuf_leaf_clk_link"]
 reason = "the five new registers join the clock tree; every leaf beside them drives eight pins, so they get a leaf buffer of their own on the input net of their neighbours' leaves"
 
+# Size of the ECO, derived in the specification, section ECO 1
+[[goal]]
+figure = "cells_added"
+max = 35
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 84
+
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
