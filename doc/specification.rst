@@ -1128,6 +1128,14 @@ Verification
    *L* - 1, expecting busy, and at *L* + 5, expecting done. A BIST one cycle
    longer or shorter than *L* fails. The run prints
    ``FIGURE bist_cycles N``, the first BIST's *L*.
+8. From ECO 1 on, a container monitor reads every frame at the port and
+   holds every run to the rule of section Frame formats, Containers at the
+   port. The runs ``test=bist_containers`` (``MIN_IDLE`` = 6) and
+   ``test=bist_containers_idle12`` (``MIN_IDLE`` = 12) start a BIST with the
+   five sources' containers in three phases: lines posted and none sent,
+   SOFi3 sent with the last line posted and queued, and frames sent with
+   lines still to come at ingest. Each run checks that every source is in
+   its phase when the BIST starts and counts its close frames after it.
 
 
 Review cases
@@ -1192,3 +1200,109 @@ specification as follows.
    * - S5
      - IR drop at 25 C wire resistance
      - Sizes and margins
+   * - E1, E2
+     - Close frames after a BIST in release 1.0
+     - Frame formats, Containers at the port; Ingest rules, BIST abort
+   * - E3
+     - Documents of the port's close frames
+     - Frame formats, Ingest rules, Delivery across drops and BIST abort
+   * - E4
+     - Debit of close frames after a BIST
+     - Deadlines and credit, Credit
+   * - E5, E6
+     - Notes on a domain reset and on scan
+     - Reset, ECO 1
+
+
+ECO 1
+=====
+
+ECO 1 makes the frames at the port follow the rule of section Frame formats,
+Containers at the port. It is a functional ECO on the routed layout of
+release 1.0, and release 1.1 is its result. The released RTL, testbench and
+scripts stay as they are and rebuild release 1.0. The RTL change is
+``eco/rtl.patch`` and the testbench change ``eco/tb.patch``, which make
+applies to a copy of each. The ECO has its own sign-off configuration with
+the same limits.
+
+Change
+------
+
+The frame builder gains one register per source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 14 46
+
+   * - Register
+     - Clock
+     - Reset value
+     - Function
+   * - ``u_fb.container_open[n]``
+     - ``clk_link``
+     - 0 (``rst_link_n``)
+     - Container of source *n* open at the port
+
+1. In the cycle after a grant (``starting[0]``), the flag of the granted
+   source is written. Frame A of a line that carries ``first`` or
+   ``close_prev`` loads ``first``. Frame B of a line marked ``last`` loads 0.
+   Every other frame leaves it unchanged.
+2. In the same cycle, ``sending_close`` loads 1 for frame A when the granted
+   source's flag is set and the line carries ``first`` or ``close_prev``.
+   Release 1.0 loaded ``close_prev`` alone there.
+3. Both read only registers that the grant loaded, so the grant to start of
+   frame stays a fixed 5 cycles, and a close frame still comes ahead of
+   frame A as before.
+4. ``rst_link_n`` clears the flags together with the rest of the builder.
+   ``rst_n`` resets every domain at once, so a reset ends with no container
+   open at the port and no close flag at the ingest units, as in release
+   1.0.
+
+A line that carries ``close_prev`` also carries ``first``, by the ingest
+rules, so the ``close_prev`` term never decides the outcome. It is kept
+because the ingest unit still sends the bit.
+
+Layout
+------
+
+The change is mapped by hand onto the released routed database
+(``flow/eco1.tcl``). It adds 23 gates, five scan flops and one clock buffer.
+
+1. The gates decode the granted source, form each flag's next value with a
+   2:1 multiplexer, and select the granted source's flag for the close-frame
+   term. The one pin that read ``granted_close`` in the cone of
+   ``sending_close`` now reads that term.
+2. The new cells are placed beside the builder's grant registers, in the
+   space of the fillers around them, with every released cell locked. The
+   rows are filled again.
+3. The five flags are scan flops in chain 5 (``clk_link``), behind
+   ``u_fb.granted_close``. The chain grows from 855 to 860 flops.
+4. Every clock leaf beside the flags already drives eight pins, the fanout
+   limit, so a copy of their leaf buffer (``sg13g2_buf_4``) on the same
+   input net drives the five flags, which then see their neighbours'
+   latency.
+5. Only the nets with a new or moved pin are routed again, with the router
+   free to move the wires beside them.
+
+The ECO's size is bounded as follows. Each bound is a goal of the ECO's
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Figure
+     - At most
+     - Derivation
+   * - ``cells_added``
+     - 35
+     - The patched RTL synthesizes to 34 cells more than the released RTL
+       (30,240 against 30,206), plus one clock leaf buffer.
+   * - ``cells_removed``
+     - 0
+     - The change removes no function, so no released cell goes. Fillers
+       are not counted.
+   * - ``nets_rerouted``
+     - 84
+     - The new cells' pins lie on 42 nets, 29 new and 13 released. The
+       router may move one neighbour's wire for each of them.
