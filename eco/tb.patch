@@ -1,5 +1,5 @@
 diff --git a/tb/aardwolf_advb_tb.sv b/tb/aardwolf_advb_tb.sv
-index 01cc132..56767e3 100644
+index 01cc132..efcceb6 100644
 --- a/tb/aardwolf_advb_tb.sv
 +++ b/tb/aardwolf_advb_tb.sv
 @@ -198,6 +198,7 @@ module aardwolf_advb_tb;
@@ -203,7 +203,7 @@ index 01cc132..56767e3 100644
      note($sformatf("%0d frames checked, %0d lines delivered (%0d %0d %0d %0d %0d), %0d exact-idle checks, %0d deadline-order checks, %0d other posts within 4 cycles of a pick",
                     frames_checked, delivered_total, delivered_count[0], delivered_count[1], delivered_count[2], delivered_count[3], delivered_count[4],
                     exact_checks, edf_checks, near_picks));
-@@ -2817,6 +2942,244 @@ module aardwolf_advb_tb;
+@@ -2817,6 +2942,296 @@ module aardwolf_advb_tb;
      drain(20000);
    endtask
  
@@ -285,16 +285,68 @@ index 01cc132..56767e3 100644
 +    hold_until = link_cycle + 50;
 +  endtask
 +
++  // the first line after the BIST carries close_prev in cases a and c, but not in case b
++  function automatic bit close_prev_due(container_phase_t phase);
++    return (phase == PHASE_LAST_QUEUED) ? 1'b0 : 1'b1;
++  endfunction
++
++  // send a source's first line after the BIST alone, and check its debit from CREDIT read before and after it
++  task automatic check_first_debit(int source, int closes_before [NUM_SOURCES]);
++    logic [31:0] credit_before;
++    logic [31:0] credit_after;
++    longint refill;
++    longint start;
++    int delivered;
++    int debit;
++    int cost;
++    int closes;
++    bit close_prev;
++
++    // Wait past a refill due within the next 3,000 cycles, so that between the reads only the debit moves CREDIT.
++    // The ceiling applies only at a refill, so a credit at the ceiling is then read exactly.
++    if (next_refill - REFILL_SLACK < link_cycle + 3000) begin
++      refill = next_refill;
++      while (link_cycle < refill + 16) @(posedge clk_link);
++    end
++    refill = next_refill - REFILL_SLACK;
++
++    start = link_cycle;
++    delivered = delivered_count[source];
++    csr_read(source_register(source, SRC_CREDIT), credit_before);
++    send_line(source, 64, 1'b1, 300);
++    wait_delivered(source, delivered + 1, 5000);
++    csr_read(source_register(source, SRC_CREDIT), credit_after);
++    if (link_cycle + 16 >= refill) fail($sformatf("source %0d: a refill may fall between the reads of CREDIT", source));
++
++    // compare the debit with the line's cost, which follows close_prev and not the close frame
++    close_prev = close_prev_due(bist_phase[source]);
++    cost = line_cycles(64, min_idle, 1'b1) + (close_prev ? FRAME_OVERHEAD + min_idle : 0);
++    debit = signed_credit(credit_before) - signed_credit(credit_after);
++    closes = close_frames_seen[source] - closes_before[source];
++    note($sformatf("source %0d at %s: CREDIT %0d before its first line and %0d after, debit %0d cycles, cost %0d, close_prev %0d, %0d close frames sent, %0d cycles between the reads",
++                   source, bist_phase[source].name(), signed_credit(credit_before), signed_credit(credit_after), debit, cost, close_prev, closes, link_cycle - start));
++    if (debit != cost) fail($sformatf("source %0d at %s: first line after the BIST debited %0d cycles, expected %0d", source, bist_phase[source].name(), debit, cost));
++  endtask
++
++  // the rest of a container whose first line has been sent
++  task automatic send_container_rest(int source, int height);
++    for (int line = 1; line < height; line++) queue_line(source, 64, 1'b0, 300);
++    wait_source(source);
++  endtask
++
 +  // a whole container on every source after the BIST, then the close frames counted per source
 +  task automatic resume_containers(int height [NUM_SOURCES], int closes_before [NUM_SOURCES]);
 +    int closes;
-+    note("every source sends a new container");
++    note("each source sends its first line alone, with CREDIT read around it");
++    for (int source = 0; source < NUM_SOURCES; source++) check_first_debit(source, closes_before);
++
++    note("every source sends the rest of its container");
 +    fork
-+      send_container(0, height[0], 64, 300, 0);
-+      send_container(1, height[1], 64, 300, 0);
-+      send_container(2, height[2], 64, 300, 0);
-+      send_container(3, height[3], 64, 300, 0);
-+      send_container(4, height[4], 64, 300, 0);
++      send_container_rest(0, height[0]);
++      send_container_rest(1, height[1]);
++      send_container_rest(2, height[2]);
++      send_container_rest(3, height[3]);
++      send_container_rest(4, height[4]);
 +    join
 +    drain(20000);
 +    for (int source = 0; source < NUM_SOURCES; source++) begin
@@ -448,7 +500,7 @@ index 01cc132..56767e3 100644
    // resets of minimum length in mid-traffic and across each crossing
    bit traffic_on = 1'b0;
    bit traffic_stop = 1'b0;
-@@ -3004,6 +3367,8 @@ module aardwolf_advb_tb;
+@@ -3004,6 +3419,8 @@ module aardwolf_advb_tb;
        "deadline_wrap": test_deadline_wrap();
        "mbist": test_mbist();
        "reset": test_reset();

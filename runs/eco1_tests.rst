@@ -27,6 +27,16 @@ every source's phase just before the write to ``BIST_CONTROL`` and fails a sourc
 The queued lines are also read back from ``TABLE_STATUS``. After the BIST every source sends a whole
 container, and the close frames of each source are counted at the port.
 
+The first line of each source after the BIST is sent alone, and the source's ``CREDIT`` is read just
+before it is posted and again after its frame B. The difference must equal the line's cost under
+section Deadlines and credit, Credit, item 2 of the *Aardwolf-ADVB specification*. That is its length
+at the port plus 9 + ``MIN_IDLE`` in ``PHASE_UNSENT`` and ``PHASE_LINES_TO_COME``, where the line
+carries ``close_prev``, and its length alone in ``PHASE_LAST_QUEUED``. No other source has a line
+queued meanwhile, and the test waits past any refill due within 3,000 cycles, so the debit alone moves
+``CREDIT`` between the two reads. The reads are about 450 cycles apart, and the test fails if the next
+refill could fall before the second one. The rest of each container is then sent on all sources at
+once.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 36 18 18
@@ -156,6 +166,56 @@ signoff/aardwolf_advb_eco1.toml --only lock,design,bench -j 4`` passed with 17 o
 41 s. ``signoff run signoff/aardwolf_advb.toml --only lock,design,bench -j 4`` still passes on the
 released level with its unchanged testbench (15 of 15 bench items, 36 s).
 
+The debit check lengthens the two BIST tests from 154 us and 156 us of simulated time to 197 us and
+202 us. With the check, ``make eco-tests`` passes all twelve runs and the bench check of the ECO level
+passes with 17 of 17 items in 49 s. On a loaded machine that check measured 9.6 s for the twelve runs
+with the debit check and 10.5 s without it, so the change is within the machine's spread.
+
+The first lines after the BIST were debited as follows, with each credit read at its ceiling
+(1,188 at ``MIN_IDLE`` 6 and 1,200 at ``MIN_IDLE`` 12) before the line. The line is 64 pixels wide
+and is a container's first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Phase at the BIST
+     - ``close_prev``
+     - Close frame sent
+     - Debit in ``bist_containers`` (cycles)
+     - Debit in ``bist_containers_idle12`` (cycles)
+   * - ``PHASE_UNSENT``
+     - 1
+     - no
+     - 115
+     - 133
+   * - ``PHASE_LAST_QUEUED``
+     - 0
+     - yes
+     - 100
+     - 112
+   * - ``PHASE_LINES_TO_COME``
+     - 1
+     - yes
+     - 115
+     - 133
+
+The debit check failed as expected on a copy of the testbench whose expected cost had the close frame
+added in the wrong phases. Every source then failed in both tests, for example:
+
+::
+
+   ERROR 123847.8 ns (link cycle 13159): source 0 at PHASE_UNSENT: first line after the BIST debited 115 cycles, expected 100
+   ERROR 158276.9 ns (link cycle 16817): source 2 at PHASE_LAST_QUEUED: first line after the BIST debited 100 cycles, expected 115
+
+A second copy waited until 200 cycles before a refill instead of after it. Source 2's reads then
+spanned the refill, and both checks failed:
+
+::
+
+   ERROR 156243.9 ns (link cycle 16601): source 2: a refill may fall between the reads of CREDIT
+   ERROR 156243.9 ns (link cycle 16601): source 2 at PHASE_LAST_QUEUED: first line after the BIST debited 0 cycles, expected 100
+
 Coverage and mutants
 --------------------
 
@@ -212,3 +272,6 @@ Not checked
    produced one. Its other four failures were seen, two on the released RTL and two on copies of the
    ECO's RTL whose close frames end with EOFn or whose first frames start with SOFn3.
 3. The new tests were not run on a netlist of the ECO.
+4. ``CREDIT`` is read around each source's first line after the BIST alone, with the credit at its
+   ceiling. The debits of the later lines are not read.
+5. Coverage and mutants were not run again after the debit check was added.
