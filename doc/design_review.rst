@@ -251,10 +251,12 @@ by it. E5 and E6 are notes below the bar. Severity follows the scale above.
      - medium
      - The open flag follows the port, so the next line is preceded by a
        close frame with the open container's SEQ_ID.
-     - Proposed ``test=bist_open_containers``: a BIST with a container's
-       last line queued after its SOFi3 left, and a scoreboard check of one
-       EOFt per SOFi3 for each source
-     - open
+     - ``test=bist_containers`` and ``test=bist_containers_idle12``, phase
+       ``PHASE_LAST_QUEUED`` (sources 2 and 3, and 0 and 1), with the container
+       monitor at the port in every run
+     - shown: both runs fail on the released RTL and pass on the ECO's
+       (``runs/eco1_tests.rst``), and pass in the whole sign-off run of the
+       ECO level (``runs/eco1_layout.rst``)
    * - E2
      - Release 1.0. The first line of a source's first container is posted
        and queued with the link disabled, and a BIST flushes it. The next
@@ -262,9 +264,9 @@ by it. E5 and E6 are notes below the bar. Severity follows the scale above.
        container that never left the port.
      - medium
      - No close frame is sent while the source's open flag is clear.
-     - Proposed ``test=bist_open_containers``, with a second source whose
-       first line is flushed before any of its frames is sent
-     - open
+     - ``test=bist_containers`` and ``test=bist_containers_idle12``, phase
+       ``PHASE_UNSENT`` (sources 0 and 1, and 2 and 3)
+     - shown: as E1
    * - E3
      - With the patch, the specification no longer describes the port. In
        E2 no close frame is sent, although the line carries ``close_prev``
@@ -278,8 +280,10 @@ by it. E5 and E6 are notes below the bar. Severity follows the scale above.
        port. Note that the close frame waits for that line, so a source that
        stops after the BIST leaves its container open meanwhile. Remove the
        receiver rule for a close frame after an EOFt.
-     - Review of the specification and interface document against the patch
-     - open
+     - The specification (Frame formats, Containers at the port; Delivery
+       across drops; BIST abort; Credit) and the interface (Frame format,
+       BIST) state the rule of ECO 1 beside release 1.0's
+     - fixed in the documents
    * - E4
      - The debit still follows ``close_prev``. In E2 the line is debited a
        close frame that is not sent, and in E1 the close frame is sent but not
@@ -291,9 +295,11 @@ by it. E5 and E6 are notes below the bar. Severity follows the scale above.
        cycles per source per BIST. An exact debit would put the builder's
        open flag into the one-cycle pick and debit loop. The specification
        states the exception under Deadlines and credit.
-     - ``test=bist_open_containers``, with ``CREDIT`` read before and after
-       the first line after the BIST
-     - open
+     - ``test=bist_containers`` and ``test=bist_containers_idle12`` read
+       ``CREDIT`` around each source's first line after the BIST and expect
+       the debit that the specification states (115 and 100 cycles at
+       ``MIN_IDLE`` 6, 133 and 112 at 12)
+     - shown: both runs pass on the ECO's RTL (``runs/eco1_tests.rst``)
    * - E5
      - A reset of the link domain alone clears the open flags, while the
        pixel domain keeps its close flag. A container open at the port that
@@ -306,7 +312,7 @@ by it. E5 and E6 are notes below the bar. Severity follows the scale above.
        ``test_mode`` too. After ``rst_n`` every open flag, close flag and
        container count is clear, as in release 1.0.
      - ``test=reset``
-     - open
+     - note, no change
    * - E6
      - The patch adds five ``clk_link`` registers to the builder, each with
        an asynchronous reset on ``rst_link_n``. Placed on the released layout
@@ -315,7 +321,8 @@ by it. E5 and E6 are notes below the bar. Severity follows the scale above.
      - The layout ECO places them as ``sg13g2_sdfrbp_1`` and stitches them
        into a link chain (chains 3 to 6), within the 10% length rule.
      - Scan shift simulation and equivalence on the ECO's netlist
-     - open
+     - shown: the flags are scan flops in chain 5 (860 flops), which the
+       scan flush shifts clean; ``equiv`` passes at the ECO level
 
 These cases were worked through the patched design and hold. Outside a BIST
 and a reset, the patch sends exactly the close frames of release 1.0, because

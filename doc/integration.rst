@@ -21,10 +21,14 @@ every figure below.
 Hand-off views
 ==============
 
-``make final`` builds the layout, and ``make handoff`` then writes these views
-of it into ``build/handoff``. The hand-off reads the final layout as it stands
-and never rebuilds it, so you must run ``make final`` (or ``make signoff``)
-first.
+``make final`` builds the layout of release 1.0, and ``make eco-layout``
+applies ECO 1 to it, which gives release 1.1. ``make handoff`` then writes
+these views of each level, release 1.0's into ``build/handoff`` and ECO 1's
+into ``build/eco1/handoff``. The hand-off reads each final layout as it
+stands and never rebuilds it, so you must run ``make signoff`` first (or
+``make final`` and ``make eco-layout``, which leave out the grid reports).
+You integrate release 1.1, the ECO's views. Both levels have the same
+outline, pins and timing views' pins.
 
 .. list-table::
    :header-rows: 1
@@ -45,11 +49,12 @@ first.
        (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``)
    * - ``aardwolf_advb_CORNER.spef``
      - Parasitics of the routed layout at one corner
-   * - ``aardwolf_advb.MODE.sdc``
-     - The block's constraints of each mode, as sign-off read them. They take
-       the port budgets from the sign-off command's helper
-       ``at_mean_arrival``, which they source from the path in
-       ``SIGNOFF_SDC_HELPER``
+   * - ``aardwolf_advb_MODE_CORNER.sdc``
+     - The block's constraints of one mode at one corner. They stand alone:
+       the clock arrivals at the port registers, which set the port budgets,
+       are written out as values measured on the final layout at that
+       corner, and each file's header says how. They read in a bare timing
+       session
    * - ``grid/``
      - Power-grid reports: static IR drop per rail and current density in
        every supply wire and via, at 1.25 times the peak workload's power
@@ -61,7 +66,9 @@ The power-grid reports are written by their own target, which
 ``HANDOFF_GRID_TARGETS`` in ``flow/handoff.mk`` names. The hand-off run did
 not include them yet.
 
-The check fails, and ``check.log`` is not written, when a view is missing, when
+The check fails, and ``check.log`` is not written, when a constraint file
+does not read in a bare timing session or times a port or clock otherwise
+than the block's own constraints, when a view is missing, when
 the abstract or the outline differs from the layout, when a view's pins differ
 from the netlist's ports, when a view belongs to another corner or its
 clock-to-output delays do not rise from fast to slow, or when a SPEF is not
@@ -468,6 +475,15 @@ PCS
 3. The block's output registers sit at the inner corner, beside the PCS pins.
    The output budget leaves the rest of the cycle to the PCS's input setup
    and the wire.
+4. Containers are well formed at the port for each source in release 1.1.
+   Every SOFi3 is followed by exactly one frame of its source that ends with
+   EOFt before the source's next SOFi3, across BISTs, line drops, short
+   containers and framing errors, and a close frame is sent only for a
+   container whose SOFi3 has left the port. In release 1.0 a BIST could
+   leave a container without its EOFt, or send a close frame for a
+   container that never opened, so a receiver of release 1.0 had to ignore
+   a close frame after an EOFt of the same source (*Aardwolf-ADVB
+   specification*, section Frame formats, Containers at the port).
 
 
 Scan
@@ -488,9 +504,12 @@ an error.
    * - 0, 1, 2
      - ``clk_pix``
      - 694 each
-   * - 3, 4, 5, 6
+   * - 3, 4, 6
      - ``clk_link``
      - 855 each
+   * - 5
+     - ``clk_link``
+     - 860 (855 in release 1.0)
    * - 7
      - ``clk_axi``
      - 1,075
