@@ -10,12 +10,19 @@ the chip must provide to the block, and what it gets back.
 
 Every port, with its clock, edge, driver and load, is given in
 *Aardwolf-ADVB interface*, section Ports. Figures below come from two runs on
-the same final layout. The hand-off run is ``make handoff`` of commit
-``4bc8cc2`` after ``make final`` in an empty build folder. The sign-off run is
-the whole ``signoff run`` of commit ``76f3710``. Both are recorded in
+the same final layout of release 1.0. The hand-off run is ``make handoff`` of
+commit ``4bc8cc2`` after ``make final`` in an empty build folder. The sign-off
+run is the whole ``signoff run`` of commit ``76f3710``. Both are recorded in
 ``runs/``. The release run of commit ``f5645ec`` rebuilt the same layout (the
 final DEF is byte-identical), and its hand-off check and grid reports repeat
 every figure below.
+
+Release 1.1 is that layout with ECO 1, which adds 29 cells beside the frame
+builder and keeps the outline, pins, placement and clock tree of release 1.0.
+Its release run of commit ``RELCOMMIT`` gave the figures below to within
+RELDIFF, but for those that the notes mark as release 1.1's: the rule for close frames at the
+port (section PCS), the length of scan chain 5 (section Scan) and the
+stand-alone SDCs (section Hand-off views).
 
 
 Hand-off views

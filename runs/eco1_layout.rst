@@ -33,12 +33,23 @@ wires and the notch obstruction that the released route reports. Sign-off's DRC 
 Sign-off figures
 ----------------
 
+The whole ``signoff run --record`` of the ECO level on commit ``1566d54`` took 55 minutes on 8 jobs, most of
+it in the kit's extra DRC rules, and wrote the ECO level's 19 figures into ``runs/signoff.csv``.
+
 ::
 
    PASS  frozen       7 of 7 items passed, 342 s
            note: clock_tree: frozen.except allows 6 changes
    PASS  equiv        6 of 6 items passed, 69 s
    PASS  slack        63 of 63 items passed, 364 s
+   PASS  rtl          7 of 7 items passed, 928 s
+   PASS  drc          3 of 3 items passed, 3141 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS aardwolf_advb_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The run's testbench was the patch before the CREDIT check of the BIST container runs was added; the release
+run of release 1.1 ran the later patch.
 
 =============================  ====================  ====================
 figure                         release 1.0           ECO 1

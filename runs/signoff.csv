@@ -18,3 +18,22 @@ aardwolf_advb,setup_slack_ns,0.367072
 aardwolf_advb,synth_cells,30191
 aardwolf_advb,timed_endpoints,64686
 aardwolf_advb,wire_length_um,5.10679e+06
+aardwolf_advb_eco1,bench_bist_cycles,10314
+aardwolf_advb_eco1,bench_bist_from_ns,43881
+aardwolf_advb_eco1,bench_bist_to_ns,118597
+aardwolf_advb_eco1,bench_line_cycles,1012
+aardwolf_advb_eco1,bench_power_from_ns,70858
+aardwolf_advb_eco1,bench_power_to_ns,219850
+aardwolf_advb_eco1,cell_area_um2,809340
+aardwolf_advb_eco1,core_area_um2,1.22047e+07
+aardwolf_advb_eco1,die_area_um2,1.23726e+07
+aardwolf_advb_eco1,excepted_endpoints,22714
+aardwolf_advb_eco1,exceptions,37
+aardwolf_advb_eco1,hold_slack_ns,0.076206
+aardwolf_advb_eco1,max_delays_ns,62.879
+aardwolf_advb_eco1,period_ns,9.411
+aardwolf_advb_eco1,power_mw,26.9406
+aardwolf_advb_eco1,setup_slack_ns,0.354345
+aardwolf_advb_eco1,synth_cells,30225
+aardwolf_advb_eco1,timed_endpoints,64731
+aardwolf_advb_eco1,wire_length_um,5.10917e+06

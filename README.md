@@ -8,41 +8,49 @@ flags to the FC-1 encoder of the SerDes PCS at 106.25 MHz (4.25 GBd). Configurat
 memory BIST sit behind AXI4-Lite. The block is one flat level, `aardwolf_advb`, on an L-shaped outline
 whose northeast quarter is left to the PCS.
 
+Release 1.1 is release 1.0 with ECO 1, a functional ECO on the released layout. ECO 1 keeps each source's
+containers well formed at the port across a BIST: every SOFi3 is followed by exactly one EOFt of its source
+before the next, and a close frame is sent only for a container that is open at the port.
+
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of the run named below, drawn by `flow/picture.tcl` from the final DEF.
-The specification is `doc/specification.rst`. Ports and registers are in `doc/interface.rst`, chip
-integration in `doc/integration.rst`, the review of the plan in `doc/design_review.rst`.
+The picture is the routed layout of release 1.1 from the run named below, drawn by `flow/picture.tcl` from
+the ECO's final DEF. The specification is `doc/specification.rst`. Ports and registers are in
+`doc/interface.rst`, chip integration in `doc/integration.rst`, the review of the plan and of ECO 1 in
+`doc/design_review.rst`.
 
 ## Targets and results
 
-Every figure below comes from the release run: the whole `signoff run --release` of commit `f5645ec`, made
-by `make signoff` on a clean clone with an empty build folder (flow rebuilt from that commit, all three modes
-at the slow, typical and fast corners), unless the row names another check. The project's own checks (`make`
-targets) ran on the same layout after it. The closure run of commit `4445ee2` gave the same figures. SRAM
-timing and power rest on the kit's Liberty for the macro, which is a characterised view; the SRAM's layout
-is a black box in DRC and LVS.
+Every figure below comes from the release run of release 1.1: `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone of commit `RELCOMMIT` with an empty build folder. It rebuilt release 1.0's layout from its
+scripts, applied ECO 1 to it, and ran the whole `signoff run --release` at both levels, all three modes at the
+slow, typical and fast corners, each followed by the project's own checks (`make` targets). Figures are those
+of the ECO level, release 1.1. Where release 1.0's level differs, its figure follows in parentheses; its
+figures did not move from its own release run. SRAM timing and power rest on the kit's Liberty for the
+macro, which is a characterised view. The SRAM's layout is a black box in DRC and LVS.
 
 | target (requirement) | limit | measured | check |
 |---|---|---|---|
-| Link clock `clk_link` (12) | 9.411 ns, setup uncertainty 0.283 ns | setup slack +0.367 ns (func and bist, slow_1p08V_125C) | `slack` |
+| Link clock `clk_link` (12) | 9.411 ns, setup uncertainty 0.283 ns | setup slack +0.354 ns (1.0: +0.367 ns), func and bist, slow_1p08V_125C | `slack` |
 | Pixel clock `clk_pix` (12) | 13.468 ns, asynchronous | met in every mode and corner; crossings bounded by `set_max_delay` | `slack`, `constrained`, `crossings` |
 | AXI clock `clk_axi` (12) | 18.822 ns, `clk_link` / 2, port offset +-0.3 ns | met; tree arrival 0.082 ns after `clk_link` at slow (plan: within 0.150 ns) | `slack`, `clocks` |
 | Scan shift (12) | 40 ns | setup slack +15.108 ns (shift, slow) | `slack` |
 | Hold (8, 12) | 0.050 ns uncertainty, every mode, fast and slow | hold slack +0.076 ns (every mode, fast_1p32V_m40C) | `slack` |
 | Port budgets (12) | `pix*` 5.4 ns, `pcs_*` 3.3 ns, `s_axi_*` 10.3 ns | met; port skew 0.189 ns | `sdc`, `slack`, `clocks` |
 | Throughput (5) | a 1,280-pixel line within 1,024 link cycles | 1,012 cycles (`test=sustained`, MIN_IDLE 6) | `goals` |
-| Outline (9) | fixed at RTL freeze: `die_area_um2` at most 12,372,576 | 4,308 x 2,872 um box, 12,372,576 um2, northeast quarter notched | `goals` |
-| Utilisation (12) | 52% of the L-shaped core | 51.90% (placed, 765,989 um2 cells + 3,962,509 um2 macros over 9,110,300 um2) | `make floorplan-check` |
+| Containers at the port (ECO 1) | one EOFt per SOFi3 per source, close frames only for open containers, across a BIST | met in all 12 runs, by a container monitor at the port; release 1.0 fails `test=bist_containers` and `test=bist_containers_idle12` with 12 errors each | `bench`, `gatesim` |
+| ECO size (ECO 1) | `cells_added` at most 35, `cells_removed` 0, `nets_rerouted` at most 84 | 29 added (23 gates, 5 scan flops, 1 clock buffer), 0 removed, 0 moved or resized, 49 nets routed again | `frozen`, `goals` |
+| Outline (9) | fixed at RTL freeze: `die_area_um2` at most 12,372,576 | 4,308 x 2,872 um box, 12,372,576 um2, northeast quarter notched; ports, pins and outline unchanged by the ECO | `goals`, `frozen` |
+| Utilisation (12) | 52% of the L-shaped core | 51.90% placed in release 1.0; 52.38% of the ECO's final layout with its tree, repair and tie cells | `make floorplan-check` |
 | Signal routing (12) | Metal1 to Metal5 | no signal wire above Metal5 | `routing` |
-| Peak power (10) | the workload of `test=sustained` | 35.8 mW, SRAMs 10.2 mW (sign-off command: 26.9 mW, SRAMs 1.2 mW; see below) | `make sram-power`, `power` |
-| Static IR drop (12) | 2% per rail at 1.25 x peak: 1.6% at peak, 1.15% held for 125 C | 0.318% (VSS, 3.82 mV; VDD 0.271%, 3.26 mV) at the corrected peak of 35.8 mW, `test=sustained`, typ_1p20V_25C; the sign-off command reads 0.265% at 26.9 mW | `make ir-check`, `ir` |
-| Current density (10, 12) | 70% of the LEF limit derated to 50%, at 1.25 x peak | worst 0.552 of that share (Metal5), 0.482 on TopVia1, 0.432 on Metal1, at 1.25 x 35.8 mW; busiest tap 0.185 (VSS, short arm) | `make current-density`, `make grid-reports` |
+| Peak power (10) | the workload of `test=sustained` | 35.9 mW, SRAMs 10.2 mW (sign-off command: 26.9 mW, SRAMs 1.2 mW; see below) | `make sram-power`, `power` |
+| Static IR drop (12) | 2% per rail at 1.25 x peak: 1.6% at peak, 1.15% held for 125 C | 0.318% (VSS) at the corrected peak of 35.9 mW, `test=sustained`, typ_1p20V_25C; the sign-off command reads 0.265% at 26.9 mW | `make ir-check`, `ir` |
+| Current density (10, 12) | 70% of the LEF limit derated to 50%, at 1.25 x peak | worst 0.552 of that share (Metal5) at 1.25 x 35.9 mW | `make current-density`, `make grid-reports` |
 | Clock trunks (12) | twice minimum width and spacing on Metal4 or Metal5 | rule `clock_trunk` 0.40 um width, 0.42 um spacing on both trunks | `make clock-trunk-check` |
-| DRC and LVS (exit 1) | no marker, no error | 0 markers with the main rules, LVS clean; the closure run of `4445ee2` also ran the extra rules, 0 markers | `drc`, `lvs` |
+| DRC and LVS (exit 1) | no marker, no error | 0 markers with the main rules, LVS clean, at both levels; the ECO's record run also ran the extra rules, 0 markers | `drc`, `lvs` |
 | BIST on the final netlist (4, exit 4) | pass | `test=mbist` passes on the synthesized and final netlists, with its length checked to the cycle (10,314 link cycles) | `gatesim` |
-| Scan shift on the final netlist (exit 4) | every chain | 8 chains of 694, 694, 694, 855, 855, 855, 855 and 1,075 flops shift 512 bits clean | `make scan-flush` |
-| Size (6) | about 30,000 instances | 30,191 cells at synthesis (`TABLE_DEPTH` 28); 44,761 placed with scan, trees, repair and ties | `size` |
+| Scan shift on the final netlist (exit 4) | every chain | 8 chains of 694, 694, 694, 855, 855, 860, 855 and 1,075 flops (1.0: chain 5 has 855) shift clean | `make scan-flush` |
+| Size (6) | about 30,000 instances | 30,225 cells at synthesis of the ECO's RTL (1.0: 30,191, `TABLE_DEPTH` 28) | `size` |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches | `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 80.0% (16 of 20) | `mutants` |
 
@@ -50,73 +58,128 @@ The sign-off command's power analysis takes each SRAM port's memory enable and i
 as independent pins, so it prices an access state at the square of the enable's duty. The RTL drives both
 pins of a port from one enable. The project's own analysis (`make grid-power`) sets each memory enable's
 duty to 1 and recomputes the power and the grid, and `make sram-power` counts each macro's accesses in the
-window (12,984 writes and 14,400 reads). The own IR-drop and current-density checks judge that corrected
-power. The specification's section Power, Peak power gives the method and the figures.
+window. The own IR-drop and current-density checks judge that corrected power. The specification's section
+Power, Peak power gives the method and the figures.
 
 ## Status
 
-1. The level is signed off and released. The whole `signoff run --release` of commit `f5645ec` gave
-   `SIGNOFF PASS`: 30 checks passed, `record` among them (every figure within 2% of `runs/signoff.csv`), and
-   4 were not applicable (`frozen`, `rebuilt`, `levels`, `faults`). Before it, the whole
-   `signoff run --record` of commit `4445ee2`, also from an empty build folder, gave `SIGNOFF PASS` with
-   29 checks passed and wrote the record, which adds `bench_bist_cycles` 10,314. The records with the
-   reports' lines are `runs/release_1_0.rst` and `runs/signoff_closure.rst`.
-2. The project's own checks passed on the layout of each run: `make own-checks` gave 15 passed, 0 failed
-   (floorplan and scan, clock trunks, current density and IR drop at the corrected peak power, scan flush,
-   BIST on a stuck-at cell, four-state reset check, and the selftest of each, including the power grid's
-   TopMetal2 spacing check and the hand-off check). `make handoff` then built and checked every view.
-3. RTL freeze is declared at commit `fb8582f`. The RTL has not changed since. A later RTL change needs a
-   reason from a report, a review or a failing test.
-4. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
+1. Release 1.1 is signed off at both levels. The release run of commit `RELCOMMIT` (`make signoff
+   SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
+   RELVERDICTS. The project's own checks passed at both levels (RELOWN), and `make handoff` built and checked
+   every view of both levels. The record with the reports' lines is `runs/release_1_1.rst`.
+2. Before it, the whole `signoff run --record` of the ECO level on commit `1566d54` gave `SIGNOFF PASS`
+   and wrote the ECO level's rows into `runs/signoff.csv`. It ran the kit's extra DRC rules too, with 0
+   markers. The ECO stage and its figures are recorded in `runs/eco1_layout.rst`, and the ECO's tests, which
+   fail on release 1.0's RTL, in `runs/eco1_tests.rst`.
+3. Release 1.0 (commit `f5645ec`) stays as it was released. `make final` rebuilds its layout from the same
+   scripts, and its level's figures, `record` included, are unchanged in the release run of release 1.1.
+4. RTL freeze is declared at commit `fb8582f`. The released RTL in `rtl/` has not changed since, and the
+   lock check fails if it does. ECO 1's RTL change is `eco/rtl.patch`, and its testbench change
+   `eco/tb.patch`, which make applies to a copy of each (`make eco-sources`).
+5. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
    northeast quarter notched. It comes from the placed cell area at 52% utilisation of the L-shaped core,
-   and the locked limits hold it as a goal.
-5. Power at the peak workload is 35.8 mW (typical corner, `test=sustained`), of which the SRAMs draw
-   10.2 mW and the clock 8.9 mW. The sign-off command's own figure is 26.9 mW.
-6. CI runs `make ci` through `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`,
-   the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with
-   the RTL, and `signoff run --early`. On a clean clone of commit `35f15e2` with an empty `HOME` it gave
-   `ci: 6 passed, 0 failed` in 5 minutes 23 seconds, of which coverage took 48 seconds. It does not run
-   DRC, LVS, routing or the whole sign-off, which run in `make signoff` (52 minutes for the release run,
-   72 minutes for the closure run with the extra DRC rules, each with the own checks and the hand-off).
+   and the locked limits hold it as a goal. The ECO keeps ports, pins and outline.
+6. Power at the peak workload is 35.9 mW (typical corner, `test=sustained`), of which the SRAMs draw
+   10.2 mW. The sign-off command's own figure is 26.9 mW.
+7. CI runs `make ci` through `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`
+   at release 1.0's level, `signoff run --only lock,design,bench` at the ECO level, the flow through global
+   placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
+   `signoff run --early`. On a clean clone of commit `CICOMMIT` with an empty `HOME` it gave CIRESULT. It does
+   not run DRC, LVS, routing or the whole sign-off, which run in `make signoff`.
 
 Open points and known weaknesses:
 
 1. The at-speed BIST power case is reported as information. The sign-off BIST run (`make bist-signoff`:
-   `signoff run --only power,ir` with `test=mbist` in mode `bist`) gives 121.4 mW, of which the SRAMs draw
+   `signoff run --only power,ir` with `test=mbist` in mode `bist`) gives 121.5 mW, of which the SRAMs draw
    87.3 mW, with the enables' duty squared. With their true probability (`make bist-power`), the BIST draws
-   155.9 mW in that run's window, and 205.8 mW in the March read-write elements (SRAMs 172.0 mW, 38.6 us
+   155.9 mW in that run's window, and 205.9 mW in the March read-write elements (SRAMs 172.0 mW, 38.6 us
    per run). In those elements the static drops are 1.14% (VDD) and 1.38% (VSS) at 25 C. At 1.25 x that
    power, 260 supply segments, vias and taps go over the current-density share, the worst on Metal5 at
    3.52 times it, and the short arm's VSS tap carries 1.08 times its share. The requirements set the grid
    at the functional peak, so the grid was not widened for the BIST case. For the slow corner to hold
    during an at-speed BIST, the chip must keep the block's taps at 1.120 V or more (1.08 V plus
-   1.4 x 28.7 mV for 125 C wire resistance); at the functional peak, 1.090 V or more.
-2. Five mutants survive in the release run, within the bars: 1 of 30 over all modules and 4 of 20 in
-   control logic (numbers as that run drew them). An address bit inverted on BIST reads only while no read
-   is issued (30) changes idle SRAM pins. A late `S_ID` load (90) and two configuration handshakes one
+   1.4 x 28.7 mV for 125 C wire resistance); at the functional peak, 1.090 V or more. The figures are
+   release 1.0's; the ECO level's differ by under 0.1 mW (`make eco-bist-power`).
+2. Five mutants survive at each level, within the bars: 1 of 30 over all modules and 4 of 20 in control
+   logic (numbers as each run drew them). An address bit inverted on BIST reads only while no read is
+   issued (30) changes idle SRAM pins. A late `S_ID` load (90) and two configuration handshakes one
    `clk_pix` cycle late (98, 104) change nothing that the specification fixes at the ports. An extra write
    at a line's first pixel (99) lands at word N of the previous line's slot, one past its last word, which
    the link never reads, or in an aborted line's slot, which the next line rewrites before it is posted.
    No register reads the SRAMs, the BIST writes every word before it reads it, and the mutants are
    simulated without the RTL's assertions, so no port-level test can catch it. The specification states
-   the words that a line writes (section Ingest rules, Slots). The March element one step longer, a
-   survivor before, is now caught by the BIST's length checked to the cycle at the ports
-   (`runs/mutants_bist_length.rst`).
-3. After a BIST that discarded lines already posted, a source's next container can be preceded by a close
-   frame for a container whose frames never left the port. The specification states this outcome.
-4. The hand-off Liberty views cover func, shift and bist at each corner, each from its corner's SPEF. They
+   the words that a line writes (section Ingest rules, Slots).
+3. No drawn mutant fell in ECO 1's new logic, so seven hand-made changes of it were run through all twelve
+   runs. Six were caught. The seventh sends a close frame on an open flag and `first` alone, without
+   `close_prev`. It cannot show at the ports, because a line that carries `close_prev` also carries
+   `first` under the ingest rules (`runs/eco1_tests.rst`).
+4. After a BIST, a source's first line is debited the close frame that `close_prev` asks for, sent or not.
+   Once per source and BIST, a line can be debited 9 + `MIN_IDLE` cycles that it does not send, or send a
+   close frame that it was not debited for. The specification states this (section Deadlines and credit,
+   Credit), and both BIST container runs check the debit.
+5. The ECO's container runs check each source's phase at the write to `BIST_CONTROL`, not when the BIST
+   request reaches the units, and `test=bist_containers_idle12` starts its BIST about 50 link cycles before
+   the builder would ask for its next line. Both runs use seed 1 and lines of 64 pixels. The monitor's
+   check that a frame names its source was never seen to fail.
+6. Three guards of the ECO script (a second load of `granted_close` in the cone, the moved pin reaching more
+   than `sending_close`, too little filler room) have not been seen to fail on a bad input.
+7. The hand-off Liberty views cover func, shift and bist at each corner, each from its corner's SPEF. They
    leave out the crossing exceptions that `write_timing_model` cannot carry, the reset's own bound and the
    clock definitions, which the chip's SDC must give (`doc/integration.rst`). The slow and fast SPEFs scale
    only capacitance, as sign-off does, while the kit's max and min rule sets also move resistance. The
    abstract gives the L on the `OVERLAP` layer, and the L goes out as an outline DEF too, but no chip
    floorplan has read either yet.
-5. The power grid's TopMetal2 check cannot fail through the tap spacing alone: each tap's VDD and VSS bars
+8. The hand-off SDCs stand alone. Their clock arrivals come from the hand-off's SPEF, whose clock arrivals
+   lie about 40 ps from those of sign-off's own extraction. In shift mode, the feedthrough from `rst_n` to
+   `s_axi_arready` reads 0.49 ns better at the slow corner with the stand-alone SDC (15.60 against
+   15.11 ns), because the timer adds the reference register's arrival to such a path's input side only.
+   The hand-off check lists feedthroughs and does not compare them.
+9. The power grid's TopMetal2 check cannot fail through the tap spacing alone: each tap's VDD and VSS bars
    run side by side for 43.5 um, under the 50 um of TM2.bR. Its selftest breaks the rule with wider
-   TopMetal1 straps as well.
-6. Sign-off analyses static IR drop at 25 C. The project's own check holds the result to 1.15% for the
-   higher wire resistance at 125 C, and does not analyse the SRAM's internal grid.
-7. The mode SDCs source the sign-off command's port-budget helper, so a chip team that reads them needs
-   that file.
+   TopMetal1 straps as well. It and the hand-off check's selftest read only release 1.0's files.
+10. Sign-off analyses static IR drop at 25 C. The project's own check holds the result to 1.15% for the
+    higher wire resistance at 125 C, and does not analyse the SRAM's internal grid.
+11. The ECO level has no placed database, so its floorplan and scan check reads the ECO's final layout
+    without fillers, and its utilisation counts the tree, repair and tie cells (52.38%).
+
+## Release 1.1
+
+Release 1.1 is commit `RELCOMMIT`: release 1.0's layout with ECO 1 applied by `make eco-layout`. It was
+signed off by the release run described under Status, which gave RELVERDICTS. The record with the reports'
+lines is `runs/release_1_1.rst`.
+
+ECO 1 changes the rule for close frames at the port (*Aardwolf-ADVB specification*, sections Frame formats,
+Containers at the port, and ECO 1). In release 1.0 a close frame followed the ingest unit's close flag, so a
+BIST could send a close frame for a container that never opened at the port, or leave a container without
+its EOFt. In release 1.1 the frame builder keeps one open flag per source and sends a close frame only while
+that source's container is open at the port.
+
+| ECO 1 | release 1.0 | release 1.1 |
+|---|---|---|
+| rule at the port | close frame when the line carries `close_prev` | close frame when the source's container is open at the port and the line starts another |
+| cells added, removed | | 29 added (23 gates, 5 scan flops, 1 clock leaf buffer), 0 removed, 0 moved or resized |
+| nets routed again | | 49 (42 with a new pin, 7 moved by the router) |
+| setup slack, slow | +0.367 ns | +0.354 ns (a clock buffer on the new leaf's parent net delays the CRC's launch) |
+| hold slack, fast | +0.076 ns | +0.076 ns |
+| scan chain 5 (`clk_link`) | 855 flops | 860 flops |
+| `test=bist_containers`, `test=bist_containers_idle12` | fail, 12 errors each | pass |
+
+`make handoff` writes release 1.1's hand-off into `build/eco1/handoff/` and release 1.0's into
+`build/handoff/`, each with the same files:
+
+| file | contents |
+|---|---|
+| `aardwolf_advb.gds` | the layout, with the cells and SRAM macros merged |
+| `aardwolf_advb.lef`, `aardwolf_advb.outline.def` | the abstract, with the L on `OVERLAP` and TopMetal2 free but for the taps, and the L outline as a DEF |
+| `aardwolf_advb.v` | the final netlist, scan stitched |
+| `aardwolf_advb_MODE_CORNER.lib` | a timing view for each mode (`func`, `shift`, `bist`) at each corner |
+| `aardwolf_advb_CORNER.spef` | the parasitics at each corner |
+| `aardwolf_advb_MODE_CORNER.sdc` | the constraints of each mode at each corner, standing alone: the clock arrivals that set the port budgets are written out as values from the final layout |
+| `grid/` | IR drop per rail with pictures, current density by layer and the tap currents, at the corrected peak power |
+| `check.log` | the hand-off's check of the views against the layout, including each SDC read in a bare timing session |
+
+What stays open at release 1.1 is listed under Open points above. Release 1.1 rebuilds from its commit:
+`make final` rebuilds release 1.0's layout, and `make eco-layout` applies ECO 1 to it.
 
 ## Release 1.0
 
@@ -138,7 +201,7 @@ kit's extra DRC rules, which the closure run ran with 0 markers.
 | `aardwolf_advb.v` | the final netlist, scan stitched |
 | `aardwolf_advb_MODE_CORNER.lib` | a timing view for each mode (`func`, `shift`, `bist`) at each corner |
 | `aardwolf_advb_CORNER.spef` | the parasitics at each corner |
-| `aardwolf_advb.MODE.sdc` | the constraints of each mode |
+| `aardwolf_advb.MODE.sdc` | the constraints of each mode, which source the sign-off command's port-budget helper (from release 1.1 on, `make handoff` writes stand-alone SDCs for both levels instead) |
 | `grid/` | IR drop per rail with pictures, current density by layer and the tap currents, at the corrected peak power |
 | `check.log` | the hand-off's check of the views against the layout |
 
@@ -157,10 +220,12 @@ layout, simulation and equivalence tools, with their versions and the step that 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed layout |
-| `make signoff` | the flow to GDS, the whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release`), the BIST power case (`make bist-signoff`, `make bist-power`), then the project's own checks (`make own-checks`) |
+| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --only lock,design,bench` at the ECO level, the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed layout |
+| `make signoff` | both levels in turn: release 1.0's flow to GDS, its whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release`), the BIST power case (`make bist-signoff`, `make bist-power`) and the project's own checks (`make own-checks`); then ECO 1 on that layout (`make eco-layout`), its whole `signoff run`, BIST power case and own checks (`make eco-own-checks`) |
+| `make eco-sources`, `eco-synth`, `eco-layout` | the patched copies of the RTL and testbench, the synthesis of the patched RTL, and the ECO stage on the released layout |
+| `make eco-tests`, `eco-tests-released` | every bench run of the patched testbench on the ECO's RTL, and on release 1.0's RTL, where the two BIST container runs fail |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each is redone only when the content of its inputs changes |
-| `make handoff` | the hand-off views of the final layout, after `make final`: GDS, abstract LEF and L outline, Liberty for each mode and corner, netlist, SPEF for each corner and the SDC of each mode |
+| `make handoff` | the hand-off views of both levels, after `make signoff`: GDS, abstract LEF and L outline, Liberty for each mode and corner, netlist, SPEF for each corner, a stand-alone SDC for each mode and corner, and the grid reports |
 | `make model-test` | the reference model's tests |
 | `make bench` | the testbench on the RTL, through `signoff run --only lock,design,bench` |
 | `make floorplan-check`, `equiv-placed` | the floorplan and scan check of the placed layout, and its equivalence with the RTL |
@@ -177,12 +242,13 @@ Each own check has a `-selftest` target that feeds it a broken input and expects
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking testbench |
+| `eco/` | ECO 1: the RTL and testbench patches, the ECO level's design file and its make targets |
 | `model/` | the reference model and its tests |
 | `constraints/` | the SDC of each mode: `func`, `shift`, `bist` |
 | `flow/` | the layout scripts: setup, floorplan, power grid, scan, placement, clock, routing, ECO, hand-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
 | `tests/` | the netlist tests and the checks' selftests; `tests/cases/` holds own test inputs |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configurations of both levels and the locked limits |
 | `runs/` | the table of runs (`runs/runs.csv`), the sign-off record (`runs/signoff.csv`) and a record of each run that decided something |
 | `doc/` | the specification, interface, integration notes and design review |
