@@ -18,9 +18,11 @@ final DEF is byte-identical), and its hand-off check and grid reports repeat
 every figure below.
 
 Release 1.1 is that layout with ECO 1, which adds 29 cells beside the frame
-builder and keeps the outline, pins, placement and clock tree of release 1.0.
-Its release run of commit ``RELCOMMIT`` gave the figures below to within
-RELDIFF, but for those that the notes mark as release 1.1's: the rule for close frames at the
+builder, one clock leaf among them, and keeps the outline, pins and placement
+of release 1.0.
+Its release run of commit ``12bf322`` gave the figures below to within
+1 ps and 0.2%, but for those that the notes mark as release 1.1's: the count
+of ``clk_link`` flops (section Clocks), the rule for close frames at the
 port (section PCS), the length of scan chain 5 (section Scan) and the
 stand-alone SDCs (section Hand-off views).
 
@@ -269,19 +271,19 @@ record of the hand-off).
      - Latest (ns)
    * - ``clk_link``
      - slow_1p08V_125C
-     - 3,420
+     - 3,420 (3,425 in release 1.1)
      - 1.282
      - 1.444
      - 1.605
    * - ``clk_link``
      - typ_1p20V_25C
-     - 3,420
+     - 3,420 (3,425 in release 1.1)
      - 0.801
      - 0.895
      - 0.994
    * - ``clk_link``
      - fast_1p32V_m40C
-     - 3,420
+     - 3,420 (3,425 in release 1.1)
      - 0.531
      - 0.586
      - 0.650
@@ -499,7 +501,8 @@ Scan
 Every flop of the block is a scan flop, stitched into eight chains, each within
 one clock domain. The lengths are those of ``make scan-flush`` on the final
 netlist of the hand-off run, which shifted 512 bits through every chain without
-an error.
+an error. Release 1.1's are those of the same check on the ECO's netlist in its
+release run (``make eco-own-checks``), also without an error.
 
 .. list-table::
    :header-rows: 1

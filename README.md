@@ -22,7 +22,7 @@ the ECO's final DEF. The specification is `doc/specification.rst`. Ports and reg
 ## Targets and results
 
 Every figure below comes from the release run of release 1.1: `make signoff SIGNOFF_FLAGS=--release` on a
-clean clone of commit `RELCOMMIT` with an empty build folder. It rebuilt release 1.0's layout from its
+clean clone of commit `12bf322` with an empty build folder. It rebuilt release 1.0's layout from its
 scripts, applied ECO 1 to it, and ran the whole `signoff run --release` at both levels, all three modes at the
 slow, typical and fast corners, each followed by the project's own checks (`make` targets). Figures are those
 of the ECO level, release 1.1. Where release 1.0's level differs, its figure follows in parentheses; its
@@ -63,10 +63,14 @@ Power, Peak power gives the method and the figures.
 
 ## Status
 
-1. Release 1.1 is signed off at both levels. The release run of commit `RELCOMMIT` (`make signoff
+1. Release 1.1 is signed off at both levels. The release run of commit `12bf322` (`make signoff
    SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
-   RELVERDICTS. The project's own checks passed at both levels (RELOWN), and `make handoff` built and checked
-   every view of both levels. The record with the reports' lines is `runs/release_1_1.rst`.
+   `SIGNOFF PASS aardwolf_advb: 30 passed; not applicable: frozen, rebuilt, levels, faults` and
+   `SIGNOFF PASS aardwolf_advb_eco1: 31 passed; not applicable: rebuilt, levels, faults`, `record` passing at
+   both (every figure within 2% of `runs/signoff.csv`). The project's own checks passed at both levels
+   (`own checks: 15 passed, 0 failed` and `13 passed, 0 failed`), and `make handoff` built and checked every
+   view of both levels. `make signoff` took 1 hour 54 minutes and `make handoff` 7 minutes. The record with
+   the reports' lines is `runs/release_1_1.rst`.
 2. Before it, the whole `signoff run --record` of the ECO level on commit `1566d54` gave `SIGNOFF PASS`
    and wrote the ECO level's rows into `runs/signoff.csv`. It ran the kit's extra DRC rules too, with 0
    markers. The ECO stage and its figures are recorded in `runs/eco1_layout.rst`, and the ECO's tests, which
@@ -84,8 +88,9 @@ Power, Peak power gives the method and the figures.
 7. CI runs `make ci` through `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`
    at release 1.0's level, `signoff run --only lock,design,bench` at the ECO level, the flow through global
    placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
-   `signoff run --early`. On a clean clone of commit `CICOMMIT` with an empty `HOME` it gave CIRESULT. It does
-   not run DRC, LVS, routing or the whole sign-off, which run in `make signoff`.
+   `signoff run --early`. On a clean clone of commit `fd11667` with an empty `HOME` it gave
+   `ci: 7 passed, 0 failed` in 6 minutes 49 seconds, of which the ECO level's groups took 50 seconds. It
+   does not run DRC, LVS, routing or the whole sign-off, which run in `make signoff`.
 
 Open points and known weaknesses:
 
@@ -144,9 +149,9 @@ Open points and known weaknesses:
 
 ## Release 1.1
 
-Release 1.1 is commit `RELCOMMIT`: release 1.0's layout with ECO 1 applied by `make eco-layout`. It was
-signed off by the release run described under Status, which gave RELVERDICTS. The record with the reports'
-lines is `runs/release_1_1.rst`.
+Release 1.1 is commit `12bf322`: release 1.0's layout with ECO 1 applied by `make eco-layout`. It was
+signed off by the release run described under Status, which gave `SIGNOFF PASS` at both levels. The record
+with the reports' lines is `runs/release_1_1.rst`.
 
 ECO 1 changes the rule for close frames at the port (*Aardwolf-ADVB specification*, sections Frame formats,
 Containers at the port, and ECO 1). In release 1.0 a close frame followed the ingest unit's close flag, so a
