@@ -15,6 +15,7 @@ include scripts/power.mk
 include tools/equiv.mk
 include tests/tests.mk
 include eco/eco.mk
+include lp/lp.mk
 
 .PHONY: help model-test lock bench early ci signoff signoff-release signoff-eco bist-signoff own-checks eco-own-checks eco-bist-signoff eco-bist-power clean
 

@@ -1,0 +1,45 @@
+# Release 1.2: the power level
+
+LP_NAME = $(DESIGN)_lp
+LP_CONFIG = signoff/$(LP_NAME).toml
+LP_DESIGN_JSON = lp/design.json
+# The level's design file names its sources here, so this folder is fixed.
+LP_BUILD = build/lp
+LP_SOURCES = $(LP_BUILD)/src
+LP_PATCHES = eco/rtl.patch eco/tb.patch lp/rtl.patch
+LP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN_JSON)"))["files"]))')
+LP_BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(LP_DESIGN_JSON)"))["bench"]["top"])')
+LP_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN_JSON)"))["bench"]["files"]))')
+LP_BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(entry.removeprefix("+test=") for entry in json.load(open("$(LP_DESIGN_JSON)"))["bench"]["plusargs"]))')
+LP_TESTS_DIR = $(LP_BUILD)/tests
+
+.PHONY: lp-sources lp-tests
+
+# Release 1.1's RTL and bench with the power patch on top
+lp-sources: $(LP_SOURCES)/stamp
+
+$(LP_BUILD)/stamps/sources.sha256: rtl/*.sv tb/*.sv $(LP_PATCHES) FORCE
+	@mkdir -p $(dir $@)
+	@set -o pipefail; sha256sum rtl/*.sv tb/*.sv $(LP_PATCHES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+
+$(LP_SOURCES)/stamp: $(LP_BUILD)/stamps/sources.sha256
+	rm -rf $(LP_SOURCES)
+	mkdir -p $(LP_SOURCES)
+	cp -r rtl tb $(LP_SOURCES)/
+	@for patch in $(LP_PATCHES); do \
+	  if [ -s $$patch ]; then echo "applying $$patch"; patch -s -p1 -d $(LP_SOURCES) < $$patch || exit 1; fi; done
+	touch $@
+
+# Release 1.1's bench, unchanged, on the level's RTL
+lp-tests: lp-sources
+	@mkdir -p $(LP_TESTS_DIR); start=$$EPOCHREALTIME; passed=0; failed=0; \
+	printf '%s\n' $(SIM_MODEL_OPTIONS) $(KIT_MODELS) $(LP_RTL_FILES) $(LP_BENCH_FILES) > $(LP_TESTS_DIR)/lp.f; \
+	for test in $(LP_BENCH_TESTS); do \
+	  log=$(LP_TESTS_DIR)/lp_$$test.log; test_start=$$EPOCHREALTIME; \
+	  if ( set -o pipefail; $(call sim_run,$(LP_TESTS_DIR)/lp.f,$(LP_BENCH_TOP),+test=$$test) > $$log 2>&1 ) && \
+	     [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then result=PASS; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); grep -E '^(ERROR|BENCH FAIL)' $$log | head -n 12; fi; \
+	  echo "test=$$test: $$(awk "BEGIN { printf \"%.1f\", $$EPOCHREALTIME - $$test_start }") s, $$result"; \
+	done; \
+	$(test_close)
