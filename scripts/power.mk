@@ -153,3 +153,48 @@ clock-trunk-check-selftest: | $(POWER_CHECKS_DIR)
 # The floorplan runs into a scratch folder; the flow's own stages are untouched.
 tm2-spacing-selftest: $(SYNTH_NETLIST) | $(POWER_CHECKS_DIR)
 	@python3 tests/tm2_spacing/selftest.py $(SYNTH_NETLIST) $(POWER_CHECKS_DIR)/tm2_spacing_selftest $(PNR_RUN) $(FLOW_DIR)/floorplan.tcl
+
+# Peak power by group, unit, clock gate and register, with the causes and what fixing each recovers
+# The sign-off run, its corrected analysis and its layout are settings, so that any level can be analysed. A level
+# is compared with another by POWER_COMPARE_BEFORE, an analysis folder, and POWER_COMPARE_AFTER.
+POWER_ANALYSIS_DIR ?= $(POWER_CHECKS_DIR)/analysis
+POWER_ANALYSIS_LEVEL ?= $(notdir $(IR_RUN_DIR))
+POWER_ANALYSIS_DEF ?= $(IR_RUN_DIR)/layout/final.def
+POWER_ANALYSIS_NETLIST ?= $(IR_RUN_DIR)/layout/final.v
+POWER_ANALYSIS_SPEF ?= $(IR_RUN_DIR)/parasitics/$(POWER_CORNER).spef
+POWER_ANALYSIS_SLOW_SPEF ?= $(IR_RUN_DIR)/parasitics/slow_1p08V_125C.spef
+POWER_ANALYSIS_INPUTS = $(addprefix $(IR_RUN_DIR)/,report.json activity/activity.tcl power/instances.tsv) \
+  $(addprefix $(GRID_DIR)/,instances.tsv power_corrected.json) $(POWER_ANALYSIS_DEF) $(POWER_ANALYSIS_NETLIST) \
+  $(POWER_ANALYSIS_SPEF) $(POWER_ANALYSIS_SLOW_SPEF)
+POWER_COMPARE_BEFORE ?= $(POWER_ANALYSIS_DIR)
+POWER_COMPARE_AFTER ?=
+
+.PHONY: power-analysis power-compare power-analysis-selftest
+
+power-analysis:
+	$(call require,$(POWER_ANALYSIS_INPUTS),power analysis)
+	@mkdir -p $(POWER_ANALYSIS_DIR)
+	@echo "Timing $(POWER_ANALYSIS_DEF) at the slow corner"
+	@TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) SLOW_LIBS='$(SLOW_LIBS)' SDC_FILE=$(SDC_FILE) \
+	  SIGNOFF_SDC_HELPER=$(SIGNOFF_SDC_HELPER) ANALYSIS_DEF=$(POWER_ANALYSIS_DEF) \
+	  ANALYSIS_SPEF=$(POWER_ANALYSIS_SLOW_SPEF) ANALYSIS_SLACK=$(POWER_ANALYSIS_DIR)/slack.tsv \
+	  $(PNR_RUN) scripts/power_analysis.tcl > $(POWER_ANALYSIS_DIR)/slack.log 2>&1 \
+	  && grep -q '^power analysis slack: done' $(POWER_ANALYSIS_DIR)/slack.log \
+	  || { tail -n 20 $(POWER_ANALYSIS_DIR)/slack.log; echo "power analysis: FAIL (slack)"; exit 1; }
+	@grep -E '^(Wrote|power analysis)' $(POWER_ANALYSIS_DIR)/slack.log
+	@set -o pipefail; python3 scripts/power_analysis.py analyse --level $(POWER_ANALYSIS_LEVEL) \
+	  --report $(IR_RUN_DIR)/report.json --activity $(IR_RUN_DIR)/activity/activity.tcl \
+	  --command-power $(IR_RUN_DIR)/power/instances.tsv --corrected-power $(GRID_DIR)/instances.tsv \
+	  --corrected-json $(GRID_DIR)/power_corrected.json --netlist $(POWER_ANALYSIS_NETLIST) --liberty $(POWER_LIBS) \
+	  --spef $(POWER_ANALYSIS_SPEF) --slack $(POWER_ANALYSIS_DIR)/slack.tsv --out $(POWER_ANALYSIS_DIR) \
+	  2>&1 | tee $(POWER_ANALYSIS_DIR)/analysis.log
+
+# Before and after by group and unit
+power-compare:
+	@test -n "$(POWER_COMPARE_AFTER)" || { echo "power compare: POWER_COMPARE_AFTER is not given"; exit 1; }
+	@python3 scripts/power_analysis.py compare --before $(POWER_COMPARE_BEFORE) --after $(POWER_COMPARE_AFTER) \
+	  --out $(POWER_COMPARE_AFTER)/compare.csv
+
+# Show the analysis failing on a missing file, an unparsed line and a missing section
+power-analysis-selftest: | $(POWER_CHECKS_DIR)
+	@python3 tests/power_analysis/selftest.py $(POWER_CHECKS_DIR)/power_analysis_selftest

@@ -1,0 +1,1002 @@
+#!/usr/bin/env python3
+# Peak power by group, unit, clock gate and register
+
+import argparse
+import csv
+import json
+import math
+import os
+import re
+import statistics
+import sys
+from collections import defaultdict
+
+ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+WINDOW_NOTE = re.compile(r"activity is counted from ([0-9.]+) to ([0-9.]+) ns")
+GROUPS = ("clock tree buffers", "clock gates", "registers", "other logic", "SRAMs")
+CLOCKS = ("clk_link", "clk_pix", "clk_axi")
+GATE_CELL = "sg13g2_slgcp_1"
+SUPPLY_V = 1.2
+# Setup slack that a cell must keep after downsizing, about 10% of the link period
+SLACK_MARGIN_NS = 1.0
+UNIT_ORDER = (["u_ingest%d" % index for index in range(5)]
+              + ["u_slot_%d_%d" % (source, slot) for source in range(5) for slot in range(3)]
+              + ["u_poster", "u_table", "u_sched", "u_fb", "u_rdmux", "u_csr", "u_axil", "u_mbist", "u_clkrst",
+                 "top"])
+
+
+class CheckError(Exception):
+    pass
+
+
+def need_file(path, what):
+    if not path or not os.path.isfile(path):
+        raise CheckError(f"{what} {path} not found")
+    return path
+
+
+def progress(text):
+    print(text, flush=True)
+
+
+# Liberty
+
+LIBERTY_ITEM = re.compile(
+    r'(?P<open>(?P<group>\w+)\s*\((?P<name>[^)]*)\)\s*\{)'
+    r'|(?P<close>\})'
+    r'|(?P<simple>(?P<key>\w+)\s*:\s*(?P<value>"[^"]*"|[^;{}]*?)\s*;)'
+    r'|(?P<complex>(?P<ckey>\w+)\s*\((?P<args>(?:"[^"]*"|[^;{}"])*)\)\s*;)', re.S)
+
+
+def parse_liberty(path):
+    """Return {cell: {pins, sequential, function, energy, area}} from one Liberty file."""
+    text = open(need_file(path, "Liberty")).read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = text.replace("\\\n", " ")
+    cells = {}
+    stack = []
+    cell = None
+    for match in LIBERTY_ITEM.finditer(text):
+        if match.group("open"):
+            group = match.group("group")
+            name = match.group("name").strip().strip('"')
+            stack.append((group, name))
+            if group == "cell":
+                cell = {"pins": {}, "clock_pins": set(), "sequential": False, "functions": {}, "energies": [],
+                        "capacitance": {}}
+                cells[name] = cell
+            elif cell is not None and group in ("ff", "latch", "statetable"):
+                cell["sequential"] = True
+            continue
+        if match.group("close"):
+            if not stack:
+                raise CheckError(f"{path}: unbalanced braces")
+            group, _ = stack.pop()
+            if group == "cell":
+                cell = None
+            continue
+        if cell is None:
+            continue
+        pin_group = next((entry for entry in reversed(stack) if entry[0] in ("pin", "bus")), None)
+        if match.group("simple") and pin_group:
+            key = match.group("key")
+            value = match.group("value").strip().strip('"')
+            pin_name = re.sub(r"\[.*", "", pin_group[1])
+            if key == "direction" and stack[-1][0] in ("pin", "bus"):
+                cell["pins"].setdefault(pin_name, value)
+            elif key == "clock" and value == "true":
+                cell["clock_pins"].add(pin_name)
+            elif key == "function" and stack[-1][0] == "pin":
+                cell["functions"][pin_name] = value
+            elif key == "capacitance" and stack[-1][0] == "pin":
+                cell["capacitance"][pin_name] = float(value)
+        elif match.group("complex") and match.group("ckey") == "values":
+            if any(group in ("rise_power", "fall_power") for group, _ in stack):
+                numbers = [float(item) for item in re.findall(r"[-0-9.eE]+", match.group("args"))]
+                if numbers:
+                    cell["energies"].append(statistics.fmean(numbers))
+    if stack:
+        raise CheckError(f"{path}: unbalanced braces at the end")
+    if not cells:
+        raise CheckError(f"{path}: no cell")
+    return cells
+
+
+def read_liberties(paths):
+    cells = {}
+    for path in paths:
+        progress(f"Reading {path}")
+        cells.update(parse_liberty(path))
+    return cells
+
+
+def is_buffer(info):
+    """A single-input buffer or inverter, which carries a clock on."""
+    inputs = [pin for pin, direction in info["pins"].items() if direction == "input"]
+    outputs = [pin for pin, direction in info["pins"].items() if direction == "output"]
+    if len(inputs) != 1 or len(outputs) != 1 or info["sequential"]:
+        return False
+    return info["functions"].get(outputs[0], "").replace(" ", "") in (inputs[0], "!" + inputs[0], f"({inputs[0]})")
+
+
+# Netlist
+
+def read_netlist(path, cells):
+    """Return instances {name: (cell, {pin: [nets]})}, drivers {net: (instance, pin)} and loads {net: [(instance, pin)]}."""
+    text = open(need_file(path, "netlist")).read()
+    body = re.search(r"\bmodule\s+\S+\s*\(.*?\);(.*)\bendmodule", text, re.S)
+    if body is None:
+        raise CheckError(f"{path}: no module")
+    instances = {}
+    drivers = {}
+    loads = defaultdict(list)
+    input_ports = set()
+    for statement in body.group(1).split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        head = statement.split(None, 1)[0]
+        if head in ("wire", "input", "output", "inout"):
+            if head == "input":
+                input_ports.add(statement.split()[-1].lstrip("\\"))
+                if "[" in statement.split()[1]:
+                    bits = re.match(r"input\s+\[(\d+):(\d+)\]\s+(\S+)", statement)
+                    high, low, name = int(bits.group(1)), int(bits.group(2)), bits.group(3)
+                    input_ports.update(f"{name}[{index}]" for index in range(low, high + 1))
+            continue
+        if head == "assign":
+            continue
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
+        if match is None or match.group(1) not in cells:
+            raise CheckError(f"{path}: unparsed statement: {statement[:120]}")
+        cell = match.group(1)
+        name = match.group(2).lstrip("\\")
+        info = cells[cell]
+        connections = {}
+        for pin, nets in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)\s*(?:,|$)", match.group(3), re.S):
+            net_list = [net.strip().lstrip("\\").strip() for net in nets.strip("{}").split(",") if net.strip()]
+            connections[pin] = net_list
+            direction = info["pins"].get(pin)
+            if direction is None:
+                raise CheckError(f"{path}: {cell} has no pin {pin} ({name})")
+            for net in net_list:
+                if direction == "output":
+                    drivers[net] = (name, pin)
+                else:
+                    loads[net].append((name, pin))
+        instances[name] = (cell, connections)
+    if not instances:
+        raise CheckError(f"{path}: no instance")
+    for port in input_ports:
+        drivers.setdefault(port, ("", port))
+    return instances, drivers, loads
+
+
+# Activity and power tables
+
+def read_activity(path):
+    """Return {pin or port: (density per second, duty)}; every line before the loop that applies them must parse."""
+    activity = {}
+    with open(need_file(path, "activity file")) as stream:
+        for number, line in enumerate(stream, start=1):
+            line = line.rstrip("\n")
+            if not line.strip():
+                continue
+            if line.startswith("foreach {objects setter}"):
+                break
+            match = ACTIVITY_LINE.match(line)
+            if match is None:
+                raise CheckError(f"{path}:{number}: unparsed line: {line[:120]}")
+            activity[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
+    for clock in CLOCKS:
+        if clock not in activity:
+            raise CheckError(f"{path}: no activity for clock port {clock}")
+    return activity
+
+
+def read_instance_power(path):
+    """Return {instance: (cell, internal W, switching W, leakage W)}."""
+    columns = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+    powers = {}
+    with open(need_file(path, "instance power table"), newline="") as table:
+        reader = csv.reader(table, delimiter="\t")
+        header = next(reader, None)
+        if header != columns:
+            raise CheckError(f"{path}: header {header} is not {columns}")
+        for number, row in enumerate(reader, start=2):
+            if len(row) != len(columns):
+                raise CheckError(f"{path}:{number}: unparsed line: {row}")
+            try:
+                powers[row[0]] = (row[1], float(row[2]), float(row[3]), float(row[4]))
+            except ValueError:
+                raise CheckError(f"{path}:{number}: unparsed line: {row}")
+    if not powers:
+        raise CheckError(f"{path}: no instances")
+    return powers
+
+
+def read_report(path):
+    report = json.load(open(need_file(path, "sign-off report")))
+    power = report.get("checks", {}).get("power")
+    if power is None:
+        raise CheckError(f"{path}: no power check")
+    figures = power.get("figures", {})
+    if "power_mw" not in figures:
+        raise CheckError(f"{path}: figure power_mw missing")
+    window = None
+    for note in power.get("notes", []):
+        match = WINDOW_NOTE.search(note)
+        if match:
+            window = (float(match.group(1)), float(match.group(2)))
+    if window is None:
+        raise CheckError(f"{path}: the power check names no activity window")
+    return figures["power_mw"]["value"], window
+
+
+def read_total(path):
+    power = json.load(open(need_file(path, "power report")))
+    try:
+        return power["Total"]["total"] * 1e3
+    except (KeyError, TypeError):
+        raise CheckError(f"{path}: no Total figure")
+
+
+def read_spef_caps(path, nets):
+    """Return {net: total capacitance pF} of the given nets from a SPEF without pin capacitance."""
+    caps = {}
+    names = {}
+    in_map = False
+    with open(need_file(path, "SPEF")) as stream:
+        header = stream.read(4096)
+        if '"PIN_CAP NONE"' not in header or "*C_UNIT 1 PF" not in header:
+            raise CheckError(f"{path}: expected PIN_CAP NONE and C_UNIT 1 PF in the header")
+        stream.seek(0)
+        for line in stream:
+            if line.startswith("*NAME_MAP"):
+                in_map = True
+                continue
+            if in_map and line.startswith("*") and not line.startswith("*D_NET"):
+                parts = line.split(None, 1)
+                if len(parts) == 2 and parts[0][1:].isdigit():
+                    names[parts[0]] = parts[1].strip().replace("\\", "")
+                    continue
+            if line.startswith("*D_NET"):
+                in_map = False
+                _, key, cap = line.split()[:3]
+                net = names.get(key, key.replace("\\", ""))
+                if net in nets:
+                    caps[net] = float(cap)
+    if not names:
+        raise CheckError(f"{path}: no name map")
+    missing = [net for net in nets if net not in caps]
+    if missing:
+        raise CheckError(f"{path}: no parasitics for {len(missing)} clock nets, first {missing[0]}")
+    return caps
+
+
+def read_slack(path):
+    """Return {instance: worst setup slack ns}, infinite where no constrained path passes the cell."""
+    slack = {}
+    with open(need_file(path, "slack table"), newline="") as table:
+        reader = csv.reader(table, delimiter="\t")
+        header = next(reader, None)
+        if header != ["instance", "cell", "setup_slack_ns"]:
+            raise CheckError(f"{path}: unexpected header {header}")
+        for number, row in enumerate(reader, start=2):
+            if len(row) != 3:
+                raise CheckError(f"{path}:{number}: unparsed line: {row}")
+            try:
+                slack[row[0]] = math.inf if row[2] == "none" else float(row[2])
+            except ValueError:
+                raise CheckError(f"{path}:{number}: unparsed line: {row}")
+    if not any(math.isfinite(value) for value in slack.values()):
+        raise CheckError(f"{path}: no slack figures")
+    return slack
+
+
+# Clock trees
+
+def trace_clocks(instances, loads, cells):
+    """Follow each clock port through buffers and gates to its sinks."""
+    tree = {}
+    sinks = {}
+    gates = {}
+    other = defaultdict(list)
+    for clock in CLOCKS:
+        frontier = [(clock, 0, None, None)]
+        while frontier:
+            net, level, gate, parent = frontier.pop()
+            for instance, pin in loads.get(net, []):
+                cell, connections = instances[instance]
+                info = cells[cell]
+                if cell == GATE_CELL and pin == "CLK":
+                    gates[instance] = {"clock": clock, "level": level, "parent": parent, "gate": gate}
+                    frontier.append((connections["GCLK"][0], level, instance, instance))
+                elif info["sequential"] and pin in info["clock_pins"]:
+                    sinks[instance] = {"clock": clock, "gate": gate, "parent": parent, "pin": pin}
+                elif pin in info["clock_pins"]:
+                    sinks[f"{instance}:{pin}"] = {"clock": clock, "gate": gate, "parent": parent, "pin": pin}
+                elif is_buffer(info):
+                    if instance in tree:
+                        raise CheckError(f"clock buffer {instance} is reached twice")
+                    output = [name for name, direction in info["pins"].items() if direction == "output"][0]
+                    tree[instance] = {"clock": clock, "level": level + 1, "gate": gate, "parent": parent,
+                                      "net": connections[output][0]}
+                    frontier.append((connections[output][0], level + 1, gate, instance))
+                else:
+                    other[clock].append(f"{instance}.{pin}")
+    if not tree or not sinks:
+        raise CheckError("no clock tree traced from the clock ports")
+    return tree, sinks, gates, other
+
+
+def children_map(tree, sinks, gates):
+    children = defaultdict(list)
+    for table in (tree, sinks, gates):
+        for name, entry in table.items():
+            children[entry["parent"]].append(name)
+    return children
+
+
+def below(name, children):
+    """Every tree node under one node, the node itself included."""
+    found = [name]
+    index = 0
+    while index < len(found):
+        found.extend(children.get(found[index], []))
+        index += 1
+    return found
+
+
+# Units
+
+def unit_of_name(name):
+    if "." in name:
+        head = name.split(".", 1)[0]
+        if head.startswith("u_"):
+            return head
+    return None
+
+
+def attribute_units(instances, drivers, loads, cells, tree, sinks, gates):
+    """Return {instance: {unit: share}} for every instance."""
+    shares = {}
+    named = {}
+    for name in instances:
+        unit = unit_of_name(name)
+        if unit:
+            named[name] = unit
+            shares[name] = {unit: 1.0}
+
+    # Split each clock buffer by the units of the sinks below it
+    children = children_map(tree, sinks, gates)
+    for buffer in tree:
+        counts = defaultdict(int)
+        for node in below(buffer, children):
+            instance = node.split(":")[0]
+            if (node in sinks or node in gates) and instance in named:
+                counts[named[instance]] += 1
+        total = sum(counts.values())
+        shares[buffer] = {unit: count / total for unit, count in counts.items()} if total else {"top": 1.0}
+
+    # Give other cells the unit of the nearest registers they drive, then of those that drive them
+    assigned = {name: max(share, key=share.get) for name, share in shares.items()}
+    for direction in ("fanout", "fanin"):
+        frontier = list(assigned)
+        while frontier:
+            votes = defaultdict(lambda: defaultdict(int))
+            for name in frontier:
+                cell, connections = instances[name]
+                info = cells[cell]
+                for pin, nets in connections.items():
+                    if pin in info["clock_pins"]:
+                        continue
+                    pin_direction = info["pins"][pin]
+                    for net in nets:
+                        if direction == "fanout" and pin_direction == "input":
+                            neighbours = [drivers.get(net, ("", ""))[0]]
+                        elif direction == "fanin" and pin_direction == "output":
+                            neighbours = [load for load, _ in loads.get(net, [])]
+                        else:
+                            continue
+                        for neighbour in neighbours:
+                            if neighbour and neighbour not in assigned:
+                                votes[neighbour][assigned[name]] += 1
+            for name, counted in votes.items():
+                assigned[name] = max(sorted(counted), key=counted.get)
+                shares[name] = {assigned[name]: 1.0}
+            frontier = list(votes)
+    for name in instances:
+        shares.setdefault(name, {"top": 1.0})
+    return shares
+
+
+# Analysis of one level
+
+def group_of(name, cell, cells, tree):
+    if name in tree:
+        return "clock tree buffers"
+    if cell == GATE_CELL:
+        return "clock gates"
+    if cell.startswith("RM_IHPSG13"):
+        return "SRAMs"
+    if cells[cell]["sequential"]:
+        return "registers"
+    return "other logic"
+
+
+def rtl_register(name):
+    base = re.sub(r"\$.*$", "", name)
+    return re.sub(r"(\[\d+\])+$", "", base)
+
+
+def summarise(powers, groups, shares):
+    """Return by-group and by-unit sums in mW of one instance power table."""
+    by_group = defaultdict(float)
+    by_unit = defaultdict(lambda: defaultdict(float))
+    # Fillers and other cells without power are left out of the netlist
+    unknown = [name for name, entry in powers.items() if name not in groups and any(entry[1:])]
+    if unknown:
+        raise CheckError(f"{len(unknown)} instances of the power table are not in the netlist, first {unknown[0]}")
+    for name, (_, internal, switching, leakage) in powers.items():
+        if name not in groups:
+            continue
+        group = groups[name]
+        dynamic = (internal + switching) * 1e3
+        by_group[group] += dynamic
+        by_group["leakage"] += leakage * 1e3
+        for unit, share in shares[name].items():
+            by_unit[unit][group] += dynamic * share
+            by_unit[unit]["leakage"] += leakage * 1e3 * share
+    return by_group, by_unit
+
+
+def instance_power(powers, name):
+    entry = powers.get(name)
+    return 0.0 if entry is None else sum(entry[1:]) * 1e3
+
+
+def analyse(arguments):
+    cells = read_liberties(arguments.liberty)
+    progress(f"Reading {arguments.netlist}")
+    instances, drivers, loads = read_netlist(arguments.netlist, cells)
+    progress(f"  {len(instances)} instances")
+    progress(f"Reading {arguments.activity}")
+    activity = read_activity(arguments.activity)
+    progress(f"  {len(activity)} pins and ports")
+    report_mw, window = read_report(arguments.report)
+    progress(f"Reading {arguments.command_power} and {arguments.corrected_power}")
+    analyses = {"command": read_instance_power(arguments.command_power),
+                "corrected": read_instance_power(arguments.corrected_power)}
+    corrected_total = read_total(arguments.corrected_json)
+    frequency = {clock: activity[clock][0] / 2 for clock in CLOCKS}
+
+    # Check the tables' totals against the runs' own figures
+    totals = {label: sum(sum(entry[1:]) for entry in powers.values()) * 1e3 for label, powers in analyses.items()}
+    for label, expected in (("command", report_mw), ("corrected", corrected_total)):
+        if abs(totals[label] - expected) > 0.005 * expected:
+            raise CheckError(f"{label} instance table sums to {totals[label]:.3f} mW, its report {expected:.3f} mW")
+    progress(f"  command {totals['command']:.3f} mW (report {report_mw:.3f}), "
+             f"corrected {totals['corrected']:.3f} mW (report {corrected_total:.3f})")
+
+    progress("Tracing the clock trees")
+    tree, sinks, gates, other = trace_clocks(instances, loads, cells)
+    for clock, pins in other.items():
+        progress(f"  {clock} also reaches {len(pins)} pins that are not clock pins, first {pins[0]}")
+    progress(f"  {len(tree)} clock buffers, {len(gates)} gates, {len(sinks)} sinks")
+    missing_gates = [name for name, (cell, _) in instances.items() if cell == GATE_CELL and name not in gates]
+    if missing_gates:
+        raise CheckError(f"{len(missing_gates)} clock gates are not on a traced tree, first {missing_gates[0]}")
+    registers = [name for name, (cell, _) in instances.items() if cells[cell]["sequential"] and cell != GATE_CELL]
+    untraced = [name for name in registers if name not in sinks]
+    if untraced:
+        raise CheckError(f"{len(untraced)} registers have no traced clock, first {untraced[0]}")
+
+    progress("Attributing cells to units")
+    shares = attribute_units(instances, drivers, loads, cells, tree, sinks, gates)
+    groups = {name: group_of(name, cell, cells, tree) for name, (cell, _) in instances.items()}
+    summaries = {label: summarise(powers, groups, shares) for label, powers in analyses.items()}
+
+    out = arguments.out
+    os.makedirs(out, exist_ok=True)
+    results = {"level": arguments.level, "window_ns": window, "totals_mw": totals,
+               "report_mw": {"command": report_mw, "corrected": corrected_total}}
+
+    # Groups and units
+    with open(os.path.join(out, "groups.csv"), "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(["group", "instances", "command_mw", "corrected_mw"])
+        for group in GROUPS + ("leakage",):
+            count = sum(1 for name in groups if groups[name] == group) if group != "leakage" else ""
+            writer.writerow([group, count] + [f"{summaries[label][0][group]:.4f}" for label in analyses])
+    results["groups_mw"] = {label: dict(summaries[label][0]) for label in analyses}
+    units = [unit for unit in UNIT_ORDER if any(sum(summaries[label][1].get(unit, {}).values()) >= 0.0005
+                                                for label in analyses)]
+    extra = sorted(unit for unit in set(summaries["command"][1]) - set(units)
+                   if sum(summaries["command"][1][unit].values()) >= 0.0005)
+    if extra:
+        raise CheckError(f"cells attributed to units outside the list: {extra}")
+    flop_counts = defaultdict(int)
+    for name in registers:
+        flop_counts[unit_of_name(name) or "top"] += 1
+    with open(os.path.join(out, "units.csv"), "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(["unit", "flops"] + [f"{label}_{group.replace(' ', '_')}_mw" for label in analyses
+                                             for group in GROUPS + ("leakage",)]
+                        + ["command_total_mw", "corrected_total_mw"])
+        for unit in units:
+            row = [unit, flop_counts[unit]]
+            for label in analyses:
+                row += [f"{summaries[label][1][unit][group]:.4f}" for group in GROUPS + ("leakage",)]
+            row += [f"{sum(summaries[label][1][unit].values()):.4f}" for label in analyses]
+            writer.writerow(row)
+    results["units_mw"] = {label: {unit: sum(summaries[label][1][unit].values()) for unit in units}
+                           for label in analyses}
+    progress("Wrote groups.csv and units.csv")
+
+    # Per-flop clock power of each domain, from flops whose data never changes
+    command = analyses["command"]
+    flop_clock_mw = {}
+    for clock in CLOCKS:
+        idle = [command[name][1] * 1e3 for name in registers
+                if sinks[name]["clock"] == clock and sinks[name]["gate"] is None and name in command
+                and activity.get(f"{name}.Q", (0.0, 0.0))[0] == 0 and activity.get(f"{name}.D", (0.0, 0.0))[0] == 0]
+        if len(idle) < 5:
+            raise CheckError(f"{clock}: only {len(idle)} ungated flops hold their data, too few for a clock figure")
+        flop_clock_mw[clock] = statistics.median(idle)
+        progress(f"  {clock}: clock power of a flop {flop_clock_mw[clock] * 1e3:.3f} uW "
+                 f"(median internal power of {len(idle)} ungated flops that hold their data)")
+    results["flop_clock_uw"] = {clock: value * 1e3 for clock, value in flop_clock_mw.items()}
+
+    # Leaf buffer power per sink, shared out among the sinks that each buffer drives
+    children = children_map(tree, sinks, gates)
+    leaf_share_mw = defaultdict(float)
+    for buffer in tree:
+        direct = [node for node in children.get(buffer, []) if node in sinks or node in gates]
+        if direct:
+            for node in direct:
+                leaf_share_mw[node] += instance_power(command, buffer) / len(direct)
+
+    def flop_toggle(name):
+        clock = sinks[name]["clock"]
+        density = activity.get(f"{name}.Q", activity.get(f"{name}.D"))
+        if density is None:
+            raise CheckError(f"no activity for {name}.Q or {name}.D")
+        return density[0] / frequency[clock]
+
+    # Clock gates and the registers behind them
+    gate_rows = []
+    for gate, entry in sorted(gates.items()):
+        enable = activity.get(f"{gate}.GATE")
+        if enable is None:
+            raise CheckError(f"no activity for {gate}.GATE")
+        nodes = below(gate, children)
+        flops = [node for node in nodes if node in sinks and node in registers]
+        buffers = [node for node in nodes if node in tree]
+        register_names = sorted({rtl_register(node) for node in flops})
+        gate_rows.append({
+            "gate": gate, "clock": entry["clock"], "enable_duty": enable[1],
+            "enable_toggles_per_cycle": enable[0] / frequency[entry["clock"]],
+            "flops": len(flops), "buffers": len(buffers),
+            "gate_mw": instance_power(command, gate),
+            "buffers_mw": sum(instance_power(command, node) for node in buffers),
+            "flops_mw": sum(instance_power(command, node) for node in flops),
+            "registers": register_names})
+    with open(os.path.join(out, "gates.csv"), "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(["gate", "clock", "enable_duty", "flops", "buffers_below", "gate_mw", "buffers_mw",
+                         "flops_mw", "registers"])
+        for row in gate_rows:
+            writer.writerow([row["gate"], row["clock"], f"{row['enable_duty']:.6f}", row["flops"], row["buffers"],
+                             f"{row['gate_mw']:.5f}", f"{row['buffers_mw']:.5f}", f"{row['flops_mw']:.5f}",
+                             " ".join(row["registers"])])
+    progress(f"Wrote gates.csv, {len(gate_rows)} gates")
+
+    # Registers that no gate covers, by RTL register
+    ungated = defaultdict(list)
+    for name in registers:
+        if sinks[name]["gate"] is None:
+            ungated[rtl_register(name)].append(name)
+    register_rows = []
+    for register, flops in ungated.items():
+        clock = sinks[flops[0]]["clock"]
+        toggles = [flop_toggle(name) for name in flops]
+        clock_mw = sum(min(command[name][1] * 1e3, flop_clock_mw[clock]) for name in flops if name in command)
+        buffer_mw = sum(leaf_share_mw[name] for name in flops)
+        low = max(toggles)
+        high = min(1.0, sum(toggles))
+        register_rows.append({
+            "register": register, "unit": unit_of_name(flops[0]) or "top", "clock": clock, "flops": len(flops),
+            "command_mw": sum(instance_power(command, name) for name in flops),
+            "corrected_mw": sum(instance_power(analyses["corrected"], name) for name in flops),
+            "mean_toggle": statistics.fmean(toggles), "change_low": low, "change_high": high,
+            "clock_mw": clock_mw, "leaf_buffer_mw": buffer_mw,
+            "saving_low_mw": (1 - high) * (clock_mw + buffer_mw),
+            "saving_high_mw": (1 - low) * (clock_mw + buffer_mw)})
+    register_rows.sort(key=lambda row: -row["command_mw"])
+    with open(os.path.join(out, "ungated_registers.csv"), "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(["register", "unit", "clock", "flops", "command_mw", "corrected_mw", "mean_bit_toggle_per_cycle",
+                         "data_change_share_low", "data_change_share_high", "flop_clock_mw", "leaf_buffer_mw",
+                         "gating_saving_low_mw", "gating_saving_high_mw"])
+        for row in register_rows:
+            writer.writerow([row["register"], row["unit"], row["clock"], row["flops"], f"{row['command_mw']:.5f}",
+                             f"{row['corrected_mw']:.5f}", f"{row['mean_toggle']:.6f}", f"{row['change_low']:.6f}",
+                             f"{row['change_high']:.6f}", f"{row['clock_mw']:.5f}", f"{row['leaf_buffer_mw']:.5f}",
+                             f"{row['saving_low_mw']:.5f}", f"{row['saving_high_mw']:.5f}"])
+    progress(f"Wrote ungated_registers.csv, {len(register_rows)} registers, "
+             f"{sum(row['flops'] for row in register_rows)} flops")
+
+    # Ungated registers by unit
+    unit_rows = defaultdict(lambda: defaultdict(float))
+    for row in register_rows:
+        target = unit_rows[row["unit"]]
+        for key in ("flops", "command_mw", "corrected_mw", "clock_mw", "leaf_buffer_mw", "saving_low_mw",
+                    "saving_high_mw"):
+            target[key] += row[key]
+        target["registers"] += 1
+    gated_flops = defaultdict(int)
+    for name in registers:
+        if sinks[name]["gate"] is not None:
+            gated_flops[unit_of_name(name) or "top"] += 1
+    with open(os.path.join(out, "ungated_units.csv"), "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(["unit", "registers", "ungated_flops", "gated_flops", "command_mw", "corrected_mw",
+                         "flop_clock_mw", "leaf_buffer_mw", "gating_saving_low_mw", "gating_saving_high_mw"])
+        for unit in units:
+            if unit in unit_rows or gated_flops[unit]:
+                row = unit_rows[unit]
+                writer.writerow([unit, int(row["registers"]), int(row["flops"]), gated_flops[unit],
+                                 f"{row['command_mw']:.4f}", f"{row['corrected_mw']:.4f}", f"{row['clock_mw']:.4f}",
+                                 f"{row['leaf_buffer_mw']:.4f}", f"{row['saving_low_mw']:.4f}",
+                                 f"{row['saving_high_mw']:.4f}"])
+    results["ungated_units"] = {unit: dict(row) for unit, row in unit_rows.items()}
+
+    # Clock trees by clock, cell and level, with wire capacitance
+    if arguments.spef:
+        progress(f"Reading {arguments.spef}")
+        clock_nets = {entry["net"] for entry in tree.values()} | set(CLOCKS)
+        clock_nets |= {instances[gate][1]["GCLK"][0] for gate in gates}
+        caps = read_spef_caps(arguments.spef, clock_nets)
+        tree_rows = defaultdict(lambda: {"count": 0, "mw": 0.0, "cap_pf": 0.0})
+        for buffer, entry in tree.items():
+            key = (entry["clock"], instances[buffer][0], entry["level"])
+            tree_rows[key]["count"] += 1
+            tree_rows[key]["mw"] += instance_power(command, buffer)
+            tree_rows[key]["cap_pf"] += caps[entry["net"]]
+        with open(os.path.join(out, "clock_tree.csv"), "w", newline="") as table:
+            writer = csv.writer(table)
+            writer.writerow(["clock", "cell", "level", "buffers", "command_mw", "driven_wire_pf"])
+            for (clock, cell, level), row in sorted(tree_rows.items()):
+                writer.writerow([clock, cell, level, row["count"], f"{row['mw']:.4f}", f"{row['cap_pf']:.4f}"])
+        clock_summary = {}
+        for clock in CLOCKS:
+            buffers = [name for name, entry in tree.items() if entry["clock"] == clock]
+            clock_gates = [name for name, entry in gates.items() if entry["clock"] == clock]
+            tree_mw = sum(instance_power(command, name) for name in buffers + clock_gates)
+            flops = [name for name in registers if sinks[name]["clock"] == clock]
+            clock_summary[clock] = {
+                "buffers": len(buffers), "gates": len(clock_gates), "sinks": sum(
+                    1 for entry in sinks.values() if entry["clock"] == clock),
+                "tree_mw": tree_mw, "flops_mw": sum(instance_power(command, name) for name in flops),
+                "wire_pf": caps[clock] + sum(caps[tree[name]["net"]] for name in buffers)
+                + sum(caps[instances[name][1]["GCLK"][0]] for name in clock_gates),
+                "levels": max((tree[name]["level"] for name in buffers), default=0)}
+        with open(os.path.join(out, "clock_gate_shares.csv"), "w", newline="") as table:
+            writer = csv.writer(table)
+            writer.writerow(["gate", "clock", "enable_duty", "tree_below_mw", "share_of_clock_tree",
+                             "flops_below_mw", "share_of_clock_with_flops"])
+            for row in gate_rows:
+                summary = clock_summary[row["clock"]]
+                below_tree = row["gate_mw"] + row["buffers_mw"]
+                writer.writerow([row["gate"], row["clock"], f"{row['enable_duty']:.6f}", f"{below_tree:.5f}",
+                                 f"{below_tree / summary['tree_mw']:.5f}", f"{row['flops_mw']:.5f}",
+                                 f"{(below_tree + row['flops_mw']) / (summary['tree_mw'] + summary['flops_mw']):.5f}"])
+        results["clocks"] = clock_summary
+        progress("Wrote clock_tree.csv and clock_gate_shares.csv")
+
+    # Cells that repair enlarged or added, with the slack to give back
+    if arguments.slack:
+        progress(f"Reading {arguments.slack}")
+        slack = read_slack(arguments.slack)
+        repair_rows = repaired_cells(instances, cells, command, activity, tree, slack, groups)
+        with open(os.path.join(out, "repair_cells.csv"), "w", newline="") as table:
+            writer = csv.writer(table)
+            writer.writerow(["instance", "cell", "kind", "unit", "setup_slack_ns", "command_mw", "smaller_cell",
+                             "saving_mw"])
+            for row in repair_rows:
+                writer.writerow([row["instance"], row["cell"], row["kind"], max(shares[row["instance"]],
+                                 key=shares[row["instance"]].get),
+                                 f"{row['slack']:.3f}" if math.isfinite(row["slack"]) else "unconstrained",
+                                 f"{row['mw']:.6f}",
+                                 row["smaller"], f"{row['saving_mw']:.6f}"])
+        results["repair"] = repair_summary(repair_rows)
+        progress(f"Wrote repair_cells.csv, {len(repair_rows)} cells")
+
+    results["causes"] = causes(results, register_rows, gate_rows, summaries)
+    with open(os.path.join(out, "causes.csv"), "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(["rank", "cause", "power_mw", "recovery_low_mw", "recovery_high_mw", "fix"])
+        for rank, cause in enumerate(results["causes"], start=1):
+            writer.writerow([rank, cause["cause"], f"{cause['power_mw']:.3f}", f"{cause['low_mw']:.3f}",
+                             f"{cause['high_mw']:.3f}", cause["fix"]])
+    with open(os.path.join(out, "analysis.json"), "w") as stream:
+        json.dump(results, stream, indent=1, sort_keys=True)
+    write_tables(results, out, units, summaries, analyses, gate_rows, register_rows, flop_counts)
+    progress(f"Wrote causes.csv, analysis.json and tables.rst in {out}")
+
+
+# Repair cells
+
+def smaller_cell(cell, cells):
+    match = re.match(r"(.*)_(\d+)$", cell)
+    if match and int(match.group(2)) > 1 and f"{match.group(1)}_1" in cells:
+        return f"{match.group(1)}_1"
+    return None
+
+
+def repaired_cells(instances, cells, command, activity, tree, slack, groups):
+    rows = []
+    for name, (cell, connections) in instances.items():
+        if name in tree or groups[name] in ("SRAMs", "clock gates", "registers") or cell.startswith(
+                ("sg13g2_fill", "sg13g2_tie", "sg13g2_decap", "sg13g2_antenna")):
+            continue
+        kind = None
+        if name.startswith("rebuffer"):
+            kind = "rebuffer"
+        elif name.startswith("hold"):
+            kind = "hold"
+        smaller = smaller_cell(cell, cells)
+        if smaller:
+            kind = kind or "sized"
+        if kind is None:
+            continue
+        if name not in slack:
+            raise CheckError(f"no setup slack for {name}")
+        mw = instance_power(command, name)
+        saving = 0.0
+        if smaller:
+            # Scale the cell's internal power by the Liberty's mean internal energy, and take the input
+            # capacitance it loads its drivers with at each input's toggle rate.
+            large, small = cells[cell], cells[smaller]
+            ratio = statistics.fmean(small["energies"]) / statistics.fmean(large["energies"])
+            internal = command[name][1] * 1e3 if name in command else 0.0
+            saving = internal * max(0.0, 1 - ratio)
+            for pin, direction in large["pins"].items():
+                if direction == "input" and pin in small["capacitance"]:
+                    density = activity.get(f"{name}.{pin}", (0.0, 0.0))[0]
+                    delta_pf = large["capacitance"].get(pin, 0.0) - small["capacitance"][pin]
+                    saving += 0.5 * density * delta_pf * 1e-12 * SUPPLY_V ** 2 * 1e3
+        rows.append({"instance": name, "cell": cell, "kind": kind, "slack": slack[name], "mw": mw,
+                     "smaller": smaller or "", "saving_mw": saving})
+    rows.sort(key=lambda row: -row["saving_mw"])
+    return rows
+
+
+def repair_summary(rows):
+    summary = {}
+    for kind in ("sized", "rebuffer", "hold"):
+        chosen = [row for row in rows if row["kind"] == kind]
+        spare = [row for row in chosen if row["slack"] >= SLACK_MARGIN_NS]
+        summary[kind] = {"cells": len(chosen), "mw": sum(row["mw"] for row in chosen),
+                         "with_slack": len(spare), "with_slack_mw": sum(row["mw"] for row in spare),
+                         "downsizable": sum(1 for row in spare if row["smaller"]),
+                         "saving_mw": sum(row["saving_mw"] for row in spare)}
+    return summary
+
+
+# Causes and their recovery
+
+def causes(results, register_rows, gate_rows, summaries):
+    found = []
+    for unit, row in results["ungated_units"].items():
+        if row["flops"] == 0:
+            continue
+        ranked = sorted((entry for entry in register_rows if entry["unit"] == unit),
+                        key=lambda entry: -entry["saving_high_mw"])
+        largest = [entry["register"].split(".", 1)[1] for entry in ranked if entry["saving_high_mw"] > 0.01][:3]
+        fix = "gate the unit outside a BIST" if unit == "u_mbist" else (
+            f"gate {', '.join(largest) or 'its registers'} behind their load enables")
+        found.append({"cause": f"{unit}: {int(row['flops'])} flops clocked every cycle",
+                      "unit": unit, "power_mw": row["command_mw"], "registers": largest,
+                      "low_mw": row["saving_low_mw"], "high_mw": row["saving_high_mw"], "fix": fix})
+
+    # Fold the ingest units and the slot wrappers into one cause each, since one patch serves all
+    for prefix, text in (("u_ingest", "ingest units"), ("u_slot_", "slot wrappers")):
+        members = [cause for cause in found if cause["unit"].startswith(prefix)]
+        if len(members) < 2:
+            continue
+        fix = f"gate {', '.join(members[0]['registers'])} in each of the {text}"
+        found = [cause for cause in found if not cause["unit"].startswith(prefix)]
+        flops = sum(int(results["ungated_units"][cause["unit"]]["flops"]) for cause in members)
+        found.append({"cause": f"{prefix}*: {flops} flops in {len(members)} {text} clocked every cycle",
+                      "unit": f"{prefix}*", "power_mw": sum(cause["power_mw"] for cause in members),
+                      "low_mw": sum(cause["low_mw"] for cause in members),
+                      "high_mw": sum(cause["high_mw"] for cause in members), "fix": fix})
+    repair = results.get("repair")
+    if repair:
+        for kind, text in (("sized", "cells enlarged by repair"), ("rebuffer", "rebuffer cells")):
+            entry = repair[kind]
+            if entry["downsizable"]:
+                found.append({"cause": f"{entry['downsizable']} {text} with {SLACK_MARGIN_NS:.1f} ns setup slack or more",
+                              "unit": "", "power_mw": entry["with_slack_mw"], "low_mw": entry["saving_mw"] * 0.5,
+                              "high_mw": entry["saving_mw"],
+                              "fix": "recover power by downsizing on paths with slack"})
+    found.sort(key=lambda cause: -cause["high_mw"])
+    return found
+
+
+# Generated tables
+
+def rst_table(header, rows):
+    header = [cell[:1].lower() + cell[1:] if cell[1:2].islower() else cell for cell in header]
+    widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+def write_tables(results, out, units, summaries, analyses, gate_rows, register_rows, flop_counts):
+    sections = []
+    command, corrected = summaries["command"], summaries["corrected"]
+    rows = [[group, f"{command[0][group]:.3f}", f"{corrected[0][group]:.3f}"] for group in GROUPS + ("leakage",)]
+    rows.append(["total", f"{results['totals_mw']['command']:.3f}", f"{results['totals_mw']['corrected']:.3f}"])
+    sections.append(("groups", rst_table(["group", "command (mW)", "corrected (mW)"], rows)))
+
+    rows = []
+    for unit in units:
+        rows.append([f"``{unit}``", str(flop_counts[unit]),
+                     f"{command[1][unit]['registers']:.3f}",
+                     f"{command[1][unit]['clock tree buffers'] + command[1][unit]['clock gates']:.3f}",
+                     f"{command[1][unit]['other logic']:.3f}", f"{command[1][unit]['SRAMs']:.3f}",
+                     f"{sum(command[1][unit].values()):.3f}", f"{sum(corrected[1][unit].values()):.3f}"])
+    sections.append(("units", rst_table(["Unit", "Flops", "Registers", "Clock tree and gates", "Other logic",
+                                         "SRAMs", "Command total", "Corrected total"], rows)))
+
+    # Fold gates that differ only in an index into one row
+    def pattern(name):
+        return re.sub(r"\[\d+\]", "[*]", re.sub(r"^u_ingest\d", "u_ingest*", name))
+
+    folded = defaultdict(list)
+    for row in gate_rows:
+        folded[pattern(row["gate"]).removesuffix(".u_cell")].append(row)
+    rows = []
+    for name, entries in folded.items():
+        duties = [entry["enable_duty"] for entry in entries]
+        registers = sorted({pattern(register) for entry in entries for register in entry["registers"]})
+        rows.append([f"``{name}``", str(len(entries)), f"``{entries[0]['clock']}``",
+                     f"{min(duties):.4f}" if max(duties) - min(duties) < 5e-5 else f"{min(duties):.4f} to {max(duties):.4f}",
+                     str(entries[0]["flops"]) if len({entry["flops"] for entry in entries}) == 1 else
+                     f"{min(entry['flops'] for entry in entries)} to {max(entry['flops'] for entry in entries)}",
+                     ", ".join(register.split(".")[-1] for register in registers)])
+    sections.append(("gates", rst_table(["Gate", "Gates", "Clock", "Enable duty", "Flops behind each",
+                                         "Registers behind"], rows)))
+
+    by_unit = defaultdict(list)
+    for row in gate_rows:
+        by_unit[unit_of_name(row["gate"]) or "top"].append(row)
+    rows = []
+    for unit, entries in sorted(by_unit.items()):
+        duties = [entry["enable_duty"] for entry in entries]
+        rows.append([f"``{unit}``", str(len(entries)), f"{min(duties):.4f} to {max(duties):.4f}",
+                     str(sum(entry["flops"] for entry in entries)),
+                     f"{sum(entry['flops_mw'] + entry['buffers_mw'] + entry['gate_mw'] for entry in entries):.3f}"])
+    sections.append(("gates by unit", rst_table(["Unit", "Gates", "Enable duty", "Flops behind",
+                                                 "Gates, buffers and flops (mW)"], rows)))
+
+    rows = []
+    for unit in units:
+        entry = results["ungated_units"].get(unit)
+        if entry and entry["flops"]:
+            rows.append([f"``{unit}``", str(int(entry["flops"])), str(int(entry["registers"])),
+                         f"{entry['command_mw']:.3f}", f"{entry['clock_mw'] + entry['leaf_buffer_mw']:.3f}",
+                         f"{entry['saving_low_mw']:.3f} to {entry['saving_high_mw']:.3f}"])
+    sections.append(("ungated by unit", rst_table(["Unit", "Ungated flops", "RTL registers", "Flop power (mW)",
+                                                   "Clock power (mW)", "Gating recovers (mW)"], rows)))
+
+    rows = [[f"``{row['register']}``", str(row["flops"]), f"{row['command_mw']:.3f}", f"{row['mean_toggle']:.4f}",
+             f"{row['change_low']:.4f} to {row['change_high']:.4f}"] for row in register_rows[:25]]
+    sections.append(("ungated registers", rst_table(["RTL register", "Flops", "Power (mW)", "Bit toggles per cycle",
+                                                     "Cycles with a change"], rows)))
+
+    if "clocks" in results:
+        rows = [[f"``{clock}``", str(entry["buffers"]), str(entry["levels"]), str(entry["gates"]), str(entry["sinks"]),
+                 f"{entry['wire_pf']:.2f}", f"{entry['tree_mw']:.3f}", f"{entry['flops_mw']:.3f}"]
+                for clock, entry in results["clocks"].items()]
+        sections.append(("clocks", rst_table(["Clock", "Buffers", "Levels", "Gates", "Sinks", "Wire (pF)",
+                                              "Tree power (mW)", "Flop power (mW)"], rows)))
+        tree_rows = defaultdict(lambda: [0, 0.0, 0.0])
+        with open(os.path.join(out, "clock_tree.csv")) as table:
+            for row in csv.DictReader(table):
+                key = (row["clock"], row["cell"])
+                tree_rows[key][0] += int(row["buffers"])
+                tree_rows[key][1] += float(row["command_mw"])
+                tree_rows[key][2] += float(row["driven_wire_pf"])
+        rows = [[f"``{clock}``", cell.replace("sg13g2_", ""), str(count), f"{cap:.2f}", f"{mw:.3f}"]
+                for (clock, cell), (count, mw, cap) in sorted(tree_rows.items())]
+        sections.append(("clock buffers", rst_table(["Clock", "Cell", "Buffers", "Wire driven (pF)", "Power (mW)"],
+                                                    rows)))
+
+    if "repair" in results:
+        rows = [[kind, str(entry["cells"]), f"{entry['mw']:.3f}", str(entry["with_slack"]),
+                 f"{entry['with_slack_mw']:.3f}", str(entry["downsizable"]), f"{entry['saving_mw']:.3f}"]
+                for kind, entry in results["repair"].items()]
+        sections.append(("repair", rst_table(["Kind", "Cells", "Power (mW)", f"Slack >= {SLACK_MARGIN_NS:.1f} ns",
+                                              "Their power (mW)", "Downsizable", "Saving (mW)"], rows)))
+
+    rows = [[str(rank), cause["cause"], f"{cause['power_mw']:.3f}", f"{cause['low_mw']:.3f} to {cause['high_mw']:.3f}",
+             cause["fix"]] for rank, cause in enumerate(results["causes"][:5], start=1)]
+    sections.append(("causes", rst_table(["Rank", "Cause", "Flop power (mW)", "Recovers (mW)", "Fix"], rows)))
+
+    with open(os.path.join(out, "tables.rst"), "w") as stream:
+        stream.write(f".. Generated by make power-analysis from level {results['level']}\n\n")
+        for name, text in sections:
+            stream.write(f".. table: {name}\n\n{text}\n")
+
+
+# Before and after
+
+def compare(arguments):
+    analyses = []
+    for path in (arguments.before, arguments.after):
+        analyses.append(json.load(open(need_file(os.path.join(path, "analysis.json"), "analysis"))))
+    rows = []
+    for label in ("command", "corrected"):
+        for key, section in (("groups_mw", "group"), ("units_mw", "unit")):
+            names = list(dict.fromkeys(list(analyses[0][key][label]) + list(analyses[1][key][label])))
+            for name in names:
+                before = analyses[0][key][label].get(name)
+                after = analyses[1][key][label].get(name)
+                if before is None or after is None:
+                    raise CheckError(f"{label} {section} {name} is missing from one analysis")
+                rows.append([label, section, name, f"{before:.4f}", f"{after:.4f}", f"{after - before:+.4f}"])
+        before, after = analyses[0]["totals_mw"][label], analyses[1]["totals_mw"][label]
+        rows.append([label, "total", "total", f"{before:.4f}", f"{after:.4f}", f"{after - before:+.4f}"])
+    with open(arguments.out, "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(["analysis", "by", "name", f"{analyses[0]['level']}_mw", f"{analyses[1]['level']}_mw",
+                         "change_mw"])
+        writer.writerows(rows)
+    for row in rows:
+        if row[1] in ("group", "total"):
+            progress(f"  {row[0]:<9} {row[2]:<20} {row[3]:>9} {row[4]:>9} {row[5]:>9}")
+    progress(f"Wrote {arguments.out}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Peak power by group, unit, clock gate and register")
+    commands = parser.add_subparsers(dest="command", required=True)
+    run = commands.add_parser("analyse", help="analyse one level's sign-off run")
+    run.add_argument("--level", required=True)
+    run.add_argument("--report", required=True, help="the sign-off run's report.json")
+    run.add_argument("--activity", required=True, help="the run's activity file")
+    run.add_argument("--command-power", required=True, help="the run's instance power table")
+    run.add_argument("--corrected-power", required=True, help="instance power table of the corrected analysis")
+    run.add_argument("--corrected-json", required=True, help="report_power JSON of the corrected analysis")
+    run.add_argument("--netlist", required=True, help="final netlist")
+    run.add_argument("--liberty", required=True, nargs="+", help="typical Liberty of the cells and the SRAM")
+    run.add_argument("--spef", help="typical parasitics, for the clock trees' wire capacitance")
+    run.add_argument("--slack", help="setup slack per instance at the slow corner")
+    run.add_argument("--out", required=True)
+    versus = commands.add_parser("compare", help="compare two analyses by group and unit")
+    versus.add_argument("--before", required=True)
+    versus.add_argument("--after", required=True)
+    versus.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    try:
+        if arguments.command == "analyse":
+            analyse(arguments)
+        else:
+            compare(arguments)
+    except CheckError as error:
+        print(f"power analysis: {error}")
+        print("power analysis: FAIL")
+        return 1
+    print("power analysis: done")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
