@@ -161,10 +161,11 @@ POWER_ANALYSIS_DIR ?= $(POWER_CHECKS_DIR)/analysis
 POWER_ANALYSIS_LEVEL ?= $(notdir $(IR_RUN_DIR))
 POWER_ANALYSIS_DEF ?= $(IR_RUN_DIR)/layout/final.def
 POWER_ANALYSIS_NETLIST ?= $(IR_RUN_DIR)/layout/final.v
+POWER_ANALYSIS_SYNTH ?= $(SYNTH_NETLIST)
 POWER_ANALYSIS_SPEF ?= $(IR_RUN_DIR)/parasitics/$(POWER_CORNER).spef
 POWER_ANALYSIS_SLOW_SPEF ?= $(IR_RUN_DIR)/parasitics/slow_1p08V_125C.spef
 POWER_ANALYSIS_INPUTS = $(addprefix $(IR_RUN_DIR)/,report.json activity/activity.tcl power/instances.tsv) \
-  $(addprefix $(GRID_DIR)/,instances.tsv power_corrected.json) $(POWER_ANALYSIS_DEF) $(POWER_ANALYSIS_NETLIST) \
+  $(addprefix $(GRID_DIR)/,instances.tsv power_corrected.json) $(POWER_ANALYSIS_DEF) $(POWER_ANALYSIS_NETLIST) $(POWER_ANALYSIS_SYNTH) \
   $(POWER_ANALYSIS_SPEF) $(POWER_ANALYSIS_SLOW_SPEF)
 POWER_COMPARE_BEFORE ?= $(POWER_ANALYSIS_DIR)
 POWER_COMPARE_AFTER ?=
@@ -186,7 +187,8 @@ power-analysis:
 	  --report $(IR_RUN_DIR)/report.json --activity $(IR_RUN_DIR)/activity/activity.tcl \
 	  --command-power $(IR_RUN_DIR)/power/instances.tsv --corrected-power $(GRID_DIR)/instances.tsv \
 	  --corrected-json $(GRID_DIR)/power_corrected.json --netlist $(POWER_ANALYSIS_NETLIST) --liberty $(POWER_LIBS) \
-	  --spef $(POWER_ANALYSIS_SPEF) --slack $(POWER_ANALYSIS_DIR)/slack.tsv --out $(POWER_ANALYSIS_DIR) \
+	  --spef $(POWER_ANALYSIS_SPEF) --slack $(POWER_ANALYSIS_DIR)/slack.tsv \
+	  --synthesized $(POWER_ANALYSIS_SYNTH) --out $(POWER_ANALYSIS_DIR) \
 	  2>&1 | tee $(POWER_ANALYSIS_DIR)/analysis.log
 
 # Before and after by group and unit

@@ -510,12 +510,9 @@ def analyse(arguments):
             count = sum(1 for name in groups if groups[name] == group) if group != "leakage" else ""
             writer.writerow([group, count] + [f"{summaries[label][0][group]:.4f}" for label in analyses])
     results["groups_mw"] = {label: dict(summaries[label][0]) for label in analyses}
-    units = [unit for unit in UNIT_ORDER if any(sum(summaries[label][1].get(unit, {}).values()) >= 0.0005
-                                                for label in analyses)]
-    extra = sorted(unit for unit in set(summaries["command"][1]) - set(units)
-                   if sum(summaries["command"][1][unit].values()) >= 0.0005)
-    if extra:
-        raise CheckError(f"cells attributed to units outside the list: {extra}")
+    present = {unit for label in analyses for unit, groups_mw in summaries[label][1].items()
+               if sum(groups_mw.values()) >= 0.0005}
+    units = [unit for unit in UNIT_ORDER if unit in present] + sorted(present - set(UNIT_ORDER))
     flop_counts = defaultdict(int)
     for name in registers:
         flop_counts[unit_of_name(name) or "top"] += 1
@@ -530,22 +527,24 @@ def analyse(arguments):
                 row += [f"{summaries[label][1][unit][group]:.4f}" for group in GROUPS + ("leakage",)]
             row += [f"{sum(summaries[label][1][unit].values()):.4f}" for label in analyses]
             writer.writerow(row)
-    results["units_mw"] = {label: {unit: sum(summaries[label][1][unit].values()) for unit in units}
+    # Every level's analysis holds the top level's row, so that two analyses always compare
+    results["units_mw"] = {label: {unit: sum(summaries[label][1][unit].values())
+                                   for unit in units + (["top"] if "top" not in units else [])}
                            for label in analyses}
     progress("Wrote groups.csv and units.csv")
 
-    # Per-flop clock power of each domain, from flops whose data never changes
+    # Clock energy of a flop per cycle, from ungated flops whose data never changes
+    # One energy serves every clock, so that a clock whose flops are all gated or busy still gets a figure.
     command = analyses["command"]
-    flop_clock_mw = {}
-    for clock in CLOCKS:
-        idle = [command[name][1] * 1e3 for name in registers
-                if sinks[name]["clock"] == clock and sinks[name]["gate"] is None and name in command
-                and activity.get(f"{name}.Q", (0.0, 0.0))[0] == 0 and activity.get(f"{name}.D", (0.0, 0.0))[0] == 0]
-        if len(idle) < 5:
-            raise CheckError(f"{clock}: only {len(idle)} ungated flops hold their data, too few for a clock figure")
-        flop_clock_mw[clock] = statistics.median(idle)
-        progress(f"  {clock}: clock power of a flop {flop_clock_mw[clock] * 1e3:.3f} uW "
-                 f"(median internal power of {len(idle)} ungated flops that hold their data)")
+    idle = [command[name][1] / frequency[sinks[name]["clock"]] for name in registers
+            if sinks[name]["gate"] is None and name in command
+            and activity.get(f"{name}.Q", (0.0, 0.0))[0] == 0 and activity.get(f"{name}.D", (0.0, 0.0))[0] == 0]
+    if not idle:
+        raise CheckError("no ungated flop holds its data, so the clock energy of a flop is unknown")
+    flop_energy_j = statistics.median(idle)
+    flop_clock_mw = {clock: flop_energy_j * frequency[clock] * 1e3 for clock in CLOCKS}
+    progress(f"  clock energy of a flop {flop_energy_j * 1e15:.2f} fJ per cycle (median of {len(idle)} ungated flops "
+             f"that hold their data): " + ", ".join(f"{clock} {flop_clock_mw[clock] * 1e3:.3f} uW" for clock in CLOCKS))
     results["flop_clock_uw"] = {clock: value * 1e3 for clock, value in flop_clock_mw.items()}
 
     # Leaf buffer power per sink, shared out among the sinks that each buffer drives
@@ -681,7 +680,11 @@ def analyse(arguments):
                 "tree_mw": tree_mw, "flops_mw": sum(instance_power(command, name) for name in flops),
                 "wire_pf": caps[clock] + sum(caps[tree[name]["net"]] for name in buffers)
                 + sum(caps[instances[name][1]["GCLK"][0]] for name in clock_gates),
-                "levels": max((tree[name]["level"] for name in buffers), default=0)}
+                "levels": max((tree[name]["level"] for name in buffers), default=0),
+                "internal_mw": sum(command[name][1] * 1e3 for name in buffers + clock_gates if name in command),
+                "switching_mw": sum(command[name][2] * 1e3 for name in buffers + clock_gates if name in command),
+                "below_gates_mw": sum(row["gate_mw"] + row["buffers_mw"] for row in gate_rows
+                                      if row["clock"] == clock)}
         with open(os.path.join(out, "clock_gate_shares.csv"), "w", newline="") as table:
             writer = csv.writer(table)
             writer.writerow(["gate", "clock", "enable_duty", "tree_below_mw", "share_of_clock_tree",
@@ -697,20 +700,22 @@ def analyse(arguments):
 
     # Cells that repair enlarged or added, with the slack to give back
     if arguments.slack:
-        progress(f"Reading {arguments.slack}")
+        progress(f"Reading {arguments.slack} and {arguments.synthesized}")
         slack = read_slack(arguments.slack)
-        repair_rows = repaired_cells(instances, cells, command, activity, tree, slack, groups)
+        synthesized = read_synthesized_cells(arguments.synthesized)
+        repair_rows = repaired_cells(instances, cells, command, activity, tree, slack, synthesized)
         with open(os.path.join(out, "repair_cells.csv"), "w", newline="") as table:
             writer = csv.writer(table)
             writer.writerow(["instance", "cell", "kind", "unit", "setup_slack_ns", "command_mw", "smaller_cell",
-                             "saving_mw"])
+                             "downsizing_saves_mw", "removal_saves_mw"])
             for row in repair_rows:
-                writer.writerow([row["instance"], row["cell"], row["kind"], max(shares[row["instance"]],
-                                 key=shares[row["instance"]].get),
+                share = shares[row["instance"]]
+                writer.writerow([row["instance"], row["cell"], row["kind"], max(share, key=share.get),
                                  f"{row['slack']:.3f}" if math.isfinite(row["slack"]) else "unconstrained",
-                                 f"{row['mw']:.6f}",
-                                 row["smaller"], f"{row['saving_mw']:.6f}"])
+                                 f"{row['mw']:.6f}", row["smaller"], f"{row['saving_mw']:.6f}",
+                                 f"{row['removal_mw']:.6f}"])
         results["repair"] = repair_summary(repair_rows)
+        results["repair_rows"] = [row for row in repair_rows if row["slack"] >= SLACK_MARGIN_NS][:10]
         progress(f"Wrote repair_cells.csv, {len(repair_rows)} cells")
 
     results["causes"] = causes(results, register_rows, gate_rows, summaries)
@@ -721,67 +726,92 @@ def analyse(arguments):
             writer.writerow([rank, cause["cause"], f"{cause['power_mw']:.3f}", f"{cause['low_mw']:.3f}",
                              f"{cause['high_mw']:.3f}", cause["fix"]])
     with open(os.path.join(out, "analysis.json"), "w") as stream:
-        json.dump(results, stream, indent=1, sort_keys=True)
+        json.dump({key: value for key, value in results.items() if key != "repair_rows"}, stream, indent=1, sort_keys=True)
     write_tables(results, out, units, summaries, analyses, gate_rows, register_rows, flop_counts)
     progress(f"Wrote causes.csv, analysis.json and tables.rst in {out}")
 
 
 # Repair cells
 
-def smaller_cell(cell, cells):
+REPAIR_BUFFERS = (("rebuffer", "setup buffer"), ("hold", "hold buffer"), ("fanout", "electrical buffer"),
+                  ("load_slew", "electrical buffer"), ("max_cap", "electrical buffer"))
+REPAIR_KINDS = ("resized", "setup buffer", "hold buffer", "electrical buffer")
+
+
+def read_synthesized_cells(path):
+    """Return {instance: cell} of the synthesized netlist."""
+    text = open(need_file(path, "synthesized netlist")).read()
+    found = {match.group(2).lstrip("\\"): match.group(1)
+             for match in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\(", text, re.M)}
+    if not found:
+        raise CheckError(f"{path}: no cell instance")
+    return found
+
+
+def drive(cell):
     match = re.match(r"(.*)_(\d+)$", cell)
-    if match and int(match.group(2)) > 1 and f"{match.group(1)}_1" in cells:
-        return f"{match.group(1)}_1"
-    return None
+    return (match.group(1), int(match.group(2))) if match else (cell, None)
 
 
-def repaired_cells(instances, cells, command, activity, tree, slack, groups):
+def input_power_mw(name, large, small, activity):
+    """Switching power of the input capacitance that a smaller cell, or none, would take off its drivers."""
+    power = 0.0
+    for pin, direction in large["pins"].items():
+        if direction == "input":
+            density = activity.get(f"{name}.{pin}", (0.0, 0.0))[0]
+            delta_pf = large["capacitance"].get(pin, 0.0) - (small["capacitance"].get(pin, 0.0) if small else 0.0)
+            power += 0.5 * density * delta_pf * 1e-12 * SUPPLY_V ** 2 * 1e3
+    return power
+
+
+def repaired_cells(instances, cells, command, activity, tree, slack, synthesized):
     rows = []
-    for name, (cell, connections) in instances.items():
-        if name in tree or groups[name] in ("SRAMs", "clock gates", "registers") or cell.startswith(
-                ("sg13g2_fill", "sg13g2_tie", "sg13g2_decap", "sg13g2_antenna")):
+    for name, (cell, _) in instances.items():
+        if name in tree:
             continue
-        kind = None
-        if name.startswith("rebuffer"):
-            kind = "rebuffer"
-        elif name.startswith("hold"):
-            kind = "hold"
-        smaller = smaller_cell(cell, cells)
-        if smaller:
-            kind = kind or "sized"
+        family, size = drive(cell)
+        kind = next((label for prefix, label in REPAIR_BUFFERS if name.startswith(prefix)), None)
+        smaller = None
         if kind is None:
-            continue
+            original = synthesized.get(name)
+            if original is None or size is None or drive(original)[0] != family or drive(original)[1] >= size:
+                continue
+            kind = "resized"
+            smaller = original
+        elif size and size > 1 and f"{family}_1" in cells:
+            smaller = f"{family}_1"
         if name not in slack:
             raise CheckError(f"no setup slack for {name}")
-        mw = instance_power(command, name)
-        saving = 0.0
+        internal = command[name][1] * 1e3 if name in command else 0.0
+
+        # Scale the internal power by the Liberty's mean internal energy of the two sizes
+        downsizing = 0.0
         if smaller:
-            # Scale the cell's internal power by the Liberty's mean internal energy, and take the input
-            # capacitance it loads its drivers with at each input's toggle rate.
             large, small = cells[cell], cells[smaller]
             ratio = statistics.fmean(small["energies"]) / statistics.fmean(large["energies"])
-            internal = command[name][1] * 1e3 if name in command else 0.0
-            saving = internal * max(0.0, 1 - ratio)
-            for pin, direction in large["pins"].items():
-                if direction == "input" and pin in small["capacitance"]:
-                    density = activity.get(f"{name}.{pin}", (0.0, 0.0))[0]
-                    delta_pf = large["capacitance"].get(pin, 0.0) - small["capacitance"][pin]
-                    saving += 0.5 * density * delta_pf * 1e-12 * SUPPLY_V ** 2 * 1e3
-        rows.append({"instance": name, "cell": cell, "kind": kind, "slack": slack[name], "mw": mw,
-                     "smaller": smaller or "", "saving_mw": saving})
-    rows.sort(key=lambda row: -row["saving_mw"])
+            downsizing = internal * max(0.0, 1 - ratio) + input_power_mw(name, large, small, activity)
+
+        # A non-inverting setup buffer on a path with slack can go, and its output net's load moves to its driver
+        info = cells[cell]
+        follower = is_buffer(info) and "!" not in "".join(info["functions"].values())
+        removal = internal + input_power_mw(name, info, None, activity) if kind == "setup buffer" and follower else 0.0
+        rows.append({"instance": name, "cell": cell, "kind": kind, "slack": slack[name],
+                     "mw": instance_power(command, name), "smaller": smaller or "", "saving_mw": downsizing,
+                     "removal_mw": removal})
+    rows.sort(key=lambda row: -max(row["saving_mw"], row["removal_mw"]))
     return rows
 
 
 def repair_summary(rows):
     summary = {}
-    for kind in ("sized", "rebuffer", "hold"):
+    for kind in REPAIR_KINDS:
         chosen = [row for row in rows if row["kind"] == kind]
         spare = [row for row in chosen if row["slack"] >= SLACK_MARGIN_NS]
         summary[kind] = {"cells": len(chosen), "mw": sum(row["mw"] for row in chosen),
                          "with_slack": len(spare), "with_slack_mw": sum(row["mw"] for row in spare),
                          "downsizable": sum(1 for row in spare if row["smaller"]),
-                         "saving_mw": sum(row["saving_mw"] for row in spare)}
+                         "saving_mw": sum(row["saving_mw"] for row in spare),
+                         "removal_mw": sum(row["removal_mw"] for row in spare)}
     return summary
 
 
@@ -793,8 +823,9 @@ def causes(results, register_rows, gate_rows, summaries):
         if row["flops"] == 0:
             continue
         ranked = sorted((entry for entry in register_rows if entry["unit"] == unit),
-                        key=lambda entry: -entry["saving_high_mw"])
-        largest = [entry["register"].split(".", 1)[1] for entry in ranked if entry["saving_high_mw"] > 0.01][:3]
+                        key=lambda entry: -(entry["saving_low_mw"] + entry["saving_high_mw"]))
+        largest = [entry["register"].split(".", 1)[1] for entry in ranked
+                   if entry["saving_low_mw"] + entry["saving_high_mw"] > 0.02][:3]
         fix = "gate the unit outside a BIST" if unit == "u_mbist" else (
             f"gate {', '.join(largest) or 'its registers'} behind their load enables")
         found.append({"cause": f"{unit}: {int(row['flops'])} flops clocked every cycle",
@@ -815,13 +846,15 @@ def causes(results, register_rows, gate_rows, summaries):
                       "high_mw": sum(cause["high_mw"] for cause in members), "fix": fix})
     repair = results.get("repair")
     if repair:
-        for kind, text in (("sized", "cells enlarged by repair"), ("rebuffer", "rebuffer cells")):
-            entry = repair[kind]
-            if entry["downsizable"]:
-                found.append({"cause": f"{entry['downsizable']} {text} with {SLACK_MARGIN_NS:.1f} ns setup slack or more",
-                              "unit": "", "power_mw": entry["with_slack_mw"], "low_mw": entry["saving_mw"] * 0.5,
-                              "high_mw": entry["saving_mw"],
-                              "fix": "recover power by downsizing on paths with slack"})
+        downsizable = sum(entry["downsizable"] for entry in repair.values())
+        saving = sum(entry["saving_mw"] for entry in repair.values())
+        found.append({"cause": f"{downsizable} cells larger than needed with {SLACK_MARGIN_NS:.1f} ns setup slack or more",
+                      "unit": "", "power_mw": sum(entry["with_slack_mw"] for entry in repair.values()),
+                      "low_mw": saving, "high_mw": saving, "fix": "downsize them on paths with slack"})
+        entry = repair["setup buffer"]
+        found.append({"cause": f"{entry['with_slack']} setup buffers with {SLACK_MARGIN_NS:.1f} ns setup slack or more",
+                      "unit": "", "power_mw": entry["with_slack_mw"], "low_mw": entry["removal_mw"],
+                      "high_mw": entry["removal_mw"], "fix": "remove them where the slack stays"})
     found.sort(key=lambda cause: -cause["high_mw"])
     return found
 
@@ -903,28 +936,61 @@ def write_tables(results, out, units, summaries, analyses, gate_rows, register_r
 
     if "clocks" in results:
         rows = [[f"``{clock}``", str(entry["buffers"]), str(entry["levels"]), str(entry["gates"]), str(entry["sinks"]),
-                 f"{entry['wire_pf']:.2f}", f"{entry['tree_mw']:.3f}", f"{entry['flops_mw']:.3f}"]
+                 f"{entry['wire_pf']:.2f}", f"{entry['internal_mw']:.3f}", f"{entry['switching_mw']:.3f}",
+                 f"{entry['below_gates_mw'] / entry['tree_mw'] * 100:.1f}", f"{entry['flops_mw']:.3f}"]
                 for clock, entry in results["clocks"].items()]
         sections.append(("clocks", rst_table(["Clock", "Buffers", "Levels", "Gates", "Sinks", "Wire (pF)",
-                                              "Tree power (mW)", "Flop power (mW)"], rows)))
-        tree_rows = defaultdict(lambda: [0, 0.0, 0.0])
+                                              "Internal (mW)", "Switching (mW)", "Below gates (%)",
+                                              "Flop power (mW)"], rows)))
+
+        # Buffers of each level by size
+        sizes = ("buf_1", "buf_2", "buf_4", "buf_8", "buf_16")
+        levels = defaultdict(lambda: {"counts": defaultdict(int), "mw": 0.0, "pf": 0.0})
         with open(os.path.join(out, "clock_tree.csv")) as table:
             for row in csv.DictReader(table):
-                key = (row["clock"], row["cell"])
-                tree_rows[key][0] += int(row["buffers"])
-                tree_rows[key][1] += float(row["command_mw"])
-                tree_rows[key][2] += float(row["driven_wire_pf"])
-        rows = [[f"``{clock}``", cell.replace("sg13g2_", ""), str(count), f"{cap:.2f}", f"{mw:.3f}"]
-                for (clock, cell), (count, mw, cap) in sorted(tree_rows.items())]
-        sections.append(("clock buffers", rst_table(["Clock", "Cell", "Buffers", "Wire driven (pF)", "Power (mW)"],
-                                                    rows)))
+                entry = levels[(row["clock"], int(row["level"]))]
+                entry["counts"][row["cell"].replace("sg13g2_", "")] += int(row["buffers"])
+                entry["mw"] += float(row["command_mw"])
+                entry["pf"] += float(row["driven_wire_pf"])
+        other = sorted({cell for entry in levels.values() for cell in entry["counts"]} - set(sizes))
+        rows = [[f"``{clock}``", str(level)] + [str(entry["counts"].get(size, "")) for size in sizes + tuple(other)]
+                + [f"{entry['pf']:.2f}", f"{entry['mw']:.3f}"] for (clock, level), entry in sorted(levels.items())]
+        sections.append(("clock levels", rst_table(["Clock", "Level"] + list(sizes + tuple(other))
+                                                   + ["Wire driven (pF)", "Power (mW)"], rows)))
+
+        # Share of each clock's tree power below its gates, gates that differ in an index together
+        shares = defaultdict(list)
+        for row in gate_rows:
+            shares[pattern(row["gate"]).removesuffix(".u_cell")].append(row)
+        rows = []
+        for name, entries in shares.items():
+            clock = results["clocks"][entries[0]["clock"]]
+            below_mw = sum(entry["gate_mw"] + entry["buffers_mw"] for entry in entries)
+            flops_mw = sum(entry["flops_mw"] for entry in entries)
+            rows.append([f"``{name}``", str(len(entries)), f"``{entries[0]['clock']}``",
+                         f"{sum(entry['buffers'] for entry in entries)}", f"{below_mw * 1e3:.1f}",
+                         f"{below_mw / clock['tree_mw'] * 100:.2f}",
+                         f"{(below_mw + flops_mw) / (clock['tree_mw'] + clock['flops_mw']) * 100:.2f}"])
+        sections.append(("gate shares", rst_table(["Gates", "Count", "Clock", "Buffers below", "Tree below (uW)",
+                                                   "Share of the tree (%)", "With flops (%)"], rows)))
 
     if "repair" in results:
         rows = [[kind, str(entry["cells"]), f"{entry['mw']:.3f}", str(entry["with_slack"]),
-                 f"{entry['with_slack_mw']:.3f}", str(entry["downsizable"]), f"{entry['saving_mw']:.3f}"]
+                 f"{entry['with_slack_mw']:.3f}", str(entry["downsizable"]), f"{entry['saving_mw']:.3f}",
+                 f"{entry['removal_mw']:.3f}" if kind == "setup buffer" else "-"]
                 for kind, entry in results["repair"].items()]
         sections.append(("repair", rst_table(["Kind", "Cells", "Power (mW)", f"Slack >= {SLACK_MARGIN_NS:.1f} ns",
-                                              "Their power (mW)", "Downsizable", "Saving (mW)"], rows)))
+                                              "Their power (mW)", "Downsizable", "Downsizing saves (mW)",
+                                              "Removal saves (mW)"], rows)))
+
+    if "repair_rows" in results:
+        rows = [[f"``{row['instance']}``", row["cell"].replace("sg13g2_", ""), row["kind"],
+                 f"{row['slack']:.3f}" if math.isfinite(row["slack"]) else "-", f"{row['mw'] * 1e3:.2f}",
+                 row["smaller"].replace("sg13g2_", "") or "-", f"{row['saving_mw'] * 1e3:.2f}",
+                 f"{row['removal_mw'] * 1e3:.2f}"] for row in results["repair_rows"]]
+        sections.append(("repair cells", rst_table(["Instance", "Cell", "Kind", "Setup slack (ns)", "Power (uW)",
+                                                    "Smaller cell", "Downsizing saves (uW)", "Removal saves (uW)"],
+                                                   rows)))
 
     rows = [[str(rank), cause["cause"], f"{cause['power_mw']:.3f}", f"{cause['low_mw']:.3f} to {cause['high_mw']:.3f}",
              cause["fix"]] for rank, cause in enumerate(results["causes"][:5], start=1)]
@@ -979,12 +1045,15 @@ def main():
     run.add_argument("--liberty", required=True, nargs="+", help="typical Liberty of the cells and the SRAM")
     run.add_argument("--spef", help="typical parasitics, for the clock trees' wire capacitance")
     run.add_argument("--slack", help="setup slack per instance at the slow corner")
+    run.add_argument("--synthesized", help="synthesized netlist, to find the cells that repair enlarged")
     run.add_argument("--out", required=True)
     versus = commands.add_parser("compare", help="compare two analyses by group and unit")
     versus.add_argument("--before", required=True)
     versus.add_argument("--after", required=True)
     versus.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    if arguments.command == "analyse" and bool(arguments.slack) != bool(arguments.synthesized):
+        parser.error("--slack and --synthesized go together")
     try:
         if arguments.command == "analyse":
             analyse(arguments)
