@@ -122,7 +122,7 @@ def is_buffer(info):
 # Netlist
 
 def read_netlist(path, cells):
-    """Return instances {name: (cell, {pin: [nets]})}, drivers {net: (instance, pin)} and loads {net: [(instance, pin)]}."""
+    """Return the instances {name: (cell, {pin: [nets]})}, each net's driver and each net's loads."""
     text = open(need_file(path, "netlist")).read()
     body = re.search(r"\bmodule\s+\S+\s*\(.*?\);(.*)\bendmodule", text, re.S)
     if body is None:
@@ -451,6 +451,11 @@ def summarise(powers, groups, shares):
     return by_group, by_unit
 
 
+def percent(part, whole, scale=100.0, digits=2):
+    """A share, or a dash where the whole draws no power."""
+    return f"{part / whole * scale:.{digits}f}" if whole > 0 else "-"
+
+
 def instance_power(powers, name):
     entry = powers.get(name)
     return 0.0 if entry is None else sum(entry[1:]) * 1e3
@@ -615,9 +620,9 @@ def analyse(arguments):
     register_rows.sort(key=lambda row: -row["command_mw"])
     with open(os.path.join(out, "ungated_registers.csv"), "w", newline="") as table:
         writer = csv.writer(table)
-        writer.writerow(["register", "unit", "clock", "flops", "command_mw", "corrected_mw", "mean_bit_toggle_per_cycle",
-                         "data_change_share_low", "data_change_share_high", "flop_clock_mw", "leaf_buffer_mw",
-                         "gating_saving_low_mw", "gating_saving_high_mw"])
+        writer.writerow(["register", "unit", "clock", "flops", "command_mw", "corrected_mw",
+                         "mean_bit_toggle_per_cycle", "data_change_share_low", "data_change_share_high",
+                         "flop_clock_mw", "leaf_buffer_mw", "gating_saving_low_mw", "gating_saving_high_mw"])
         for row in register_rows:
             writer.writerow([row["register"], row["unit"], row["clock"], row["flops"], f"{row['command_mw']:.5f}",
                              f"{row['corrected_mw']:.5f}", f"{row['mean_toggle']:.6f}", f"{row['change_low']:.6f}",
@@ -693,8 +698,8 @@ def analyse(arguments):
                 summary = clock_summary[row["clock"]]
                 below_tree = row["gate_mw"] + row["buffers_mw"]
                 writer.writerow([row["gate"], row["clock"], f"{row['enable_duty']:.6f}", f"{below_tree:.5f}",
-                                 f"{below_tree / summary['tree_mw']:.5f}", f"{row['flops_mw']:.5f}",
-                                 f"{(below_tree + row['flops_mw']) / (summary['tree_mw'] + summary['flops_mw']):.5f}"])
+                                 percent(below_tree, summary["tree_mw"], 1, 5), f"{row['flops_mw']:.5f}",
+                                 percent(below_tree + row["flops_mw"], summary["tree_mw"] + summary["flops_mw"], 1, 5)])
         results["clocks"] = clock_summary
         progress("Wrote clock_tree.csv and clock_gate_shares.csv")
 
@@ -718,7 +723,7 @@ def analyse(arguments):
         results["repair_rows"] = [row for row in repair_rows if row["slack"] >= SLACK_MARGIN_NS][:10]
         progress(f"Wrote repair_cells.csv, {len(repair_rows)} cells")
 
-    results["causes"] = causes(results, register_rows, gate_rows, summaries)
+    results["causes"] = causes(results, register_rows)
     with open(os.path.join(out, "causes.csv"), "w", newline="") as table:
         writer = csv.writer(table)
         writer.writerow(["rank", "cause", "power_mw", "recovery_low_mw", "recovery_high_mw", "fix"])
@@ -726,8 +731,9 @@ def analyse(arguments):
             writer.writerow([rank, cause["cause"], f"{cause['power_mw']:.3f}", f"{cause['low_mw']:.3f}",
                              f"{cause['high_mw']:.3f}", cause["fix"]])
     with open(os.path.join(out, "analysis.json"), "w") as stream:
-        json.dump({key: value for key, value in results.items() if key != "repair_rows"}, stream, indent=1, sort_keys=True)
-    write_tables(results, out, units, summaries, analyses, gate_rows, register_rows, flop_counts)
+        saved = {key: value for key, value in results.items() if key != "repair_rows"}
+        json.dump(saved, stream, indent=1, sort_keys=True)
+    write_tables(results, out, units, summaries, gate_rows, register_rows, flop_counts)
     progress(f"Wrote causes.csv, analysis.json and tables.rst in {out}")
 
 
@@ -817,7 +823,7 @@ def repair_summary(rows):
 
 # Causes and their recovery
 
-def causes(results, register_rows, gate_rows, summaries):
+def causes(results, register_rows):
     found = []
     for unit, row in results["ungated_units"].items():
         if row["flops"] == 0:
@@ -848,7 +854,7 @@ def causes(results, register_rows, gate_rows, summaries):
     if repair:
         downsizable = sum(entry["downsizable"] for entry in repair.values())
         saving = sum(entry["saving_mw"] for entry in repair.values())
-        found.append({"cause": f"{downsizable} cells larger than needed with {SLACK_MARGIN_NS:.1f} ns setup slack or more",
+        found.append({"cause": f"{downsizable} cells larger than needed, {SLACK_MARGIN_NS:.1f} ns setup slack or more",
                       "unit": "", "power_mw": sum(entry["with_slack_mw"] for entry in repair.values()),
                       "low_mw": saving, "high_mw": saving, "fix": "downsize them on paths with slack"})
         entry = repair["setup buffer"]
@@ -871,7 +877,7 @@ def rst_table(header, rows):
     return "\n".join(lines) + "\n"
 
 
-def write_tables(results, out, units, summaries, analyses, gate_rows, register_rows, flop_counts):
+def write_tables(results, out, units, summaries, gate_rows, register_rows, flop_counts):
     sections = []
     command, corrected = summaries["command"], summaries["corrected"]
     rows = [[group, f"{command[0][group]:.3f}", f"{corrected[0][group]:.3f}"] for group in GROUPS + ("leakage",)]
@@ -900,7 +906,8 @@ def write_tables(results, out, units, summaries, analyses, gate_rows, register_r
         duties = [entry["enable_duty"] for entry in entries]
         registers = sorted({pattern(register) for entry in entries for register in entry["registers"]})
         rows.append([f"``{name}``", str(len(entries)), f"``{entries[0]['clock']}``",
-                     f"{min(duties):.4f}" if max(duties) - min(duties) < 5e-5 else f"{min(duties):.4f} to {max(duties):.4f}",
+                     f"{min(duties):.4f}" if max(duties) - min(duties) < 5e-5
+                     else f"{min(duties):.4f} to {max(duties):.4f}",
                      str(entries[0]["flops"]) if len({entry["flops"] for entry in entries}) == 1 else
                      f"{min(entry['flops'] for entry in entries)} to {max(entry['flops'] for entry in entries)}",
                      ", ".join(register.split(".")[-1] for register in registers)])
@@ -937,7 +944,7 @@ def write_tables(results, out, units, summaries, analyses, gate_rows, register_r
     if "clocks" in results:
         rows = [[f"``{clock}``", str(entry["buffers"]), str(entry["levels"]), str(entry["gates"]), str(entry["sinks"]),
                  f"{entry['wire_pf']:.2f}", f"{entry['internal_mw']:.3f}", f"{entry['switching_mw']:.3f}",
-                 f"{entry['below_gates_mw'] / entry['tree_mw'] * 100:.1f}", f"{entry['flops_mw']:.3f}"]
+                 percent(entry["below_gates_mw"], entry["tree_mw"], digits=1), f"{entry['flops_mw']:.3f}"]
                 for clock, entry in results["clocks"].items()]
         sections.append(("clocks", rst_table(["Clock", "Buffers", "Levels", "Gates", "Sinks", "Wire (pF)",
                                               "Internal (mW)", "Switching (mW)", "Below gates (%)",
@@ -969,8 +976,8 @@ def write_tables(results, out, units, summaries, analyses, gate_rows, register_r
             flops_mw = sum(entry["flops_mw"] for entry in entries)
             rows.append([f"``{name}``", str(len(entries)), f"``{entries[0]['clock']}``",
                          f"{sum(entry['buffers'] for entry in entries)}", f"{below_mw * 1e3:.1f}",
-                         f"{below_mw / clock['tree_mw'] * 100:.2f}",
-                         f"{(below_mw + flops_mw) / (clock['tree_mw'] + clock['flops_mw']) * 100:.2f}"])
+                         percent(below_mw, clock["tree_mw"]),
+                         percent(below_mw + flops_mw, clock["tree_mw"] + clock["flops_mw"])])
         sections.append(("gate shares", rst_table(["Gates", "Count", "Clock", "Buffers below", "Tree below (uW)",
                                                    "Share of the tree (%)", "With flops (%)"], rows)))
 
