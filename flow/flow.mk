@@ -2,6 +2,14 @@
 
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 include $(FLOW_DIR)/config.mk
+
+# Settings of a level built on the released ones
+# A level's file is read after flow/config.mk and overrides only what it names. The released levels read none.
+LEVEL_CONFIG ?=
+ifneq ($(LEVEL_CONFIG),)
+include $(LEVEL_CONFIG)
+endif
+
 include tools/tools.mk
 
 # Design files

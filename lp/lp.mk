@@ -43,3 +43,17 @@ lp-tests: lp-sources
 	  echo "test=$$test: $$(awk "BEGIN { printf \"%.1f\", $$EPOCHREALTIME - $$test_start }") s, $$result"; \
 	done; \
 	$(test_close)
+
+# Flow of the level
+# The released stages run in the level's own folder, on its file list and with its settings over the released
+# ones. The file list is passed on, since the flow exports the released one.
+LP_SETTINGS = lp/config.mk
+LP_FLOW_DIR = $(LP_BUILD)/flow
+LP_FLOW = BUILD_DIR=$(LP_FLOW_DIR) DESIGN_JSON=$(LP_DESIGN_JSON) RTL_FILES="$(LP_RTL_FILES)" LEVEL_CONFIG=$(LP_SETTINGS)
+LP_FINAL_DIR = $(LP_FLOW_DIR)/final
+
+.PHONY: lp-synth lp-floorplan lp-place lp-cts lp-route lp-final
+
+lp-synth lp-floorplan lp-place lp-cts lp-route lp-final: lp-sources
+	$(MAKE) -s $(patsubst lp-%,%,$@) $(LP_FLOW)
+
