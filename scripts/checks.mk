@@ -11,7 +11,7 @@ FLOORPLAN_CHECK_SETTINGS = TECH_LEF CELL_LEF SRAM_LEF LIMITS_FILE TARGET_UTILISA
   SIGNAL_LAYERS SCAN_CELL SCAN_CHAINS DIE_WIDTH DIE_HEIGHT
 FLOORPLAN_CHECK_RUN = $(foreach name,$(FLOORPLAN_CHECK_SETTINGS),$(name)='$($(name))') $(PNR_RUN) $(FLOORPLAN_CHECK)
 
-.PHONY: floorplan-check floorplan-check-selftest print-placed-def print-check-inputs
+.PHONY: floorplan-check floorplan-check-selftest floorplan-compare floorplan-compare-selftest print-placed-def print-check-inputs
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -30,6 +30,19 @@ floorplan-check: $(FLOORPLAN_CHECK_SOURCE) | $(CHECKS_DIR)
 floorplan-check-selftest: $(FLOORPLAN_CHECK_SOURCE) | $(CHECKS_DIR)
 	@$(foreach name,$(FLOORPLAN_CHECK_SETTINGS),$(name)='$($(name))') python3 $(FLOORPLAN_SELFTEST) \
 	  $(FLOORPLAN_CHECK_INPUT) $(CHECKS_DIR)/floorplan_selftest $(PNR_RUN) $(FLOORPLAN_CHECK)
+
+# Floorplan of a level against release 1.0's
+# Outline, pins, macros and the supply grid must stay as released, so that the chip's floorplan does not change.
+FLOORPLAN_REFERENCE = $(BUILD)/flow/2_floorplan.def
+FLOORPLAN_COMPARE = scripts/compare_floorplan.py
+
+floorplan-compare: | $(CHECKS_DIR)
+	@set -o pipefail; python3 $(FLOORPLAN_COMPARE) --reference $(FLOORPLAN_REFERENCE) --floorplan $(FLOORPLAN_DEF) \
+	  --macros $(SRAM_NAME) 2>&1 | tee $(CHECKS_DIR)/floorplan_compare.log
+
+# Show the comparison failing on copies of the floorplan with a pin, a macro, a strap or the outline moved
+floorplan-compare-selftest: | $(CHECKS_DIR)
+	@python3 tests/floorplan_compare/selftest.py $(FLOORPLAN_DEF) $(CHECKS_DIR)/floorplan_compare_selftest $(SRAM_NAME)
 
 # Placed view of a final layout, for a level that has no placed design of its own
 # The fillers are left out, since the check counts every cell in the utilisation.
