@@ -88,7 +88,7 @@ TRUNK_CHECK_ENV = $(foreach name,$(TRUNK_CHECK_SETTINGS),$(name)='$($(name))')
 TRUNK_CHECK = scripts/check_clock_trunk.tcl
 
 .PHONY: current-density current-density-selftest ir-check ir-check-selftest clock-trunk-check clock-trunk-check-selftest \
-  tm2-spacing-selftest \
+  tm2-spacing-selftest power-limit power-limit-selftest \
   grid-power sram-power bist-power grid-reports
 
 $(POWER_CHECKS_DIR):
@@ -137,6 +137,19 @@ ir-check: $(GRID_DIR)/done | $(POWER_CHECKS_DIR)
 # Show the check failing on a made-up report over the limit and on a missing figure
 ir-check-selftest: | $(POWER_CHECKS_DIR)
 	@python3 tests/ir_drop/selftest.py $(POWER_CHECKS_DIR)/ir_drop_selftest
+
+# Corrected peak power against the level's limit
+# Only a level that sets POWER_LIMIT_MW is held to one; without it the check fails.
+POWER_LIMIT_MW ?=
+
+power-limit: $(GRID_DIR)/done | $(POWER_CHECKS_DIR)
+	$(if $(POWER_LIMIT_MW),,@echo "power limit: no POWER_LIMIT_MW for $(notdir $(IR_RUN_DIR)), FAIL"; exit 1)
+	@set -o pipefail; python3 scripts/check_power_limit.py --power $(GRID_DIR)/power_corrected.json \
+	  --limit-mw $(POWER_LIMIT_MW) --name $(notdir $(IR_RUN_DIR)) 2>&1 | tee $(POWER_CHECKS_DIR)/power_limit.log
+
+# Show the check failing on a made-up report over the limit and on a missing figure
+power-limit-selftest: | $(POWER_CHECKS_DIR)
+	@python3 tests/power_limit/selftest.py $(POWER_CHECKS_DIR)/power_limit_selftest
 
 # Width, spacing and layers of the link and pixel clock trunks on the routed layout
 clock-trunk-check: | $(POWER_CHECKS_DIR)
