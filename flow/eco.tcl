@@ -28,6 +28,26 @@ proc net_pins {} {
   return $pins
 }
 
+# Route again each net whose pins were added, moved or resized since the record
+# All other wires stay. Returns the number of nets routed again.
+proc route_changed_nets {before drc_report} {
+  set rerouted 0
+  dict for {name where} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $where} {
+      set wire [[$::block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  return $rerouted
+}
+
 # Time the routed layout
 set final [file rootname $::env(STAGE_OUTPUT)]
 extract_routed $final.spef
@@ -55,22 +75,7 @@ if {$setup_worst < 0 || $hold_worst < $::env(ECO_HOLD_FLOOR) || $limits > 0} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   }
   detailed_placement
-  set after [net_pins]
-  set rerouted 0
-  dict for {name where} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $where} {
-      set net [$block findNet $name]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr rerouted
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
+  set rerouted [route_changed_nets $before $reports/eco_drc.rpt]
   note "ECO: $rerouted nets routed again, [count_markers $reports/eco_drc.rpt] router violations"
   extract_routed $final.spef
   set figures [report_slack eco]
@@ -80,8 +85,37 @@ if {$setup_worst < 0 || $hold_worst < $::env(ECO_HOLD_FLOOR) || $limits > 0} {
 } else {
   note "No setup or limit violation and hold above $::env(ECO_HOLD_FLOOR) ns: the ECO makes no edit."
 }
-report_limits eco
+
+# Repair the antennas that routing left
+# The ports' nets are dont_touch, so that repairs keep their loads behind the port buffers, and that bars their
+# diodes too. A diode moves no load, so the hold is lifted while the diodes go in.
 set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+if {$antennas > 0} {
+  note "Antenna violations after routing: $antennas"
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held $net
+    }
+  }
+  set before [net_pins]
+  remove_fillers
+  global_route -start_incremental
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  detailed_placement
+  set rerouted [route_changed_nets $before $reports/eco_antenna_drc.rpt]
+  note "Antenna repair: $rerouted nets routed again, [count_markers $reports/eco_antenna_drc.rpt] router violations"
+  extract_routed $final.spef
+  report_slack eco_antenna
+  set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+}
+report_limits eco
 note "Antenna violations: $antennas"
 
 # Write the hand-off database, DEF and netlist
