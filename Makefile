@@ -17,15 +17,17 @@ include tests/tests.mk
 include eco/eco.mk
 include lp/lp.mk
 
-.PHONY: help model-test lock bench early ci signoff signoff-release signoff-eco bist-signoff own-checks eco-own-checks eco-bist-signoff eco-bist-power clean
+.PHONY: help model-test lock bench early ci signoff signoff-release signoff-eco signoff-lp bist-signoff own-checks eco-own-checks eco-bist-signoff eco-bist-power clean
 
 help:
 	@echo "make ci          checks that CI runs on every landing"
-	@echo "make signoff     both levels: the flow to GDS and ECO 1 on it, each level's whole sign-off run and own checks"
+	@echo "make signoff     all three levels: the flow to GDS, ECO 1 on it and the power level's own flow, each level's"
+	@echo "                 whole sign-off run and own checks"
 	@echo "make synth | floorplan | place | cts | route | final   flow stages (flow/flow.mk)"
 	@echo "make handoff     GDS, abstract LEF and L outline, Liberty per mode and corner, netlist, SPEF per corner and SDC"
 	@echo "make own-checks  the project's own checks on the final layout and netlist"
 	@echo "make eco-own-checks  the same checks on the ECO level (eco-bist-signoff and eco-bist-power first)"
+	@echo "make lp-final | lp-own-checks | signoff-lp   the power level of release 1.2 (lp/lp.mk)"
 
 # reference model
 model-test:
@@ -54,13 +56,14 @@ OWN_CHECKS = floorplan-check floorplan-check-selftest clock-trunk-check clock-tr
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
-# Both levels, one whole sign-off at a time: release 1.0's layout, then ECO 1 on it.
-# The ECO level is judged even when the released level failed; the target then fails.
+# Every level, one whole sign-off at a time: release 1.0's layout, ECO 1 on it, then the power level of release 1.2.
+# Each level is judged even when one before it failed; the target then fails.
 signoff:
 	@status=0; \
 	$(MAKE) -s signoff-release || status=1; \
 	$(MAKE) -s signoff-eco || status=1; \
-	echo "sign-off of both levels: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
+	$(MAKE) -s signoff-lp || status=1; \
+	echo "sign-off of all three levels: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
 	exit $$status
 
 signoff-release: final
@@ -74,6 +77,12 @@ signoff-eco: eco-layout eco-synth
 	$(MAKE) -s eco-bist-signoff
 	$(MAKE) -s eco-bist-power
 	$(MAKE) -s eco-own-checks
+
+signoff-lp: lp-final lp-synth
+	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LP_NAME) -j $(SIGNOFF_JOBS)
+	$(MAKE) -s lp-bist-signoff
+	$(MAKE) -s lp-bist-power
+	$(MAKE) -s lp-own-checks
 
 # The at-speed BIST power case, reported as information beside the peak workload
 # Its run folder is the one that the power checks read.

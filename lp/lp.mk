@@ -57,3 +57,33 @@ LP_FINAL_DIR = $(LP_FLOW_DIR)/final
 lp-synth lp-floorplan lp-place lp-cts lp-route lp-final: lp-sources
 	$(MAKE) -s $(patsubst lp-%,%,$@) $(LP_FLOW)
 
+# Own checks of the level
+# They read the level's layout, netlist and sign-off runs, and write to its own folders. The grid spacing and
+# hand-off self-tests read only release 1.0's files. The level is held to its own power limit and to the
+# released floorplan as well.
+LP_CHECKS_DIR = $(LP_BUILD)/checks
+LP_OWN_CHECKS = $(filter-out tm2-spacing-selftest handoff-check-selftest,$(OWN_CHECKS)) \
+  power-limit power-limit-selftest floorplan-compare floorplan-compare-selftest
+# Corrected peak power: 15% below release 1.1's 35.9 mW, at the same workload, window and corner
+LP_POWER_LIMIT_MW = 30.5
+LP_CHECK_SETTINGS = $(LP_FLOW) NETLIST=$(LP_FINAL_DIR)/$(DESIGN_TOP).v \
+  IR_RUN_DIR=$(BUILD)/signoff/$(LP_NAME) BIST_IR_RUN_DIR=$(BUILD)/signoff/$(LP_NAME)_bist \
+  CHECKS_DIR=$(LP_CHECKS_DIR) GATE_TESTS_DIR=$(LP_BUILD)/gatetests POWER_LIMIT_MW=$(LP_POWER_LIMIT_MW) \
+  X_CHECK_RTL_FILES='$(LP_RTL_FILES)' X_CHECK_REGISTERS=u_fb.container_open
+
+.PHONY: lp-own-checks lp-bist-signoff lp-bist-power lp-floorplan-check lp-floorplan-compare lp-equiv-placed \
+  lp-print-placed-def
+
+lp-own-checks: lp-sources
+	$(MAKE) -s own-checks OWN_CHECKS='$(LP_OWN_CHECKS)' $(LP_CHECK_SETTINGS)
+
+# The at-speed BIST power case of the level, for information
+lp-bist-signoff:
+	$(MAKE) -s bist-signoff CONFIG=$(LP_CONFIG) BIST_IR_RUN_DIR=$(BUILD)/signoff/$(LP_NAME)_bist
+
+lp-bist-power:
+	$(MAKE) -s bist-power $(LP_CHECK_SETTINGS)
+
+# Checks of the placed level, which CI runs
+lp-floorplan-check lp-floorplan-compare lp-equiv-placed lp-print-placed-def: lp-sources
+	@$(MAKE) -s --no-print-directory $(patsubst lp-%,%,$@) $(LP_CHECK_SETTINGS)
