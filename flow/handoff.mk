@@ -70,18 +70,23 @@ define run_handoff
 endef
 
 # Levels
-# make handoff writes the views of release 1.0 and of ECO 1, each from its own final layout and sign-off run.
-# handoff-views writes one level's, from FINAL_DIR into HANDOFF_DIR, with the power run in IR_RUN_DIR.
-# The ECO's grid reports join when its sign-off run has the power files that they read.
+# make handoff writes the views of release 1.0, of ECO 1 and of the power level, each from its own final layout and
+# sign-off run. handoff-views writes one level's, from FINAL_DIR into HANDOFF_DIR, with the power run in IR_RUN_DIR.
+# The grid reports of ECO 1 and of the power level join when the level's sign-off run has the power files that they read.
 HANDOFF_LEVEL ?= release 1.0
 HANDOFF_ECO_FINAL_DIR = $(ECO_BUILD)/final
 HANDOFF_ECO_DIR = $(ECO_BUILD)/handoff
 HANDOFF_ECO_RUN_DIR = build/signoff/$(ECO_NAME)
 HANDOFF_ECO_POWER_FILES = $(addprefix $(HANDOFF_ECO_RUN_DIR)/,$(RUN_INPUTS))
 HANDOFF_ECO_GRID_TARGETS = $(if $(filter $(words $(HANDOFF_ECO_POWER_FILES)),$(words $(wildcard $(HANDOFF_ECO_POWER_FILES)))),grid-reports)
+# The power level's grid reports come from the analysis that its own checks made, in its checks folder.
+HANDOFF_LP_DIR = $(LP_BUILD)/handoff
+HANDOFF_LP_RUN_DIR = build/signoff/$(LP_NAME)
+HANDOFF_LP_POWER_FILES = $(addprefix $(HANDOFF_LP_RUN_DIR)/,$(RUN_INPUTS))
+HANDOFF_LP_GRID_TARGETS = $(if $(filter $(words $(HANDOFF_LP_POWER_FILES)),$(words $(wildcard $(HANDOFF_LP_POWER_FILES)))),grid-reports)
 
-.PHONY: handoff handoff-views handoff-eco1 handoff-check-selftest
-handoff: handoff-views handoff-eco1
+.PHONY: handoff handoff-views handoff-eco1 handoff-lp handoff-check-selftest
+handoff: handoff-views handoff-eco1 handoff-lp
 
 handoff-views: $(HANDOFF_LEF) $(HANDOFF_OUTLINE) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_FINAL_COPIES) $(HANDOFF_SDCS) \
   $(HANDOFF_CHECK) $(HANDOFF_GRID_TARGETS)
@@ -91,6 +96,13 @@ handoff-eco1:
 	$(if $(HANDOFF_ECO_GRID_TARGETS),,@echo "handoff: $(HANDOFF_ECO_RUN_DIR) has no power run, so ECO 1 is handed off without grid reports")
 	@$(MAKE) --no-print-directory handoff-views HANDOFF_LEVEL='ECO 1' FINAL_DIR=$(HANDOFF_ECO_FINAL_DIR) \
 	  HANDOFF_DIR=$(HANDOFF_ECO_DIR) IR_RUN_DIR=$(HANDOFF_ECO_RUN_DIR) HANDOFF_GRID_TARGETS='$(HANDOFF_ECO_GRID_TARGETS)'
+
+handoff-lp:
+	@echo "Hand-off of release 1.2 into $(HANDOFF_LP_DIR)"
+	$(if $(HANDOFF_LP_GRID_TARGETS),,@echo "handoff: $(HANDOFF_LP_RUN_DIR) has no power run, so release 1.2 is handed off without grid reports")
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_LEVEL='release 1.2' FINAL_DIR=$(LP_FINAL_DIR) \
+	  HANDOFF_DIR=$(HANDOFF_LP_DIR) IR_RUN_DIR=$(HANDOFF_LP_RUN_DIR) CHECKS_DIR=$(LP_CHECKS_DIR) \
+	  HANDOFF_GRID_TARGETS='$(HANDOFF_LP_GRID_TARGETS)'
 
 # Content stamp of the final layout
 $(HANDOFF_LAYOUT_STAMP): FORCE
