@@ -23,40 +23,61 @@ run_step() {
   fi
 }
 
-# signoff exits 0 on PARTIAL; read the verdict line as well
-signoff_groups() {
-  local out="build/signoff/ci-groups"
-  signoff run signoff/aardwolf_advb.toml --only "${CI_SIGNOFF_GROUPS}" --out "${out}" -j "${THREADS:-8}" | tee build/ci-groups.log
+# run the sign-off command into build/signoff/ci-NAME
+# It exits 0 on PARTIAL, so the verdict line is read as well.
+signoff_partial() {
+  local name="$1"
+  shift
+  signoff run "$@" --out "build/signoff/ci-${name}" | tee "build/ci-${name}.log"
   local status=${PIPESTATUS[0]}
-  [ "${status}" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" build/ci-groups.log
+  [ "${status}" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "build/ci-${name}.log"
 }
 
-# the ECO level judges its patched copies of the RTL and testbench
+signoff_groups() {
+  signoff_partial groups signoff/aardwolf_advb.toml --only "${CI_SIGNOFF_GROUPS}" -j "${THREADS:-8}"
+}
+
+# the ECO and power levels judge their patched copies of the RTL and testbench
 eco_groups() {
-  local out="build/signoff/ci-eco-groups"
   make -s eco-sources || return 1
-  signoff run signoff/aardwolf_advb_eco1.toml --only "${CI_ECO_GROUPS}" --out "${out}" -j "${THREADS:-8}" | tee build/ci-eco-groups.log
-  local status=${PIPESTATUS[0]}
-  [ "${status}" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" build/ci-eco-groups.log
+  signoff_partial eco-groups signoff/aardwolf_advb_eco1.toml --only "${CI_ECO_GROUPS}" -j "${THREADS:-8}"
+}
+
+lp_groups() {
+  make -s lp-sources || return 1
+  signoff_partial lp-groups signoff/aardwolf_advb_lp.toml --only "${CI_LP_GROUPS}" -j "${THREADS:-8}"
 }
 
 signoff_early() {
-  signoff run signoff/aardwolf_advb.toml --early "$(make -s print-placed-def)" --out build/signoff/ci-early | tee build/ci-early.log
-  local status=${PIPESTATUS[0]}
-  [ "${status}" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" build/ci-early.log
+  signoff_partial early signoff/aardwolf_advb.toml --early "$(make -s print-placed-def)"
+}
+
+lp_early() {
+  local placed
+  placed="$(make -s lp-print-placed-def)" || return 1
+  signoff_partial lp-early signoff/aardwolf_advb_lp.toml --early "${placed}"
 }
 
 mkdir -p build
 CI_SIGNOFF_GROUPS="${CI_SIGNOFF_GROUPS:-lock,design,bench,coverage,mutants}"
 CI_ECO_GROUPS="${CI_ECO_GROUPS:-lock,design,bench}"
+CI_LP_GROUPS="${CI_LP_GROUPS:-lock,design,bench}"
 
 run_step model make -s model-test
 run_step signoff-groups signoff_groups
 run_step eco-groups eco_groups
+run_step lp-groups lp_groups
 run_step place make -s place
 run_step floorplan-check make -s floorplan-check
 run_step equivalence make -s equiv-placed
 run_step early signoff_early
+
+# the power level through global placement, against release 1.0's floorplan placed above
+run_step lp-place make -s lp-place
+run_step lp-floorplan-compare make -s lp-floorplan-compare
+run_step lp-floorplan-check make -s lp-floorplan-check
+run_step lp-equivalence make -s lp-equiv-placed
+run_step lp-early lp_early
 
 echo "failed steps: ${failed_steps[*]:-none}"
 echo "ci: ${passed} passed, ${failed} failed"
