@@ -29,3 +29,4 @@ release_1_0,f5645ec,signoff,0.367,0.000,0.076,0,0,808669,"whole sign-off with --
 eco1_tests,b7d2f1d,function,,,,,,,"ECO 1 testbench patch: released RTL 10 of 12 tests pass, bist_containers and bist_containers_idle12 fail with 12 errors each; ECO RTL 12 of 12, lock, design and bench pass, coverage 99.249% lines and 98.077% branches, mutants 29 of 30 and 16 of 20; see eco1_tests.rst"
 eco1_record,1566d54,signoff,0.354,0.000,0.076,0,0,809340,"ECO 1 level, whole sign-off with --record (extra DRC rules included) on the ECO stage of the released layout: SIGNOFF PASS, 30 passed; frozen: 29 cells added, 0 removed, 49 nets routed again; wrote the ECO rows of signoff.csv; see eco1_layout.rst"
 release_1_1,12bf322,signoff,0.354,0.000,0.076,0,0,809340,"both levels with --release on a clean clone and empty build: release 1.0 level SIGNOFF PASS 30 passed, ECO level SIGNOFF PASS 31 passed, record within 2% at both; own checks 15 of 15 and 13 of 13; hand-off of both levels built and checked; 2 h 0 min; see release_1_1.rst"
+lp_bringup,d47af05,final,0.132,0.000,0.119,0,,816765,"power level on release 1.1's RTL (empty power patch), signoff --only slack,electrical,power: 27.014 mW, corrected 35.957 mW (limit 30.5); floorplan as released; one antenna on scan_en repaired in the final stage; see lp_bringup.rst"

@@ -115,24 +115,21 @@ def compare_named(title, reference, floorplan):
 def compare_supplies(reference, floorplan):
     differences = []
     for name in sorted(set(reference) | set(floorplan)):
-        if name not in floorplan:
-            differences.append(f"net {name} missing")
-            continue
-        if name not in reference:
-            differences.append(f"net {name} added")
+        if name not in floorplan or name not in reference:
+            differences.append(f"net {name} {'missing' if name not in floorplan else 'added'}")
             continue
         reference_head, reference_shapes = reference[name]
         head, shapes = floorplan[name]
+        net_differences = []
         if reference_head != head:
-            differences.append(f"net {name} header: {reference_head}  ->  {head}")
+            net_differences.append(f"net {name} header: {reference_head}  ->  {head}")
         for shape, count in sorted((reference_shapes - shapes).items()):
-            differences.append(f"net {name} lacks {count} x {shape}")
+            net_differences.append(f"net {name} lacks {count} x {shape}")
         for shape, count in sorted((shapes - reference_shapes).items()):
-            differences.append(f"net {name} adds {count} x {shape}")
-        reference_count = sum(reference_shapes.values())
-        count = sum(shapes.values())
-        print(f"  {'grid ' + name:<12} {reference_count:>7} {count:>7} "
-              f"{len([d for d in differences if d.startswith(f'net {name} ')]):>11}")
+            net_differences.append(f"net {name} adds {count} x {shape}")
+        print(f"  {'grid ' + name:<12} {sum(reference_shapes.values()):>7} {sum(shapes.values()):>7} "
+              f"{len(net_differences):>11}")
+        differences += net_differences
     return differences
 
 
