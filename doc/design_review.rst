@@ -363,3 +363,164 @@ every posted line then leaves the port.
     ``starting[0]``, the cycle after the grant, from registers only. It adds
     a 5-to-1 select and a gate ahead of ``sending_close``, so the grant to
     start-of-frame path stays a fixed 5 cycles.
+
+
+Release 1.2: power patch
+========================
+
+The power patch of release 1.2 adds 48 clock gates to release 1.1's RTL and
+one AND gate per bit on each slot's ``A_DIN``. The gates stop the clock of
+register banks that hold: the slots' read-capture registers, stage 1 of the
+read multiplexer, the ingest units' line state and counters, the poster's
+handshake, metadata, posted pair and last deadlines, the scheduler's credits
+and pending frame B, the builder's granted and current frame, the BIST
+controller outside a BIST, and the late count. Each gate sits behind
+``advb_clock_gate`` with ``SCE`` on ``scan_en``, and each enable carries its
+own domain's reset, so the gate is open during reset. Eight ``clk_link``
+flops are added (``u_sched.refill_q``, ``u_poster.last_moves_q``,
+``u_rdmux.bank_changed_q`` and ``u_rdmux.captured_q``). The ``A_DIN`` pins
+of a slot follow the source's write bus only while ``cur_slot_q`` selects
+that slot.
+
+The patch was reviewed before gates were placed, against release 1.1's RTL
+(``rtl/`` with ECO 1's patch) and the patched copy that ``make lp-sources``
+writes. For each gate, every cycle in which release 1.1 loads or changes a
+register behind it was traced back to a term of the enable, through resets
+of each domain, BIST entry, abort and exit, configuration commits,
+``LINK_ENABLE``, counter wrap, the deadline clamp, close frames and credit
+refill. Release 1.1's bench passes 12 of 12 on the patched RTL
+(``make lp-tests``). Two checks were also run outside the project, so no row
+is marked shown by them. A comparison ran release 1.1 and the patched RTL side
+by side under every bench run and found the gated registers, the outputs and
+the refill register equal in every cycle. The x-check's testbench, run on the
+patched RTL, found every control output, 111 registers behind or beside the
+new gates and all 48 gate latches known after reset. Severity follows the scale above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 24 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - P1
+     - The clock stage hangs each macro's ``B_CLK`` and ``B_BIST_CLK`` beside a
+       leaf that clocks the slot's own ``rdata_q``, and refuses a leaf behind
+       a clock gate. With every ``rdata_q`` behind ``u_gate_capture`` no such
+       leaf is left, so ``B_CLK`` falls back to a leaf of the slot's
+       ``rd_en_q`` or the nearest ungated leaf and is matched to the gated registers by
+       buffer size alone. In release 1.1 a ``B_CLK`` 0.28 ns after one
+       register already missed setup by 0.007 ns.
+     - low
+     - None in the RTL. The new level's clock stage must hang the macro's
+       clock pins on the net that drives ``u_gate_capture``'s ``CLK``, ahead
+       of the gate, and size that copy to the earliest ``rdata_q`` as now,
+       with the gap reported per slot.
+     - none yet, because the new level has no layout. Sign-off setup of
+       ``B_DOUT`` to ``rdata_q`` and the clock stage's per-slot report will
+       cover it.
+     - open
+   * - P2
+     - ``bank_changed_q`` in ``u_gate_stage1``'s enable cannot be seen at any
+       port. With the term removed, stage 1 holds the previous slot's word
+       after a bank change, yet ``test=sustained`` and
+       ``test=mixed_periods`` pass, because the bank settles before the
+       frame's first capture. A mutant on that term, or on any enable's reset
+       term, will survive the new level's mutant run.
+     - low
+     - None in the RTL. The term costs one flop and keeps stage 1 equal to
+       release 1.1 in every cycle. List those survivors with their reason if
+       the new level's mutant run draws them.
+     - none, because no port shows the difference
+     - note, no change
+   * - P3
+     - Four new flops drive only gate enables (``u_sched.refill_q``,
+       ``u_poster.last_moves_q``, ``u_rdmux.bank_changed_q``,
+       ``u_rdmux.captured_q``). With their reset lost in the netlist, the
+       x-check would still pass in its 2 us window, because no control
+       output depends on them without traffic.
+     - low
+     - The new level's x-check lists them in ``X_CHECK_REGISTERS``, as the
+       ECO level lists ``u_fb.container_open``.
+     - none yet: the x-check on the new level's netlist
+     - open
+   * - P4
+     - Three enables come from one flop far from their gate: ``flush_q``
+       (``u_mbist``, south edge) to the poster's handshake gate at the inner
+       corner, ``late_event`` (``u_table``) to ``u_csr``'s late gate on the
+       south edge, and ``bank_changed_q`` to the five stage-1 gates in both
+       arms. The latch takes each one clock-tree level early. No enable is
+       deep logic, and none comes through SRAM read data.
+     - low
+     - None in the RTL. The flow places each gate beside its registers, so
+       the distance stays on the enable, and may copy ``bank_changed_q`` per
+       source.
+     - none yet: sign-off setup at the new level, func and bist, slow corner
+     - open
+   * - P5
+     - A qualified crossing's destination, ``u_poster.meta_q``, is now
+       clocked by ``u_gate_meta``, whose enable is ``rise`` of the
+       synchronised full flag. A four-phase source, ``u_poster.free_q``, is
+       now clocked by the handshake gate.
+     - low
+     - None in the RTL. The qualifier and the loads are as in release 1.1,
+       and ``free_q`` is still a flop. The new level keeps release 1.1's
+       crossing entries, whose patterns still match. Release 1.1's check
+       already accepts gated destinations (``u_ingest*.pend_*_q``).
+     - none yet: sign-off ``crossings`` at the new level
+     - open
+   * - P6
+     - The eight new ``clk_link`` flops join chains 3 to 6, and every flop
+       behind a new gate shifts through that gate.
+     - low
+     - None in the RTL. All 48 gates have ``SCE`` on ``scan_en``. The
+       chains are stitched again within the 10% rule.
+     - none yet: scan flush and ``equiv`` on the new level's netlist
+     - open
+
+These cases were worked through the patched design and hold. The test named
+with each fails when the enable term that covers the case is removed, in a
+mutated copy outside the project. Every test passes on the patched RTL.
+
+1. Ingest units. Every load of the line position, slot choice, container
+   marks and counters comes from a valid pixel, so ``valid_q`` covers it.
+   The BIST abort changes only ``line_state_q``, ``in_container_q`` and
+   ``close_q``, which stay on ``clk_pix``. ``cur_slot_q`` changes only at a
+   line start, never between a word's write request and its ``A_CLK`` edge,
+   so the masked ``A_DIN`` always carries the word (``test=sustained``,
+   ``test=container_edges``).
+2. Slots and read multiplexer. A capture register loads exactly when
+   ``rd_en_q`` or ``bist_rd_q`` is set, and stage 1 loads in the cycle after
+   a capture of its source or a bank change (``test=mbist`` fails without
+   ``bist_rd_q``).
+3. Poster. The handshake gate opens whenever a full flag differs from
+   ``seen_q``, at a post, a release and a flush, so ``free_q`` falls when its
+   full flag falls and every slot is freed in a flush (``test=mbist`` and
+   ``test=bist_containers`` time out without ``flush``). A last deadline
+   reaches exactly 2^16 cycles behind ``now`` one cycle before it clamps, and
+   clamps every cycle after, so ``last_moves_q`` opens the gate from the
+   first clamp on (``test=deadline_wrap``).
+4. Scheduler. Credit changes only at a refill or a pick, and a pick needs
+   ``fb_request``. ``refill_q`` and the compare that it replaces start at 1
+   after reset and have the same next state, through commits that lower
+   ``LINE_TIME`` and the counter's wrap (``test=credit_edge``,
+   ``test=sustained``).
+5. Builder. The granted frame and ``line_open`` load only at ``accept``,
+   which needs ``request``. The current frame, the container counts and ECO
+   1's open flags load only at ``starting[0]`` (``test=bist_containers``).
+6. BIST controller. ``busy_q`` rises at the start and falls at the end of
+   ``BIST_RELEASE``, so the gate is open through the drain, flush, run and
+   exit. ``wait_q`` is 0 whenever the controller is idle, so the start needs
+   no edge of the gated clock, and the read checks are empty 5 cycles before
+   ``busy_q`` falls (``test=mbist`` with its length checked to the cycle).
+7. Late count. Its gate opens on ``late_event`` and in the link reset,
+   since ``u_csr``'s other gates follow ``rst_axi_n``
+   (``test=deadline_wrap``).
+8. Resets. Every gated register keeps its asynchronous reset in its own
+   domain, and every enable holds its gate open while that reset is low. After
+   a release, the first load of each register needs only its own domain, so
+   no register misses it while another domain is still in reset
+   (``test=reset``).
