@@ -17,7 +17,8 @@ include tests/tests.mk
 include eco/eco.mk
 include lp/lp.mk
 
-.PHONY: help model-test lock bench early ci signoff signoff-release signoff-eco signoff-lp bist-signoff own-checks eco-own-checks eco-bist-signoff eco-bist-power clean
+.PHONY: help model-test lock bench early ci signoff signoff-release signoff-eco signoff-lp \
+  signoff-release-run signoff-eco-run signoff-lp-run signoff-release-checks signoff-eco-checks signoff-lp-checks bist-signoff own-checks eco-own-checks eco-bist-signoff eco-bist-power clean
 
 help:
 	@echo "make ci          checks that CI runs on every landing"
@@ -57,29 +58,56 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
 # Every level, one whole sign-off at a time: release 1.0's layout, ECO 1 on it, then the power level of release 1.2.
-# Each level is judged even when one before it failed; the target then fails.
+# A level's BIST power case and own checks run beside the next level's sign-off run, with their output in a log
+# that is printed when they end. Each level is judged even when one before it failed; the target then fails.
+SIGNOFF_LEVELS = release eco lp
+SIGNOFF_LOGS = $(BUILD)/logs/signoff
+
 signoff:
-	@status=0; \
-	$(MAKE) -s signoff-release || status=1; \
-	$(MAKE) -s signoff-eco || status=1; \
-	$(MAKE) -s signoff-lp || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; pids=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  if $(MAKE) -s signoff-$$level-run; then \
+	    { $(MAKE) -s signoff-$$level-checks > $(SIGNOFF_LOGS)/$$level-checks.log 2>&1; } & pids="$$pids $$!:$$level"; \
+	  else status=1; echo "sign-off run of level $$level failed; its checks are not run"; fi; \
+	done; \
+	for entry in $$pids; do \
+	  pid=$${entry%%:*}; level=$${entry##*:}; wait $$pid; result=$$?; \
+	  echo "=== BIST power case and own checks of level $$level"; cat $(SIGNOFF_LOGS)/$$level-checks.log; \
+	  [ $$result -eq 0 ] || { status=1; echo "checks of level $$level: FAIL"; }; \
+	done; \
 	echo "sign-off of all three levels: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
 	exit $$status
 
-signoff-release: final
+# One level in turn: its whole sign-off run, then its BIST power case and own checks
+signoff-release: signoff-release-run
+	$(MAKE) -s signoff-release-checks
+
+signoff-eco: signoff-eco-run
+	$(MAKE) -s signoff-eco-checks
+
+signoff-lp: signoff-lp-run
+	$(MAKE) -s signoff-lp-checks
+
+signoff-release-run: final
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) -j $(SIGNOFF_JOBS)
+
+signoff-release-checks:
 	$(MAKE) -s bist-signoff
 	$(MAKE) -s bist-power
 	scripts/own_checks.sh $(OWN_CHECKS)
 
-signoff-eco: eco-layout eco-synth
+signoff-eco-run: eco-layout eco-synth
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO_NAME) -j $(SIGNOFF_JOBS)
+
+signoff-eco-checks:
 	$(MAKE) -s eco-bist-signoff
 	$(MAKE) -s eco-bist-power
 	$(MAKE) -s eco-own-checks
 
-signoff-lp: lp-final lp-synth
+signoff-lp-run: lp-final lp-synth
 	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LP_NAME) -j $(SIGNOFF_JOBS)
+
+signoff-lp-checks:
 	$(MAKE) -s lp-bist-signoff
 	$(MAKE) -s lp-bist-power
 	$(MAKE) -s lp-own-checks

@@ -18,8 +18,8 @@ eco-sources: $(ECO_SOURCES)/stamp
 
 $(ECO_BUILD)/stamps/sources.sha256: rtl/*.sv tb/*.sv $(ECO_PATCHES) FORCE
 	@mkdir -p $(dir $@)
-	@set -o pipefail; sha256sum rtl/*.sv tb/*.sv $(ECO_PATCHES) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@set -o pipefail; new=$@.$$$$.new; sha256sum rtl/*.sv tb/*.sv $(ECO_PATCHES) | sha256sum > $$new && \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 
 $(ECO_SOURCES)/stamp: $(ECO_BUILD)/stamps/sources.sha256
 	rm -rf $(ECO_SOURCES)

@@ -61,11 +61,12 @@ export $(sort $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(FINAL_
 
 # Content stamp
 # A stage's stamp holds the hash of its input files, settings and tool; it is rewritten only when that changes,
-# so a stage reruns when the content of its inputs changes, not their dates.
+# so a stage reruns when the content of its inputs changes, not their dates. Each make writes its own
+# temporary file, so that makes running side by side never share one.
 define content_stamp
 	@mkdir -p $(STAMPS)
-	@set -o pipefail; { sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) $(3); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@set -o pipefail; new=$@.$$$$.new; { sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) $(3); } | sha256sum > $$new && \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # Run a stage with its log and run time

@@ -110,8 +110,8 @@ $(HANDOFF_LAYOUT_STAMP): FORCE
 	@for file in $(HANDOFF_LAYOUT); do \
 	  test -s $$file || { echo "handoff: $$file is missing; build the final layout of $(HANDOFF_LEVEL) first"; exit 1; }; \
 	done
-	@sha256sum $(HANDOFF_LAYOUT) > $@.new || { rm -f $@.new; echo "handoff: the final layout is unreadable"; exit 1; }
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): final layout changed"; fi
+	@new=$@.$$$$.new; sha256sum $(HANDOFF_LAYOUT) > $$new || { rm -f $$new; echo "handoff: the final layout is unreadable"; exit 1; }; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "$(notdir $@): final layout changed"; fi
 
 # Abstract and L outline
 $(HANDOFF_LEF) $(HANDOFF_OUTLINE) &: $(HANDOFF_LAYOUT_STAMP) $(HANDOFF_SCRIPT)

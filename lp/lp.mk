@@ -20,8 +20,8 @@ lp-sources: $(LP_SOURCES)/stamp
 
 $(LP_BUILD)/stamps/sources.sha256: rtl/*.sv tb/*.sv $(LP_PATCHES) FORCE
 	@mkdir -p $(dir $@)
-	@set -o pipefail; sha256sum rtl/*.sv tb/*.sv $(LP_PATCHES) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@set -o pipefail; new=$@.$$$$.new; sha256sum rtl/*.sv tb/*.sv $(LP_PATCHES) | sha256sum > $$new && \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 
 $(LP_SOURCES)/stamp: $(LP_BUILD)/stamps/sources.sha256
 	rm -rf $(LP_SOURCES)
