@@ -30,7 +30,11 @@ note "SRAM read clock pins taken off clk_link: [llength [concat {*}[dict values 
 # under the typical-corner limit with margin. The trunks get their own rule below, so the builder sets none.
 set_max_transition $::env(CTS_MAX_SLEW) -clock_path [all_clocks]
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr none
+set cts_options {}
+if {$::env(CTS_ROOT_BUFFER) ne ""} {
+  lappend cts_options -buf_list $::env(CLOCK_BUFFER_CELLS) -root_buf $::env(CTS_ROOT_BUFFER)
+}
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr none {*}$cts_options
 report_cts -out_file $reports/clock_tree.txt
 
 # Move each trunk's first buffer beside its port

@@ -119,6 +119,8 @@ PICTURE_WIDTH = 2000
 SRAM_READ_CLOCK_PINS = B_CLK A_BIST_CLK B_BIST_CLK
 CLOCK_BUFFER_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
+# Root cell of each tree; empty leaves the choice of cells to the tree builder.
+CTS_ROOT_BUFFER =
 # Clock slew limit at the slow corner (ns); sign-off holds clock pins to 0.15 ns at the typical corner.
 CTS_MAX_SLEW = 0.15
 # clk_axi's insertion delay must lie within this of clk_link's at the slow corner (ns).

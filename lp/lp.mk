@@ -69,7 +69,7 @@ LP_POWER_LIMIT_MW = 30.5
 LP_CHECK_SETTINGS = $(LP_FLOW) NETLIST=$(LP_FINAL_DIR)/$(DESIGN_TOP).v \
   IR_RUN_DIR=$(BUILD)/signoff/$(LP_NAME) BIST_IR_RUN_DIR=$(BUILD)/signoff/$(LP_NAME)_bist \
   CHECKS_DIR=$(LP_CHECKS_DIR) GATE_TESTS_DIR=$(LP_BUILD)/gatetests POWER_LIMIT_MW=$(LP_POWER_LIMIT_MW) \
-  X_CHECK_RTL_FILES='$(LP_RTL_FILES)' X_CHECK_REGISTERS=u_fb.container_open
+  X_CHECK_RTL_FILES='$(LP_RTL_FILES)' X_CHECK_REGISTERS='u_fb.container_open u_sched.refill_q u_poster.last_moves_q u_rdmux.stage1_load_q'
 
 .PHONY: lp-own-checks lp-bist-signoff lp-bist-power lp-floorplan-check lp-floorplan-compare lp-equiv-placed \
   lp-print-placed-def

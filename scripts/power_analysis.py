@@ -116,7 +116,8 @@ def is_buffer(info):
     outputs = [pin for pin, direction in info["pins"].items() if direction == "output"]
     if len(inputs) != 1 or len(outputs) != 1 or info["sequential"]:
         return False
-    return info["functions"].get(outputs[0], "").replace(" ", "") in (inputs[0], "!" + inputs[0], f"({inputs[0]})")
+    pin = inputs[0]
+    return info["functions"].get(outputs[0], "").replace(" ", "") in (pin, f"({pin})", f"!{pin}", f"!({pin})")
 
 
 # Netlist
