@@ -183,7 +183,7 @@ POWER_ANALYSIS_INPUTS = $(addprefix $(IR_RUN_DIR)/,report.json activity/activity
 POWER_COMPARE_BEFORE ?= $(POWER_ANALYSIS_DIR)
 POWER_COMPARE_AFTER ?=
 
-.PHONY: power-analysis power-compare power-analysis-selftest
+.PHONY: power-analysis power-compare power-analysis-selftest gate-placement
 
 power-analysis:
 	$(call require,$(POWER_ANALYSIS_INPUTS),power analysis)
@@ -200,6 +200,7 @@ power-analysis:
 	  --report $(IR_RUN_DIR)/report.json --activity $(IR_RUN_DIR)/activity/activity.tcl \
 	  --command-power $(IR_RUN_DIR)/power/instances.tsv --corrected-power $(GRID_DIR)/instances.tsv \
 	  --corrected-json $(GRID_DIR)/power_corrected.json --netlist $(POWER_ANALYSIS_NETLIST) --liberty $(POWER_LIBS) \
+	  --def $(POWER_ANALYSIS_DEF) --lef $(CELL_LEF) \
 	  --spef $(POWER_ANALYSIS_SPEF) --slack $(POWER_ANALYSIS_DIR)/slack.tsv \
 	  --synthesized $(POWER_ANALYSIS_SYNTH) --out $(POWER_ANALYSIS_DIR) \
 	  2>&1 | tee $(POWER_ANALYSIS_DIR)/analysis.log
@@ -210,6 +211,27 @@ power-compare:
 	@python3 scripts/power_analysis.py compare --before $(POWER_COMPARE_BEFORE) --after $(POWER_COMPARE_AFTER) \
 	  --out $(POWER_COMPARE_AFTER)/compare.csv
 
-# Show the analysis failing on a missing file, an unparsed line and a missing section
+# Show the analysis failing on a missing file, an unparsed line and a missing section, and the gate placement check
+# failing on a missing layout, a gate over its bound, a gate without flops and a pattern that names no gate
 power-analysis-selftest: | $(POWER_CHECKS_DIR)
 	@python3 tests/power_analysis/selftest.py $(POWER_CHECKS_DIR)/power_analysis_selftest
+
+# Each clock gate against the centroid of the flops below it
+# A gate fails where it lies farther from that centroid than the larger of the two bounds below, or gates no flop.
+# The floor is under the median spread of one leaf buffer's flops (54 um in release 1.1, 57 um on the power level),
+# so a gate that close adds no reach to its tree. Above it, a gate at distance d from the centroid of flops spread
+# over s reaches its farthest flop over at most d + s, and half the spread lets that reach grow by half. Release
+# 1.1's 111 gates lie within 0.49 of their spread; on the power level's layout 8 of 159 lie at 0.50 to 0.74.
+GATE_PLACEMENT_GATES ?= *
+GATE_PLACEMENT_LIMIT_UM ?= 50
+GATE_PLACEMENT_SPREAD_RATIO ?= 0.5
+GATE_PLACEMENT_DEF ?= $(POWER_ANALYSIS_DEF)
+GATE_PLACEMENT_NETLIST ?= $(POWER_ANALYSIS_NETLIST)
+
+gate-placement: | $(POWER_CHECKS_DIR)
+	$(call require,$(GATE_PLACEMENT_DEF) $(GATE_PLACEMENT_NETLIST),gate placement)
+	@set -o pipefail; python3 scripts/power_analysis.py gate-placement --netlist $(GATE_PLACEMENT_NETLIST) \
+	  --liberty $(POWER_LIBS) --def $(GATE_PLACEMENT_DEF) --lef $(CELL_LEF) \
+	  --gates $(foreach pattern,$(GATE_PLACEMENT_GATES),'$(pattern)') --limit-um $(GATE_PLACEMENT_LIMIT_UM) \
+	  --spread-ratio $(GATE_PLACEMENT_SPREAD_RATIO) --out $(POWER_CHECKS_DIR)/gate_placement.csv \
+	  2>&1 | tee $(POWER_CHECKS_DIR)/gate_placement.log

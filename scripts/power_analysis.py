@@ -349,6 +349,143 @@ def below(name, children):
     return found
 
 
+def index_pattern(name):
+    """The name with its indices starred, so that gates of one RTL instance array share it."""
+    name = re.sub(r"^u_slot_\d_\d", "u_slot_*", re.sub(r"^u_ingest\d", "u_ingest*", name))
+    return re.sub(r"\[\d+\]", "[*]", name).removesuffix(".u_cell")
+
+
+# Placement of the clock gates
+
+DEF_PLACEMENT = re.compile(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+
+
+def read_lef_sizes(paths):
+    """Return {macro: (width um, height um)}."""
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(need_file(path, "LEF")) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[:2] == ["END", macro]:
+                    macro = None
+    if not sizes:
+        raise CheckError(f"no macro size in {' '.join(paths)}")
+    return sizes
+
+
+def read_def_centres(path, names, sizes):
+    """Return {instance: (x um, y um)}, the centre of each named instance in a placed DEF."""
+    wanted = set(names)
+    centres = {}
+    units = None
+    inside = False
+    with open(need_file(path, "DEF")) as stream:
+        for number, line in enumerate(stream, start=1):
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                words = line.split()
+                name = words[1].replace("\\", "")
+                if name not in wanted:
+                    continue
+                match = DEF_PLACEMENT.search(line)
+                if match is None:
+                    raise CheckError(f"{path}:{number}: {name} is not placed")
+                if units is None:
+                    raise CheckError(f"{path}: no UNITS DISTANCE MICRONS before the components")
+                if words[2] not in sizes:
+                    raise CheckError(f"{path}:{number}: no LEF size for {words[2]}")
+                width, height = sizes[words[2]]
+                if match.group(3) in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                centres[name] = (int(match.group(1)) / units + width / 2, int(match.group(2)) / units + height / 2)
+    missing = sorted(wanted - set(centres))
+    if missing:
+        raise CheckError(f"{path}: {len(missing)} instances are not in the layout, first {missing[0]}")
+    return centres
+
+
+def scan_enable_source(gate, instances, drivers, cells):
+    """Follow the gate's SCE pin back through buffers and inverters to a port or another cell."""
+    net = instances[gate][1].get("SCE", [None])[0]
+    inverted = False
+    while net is not None:
+        driver, pin = drivers.get(net, (None, None))
+        if driver is None:
+            return f"undriven net {net}"
+        if driver == "":
+            return f"{pin} inverted" if inverted else pin
+        cell, connections = instances[driver]
+        info = cells[cell]
+        if not is_buffer(info):
+            return driver
+        inverted ^= "!" in "".join(info["functions"].values())
+        net = next(nets[0] for name, nets in connections.items() if info["pins"][name] == "input")
+    return "unconnected"
+
+
+def gate_placement(gate_flops, centres):
+    """Return each gate's location, the centroid of its flops, its distance from it and the flops' own spread."""
+    rows = []
+    for gate, flops in sorted(gate_flops.items()):
+        x, y = centres[gate]
+        row = {"gate": gate, "x_um": x, "y_um": y, "flops": len(flops), "centroid": None, "distance_um": None,
+               "spread_um": None, "ratio": None}
+        if flops:
+            centre_x = statistics.fmean(centres[flop][0] for flop in flops)
+            centre_y = statistics.fmean(centres[flop][1] for flop in flops)
+            spread = max(abs(centres[flop][0] - centre_x) + abs(centres[flop][1] - centre_y) for flop in flops)
+            distance = abs(x - centre_x) + abs(y - centre_y)
+            row.update(centroid=(centre_x, centre_y), distance_um=distance, spread_um=spread,
+                       ratio=distance / spread if spread > 0 else None)
+        rows.append(row)
+    return rows
+
+
+def placed_gates(instances, drivers, cells, tree, sinks, gates, def_path, lef_paths):
+    """Placement rows of every clock gate, with the flops traced through the buffers below it."""
+    children = children_map(tree, sinks, gates)
+    gate_flops = {gate: [node for node in below(gate, children) if node in sinks and ":" not in node]
+                  for gate in gates}
+    progress(f"Reading {def_path}")
+    names = set(gate_flops) | {flop for flops in gate_flops.values() for flop in flops}
+    centres = read_def_centres(def_path, names, read_lef_sizes(lef_paths))
+    rows = gate_placement(gate_flops, centres)
+    for row in rows:
+        row["clock"] = gates[row["gate"]]["clock"]
+        row["scan_enable"] = scan_enable_source(row["gate"], instances, drivers, cells)
+    return rows
+
+
+def placement_limit(row, limit_um, spread_ratio):
+    """The distance that a gate may lie from its flops' centroid."""
+    return max(limit_um, spread_ratio * row["spread_um"])
+
+
+def write_placement(path, rows):
+    with open(path, "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(["gate", "clock", "x_um", "y_um", "flops", "centroid_x_um", "centroid_y_um",
+                         "distance_to_centroid_um", "flop_spread_um", "ratio", "scan_enable_from"])
+        for row in rows:
+            centroid = row["centroid"]
+            writer.writerow([row["gate"], row["clock"], f"{row['x_um']:.2f}", f"{row['y_um']:.2f}", row["flops"],
+                             f"{centroid[0]:.2f}" if centroid else "", f"{centroid[1]:.2f}" if centroid else "",
+                             f"{row['distance_um']:.2f}" if centroid else "",
+                             f"{row['spread_um']:.2f}" if centroid else "",
+                             f"{row['ratio']:.3f}" if row["ratio"] is not None else "", row["scan_enable"]])
+
+
 # Units
 
 def unit_of_name(name):
@@ -597,6 +734,14 @@ def analyse(arguments):
                              " ".join(row["registers"])])
     progress(f"Wrote gates.csv, {len(gate_rows)} gates")
 
+    # Clock gates by placement
+    placement_rows = placed_gates(instances, drivers, cells, tree, sinks, gates, arguments.def_file, arguments.lef)
+    write_placement(os.path.join(out, "gate_placement.csv"), placement_rows)
+    unused = [row["gate"] for row in placement_rows if row["flops"] == 0]
+    if unused:
+        progress(f"  {len(unused)} gates have no flop behind them, first {unused[0]}")
+    progress(f"Wrote gate_placement.csv, {len(placement_rows)} gates")
+
     # Registers that no gate covers, by RTL register
     ungated = defaultdict(list)
     for name in registers:
@@ -734,7 +879,7 @@ def analyse(arguments):
     with open(os.path.join(out, "analysis.json"), "w") as stream:
         saved = {key: value for key, value in results.items() if key != "repair_rows"}
         json.dump(saved, stream, indent=1, sort_keys=True)
-    write_tables(results, out, units, summaries, gate_rows, register_rows, flop_counts)
+    write_tables(results, out, units, summaries, gate_rows, placement_rows, register_rows, flop_counts)
     progress(f"Wrote causes.csv, analysis.json and tables.rst in {out}")
 
 
@@ -878,7 +1023,7 @@ def rst_table(header, rows):
     return "\n".join(lines) + "\n"
 
 
-def write_tables(results, out, units, summaries, gate_rows, register_rows, flop_counts):
+def write_tables(results, out, units, summaries, gate_rows, placement_rows, register_rows, flop_counts):
     sections = []
     command, corrected = summaries["command"], summaries["corrected"]
     rows = [[group, f"{command[0][group]:.3f}", f"{corrected[0][group]:.3f}"] for group in GROUPS + ("leakage",)]
@@ -896,16 +1041,13 @@ def write_tables(results, out, units, summaries, gate_rows, register_rows, flop_
                                          "SRAMs", "Command total", "Corrected total"], rows)))
 
     # Fold gates that differ only in an index into one row
-    def pattern(name):
-        return re.sub(r"\[\d+\]", "[*]", re.sub(r"^u_ingest\d", "u_ingest*", name))
-
     folded = defaultdict(list)
     for row in gate_rows:
-        folded[pattern(row["gate"]).removesuffix(".u_cell")].append(row)
+        folded[index_pattern(row["gate"])].append(row)
     rows = []
     for name, entries in folded.items():
         duties = [entry["enable_duty"] for entry in entries]
-        registers = sorted({pattern(register) for entry in entries for register in entry["registers"]})
+        registers = sorted({index_pattern(register) for entry in entries for register in entry["registers"]})
         rows.append([f"``{name}``", str(len(entries)), f"``{entries[0]['clock']}``",
                      f"{min(duties):.4f}" if max(duties) - min(duties) < 5e-5
                      else f"{min(duties):.4f} to {max(duties):.4f}",
@@ -926,6 +1068,28 @@ def write_tables(results, out, units, summaries, gate_rows, register_rows, flop_
                      f"{sum(entry['flops_mw'] + entry['buffers_mw'] + entry['gate_mw'] for entry in entries):.3f}"])
     sections.append(("gates by unit", rst_table(["Unit", "Gates", "Enable duty", "Flops behind",
                                                  "Gates, buffers and flops (mW)"], rows)))
+
+    # Worst placed gate of each folded group, farthest first
+    placed = defaultdict(list)
+    for row in placement_rows:
+        placed[index_pattern(row["gate"])].append(row)
+    worst_rows = []
+    for name, entries in placed.items():
+        worst = max(entries, key=lambda entry: -1.0 if entry["distance_um"] is None else entry["distance_um"])
+        indices = ", ".join(group for found in re.findall(r"^u_ingest(\d)|^u_slot_(\d)_(\d)|\[(\d+)\]", worst["gate"])
+                            for group in found if group)
+        sources = sorted({entry["scan_enable"] for entry in entries})
+        worst_rows.append((-1.0 if worst["distance_um"] is None else worst["distance_um"], [
+            f"``{name}``", str(len(entries)), f"``{worst['clock']}``", indices or "-",
+            f"{worst['x_um']:.1f}, {worst['y_um']:.1f}", str(worst["flops"]),
+            "-" if worst["distance_um"] is None else f"{worst['distance_um']:.1f}",
+            "-" if worst["spread_um"] is None else f"{worst['spread_um']:.1f}",
+            "-" if worst["ratio"] is None else f"{worst['ratio']:.2f}",
+            ", ".join(f"``{source}``" for source in sources)]))
+    rows = [row for _, row in sorted(worst_rows, key=lambda entry: -entry[0])]
+    sections.append(("gate placement", rst_table(["Gates", "Count", "Clock", "Worst index", "Location (um)", "Flops",
+                                                  "To centroid (um)", "Flop spread (um)", "Ratio", "Scan enable"],
+                                                 rows)))
 
     rows = []
     for unit in units:
@@ -969,7 +1133,7 @@ def write_tables(results, out, units, summaries, gate_rows, register_rows, flop_
         # Share of each clock's tree power below its gates, gates that differ in an index together
         shares = defaultdict(list)
         for row in gate_rows:
-            shares[pattern(row["gate"]).removesuffix(".u_cell")].append(row)
+            shares[index_pattern(row["gate"])].append(row)
         rows = []
         for name, entries in shares.items():
             clock = results["clocks"][entries[0]["clock"]]
@@ -1010,6 +1174,61 @@ def write_tables(results, out, units, summaries, gate_rows, register_rows, flop_
             stream.write(f".. table: {name}\n\n{text}\n")
 
 
+# Check of the gates' placement
+
+def gate_patterns(patterns):
+    """Glob patterns on gate names, in which brackets stand for themselves (u_csr.g_source[*].u_gate_cfg)."""
+    return [re.compile("".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in pattern))
+            for pattern in patterns]
+
+
+def check_placement(arguments):
+    cells = read_liberties(arguments.liberty)
+    progress(f"Reading {arguments.netlist}")
+    instances, drivers, loads = read_netlist(arguments.netlist, cells)
+    progress("Tracing the clock trees")
+    tree, sinks, gates, _ = trace_clocks(instances, loads, cells)
+    missing = [name for name, (cell, _) in instances.items() if cell == GATE_CELL and name not in gates]
+    if missing:
+        raise CheckError(f"{len(missing)} clock gates are not on a traced tree, first {missing[0]}")
+    rows = placed_gates(instances, drivers, cells, tree, sinks, gates, arguments.def_file, arguments.lef)
+    write_placement(arguments.out, rows)
+    progress(f"Wrote {arguments.out}, {len(rows)} gates")
+
+    # Pick the gates named by the patterns
+    patterns = gate_patterns(arguments.gates)
+    chosen = []
+    for pattern, text in zip(patterns, arguments.gates):
+        matched = [row for row in rows
+                   if pattern.fullmatch(row["gate"]) or pattern.fullmatch(row["gate"].removesuffix(".u_cell"))]
+        if not matched:
+            raise CheckError(f"pattern {text} names no clock gate")
+        chosen += [row for row in matched if row not in chosen]
+
+    # Judge each gate against its bound
+    failures = 0
+    for row in sorted(chosen, key=lambda row: -(row["distance_um"] or 0)):
+        if row["flops"] == 0:
+            progress(f"  {row['gate']}: no flop behind the gate, FAIL")
+            failures += 1
+            continue
+        limit = placement_limit(row, arguments.limit_um, arguments.spread_ratio)
+        if row["distance_um"] > limit:
+            progress(f"  {row['gate']} at ({row['x_um']:.1f}, {row['y_um']:.1f}) um: {row['distance_um']:.1f} um from "
+                     f"the centroid of its {row['flops']} flops, spread {row['spread_um']:.1f} um, bound "
+                     f"{limit:.1f} um, FAIL")
+            failures += 1
+    worst = max((row for row in chosen if row["flops"]), default=None,
+                key=lambda row: row["distance_um"] / placement_limit(row, arguments.limit_um, arguments.spread_ratio))
+    if worst:
+        progress(f"Worst gate against its bound: {worst['gate']}, {worst['distance_um']:.1f} um from its flops' "
+                 f"centroid, bound {placement_limit(worst, arguments.limit_um, arguments.spread_ratio):.1f} um")
+    progress(f"Checked {len(chosen)} gates against the larger of {arguments.limit_um:g} um and "
+             f"{arguments.spread_ratio:g} times their flops' spread: {failures} over")
+    if failures:
+        raise CheckError(f"{failures} of {len(chosen)} gates lie over their bound or gate no flop")
+
+
 # Before and after
 
 def compare(arguments):
@@ -1042,6 +1261,16 @@ def compare(arguments):
 def main():
     parser = argparse.ArgumentParser(description="Peak power by group, unit, clock gate and register")
     commands = parser.add_subparsers(dest="command", required=True)
+    placement = commands.add_parser("gate-placement", help="check each clock gate's distance from its flops")
+    placement.add_argument("--netlist", required=True, help="final netlist")
+    placement.add_argument("--liberty", required=True, nargs="+", help="Liberty of the cells and the SRAM")
+    placement.add_argument("--def", required=True, dest="def_file", help="the layout that placed the netlist")
+    placement.add_argument("--lef", required=True, nargs="+", help="cell LEF, for the cells' sizes")
+    placement.add_argument("--gates", nargs="+", default=["*"], help="patterns of the gates to check")
+    placement.add_argument("--limit-um", required=True, type=float, help="distance allowed to any gate")
+    placement.add_argument("--spread-ratio", required=True, type=float,
+                           help="distance allowed as a multiple of the flops' spread, where that is larger")
+    placement.add_argument("--out", required=True, help="CSV of every gate's placement")
     run = commands.add_parser("analyse", help="analyse one level's sign-off run")
     run.add_argument("--level", required=True)
     run.add_argument("--report", required=True, help="the sign-off run's report.json")
@@ -1050,6 +1279,8 @@ def main():
     run.add_argument("--corrected-power", required=True, help="instance power table of the corrected analysis")
     run.add_argument("--corrected-json", required=True, help="report_power JSON of the corrected analysis")
     run.add_argument("--netlist", required=True, help="final netlist")
+    run.add_argument("--def", required=True, dest="def_file", help="the run's final layout, for the gates' placement")
+    run.add_argument("--lef", required=True, nargs="+", help="cell LEF, for the cells' sizes")
     run.add_argument("--liberty", required=True, nargs="+", help="typical Liberty of the cells and the SRAM")
     run.add_argument("--spef", help="typical parasitics, for the clock trees' wire capacitance")
     run.add_argument("--slack", help="setup slack per instance at the slow corner")
@@ -1062,16 +1293,19 @@ def main():
     arguments = parser.parse_args()
     if arguments.command == "analyse" and bool(arguments.slack) != bool(arguments.synthesized):
         parser.error("--slack and --synthesized go together")
+    label = "gate placement" if arguments.command == "gate-placement" else "power analysis"
     try:
         if arguments.command == "analyse":
             analyse(arguments)
+        elif arguments.command == "gate-placement":
+            check_placement(arguments)
         else:
             compare(arguments)
     except CheckError as error:
-        print(f"power analysis: {error}")
-        print("power analysis: FAIL")
+        print(f"{label}: {error}")
+        print(f"{label}: FAIL")
         return 1
-    print("power analysis: done")
+    print("gate placement: PASS" if arguments.command == "gate-placement" else "power analysis: done")
     return 0
 
 

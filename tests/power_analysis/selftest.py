@@ -84,6 +84,9 @@ NETLIST = """module top (clk_link, clk_pix, clk_axi, din, dout);
  sg13g2_sdfrbp_1 \\u_b.data_q[0]$_DFFE_  (.CLK(_gclk_),
     .D(din),
     .Q(\\u_b.data_q[0] ));
+ sg13g2_sdfrbp_1 \\u_b.data_q[1]$_DFFE_  (.CLK(_gclk_),
+    .D(din),
+    .Q(\\u_b.data_q[1] ));
  sg13g2_sdfrbp_1 \\u_p.pix_q[0]$_DFF_  (.CLK(clknet_pix),
     .D(din),
     .Q(\\u_p.pix_q[0] ));
@@ -123,6 +126,7 @@ POWERS = [
     ("_10_", "sg13g2_nand2_1", 0.1e-6, 0.2e-6, 1e-9),
     ("rebuffer5", "sg13g2_buf_2", 0.2e-6, 0.3e-6, 1e-9),
     ("_11_", "sg13g2_buf_1", 0.1e-6, 0.4e-6, 1e-9),
+    ("u_b.data_q[1]$_DFFE_", "sg13g2_sdfrbp_1", 0.0, 0.0, 0.0),
     ("FILLER_0_0", "sg13g2_fill_8", 0.0, 0.0, 0.0),
 ]
 
@@ -138,6 +142,15 @@ ACTIVITY = [
     ("u_x.cfg_q\\[0\\]\\$_DFF_.Q", 0, 0), ("u_x.cfg_q\\[0\\]\\$_DFF_.D", 0, 0),
     ("rebuffer5.A", 5e7, 0.5), ("_10_.A", 5e7, 0.5), ("_10_.B", 2.5e7, 0.5),
 ]
+
+# Cell sizes (um) and the centre of each placed cell (um)
+LEF = "".join(f"MACRO {cell}\n  CLASS CORE ;\n  SIZE {width} BY 3.78 ;\nEND {cell}\n"
+              for cell, width in (("sg13g2_buf_1", 1.92), ("sg13g2_buf_2", 2.4), ("sg13g2_buf_4", 3.84),
+                                  ("sg13g2_nand2_1", 1.92), ("sg13g2_sdfrbp_1", 13.44), ("sg13g2_slgcp_1", 7.68),
+                                  ("sg13g2_fill_8", 3.84)))
+# The gate lies 80 um from the centroid of its two flops, which are spread 200 um about it.
+CENTRES = {"u_b.u_gate.u_cell": (1260.0, 520.0), "u_b.data_q[0]$_DFFE_": (1000.0, 500.0),
+           "u_b.data_q[1]$_DFFE_": (1400.0, 500.0)}
 
 SPEF_NETS = [("clk_link", 0.010), ("clk_pix", 0.010), ("clk_axi", 0.010), ("clknet_link", 0.020),
              ("clknet_pix", 0.015), ("clknet_axi", 0.012), ("_gclk_", 0.005), ("din", 0.004)]
@@ -156,9 +169,24 @@ def power_table(path, rows):
             writer.writerow([name, cell, internal, switching, leakage, internal + switching + leakage])
 
 
+def layout(centres):
+    """A placed DEF of the small run, every cell centred where the table puts it, the rest along one row."""
+    sizes = {match[0]: float(match[1]) for match in re.findall(r"MACRO (\S+)\n.*?SIZE (\S+)", LEF, re.S)}
+    lines = ["VERSION 5.8 ;", "DESIGN top ;", "UNITS DISTANCE MICRONS 1000 ;", f"COMPONENTS {len(POWERS)} ;"]
+    for index, (name, cell, *_) in enumerate(POWERS):
+        x, y = centres.get(name, (20.0 * index + 10.0, 101.89))
+        origin = (round((x - sizes[cell] / 2) * 1000), round((y - 1.89) * 1000))
+        escaped = name.replace("[", "\\[").replace("]", "\\]")
+        lines.append(f"    - {escaped} {cell} + PLACED ( {origin[0]} {origin[1]} ) N ;")
+    lines += ["END COMPONENTS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
 def make_run(folder):
     """Write a small passing run: the files that the analysis reads."""
     os.makedirs(folder)
+    write(os.path.join(folder, "cells.lef"), LEF)
+    write(os.path.join(folder, "final.def"), layout(CENTRES))
     write(os.path.join(folder, "cells.lib"), LIBERTY)
     write(os.path.join(folder, "final.v"), NETLIST)
     write(os.path.join(folder, "synth.v"), SYNTHESIZED)
@@ -188,7 +216,8 @@ def make_run(folder):
 def analyse(run, out, log_path, **changes):
     files = {"report": "report.json", "activity": "activity.tcl", "command-power": "command.tsv",
              "corrected-power": "corrected.tsv", "corrected-json": "corrected.json", "netlist": "final.v",
-             "liberty": "cells.lib", "spef": "typ.spef", "slack": "slack.tsv", "synthesized": "synth.v"}
+             "liberty": "cells.lib", "spef": "typ.spef", "slack": "slack.tsv", "synthesized": "synth.v",
+             "def": "final.def", "lef": "cells.lef"}
     files.update(changes)
     command = [sys.executable, SCRIPT, "analyse", "--level", os.path.basename(out), "--out", out]
     for option, name in files.items():
@@ -201,6 +230,20 @@ def run_logged(command, log_path):
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     with open(log_path) as log:
         return result.returncode, log.read()
+
+
+def ended_as_expected(status, log, expected_status, expected_text, label):
+    """The exit and the text expected, and on a failing case the script's own FAIL line."""
+    good = status == expected_status and re.search(expected_text, log, re.M) is not None
+    if good and expected_status != 0:
+        good = re.search(rf"^{label}: FAIL", log, re.M) is not None
+    return good
+
+
+def show(status, expected_status, good, log):
+    print(f"  exit {status}, expected {expected_status}: {'pass' if good else 'FAIL'}")
+    if not good:
+        print("  " + "\n  ".join(log.splitlines()[-5:]))
 
 
 def edited(run, name, folder, label, change):
@@ -248,14 +291,10 @@ def main():
         print(f"Case {index}: {name}")
         out = os.path.join(folder, f"case{index}")
         status, log = analyse(run, out, os.path.join(folder, f"case{index}.log"), **changes)
-        good = status == expected_status and re.search(expected_text, log, re.M) is not None
+        good = ended_as_expected(status, log, expected_status, expected_text, "power analysis")
         if good and expected_status == 0:
             good = check_figures(out)
-        if good and expected_status != 0:
-            good = re.search(r"^power analysis: FAIL", log, re.M) is not None
-        print(f"  exit {status}, expected {expected_status}: {'pass' if good else 'FAIL'}")
-        if not good:
-            print("  " + "\n  ".join(log.splitlines()[-5:]))
+        show(status, expected_status, good, log)
         passed += good
         failed += not good
 
@@ -275,6 +314,37 @@ def main():
     passed += good
     failed += not good
 
+    # Gate placement check, with the bounds of make gate-placement
+    far = os.path.join(folder, "far_final.def")
+    write(far, layout(dict(CENTRES, **{"u_b.u_gate.u_cell": (1200.0, 650.0)})))
+    far = os.path.relpath(far, run)
+    ungated = edited(run, "final.v", folder, "ungated", lambda text: text.replace(".CLK(_gclk_)", ".CLK(clknet_link)"))
+    placement_cases = [
+        ("a gate 80 um from its flops' centroid, within half their spread", {}, ["*"], 0,
+         r"^gate placement: PASS"),
+        ("the layout missing", {"def": "absent.def"}, ["*"], 1, r"DEF .*absent\.def not found"),
+        ("a gate 150 um from its flops' centroid, over half their spread", {"def": far}, ["u_b.*"], 1,
+         r"u_b\.u_gate\.u_cell at .*: 150\.0 um from the centroid of its 2 flops, spread 200\.0 um, bound 100\.0 um"),
+        ("a gate with no flop behind it", {"netlist": ungated}, ["*"], 1,
+         r"u_b\.u_gate\.u_cell: no flop behind the gate"),
+        ("a pattern that names no gate", {}, ["u_b.*", "u_c[*].u_gate"], 1,
+         r"pattern u_c\[\*\]\.u_gate names no clock gate"),
+    ]
+    for index, (name, changes, patterns, expected_status, expected_text) in enumerate(placement_cases,
+                                                                                     start=len(cases) + 2):
+        print(f"Case {index}: {name}")
+        files = {"netlist": "final.v", "liberty": "cells.lib", "def": "final.def", "lef": "cells.lef"}
+        files.update(changes)
+        command = [sys.executable, SCRIPT, "gate-placement", "--limit-um", "50", "--spread-ratio", "0.5",
+                   "--out", os.path.join(folder, f"case{index}_placement.csv"), "--gates"] + patterns
+        for option, file_name in files.items():
+            command += [f"--{option}", os.path.join(run, file_name)]
+        status, log = run_logged(command, os.path.join(folder, f"case{index}.log"))
+        good = ended_as_expected(status, log, expected_status, expected_text, "gate placement")
+        show(status, expected_status, good, log)
+        passed += good
+        failed += not good
+
     print(f"power analysis self-test: {passed} passed, {failed} failed")
     print(f"power analysis self-test: {'PASS' if failed == 0 else 'FAIL'}")
     return 0 if failed == 0 else 1
@@ -290,6 +360,10 @@ def check_figures(out):
         gates = list(csv.DictReader(table))
     with open(os.path.join(out, "units.csv")) as table:
         units = {row["unit"]: row for row in csv.DictReader(table)}
+    with open(os.path.join(out, "gate_placement.csv")) as table:
+        placement = list(csv.DictReader(table))
+    with open(os.path.join(out, "tables.rst")) as stream:
+        tables = stream.read()
     expected = [
         ("registers, command", groups["registers"]["command_mw"], "0.0221"),
         ("registers, corrected", groups["registers"]["corrected_mw"], "0.0223"),
@@ -298,7 +372,13 @@ def check_figures(out):
         ("u_a.count_q bit toggles", registers["u_a.count_q"]["mean_bit_toggle_per_cycle"], "0.352941"),
         ("gate enable duty", gates[0]["enable_duty"], "0.300000"),
         ("gate registers", gates[0]["registers"], "u_b.data_q"),
-        ("u_a total with the nand and buffer", units["u_a"]["command_total_mw"], "0.0198"),
+        ("u_a total with the nand and buffer", units["u_a"]["command_total_mw"], "0.0193"),
+        ("gate location", f"{placement[0]['x_um']}, {placement[0]['y_um']}", "1260.00, 520.00"),
+        ("gate distance to its flops' centroid", placement[0]["distance_to_centroid_um"], "80.00"),
+        ("flop spread", placement[0]["flop_spread_um"], "200.00"),
+        ("distance over spread", placement[0]["ratio"], "0.400"),
+        ("scan enable", placement[0]["scan_enable_from"], "din"),
+        ("placement table", str(".. table: gate placement" in tables), "True"),
     ]
     good = True
     for name, found, wanted in expected:

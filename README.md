@@ -236,6 +236,7 @@ layout, simulation and equivalence tools, with their versions and the step that 
 | `make floorplan-check`, `equiv-placed` | the floorplan and scan check of the placed layout, and its equivalence with the RTL |
 | `make clock-trunk-check`, `current-density`, `ir-check` | the clock-trunk rule, current density at 1.25 x peak power, and IR drop with room for 125 C, both at the corrected peak power |
 | `make grid-power`, `sram-power`, `grid-reports` | the corrected power and grid analysis of the peak workload, its SRAM access counts, and the hand-off's grid reports |
+| `make power-analysis`, `power-compare`, `gate-placement` | the peak power of a level's sign-off run by group, unit, clock gate and register, the comparison of two such analyses, and each clock gate's distance from the centroid of its flops (`make power-analysis-selftest` feeds both a broken input) |
 | `make scan-flush`, `bist-fault`, `x-check` | scan shift through all 8 chains, the BIST on a stuck-at SRAM cell, and no unknown control output after reset, on the final netlist |
 
 Each own check has a `-selftest` target that feeds it a broken input and expects it to fail.
