@@ -25,6 +25,112 @@ foreach inst [$block getInsts] {
 }
 note "SRAM read clock pins taken off clk_link: [llength [concat {*}[dict values $macro_clocks]]]"
 
+# Place each clock gate at its registers
+# The placer leaves a gate where its enable and clock pull it, up to 1 mm from the registers that it
+# gates, whose clock then runs that far below the gate. A gate whose registers lie in two groups farther
+# apart than CLOCK_GATE_CLONE_UM gets a copy for the second group, each beside its own group.
+proc sink_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc split_sinks {iterms} {
+  set points [lmap iterm $iterms {[$iterm getInst] getLocation}]
+  lassign [sink_centre $iterms] cx cy
+  set first [lindex $points 0]
+  foreach point $points {
+    if {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy) > abs([lindex $first 0] - $cx) + abs([lindex $first 1] - $cy)} {
+      set first $point
+    }
+  }
+  set second $first
+  foreach point $points {
+    if {abs([lindex $point 0] - [lindex $first 0]) + abs([lindex $point 1] - [lindex $first 1]) >
+        abs([lindex $second 0] - [lindex $first 0]) + abs([lindex $second 1] - [lindex $first 1])} {
+      set second $point
+    }
+  }
+  set centres [list $first $second]
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [list {} {}]
+    foreach iterm $iterms point $points {
+      set distances [lmap centre $centres {expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}}]
+      set group [expr {[lindex $distances 1] < [lindex $distances 0] ? 1 : 0}]
+      lset groups $group [concat [lindex $groups $group] [list $iterm]]
+    }
+    if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} {
+      return {}
+    }
+    set centres [lmap group $groups {sink_centre $group}]
+  }
+  return $groups
+}
+
+# The gate goes to the register nearest its group's centre, which lies in a row; the centre itself may fall
+# on a macro, from which legalising moved one gate 490 um.
+proc place_gate {inst iterms} {
+  lassign [sink_centre $iterms] cx cy
+  set best ""
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] sx sy
+    set distance [expr {abs($sx - $cx) + abs($sy - $cy)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set x $sx
+      set y $sy
+    }
+  }
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  note [format "  %s: %d registers, moved %.1f um" [$inst getName] [llength $iterms] \
+    [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($::dbu)}]]
+}
+
+if {$::env(CLOCK_GATE_PLACEMENT) ne ""} {
+  note "Clock gates placed at their registers' centre:"
+  set clone_distance [expr {$::env(CLOCK_GATE_CLONE_UM) eq "" ? -1 : $::env(CLOCK_GATE_CLONE_UM) * $dbu}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_PLACEMENT) ||
+        [lsearch -exact $::env(CLOCK_GATE_CLOCKS) [[[$inst findITerm CLK] getNet] getName]] < 0} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks [lsearch -all -inline -not -exact [$gated getITerms] [$inst findITerm GCLK]]
+    set groups [expr {$clone_distance > 0 && [llength $sinks] >= 2 * $::env(CTS_CLUSTER_SIZE) ? [split_sinks $sinks] : {}}]
+    if {[llength $groups] == 2} {
+      lassign [lmap group $groups {sink_centre $group}] centre_a centre_b
+      set apart [expr {abs([lindex $centre_a 0] - [lindex $centre_b 0]) + abs([lindex $centre_a 1] - [lindex $centre_b 1])}]
+      set small [expr {min([llength [lindex $groups 0]], [llength [lindex $groups 1]])}]
+      if {$apart > $clone_distance && $small >= $::env(CTS_CLUSTER_SIZE)} {
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy"]
+        foreach pin {CLK GATE SCE} {
+          [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block "[$gated getName]_copy"]
+        [$copy findITerm GCLK] connect $copy_net
+        foreach iterm [lindex $groups 1] {
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        note [format "  %s: copied for %d of %d registers, groups %.0f um apart" [$inst getName] \
+          [llength [lindex $groups 1]] [llength $sinks] [expr {$apart / $::dbu}]]
+        place_gate $copy [lindex $groups 1]
+        set sinks [lindex $groups 0]
+      }
+    }
+    place_gate $inst $sinks
+  }
+  global_connect
+  detailed_placement
+}
+
 # Build the trees
 # Leaves drive at most the fanout limit of the cells. The slew limit at the slow corner keeps clock pins
 # under the typical-corner limit with margin. The trunks get their own rule below, so the builder sets none.

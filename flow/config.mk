@@ -121,6 +121,12 @@ CLOCK_BUFFER_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_
 CTS_CLUSTER_SIZE = 8
 # Root cell of each tree; empty leaves the choice of cells to the tree builder.
 CTS_ROOT_BUFFER =
+# Clock-gate cell that the clock stage places at its registers' centre, the distance between two groups of
+# a gate's registers above which the gate is copied for the second group, and the clocks whose gates are so
+# placed; empty leaves gates as placed.
+CLOCK_GATE_PLACEMENT =
+CLOCK_GATE_CLONE_UM =
+CLOCK_GATE_CLOCKS =
 # Clock slew limit at the slow corner (ns); sign-off holds clock pins to 0.15 ns at the typical corner.
 CTS_MAX_SLEW = 0.15
 # clk_axi's insertion delay must lie within this of clk_link's at the slow corner (ns).

@@ -63,13 +63,18 @@ lp-synth lp-floorplan lp-place lp-cts lp-route lp-final: lp-sources
 # released floorplan as well.
 LP_CHECKS_DIR = $(LP_BUILD)/checks
 LP_OWN_CHECKS = $(filter-out tm2-spacing-selftest handoff-check-selftest,$(OWN_CHECKS)) \
-  power-limit power-limit-selftest floorplan-compare floorplan-compare-selftest
+  power-limit power-limit-selftest floorplan-compare floorplan-compare-selftest gate-placement
 # Corrected peak power: 15% below release 1.1's 35.9 mW, at the same workload, window and corner
 LP_POWER_LIMIT_MW = 30.5
+# The power patch's clock gates and the clock stage's copies of them, which must sit beside their registers
+LP_NEW_GATES = u_slot_*.u_gate_capture.* u_rdmux.stage1[*].u_gate_stage1.* u_poster.u_gate_handshake.* \
+  u_poster.g_meta[*].u_gate_meta.* u_poster.u_gate_post.* u_poster.u_gate_last.* u_fb.u_gate_frame.* \
+  u_fb.u_gate_grant.* u_sched.u_gate_credit.* u_mbist.u_gate_busy.* u_ingest*.u_gate_pixel.* u_csr.u_gate_late.*
 LP_CHECK_SETTINGS = $(LP_FLOW) NETLIST=$(LP_FINAL_DIR)/$(DESIGN_TOP).v \
   IR_RUN_DIR=$(BUILD)/signoff/$(LP_NAME) BIST_IR_RUN_DIR=$(BUILD)/signoff/$(LP_NAME)_bist \
   CHECKS_DIR=$(LP_CHECKS_DIR) GATE_TESTS_DIR=$(LP_BUILD)/gatetests POWER_LIMIT_MW=$(LP_POWER_LIMIT_MW) \
-  X_CHECK_RTL_FILES='$(LP_RTL_FILES)' X_CHECK_REGISTERS='u_fb.container_open u_sched.refill_q u_poster.last_moves_q u_rdmux.stage1_load_q'
+  X_CHECK_RTL_FILES='$(LP_RTL_FILES)' X_CHECK_REGISTERS='u_fb.container_open u_sched.refill_q u_poster.last_moves_q u_rdmux.stage1_load_q' \
+  GATE_PLACEMENT_GATES='$(LP_NEW_GATES)'
 
 .PHONY: lp-own-checks lp-bist-signoff lp-bist-power lp-floorplan-check lp-floorplan-compare lp-equiv-placed \
   lp-print-placed-def
