@@ -376,9 +376,9 @@ handshake, metadata, posted pair and last deadlines, the scheduler's credits
 and pending frame B, the builder's granted and current frame, the BIST
 controller outside a BIST, and the late count. Each gate sits behind
 ``advb_clock_gate`` with ``SCE`` on ``scan_en``, and each enable carries its
-own domain's reset, so the gate is open during reset. Eight ``clk_link``
-flops are added (``u_sched.refill_q``, ``u_poster.last_moves_q``,
-``u_rdmux.bank_changed_q`` and ``u_rdmux.captured_q``). The ``A_DIN`` pins
+own domain's reset, so the gate is open during reset. Seven ``clk_link``
+flops are added (``u_sched.refill_q``, ``u_poster.last_moves_q`` and
+``u_rdmux.stage1_load_q[4:0]``). The ``A_DIN`` pins
 of a slot follow the source's write bus only while ``cur_slot_q`` selects
 that slot.
 
@@ -395,6 +395,14 @@ by side under every bench run and found the gated registers, the outputs and
 the refill register equal in every cycle. The x-check's testbench, run on the
 patched RTL, found every control output, 111 registers behind or beside the
 new gates and all 48 gate latches known after reset. Severity follows the scale above.
+
+The review read the patch with ``u_rdmux.bank_changed_q`` and
+``u_rdmux.captured_q`` as the stage-1 enable. In answer to case P4 the patch
+then moved that enable into one flag per source, ``stage1_load_q[n]``, set
+in the cycle after a capture of the source or a bank change, beside each
+source's gate. The rows below name the flags as they now stand. That change
+was run on release 1.1's bench (12 of 12) and in the level's sign-off run,
+not in the side-by-side comparison.
 
 .. list-table::
    :header-rows: 1
@@ -419,12 +427,13 @@ new gates and all 48 gate latches known after reset. Severity follows the scale 
        clock pins on the net that drives ``u_gate_capture``'s ``CLK``, ahead
        of the gate, and size that copy to the earliest ``rdata_q`` as now,
        with the gap reported per slot.
-     - none yet, because the new level has no layout. Sign-off setup of
-       ``B_DOUT`` to ``rdata_q`` and the clock stage's per-slot report will
-       cover it.
-     - open
+     - sign-off ``slack`` at the level, whole run of commit ``a98c6c8``:
+       every setup path met at the slow corner (worst +0.113 ns, in
+       ``u_mbist``), the slots' read paths among them. The clock stage's hook
+       of the macro clocks was left as released.
+     - closed
    * - P2
-     - ``bank_changed_q`` in ``u_gate_stage1``'s enable cannot be seen at any
+     - The bank-change term of ``stage1_load_q[n]`` cannot be seen at any
        port. With the term removed, stage 1 holds the previous slot's word
        after a bank change, yet ``test=sustained`` and
        ``test=mixed_periods`` pass, because the bank settles before the
@@ -437,29 +446,31 @@ new gates and all 48 gate latches known after reset. Severity follows the scale 
      - none, because no port shows the difference
      - note, no change
    * - P3
-     - Four new flops drive only gate enables (``u_sched.refill_q``,
-       ``u_poster.last_moves_q``, ``u_rdmux.bank_changed_q``,
-       ``u_rdmux.captured_q``). With their reset lost in the netlist, the
+     - Seven new flops drive only gate enables (``u_sched.refill_q``,
+       ``u_poster.last_moves_q``, ``u_rdmux.stage1_load_q[4:0]``). With their reset lost in the netlist, the
        x-check would still pass in its 2 us window, because no control
        output depends on them without traffic.
      - low
      - The new level's x-check lists them in ``X_CHECK_REGISTERS``, as the
        ECO level lists ``u_fb.container_open``.
-     - none yet: the x-check on the new level's netlist
-     - open
+     - ``make lp-own-checks``, x-check, which finds each of the seven flops
+       in the final netlist with its reset on a net and then passes
+     - closed
    * - P4
      - Three enables come from one flop far from their gate: ``flush_q``
        (``u_mbist``, south edge) to the poster's handshake gate at the inner
        corner, ``late_event`` (``u_table``) to ``u_csr``'s late gate on the
-       south edge, and ``bank_changed_q`` to the five stage-1 gates in both
-       arms. The latch takes each one clock-tree level early. No enable is
+       south edge, and, as reviewed, ``bank_changed_q`` to the five
+       stage-1 gates in both arms. The latch takes each one clock-tree level early. No enable is
        deep logic, and none comes through SRAM read data.
      - low
-     - None in the RTL. The flow places each gate beside its registers, so
-       the distance stays on the enable, and may copy ``bank_changed_q`` per
-       source.
-     - none yet: sign-off setup at the new level, func and bist, slow corner
-     - open
+     - The stage-1 enable is now one flag per source beside its gate
+       (``stage1_load_q[n]``). The flow places each gate beside its
+       registers, so the distance stays on the enable.
+     - sign-off ``slack`` at the level, func and bist, slow corner: every gate
+       enable met setup, the tightest +0.285 ns (``rst_link_n``'s
+       synchroniser to ``u_slot_4_2.u_gate_capture``)
+     - closed
    * - P5
      - A qualified crossing's destination, ``u_poster.meta_q``, is now
        clocked by ``u_gate_meta``, whose enable is ``rise`` of the
@@ -470,16 +481,19 @@ new gates and all 48 gate latches known after reset. Severity follows the scale 
        and ``free_q`` is still a flop. The new level keeps release 1.1's
        crossing entries, whose patterns still match. Release 1.1's check
        already accepts gated destinations (``u_ingest*.pend_*_q``).
-     - none yet: sign-off ``crossings`` at the new level
-     - open
+     - sign-off ``crossings`` at the level, 9 of 9 items with release 1.1's
+       entries
+     - closed
    * - P6
-     - The eight new ``clk_link`` flops join chains 3 to 6, and every flop
+     - The seven new ``clk_link`` flops join chains 3 to 6, and every flop
        behind a new gate shifts through that gate.
      - low
      - None in the RTL. All 48 gates have ``SCE`` on ``scan_en``. The
        chains are stitched again within the 10% rule.
-     - none yet: scan flush and ``equiv`` on the new level's netlist
-     - open
+     - ``make scan-flush`` on the level's final netlist (eight chains, the
+       four ``clk_link`` chains at 858 flops each, 0 of 512 bits wrong) and
+       sign-off ``equiv``, 6 of 6 items
+     - closed
 
 These cases were worked through the patched design and hold. The test named
 with each fails when the enable term that covers the case is removed, in a

@@ -27,6 +27,83 @@ port (section PCS), the length of scan chain 5 (section Scan) and the
 stand-alone SDCs (section Hand-off views).
 
 
+Release 1.2
+===========
+
+Release 1.2 is the power level ``aardwolf_advb_lp``, which you integrate in
+place of release 1.1. It is laid out anew inside the same block, so the
+chip's floorplan does not change. The level's floorplan matches release
+1.0's in its outline, all 301 pins, all 15 macros and every supply-grid
+shape (``make lp-floorplan-compare``), and sign-off compares its ports, pins,
+pin order and outline with release 1.1's final layout and finds no change.
+The function at the ports is release 1.1's, cycle for cycle. The figures
+below come from the level's whole sign-off run of commit ``a98c6c8`` and its
+own checks, and from release 1.1's release run. Every other figure in these
+notes is release 1.0's or release 1.1's, as stated there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - What the chip sees
+     - Release 1.1
+     - Release 1.2
+     - Where
+   * - Peak power, corrected (``test=sustained``, typical corner)
+     - 35.88 mW
+     - 25.08 mW
+     - ``make power-limit``
+   * - Current into each rail at the peak
+     - 29.90 mA
+     - 20.90 mA
+     - ``grid/taps.rpt``
+   * - Busiest tap at 1.25 x peak (short arm, ``VSS``)
+     - 10.38 mA, 0.185 of its share
+     - 6.93 mA, 0.124 of its share
+     - ``grid/taps.rpt``
+   * - Other taps at 1.25 x peak
+     - 2.46 to 9.16 mA
+     - 1.83 to 6.37 mA
+     - ``grid/taps.rpt``
+   * - Static drop at the corrected peak (``VSS``)
+     - 0.318%
+     - 0.203%
+     - ``make ir-check``
+   * - At-speed BIST, read-write elements
+     - 205.9 mW
+     - 200.1 mW
+     - ``make lp-bist-power``
+   * - Mean clock arrival at the port registers, slow corner
+     - see section Clocks
+     - ``clk_link`` 1.578 ns, ``clk_pix`` 2.451 ns, ``clk_axi`` 1.623 ns
+     - sign-off ``clocks``
+   * - Scan chains 3 to 6 (``clk_link``)
+     - 855, 855, 860, 855 flops
+     - 858 flops each
+     - ``make scan-flush``
+   * - Scan chains 0 to 2 and 7
+     - 694 each, 1,075
+     - the same
+     - ``make scan-flush``
+   * - Scan flops, clock gates
+     - 6,582; 111 gates
+     - 6,589; 237 gates (48 new, 78 copies)
+     - ``make scan-flush``, ``make gate-placement``
+
+1. The timing views change with the layout. ``make handoff`` writes the
+   level's views into ``build/lp/handoff``, with the same files, modes,
+   corners and pins as release 1.1's (section Hand-off views). Read the
+   chip's timing with those views and with their stand-alone SDCs, whose
+   clock arrivals are the level's.
+2. The taps' positions and sizes, the supply grid, the macros' placement,
+   the pins and the outline do not change.
+3. Scan still has eight chains, each within one clock. Chains 3 to 6 now
+   take 858 shift cycles each, so the chip's test program must use those
+   lengths for release 1.2.
+4. The new clock gates pass the clock in shift (``scan_en`` = 1), so scan
+   and capture work as before.
+
+
 Hand-off views
 ==============
 

@@ -1306,3 +1306,178 @@ sign-off.
      - 84
      - The new cells' pins lie on 42 nets, 29 new and 13 released. The
        router may move one neighbour's wire for each of them.
+
+Release 1.2: power
+==================
+
+Release 1.2 draws at least 15% less peak power than release 1.1. Its
+function at the ports is release 1.1's, cycle for cycle, and so are its
+outline, ports and pin positions, macro placement, power grid and taps, and
+its margins. It is a level of its own, ``aardwolf_advb_lp``, laid out anew
+through the whole flow on the released floorplan. Its RTL is release 1.1's
+(``rtl/`` with ECO 1's patch) with the power patch ``lp/rtl.patch`` on top,
+which make applies to a copy. Its bench is release 1.1's, unchanged.
+
+Targets
+-------
+
+Both figures are taken at the peak workload (``test=sustained``), in the
+window that the run prints (70,858 to 219,850 ns) and at the typical corner,
+as for release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Figure
+     - Release 1.1
+     - At most
+     - Derivation and where it is held
+   * - Corrected peak power (section Power, Peak power)
+     - 35.879 mW
+     - 30.5 mW
+     - 0.85 x 35.879 = 30.497 mW. The project's own check
+       (``make power-limit``) reads the corrected analysis of the level's
+       sign-off run and fails ``make signoff`` above it.
+   * - Sign-off command's ``power_mw``
+     - 26.941 mW
+     - 22.9 mW
+     - 0.85 x 26.941 = 22.90 mW, while the command prices an SRAM access
+       state at the square of its enable's duty. A goal of the level's
+       sign-off configuration.
+
+The command's ``power.macro_mw`` would add one fixed figure to every macro.
+The level's accesses differ from slot to slot, and the patch changes the
+pins of idle ports, so a fixed figure would not follow the design. The
+corrected figure, which counts the accesses, is held by the project's own
+check instead.
+
+Every other bar stays as release 1.1 met it: the locked limits; setup and
+hold in every mode at the slow and fast corners with the same uncertainty
+and derates; the port budgets; IR drop and current density at 1.25 times
+the new peak power (section Sizes and margins, IR drop and current density);
+the clock trunks; clock slew; balanced scan chains; BIST on the final
+netlist; at most 1,012 link cycles per 1,280-pixel line; and ``clk_axi``'s
+tree arrival within 0.150 ns of ``clk_link``'s.
+
+Change
+------
+
+The power analysis of release 1.1 (run record Power analysis of release 1.1)
+found 3,215 flops in 441 RTL registers that no gate covered, which drew
+13.8 of the 26.9 mW, many of them holding their data in nearly every cycle.
+The patch puts the largest of them behind clock gates, at their causes.
+
+1. Each new gate is an ``advb_clock_gate``, whose ``SCE`` pin takes
+   ``scan_en``, so scan shifts through it. Its enable is the condition under
+   which release 1.1 loads the registers behind it, ORed with its own
+   domain's reset, so that the gate is open while that reset is low.
+2. Enables are registers or a few gates after registers, in the clock of the
+   registers that they gate. Three flops are new for that:
+   ``u_sched.refill_q``, ``u_poster.last_moves_q`` and
+   ``u_rdmux.stage1_load_q[4:0]``.
+3. Each slot's ``A_DIN`` follows the source's write bus only while the
+   source's ``cur_slot_q`` selects that slot, so an idle write port's data
+   pins hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 8 30
+
+   * - Gate
+     - Registers behind it
+     - Flops
+     - Enable
+   * - ``u_slot_*.u_gate_capture`` (15)
+     - ``rdata_q``
+     - 32 each
+     - ``rd_en_q`` or ``bist_rd_q``
+   * - ``u_rdmux.stage1[n].u_gate_stage1`` (5)
+     - ``source_word[n]``
+     - 32 each
+     - ``stage1_load_q[n]``: a capture of the source or a bank change in
+       the cycle before
+   * - ``u_poster.u_gate_handshake``
+     - ``seen_q``, ``lower_first_q``, ``pending_q``, ``free_q``
+     - 150
+     - a full flag that differs from ``seen_q``, a post, a release or a
+       flush
+   * - ``u_poster.g_meta[k].u_gate_meta`` (15)
+     - ``meta_q[k]``
+     - 23 each
+     - the rise of slot *k*'s synchronised full flag
+   * - ``u_poster.u_gate_post``
+     - ``post_entry_q``
+     - 37
+     - a post
+   * - ``u_poster.u_gate_last``
+     - ``last_q``
+     - 90
+     - a post, or ``last_moves_q`` (a last deadline at the clamp)
+   * - ``u_fb.u_gate_frame``
+     - current frame, container counts, ECO 1's open flags
+     - 294
+     - ``starting[0]``
+   * - ``u_fb.u_gate_grant``
+     - granted frame, ``line_open``, ``line_min_idle``
+     - 14
+     - ``request``
+   * - ``u_sched.u_gate_credit``
+     - ``credit_q``, ``b_frame_q``, ``b_pending_q``
+     - 100
+     - ``refill_q`` or ``fb_request``
+   * - ``u_mbist.u_gate_busy``
+     - counters, memory operations, read checks
+     - 100
+     - ``busy_q``
+   * - ``u_ingest*.u_gate_pixel`` (5)
+     - line state and event counters
+     - 105 each
+     - ``valid_q``
+   * - ``u_csr.u_gate_late``
+     - ``late_count_q``
+     - 16
+     - ``late_event``
+
+Registers whose only enable would come from another clock stay ungated:
+the scheduler's ``share_now_q``, ``line_time_now_q`` and ``largest_q`` and
+the BIST controller's state and fail registers, whose loads follow AXI
+commits. So do the words that change in nearly every cycle (the builder's
+CRC and output words, the read multiplexer's output).
+
+Layout
+------
+
+The level runs the released flow stages in a folder of its own, on the
+released floorplan, with three settings of its own (``lp/config.mk``). The
+released levels leave each setting empty and rebuild byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``CTS_ROOT_BUFFER``
+     - ``sg13g2_buf_16``
+     - With the new gates in the trees, the tree builder rooted each clock on
+       an inverter, which the clock stage's root delay and trunk steps do
+       not take. The trees are built from buffers, with this one at each
+       root.
+   * - ``CLOCK_GATE_PLACEMENT``, ``CLOCK_GATE_CLOCKS``
+     - ``sg13g2_slgcp_1``; ``clk_link clk_pix``
+     - The placer left four of the new gates 650 to 860 um from their
+       registers' centre. Before the trees are built, each gate of these
+       clocks moves to the register nearest its registers' centre.
+       ``clk_axi``'s gates stay as placed: moved, they put its port
+       registers' mean clock arrival 0.150 ns after ``clk_link``'s.
+   * - ``CLOCK_GATE_CLONE_UM``
+     - 400
+     - A gate whose registers lie in two groups more than 400 um apart gets
+       a copy beside the second group. The ingest units' pixel gates, for
+       example, serve the line state beside the unit and the event counters
+       beside the CSR.
+
+Every new gate and every copy of one lies within the larger of 50 um and half
+its registers' spread from their centre (``make gate-placement``).

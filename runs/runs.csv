@@ -31,3 +31,5 @@ eco1_record,1566d54,signoff,0.354,0.000,0.076,0,0,809340,"ECO 1 level, whole sig
 release_1_1,12bf322,signoff,0.354,0.000,0.076,0,0,809340,"both levels with --release on a clean clone and empty build: release 1.0 level SIGNOFF PASS 30 passed, ECO level SIGNOFF PASS 31 passed, record within 2% at both; own checks 15 of 15 and 13 of 13; hand-off of both levels built and checked; 2 h 0 min; see release_1_1.rst"
 power_analysis_1_1,12bf322,power,0.354,0.000,,,,,"analysis of release 1.1's release run, ECO level, test=sustained, typ_1p20V_25C: command 26.94 mW, corrected 35.88 mW; registers 14.60 and clock tree 8.76 mW; 3,215 flops in 441 RTL registers ungated (13.83 mW); five largest causes u_poster, u_ingest*, u_slot_*, u_fb, u_sched recover 9.8 to 13.3 mW by gating; see power_analysis.rst"
 lp_bringup,d47af05,final,0.132,0.000,0.119,0,,816765,"power level on release 1.1's RTL (empty power patch), signoff --only slack,electrical,power: 27.014 mW, corrected 35.957 mW (limit 30.5); floorplan as released; one antenna on scan_en repaired in the final stage; see lp_bringup.rst"
+lp_buffer_roots,e963b53,signoff,0.324,0.000,0.114,0,,,"power level with the power patch and buffer-rooted trees, signoff --only slack,electrical,power,clocks,sdc: 16.963 mW, corrected 25.824 mW; 4 new clock gates over the placement bound; see power_attempts.rst"
+lp_record,a98c6c8,signoff,0.113,0.000,0.127,0,0,816397,"power level, whole sign-off with --record (extra DRC rules included): SIGNOFF PASS, 30 passed; 16.224 mW, corrected 25.083 mW (limit 30.5); own checks 18 of 18; wrote the level's rows of signoff.csv; see power_attempts.rst"

@@ -37,3 +37,22 @@ aardwolf_advb_eco1,setup_slack_ns,0.354345
 aardwolf_advb_eco1,synth_cells,30225
 aardwolf_advb_eco1,timed_endpoints,64731
 aardwolf_advb_eco1,wire_length_um,5.10917e+06
+aardwolf_advb_lp,bench_bist_cycles,10314
+aardwolf_advb_lp,bench_bist_from_ns,43881
+aardwolf_advb_lp,bench_bist_to_ns,118597
+aardwolf_advb_lp,bench_line_cycles,1012
+aardwolf_advb_lp,bench_power_from_ns,70858
+aardwolf_advb_lp,bench_power_to_ns,219850
+aardwolf_advb_lp,cell_area_um2,816397
+aardwolf_advb_lp,core_area_um2,1.22047e+07
+aardwolf_advb_lp,die_area_um2,1.23726e+07
+aardwolf_advb_lp,excepted_endpoints,23048
+aardwolf_advb_lp,exceptions,37
+aardwolf_advb_lp,hold_slack_ns,0.127055
+aardwolf_advb_lp,max_delays_ns,62.879
+aardwolf_advb_lp,period_ns,9.411
+aardwolf_advb_lp,power_mw,16.2238
+aardwolf_advb_lp,setup_slack_ns,0.11285
+aardwolf_advb_lp,synth_cells,29264
+aardwolf_advb_lp,timed_endpoints,65169
+aardwolf_advb_lp,wire_length_um,5.23608e+06

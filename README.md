@@ -8,51 +8,56 @@ flags to the FC-1 encoder of the SerDes PCS at 106.25 MHz (4.25 GBd). Configurat
 memory BIST sit behind AXI4-Lite. The block is one flat level, `aardwolf_advb`, on an L-shaped outline
 whose northeast quarter is left to the PCS.
 
-Release 1.1 is release 1.0 with ECO 1, a functional ECO on the released layout. ECO 1 keeps each source's
-containers well formed at the port across a BIST: every SOFi3 is followed by exactly one EOFt of its source
-before the next, and a close frame is sent only for a container that is open at the port.
+Release 1.2 is release 1.1's function at 30% less peak power: the same chip-level block (outline,
+ports and pin positions, macros, power grid and taps), laid out anew as the level `aardwolf_advb_lp` from
+release 1.1's RTL with a power patch of 48 clock gates. Release 1.1 is release 1.0 with ECO 1, a functional
+ECO on the released layout. ECO 1 keeps each source's containers well formed at the port across a BIST:
+every SOFi3 is followed by exactly one EOFt of its source before the next, and a close frame is sent only
+for a container that is open at the port.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of release 1.1 from the run named below, drawn by `flow/picture.tcl` from
-the ECO's final DEF. The specification is `doc/specification.rst`. Ports and registers are in
-`doc/interface.rst`, chip integration in `doc/integration.rst`, the review of the plan and of ECO 1 in
-`doc/design_review.rst`.
+The picture is the routed layout of release 1.2 from the run named below, drawn by `flow/picture.tcl` from
+the level's final DEF. The specification is `doc/specification.rst`. Ports and registers are in
+`doc/interface.rst`, chip integration in `doc/integration.rst`, the review of the plan, of ECO 1 and of the
+power patch in `doc/design_review.rst`.
 
 ## Targets and results
 
-Every figure below comes from the release run of release 1.1: `make signoff SIGNOFF_FLAGS=--release` on a
-clean clone of commit `12bf322` with an empty build folder. It rebuilt release 1.0's layout from its
-scripts, applied ECO 1 to it, and ran the whole `signoff run --release` at both levels, all three modes at the
-slow, typical and fast corners, each followed by the project's own checks (`make` targets). Figures are those
-of the ECO level, release 1.1. Where release 1.0's level differs, its figure follows in parentheses; its
-figures did not move from its own release run. SRAM timing and power rest on the kit's Liberty for the
-macro, which is a characterised view. The SRAM's layout is a black box in DRC and LVS.
+Release 1.2's figures come from the power level's whole `signoff run --record` of commit `a98c6c8` (extra
+DRC rules included) and the project's own checks on that run (`make lp-own-checks`); the release run of
+release 1.2 is recorded under Status. Release 1.1's figures come from its release run: `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of commit `12bf322` with an empty build folder. Release 1.0's
+figures, where they differ from release 1.1's, follow in parentheses. Each run covers all three modes at the
+slow, typical and fast corners. SRAM timing and power rest on the kit's Liberty for the macro, which is a
+characterised view. The SRAM's layout is a black box in DRC and LVS.
 
-| target (requirement) | limit | measured | check |
-|---|---|---|---|
-| Link clock `clk_link` (12) | 9.411 ns, setup uncertainty 0.283 ns | setup slack +0.354 ns (1.0: +0.367 ns), func and bist, slow_1p08V_125C | `slack` |
-| Pixel clock `clk_pix` (12) | 13.468 ns, asynchronous | met in every mode and corner; crossings bounded by `set_max_delay` | `slack`, `constrained`, `crossings` |
-| AXI clock `clk_axi` (12) | 18.822 ns, `clk_link` / 2, port offset +-0.3 ns | met; tree arrival 0.082 ns after `clk_link` at slow (plan: within 0.150 ns) | `slack`, `clocks` |
-| Scan shift (12) | 40 ns | setup slack +15.108 ns (shift, slow) | `slack` |
-| Hold (8, 12) | 0.050 ns uncertainty, every mode, fast and slow | hold slack +0.076 ns (every mode, fast_1p32V_m40C) | `slack` |
-| Port budgets (12) | `pix*` 5.4 ns, `pcs_*` 3.3 ns, `s_axi_*` 10.3 ns | met; port skew 0.189 ns | `sdc`, `slack`, `clocks` |
-| Throughput (5) | a 1,280-pixel line within 1,024 link cycles | 1,012 cycles (`test=sustained`, MIN_IDLE 6) | `goals` |
-| Containers at the port (ECO 1) | one EOFt per SOFi3 per source, close frames only for open containers, across a BIST | met in all 12 runs, by a container monitor at the port; release 1.0 fails `test=bist_containers` and `test=bist_containers_idle12` with 12 errors each | `bench`, `gatesim` |
-| ECO size (ECO 1) | `cells_added` at most 35, `cells_removed` 0, `nets_rerouted` at most 84 | 29 added (23 gates, 5 scan flops, 1 clock buffer), 0 removed, 0 moved or resized, 49 nets routed again | `frozen`, `goals` |
-| Outline (9) | fixed at RTL freeze: `die_area_um2` at most 12,372,576 | 4,308 x 2,872 um box, 12,372,576 um2, northeast quarter notched; ports, pins and outline unchanged by the ECO | `goals`, `frozen` |
-| Utilisation (12) | 52% of the L-shaped core | 51.90% placed in release 1.0; 52.38% of the ECO's final layout with its tree, repair and tie cells | `make floorplan-check` |
-| Signal routing (12) | Metal1 to Metal5 | no signal wire above Metal5 | `routing` |
-| Peak power (10) | the workload of `test=sustained` | 35.9 mW, SRAMs 10.2 mW (sign-off command: 26.9 mW, SRAMs 1.2 mW; see below) | `make sram-power`, `power` |
-| Static IR drop (12) | 2% per rail at 1.25 x peak: 1.6% at peak, 1.15% held for 125 C | 0.318% (VSS) at the corrected peak of 35.9 mW, `test=sustained`, typ_1p20V_25C; the sign-off command reads 0.265% at 26.9 mW | `make ir-check`, `ir` |
-| Current density (10, 12) | 70% of the LEF limit derated to 50%, at 1.25 x peak | worst 0.552 of that share (Metal5) at 1.25 x 35.9 mW | `make current-density`, `make grid-reports` |
-| Clock trunks (12) | twice minimum width and spacing on Metal4 or Metal5 | rule `clock_trunk` 0.40 um width, 0.42 um spacing on both trunks | `make clock-trunk-check` |
-| DRC and LVS (exit 1) | no marker, no error | 0 markers with the main rules, LVS clean, at both levels; the ECO's record run also ran the extra rules, 0 markers | `drc`, `lvs` |
-| BIST on the final netlist (4, exit 4) | pass | `test=mbist` passes on the synthesized and final netlists, with its length checked to the cycle (10,314 link cycles) | `gatesim` |
-| Scan shift on the final netlist (exit 4) | every chain | 8 chains of 694, 694, 694, 855, 855, 860, 855 and 1,075 flops (1.0: chain 5 has 855) shift clean | `make scan-flush` |
-| Size (6) | about 30,000 instances | 30,225 cells at synthesis of the ECO's RTL (1.0: 30,191, `TABLE_DEPTH` 28) | `size` |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches | `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 80.0% (16 of 20) | `mutants` |
+| target (requirement) | limit | release 1.2 | release 1.1 | check |
+|---|---|---|---|---|
+| Peak power, corrected (10; release 1.2) | 30.5 mW, 15% under release 1.1 | 25.1 mW, SRAMs 9.9 mW | 35.9 mW, SRAMs 10.2 mW | `make power-limit`, `make sram-power` |
+| Peak power, sign-off command (release 1.2) | 22.9 mW | 16.2 mW | 26.9 mW | `power`, `goals` |
+| Link clock `clk_link` (12) | 9.411 ns, setup uncertainty 0.283 ns | setup slack +0.113 ns, func and bist, slow_1p08V_125C | +0.354 ns (1.0: +0.367 ns) | `slack` |
+| Pixel clock `clk_pix` (12) | 13.468 ns, asynchronous | met in every mode and corner; crossings bounded by `set_max_delay` | the same | `slack`, `constrained`, `crossings` |
+| AXI clock `clk_axi` (12) | 18.822 ns, `clk_link` / 2, port offset +-0.3 ns | met; tree arrival 0.045 ns after `clk_link` at slow (plan: within 0.150 ns) | met; 0.082 ns | `slack`, `clocks` |
+| Scan shift (12) | 40 ns | setup slack +15.142 ns (shift, slow) | +15.108 ns | `slack` |
+| Hold (8, 12) | 0.050 ns uncertainty, every mode, fast and slow | hold slack +0.127 ns (every mode, fast_1p32V_m40C) | +0.076 ns | `slack` |
+| Port budgets (12) | `pix*` 5.4 ns, `pcs_*` 3.3 ns, `s_axi_*` 10.3 ns | met; port skew 0.262 ns | met; 0.189 ns | `sdc`, `slack`, `clocks` |
+| Throughput (5) | a 1,280-pixel line within 1,024 link cycles | 1,012 cycles (`test=sustained`, MIN_IDLE 6) | the same | `goals` |
+| Containers at the port (ECO 1) | one EOFt per SOFi3 per source, close frames only for open containers, across a BIST | met in all 12 runs of release 1.1's bench, by its container monitor at the port | met; release 1.0 fails `test=bist_containers` and `test=bist_containers_idle12` with 12 errors each | `bench`, `gatesim` |
+| Outline (9) | fixed at RTL freeze: `die_area_um2` at most 12,372,576 | 4,308 x 2,872 um box, 12,372,576 um2, northeast quarter notched; ports, pins, pin order and outline as release 1.1, floorplan as release 1.0 | the same | `goals`, `frozen`, `make floorplan-compare` |
+| Utilisation (12) | 52% of the L-shaped core | 51.84% placed | 51.90% placed (release 1.0) | `make floorplan-check` |
+| Signal routing (12) | Metal1 to Metal5 | no signal wire above Metal5 | the same | `routing` |
+| Static IR drop (12) | 2% per rail at 1.25 x peak: 1.6% at peak, 1.15% held for 125 C | 0.203% (VSS) at the corrected peak of 25.1 mW; the sign-off command reads 0.155% at 16.2 mW | 0.318% at 35.9 mW; 0.265% | `make ir-check`, `ir` |
+| Current density (10, 12) | 70% of the LEF limit derated to 50%, at 1.25 x peak | worst 0.442 of that share (Metal1) at 1.25 x 25.1 mW | 0.552 (Metal5) | `make current-density` |
+| Clock trunks (12) | twice minimum width and spacing on Metal4 or Metal5 | rule `clock_trunk` 0.40 um width, 0.42 um spacing on both trunks | the same | `make clock-trunk-check` |
+| Clock slew | 0.15 ns at the clock pins, typical corner | met | met | `clocks` |
+| Clock gates beside their registers (release 1.2) | each new gate within the larger of 50 um and half its registers' spread from their centre | 74 gates (48 new, 26 copies of them), worst 386 of 424 um | | `make gate-placement` |
+| DRC and LVS (exit 1) | no marker, no error | 0 markers with the main and the extra rules, LVS clean | 0 markers with the main rules, LVS clean; the extra rules 0 in the ECO's record run | `drc`, `lvs` |
+| BIST on the final netlist (4, exit 4) | pass | `test=mbist` passes on the synthesized and final netlists, its length checked to the cycle (10,314 link cycles) | the same | `gatesim` |
+| Scan shift on the final netlist (exit 4) | every chain, balanced within 10% | 8 chains of 694, 694, 694, 858, 858, 858, 858 and 1,075 flops shift clean | 694, 694, 694, 855, 855, 860, 855, 1,075 | `make scan-flush` |
+| Size (6) | about 30,000 instances | 29,264 cells at synthesis of the level's RTL | 30,225 (1.0: 30,191, `TABLE_DEPTH` 28) | `size` |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.2% branches | 99.2%, 98.1% | `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80.0% (16 of 20) | 96.7%, 80.0% | `mutants` |
 
 The sign-off command's power analysis takes each SRAM port's memory enable and its read or write enable
 as independent pins, so it prices an access state at the square of the enable's duty. The RTL drives both
@@ -63,7 +68,15 @@ Power, Peak power gives the method and the figures.
 
 ## Status
 
-1. Release 1.1 is signed off at both levels. The release run of commit `12bf322` (`make signoff
+1. Release 1.2, the power level `aardwolf_advb_lp`, passed its whole `signoff run --record` on commit
+   `a98c6c8` with the kit's extra DRC rules: `SIGNOFF PASS aardwolf_advb_lp: 30 passed; not applicable:
+   rebuilt, levels, faults, record`, which wrote the level's rows into `runs/signoff.csv`. Its own checks on
+   that run passed 18 of 18, among them the corrected power of 25.083 mW against the limit of 30.5 mW. Its
+   release run, `make signoff SIGNOFF_FLAGS=--release` over all three levels and `make handoff` on a clean
+   clone, is not recorded yet. The attempts that led to the layout, with power by group and unit before and
+   after and the slack given back, are in `runs/power_attempts.rst`, and the analysis of release 1.1 that
+   chose the fixes in `runs/power_analysis.rst`.
+2. Release 1.1 is signed off at both levels. The release run of commit `12bf322` (`make signoff
    SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
    `SIGNOFF PASS aardwolf_advb: 30 passed; not applicable: frozen, rebuilt, levels, faults` and
    `SIGNOFF PASS aardwolf_advb_eco1: 31 passed; not applicable: rebuilt, levels, faults`, `record` passing at
@@ -71,30 +84,57 @@ Power, Peak power gives the method and the figures.
    (`own checks: 15 passed, 0 failed` and `13 passed, 0 failed`), and `make handoff` built and checked every
    view of both levels. `make signoff` took 1 hour 54 minutes and `make handoff` 7 minutes. The record with
    the reports' lines is `runs/release_1_1.rst`.
-2. Before it, the whole `signoff run --record` of the ECO level on commit `1566d54` gave `SIGNOFF PASS`
+3. Before it, the whole `signoff run --record` of the ECO level on commit `1566d54` gave `SIGNOFF PASS`
    and wrote the ECO level's rows into `runs/signoff.csv`. It ran the kit's extra DRC rules too, with 0
    markers. The ECO stage and its figures are recorded in `runs/eco1_layout.rst`, and the ECO's tests, which
    fail on release 1.0's RTL, in `runs/eco1_tests.rst`.
-3. Release 1.0 (commit `f5645ec`) stays as it was released. `make final` rebuilds its layout from the same
+4. Release 1.0 (commit `f5645ec`) stays as it was released. `make final` rebuilds its layout from the same
    scripts, and its level's figures, `record` included, are unchanged in the release run of release 1.1.
-4. RTL freeze is declared at commit `fb8582f`. The released RTL in `rtl/` has not changed since, and the
+5. RTL freeze is declared at commit `fb8582f`. The released RTL in `rtl/` has not changed since, and the
    lock check fails if it does. ECO 1's RTL change is `eco/rtl.patch`, and its testbench change
-   `eco/tb.patch`, which make applies to a copy of each (`make eco-sources`).
-5. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
+   `eco/tb.patch`, which make applies to a copy of each (`make eco-sources`). Both are locked with the
+   testbench in `tb/`. Release 1.2's power patch is `lp/rtl.patch`, applied on top of ECO 1's
+   (`make lp-sources`), and release 1.2 runs release 1.1's bench unchanged; no bench item fails, so the
+   project keeps no `tb/pending`.
+6. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
    northeast quarter notched. It comes from the placed cell area at 52% utilisation of the L-shaped core,
-   and the locked limits hold it as a goal. The ECO keeps ports, pins and outline.
-6. Power at the peak workload is 35.9 mW (typical corner, `test=sustained`), of which the SRAMs draw
-   10.2 mW. The sign-off command's own figure is 26.9 mW.
-7. CI runs `make ci` through `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`
-   at release 1.0's level, `signoff run --only lock,design,bench` at the ECO level, the flow through global
-   placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
-   `signoff run --early`. On a clean clone of commit `fd11667` with an empty `HOME` it gave
-   `ci: 7 passed, 0 failed` in 6 minutes 49 seconds, of which the ECO level's groups took 50 seconds. It
-   does not run DRC, LVS, routing or the whole sign-off, which run in `make signoff`.
+   and the locked limits hold it as a goal. The ECO keeps ports, pins and outline, and release 1.2 keeps
+   release 1.0's whole floorplan: outline, pins, macros, supply grid and taps.
+7. Power at the peak workload (typical corner, `test=sustained`) is 25.1 mW in release 1.2, of which the
+   SRAMs draw 9.9 mW, against 35.9 mW and 10.2 mW in release 1.1. The sign-off command's own figures are
+   16.2 and 26.9 mW.
+8. CI runs `make ci` through `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`
+   at release 1.0's level, `signoff run --only lock,design,bench` at the ECO level and at the power level,
+   and for release 1.0's level and the power level the flow through global placement, the floorplan and
+   scan check, equivalence of the placed netlist with the RTL, and `signoff run --early`; the power level
+   adds the comparison of its floorplan with release 1.0's. On a clean clone of commit `a98c6c8` with an
+   empty `HOME` it gave `ci: 13 passed, 0 failed` in 9 minutes 44 seconds. It does not run DRC, LVS,
+   routing or the whole sign-off, which run in `make signoff`.
 
 Open points and known weaknesses:
 
-1. The at-speed BIST power case is reported as information. The sign-off BIST run (`make bist-signoff`:
+1. Release 1.2 (power level). Six mutants survive, within the bars: 2 of 30 over all modules and 4 of 20
+   in control logic. One inverts the reset term of a slot's capture gate (99), which leaves the gate open
+   outside reset, so only power changes and no port can show it. Two configuration handshakes one
+   `clk_pix` cycle late (97, 104) and a constant bit in the ingest unit's word write (98) match survivors
+   of the released levels. An inverted read address bit of the BIST controller while no read is issued (5)
+   and an inverted `lower_first_q` bit in the poster's oldest-entry choice (33) have not been analysed yet.
+2. Release 1.2: three of release 1.1's `clk_axi` clock gates (`u_csr.u_gate_read`,
+   `u_csr.g_source[3].u_gate_cfg`, `u_csr.g_source[1].u_gate_snap`) lie 443 to 724 um from their registers'
+   centre on the new layout, over the bound that the new gates meet. The clock stage leaves `clk_axi`'s
+   gates as placed, because moving them put `clk_axi` 0.150 ns after `clk_link`. The bound itself (the
+   larger of 50 um and half the registers' spread) was set here from the measured spread of a leaf's flops.
+3. Release 1.2 gives back 0.241 ns of setup slack (+0.354 to +0.113 ns). Trees rooted on inverters drew
+   1.2 mW less clock power in a hand-mended run, but the clock stage's own change for them missed hold at
+   global routing, so the level roots its trees on buffers (`runs/power_attempts.rst`, attempts 2 and 3).
+4. Release 1.2: the last change to the power patch (one stage-1 load flag per source) came after the
+   review's side-by-side comparison with release 1.1 and was run on release 1.1's bench and in the level's
+   sign-off run only. Registers whose only enable would come from `clk_axi` stay ungated (0.97 mW in
+   release 1.1's analysis).
+5. Release 1.2's at-speed BIST case, as information: 116.0 mW in the sign-off BIST run, 150.2 mW in its
+   window and 200.1 mW in the March read-write elements with the SRAM accesses counted; the grid was not
+   widened for it, and the taps' need of 1.120 V or more during an at-speed BIST stands.
+6. The at-speed BIST power case is reported as information. The sign-off BIST run (`make bist-signoff`:
    `signoff run --only power,ir` with `test=mbist` in mode `bist`) gives 121.5 mW, of which the SRAMs draw
    87.3 mW, with the enables' duty squared. With their true probability (`make bist-power`), the BIST draws
    155.9 mW in that run's window, and 205.9 mW in the March read-write elements (SRAMs 172.0 mW, 38.6 us
@@ -105,7 +145,7 @@ Open points and known weaknesses:
    during an at-speed BIST, the chip must keep the block's taps at 1.120 V or more (1.08 V plus
    1.4 x 28.7 mV for 125 C wire resistance); at the functional peak, 1.090 V or more. The figures are
    release 1.0's; the ECO level's differ by under 0.1 mW (`make eco-bist-power`).
-2. Five mutants survive at each level, within the bars: 1 of 30 over all modules and 4 of 20 in control
+7. Five mutants survive at each released level, within the bars: 1 of 30 over all modules and 4 of 20 in control
    logic (numbers as each run drew them). An address bit inverted on BIST reads only while no read is
    issued (30) changes idle SRAM pins. A late `S_ID` load (90) and two configuration handshakes one
    `clk_pix` cycle late (98, 104) change nothing that the specification fixes at the ports. An extra write
@@ -114,38 +154,75 @@ Open points and known weaknesses:
    No register reads the SRAMs, the BIST writes every word before it reads it, and the mutants are
    simulated without the RTL's assertions, so no port-level test can catch it. The specification states
    the words that a line writes (section Ingest rules, Slots).
-3. No drawn mutant fell in ECO 1's new logic, so seven hand-made changes of it were run through all twelve
+8. No drawn mutant fell in ECO 1's new logic, so seven hand-made changes of it were run through all twelve
    runs. Six were caught. The seventh sends a close frame on an open flag and `first` alone, without
    `close_prev`. It cannot show at the ports, because a line that carries `close_prev` also carries
    `first` under the ingest rules (`runs/eco1_tests.rst`).
-4. After a BIST, a source's first line is debited the close frame that `close_prev` asks for, sent or not.
+9. After a BIST, a source's first line is debited the close frame that `close_prev` asks for, sent or not.
    Once per source and BIST, a line can be debited 9 + `MIN_IDLE` cycles that it does not send, or send a
    close frame that it was not debited for. The specification states this (section Deadlines and credit,
    Credit), and both BIST container runs check the debit.
-5. The ECO's container runs check each source's phase at the write to `BIST_CONTROL`, not when the BIST
+10. The ECO's container runs check each source's phase at the write to `BIST_CONTROL`, not when the BIST
    request reaches the units, and `test=bist_containers_idle12` starts its BIST about 50 link cycles before
    the builder would ask for its next line. Both runs use seed 1 and lines of 64 pixels. The monitor's
    check that a frame names its source was never seen to fail.
-6. Three guards of the ECO script (a second load of `granted_close` in the cone, the moved pin reaching more
+11. Three guards of the ECO script (a second load of `granted_close` in the cone, the moved pin reaching more
    than `sending_close`, too little filler room) have not been seen to fail on a bad input.
-7. The hand-off Liberty views cover func, shift and bist at each corner, each from its corner's SPEF. They
+12. The hand-off Liberty views cover func, shift and bist at each corner, each from its corner's SPEF. They
    leave out the crossing exceptions that `write_timing_model` cannot carry, the reset's own bound and the
    clock definitions, which the chip's SDC must give (`doc/integration.rst`). The slow and fast SPEFs scale
    only capacitance, as sign-off does, while the kit's max and min rule sets also move resistance. The
    abstract gives the L on the `OVERLAP` layer, and the L goes out as an outline DEF too, but no chip
    floorplan has read either yet.
-8. The hand-off SDCs stand alone. Their clock arrivals come from the hand-off's SPEF, whose clock arrivals
+13. The hand-off SDCs stand alone. Their clock arrivals come from the hand-off's SPEF, whose clock arrivals
    lie about 40 ps from those of sign-off's own extraction. In shift mode, the feedthrough from `rst_n` to
    `s_axi_arready` reads 0.49 ns better at the slow corner with the stand-alone SDC (15.60 against
    15.11 ns), because the timer adds the reference register's arrival to such a path's input side only.
    The hand-off check lists feedthroughs and does not compare them.
-9. The power grid's TopMetal2 check cannot fail through the tap spacing alone: each tap's VDD and VSS bars
+14. The power grid's TopMetal2 check cannot fail through the tap spacing alone: each tap's VDD and VSS bars
    run side by side for 43.5 um, under the 50 um of TM2.bR. Its selftest breaks the rule with wider
    TopMetal1 straps as well. It and the hand-off check's selftest read only release 1.0's files.
-10. Sign-off analyses static IR drop at 25 C. The project's own check holds the result to 1.15% for the
+15. Sign-off analyses static IR drop at 25 C. The project's own check holds the result to 1.15% for the
     higher wire resistance at 125 C, and does not analyse the SRAM's internal grid.
-11. The ECO level has no placed database, so its floorplan and scan check reads the ECO's final layout
+16. The ECO level has no placed database, so its floorplan and scan check reads the ECO's final layout
     without fillers, and its utilisation counts the tree, repair and tie cells (52.38%).
+
+## Release 1.2
+
+Release 1.2 is the power level `aardwolf_advb_lp`: release 1.1's RTL with the power patch `lp/rtl.patch`,
+laid out anew through the whole flow on the released floorplan, with three settings of its own
+(`lp/config.mk`). It keeps release 1.1's function at the ports, its outline, ports and pin positions, its
+macros, power grid and taps (*Aardwolf-ADVB specification*, section Release 1.2: power). The figures below
+are those of the level's whole sign-off run of commit `a98c6c8` and of release 1.1's release run.
+
+| power by group (mW, corrected) | release 1.1 | release 1.2 | change |
+|---|---|---|---|
+| registers | 14.60 | 6.76 | -7.84 |
+| clock tree buffers | 8.77 | 5.95 | -2.82 |
+| SRAMs | 10.18 | 9.95 | -0.23 |
+| other logic | 2.18 | 2.06 | -0.12 |
+| clock gates | 0.14 | 0.35 | +0.21 |
+| leakage | 0.02 | 0.02 | 0.00 |
+| total | 35.88 | 25.08 | -10.80 (-30.1%) |
+| sign-off command's figure | 26.94 | 16.22 | -10.72 (-39.8%) |
+
+What changed:
+
+1. RTL: 48 clock gates, each an `advb_clock_gate` with its scan enable, on the register groups that the
+   power analysis of release 1.1 ranked first: the poster's metadata, handshake, posted pair and last
+   deadlines, the builder's current and granted frame, the slots' read-capture registers, stage 1 of the read
+   multiplexer, the ingest units' line state and counters, the scheduler's credits, the idle BIST
+   controller and the late count. Each slot's write data pins hold while the slot is not written. Seven flops
+   are new (gate enables), and synthesis gives 29,264 cells against 30,225.
+2. Flow: the trees are rooted on buffers (`CTS_ROOT_BUFFER`), and before the trees are built each
+   `clk_link` and `clk_pix` gate moves beside its registers and is copied where they lie in two groups over
+   400 um apart (78 copies). The released levels leave these settings empty.
+3. Slack: setup +0.354 to +0.113 ns (slow corner, worst path now in `u_mbist`), hold +0.076 to +0.127 ns
+   (fast corner).
+4. Scan: the four `clk_link` chains hold 858 flops each (release 1.1: 855, 855, 860, 855).
+
+`make handoff` writes release 1.2's views into `build/lp/handoff/`, with the same files as release 1.1's. What
+stays open is listed under Open points above, items 1 to 5, with the released levels' items after them.
 
 ## Release 1.1
 
@@ -225,12 +302,14 @@ layout, simulation and equivalence tools, with their versions and the step that 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --only lock,design,bench` at the ECO level, the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed layout |
-| `make signoff` | both levels in turn: release 1.0's flow to GDS, its whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release`), the BIST power case (`make bist-signoff`, `make bist-power`) and the project's own checks (`make own-checks`); then ECO 1 on that layout (`make eco-layout`), its whole `signoff run`, BIST power case and own checks (`make eco-own-checks`) |
+| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --only lock,design,bench` at the ECO level and the power level, the power level's flow through placement with its checks, the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed layout |
+| `make signoff` | all three levels, one whole `signoff run` at a time (`SIGNOFF_FLAGS=--record` or `--release`): release 1.0's flow to GDS and its run, ECO 1 on that layout (`make eco-layout`) and its run, then the power level's flow and its run; each level's BIST power case and own checks run beside the next level's run |
 | `make eco-sources`, `eco-synth`, `eco-layout` | the patched copies of the RTL and testbench, the synthesis of the patched RTL, and the ECO stage on the released layout |
 | `make eco-tests`, `eco-tests-released` | every bench run of the patched testbench on the ECO's RTL, and on release 1.0's RTL, where the two BIST container runs fail |
+| `make lp-sources`, `lp-tests`, `lp-synth` to `lp-final` | release 1.2's power level: its patched RTL, release 1.1's bench on it, and its flow stages in `build/lp/flow` |
+| `make lp-own-checks`, `power-limit`, `floorplan-compare` | the power level's own checks, with the 30.5 mW corrected power limit and the comparison of its floorplan with release 1.0's |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each is redone only when the content of its inputs changes |
-| `make handoff` | the hand-off views of both levels, after `make signoff`: GDS, abstract LEF and L outline, Liberty for each mode and corner, netlist, SPEF for each corner, a stand-alone SDC for each mode and corner, and the grid reports |
+| `make handoff` | the hand-off views of all three levels, after `make signoff`: GDS, abstract LEF and L outline, Liberty for each mode and corner, netlist, SPEF for each corner, a stand-alone SDC for each mode and corner, and the grid reports |
 | `make model-test` | the reference model's tests |
 | `make bench` | the testbench on the RTL, through `signoff run --only lock,design,bench` |
 | `make floorplan-check`, `equiv-placed` | the floorplan and scan check of the placed layout, and its equivalence with the RTL |
@@ -249,12 +328,13 @@ Each own check has a `-selftest` target that feeds it a broken input and expects
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking testbench |
 | `eco/` | ECO 1: the RTL and testbench patches, the ECO level's design file and its make targets |
+| `lp/` | release 1.2's power level: its RTL power patch, design file, settings and make targets |
 | `model/` | the reference model and its tests |
 | `constraints/` | the SDC of each mode: `func`, `shift`, `bist` |
 | `flow/` | the layout scripts: setup, floorplan, power grid, scan, placement, clock, routing, ECO, hand-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
 | `tests/` | the netlist tests and the checks' selftests; `tests/cases/` holds own test inputs |
-| `signoff/` | the sign-off configurations of both levels and the locked limits |
+| `signoff/` | the sign-off configurations of the three levels and the locked limits |
 | `runs/` | the table of runs (`runs/runs.csv`), the sign-off record (`runs/signoff.csv`) and a record of each run that decided something |
 | `doc/` | the specification, interface, integration notes and design review |
