@@ -930,6 +930,14 @@ sign-off command's ``power`` and ``ir`` checks are left as they are. Their
 figures stay low because the command takes the state's pins as independent,
 and the project's own checks carry the corrected power.
 
+Release 1.2 holds the same workload, window and corner to at most 30.5 mW in
+the corrected figure, 15% under release 1.1's 35.879 mW, and to at most
+22.9 mW in the sign-off command's own figure, 15% under its 26.941 mW while
+the command prices an SRAM access state at the square of its enable's duty.
+The project's own check (``make power-limit``) holds the first and fails
+``make signoff`` above it; a goal of the level's sign-off configuration holds
+the second. Section Release 1.2: power, Targets, gives the derivation.
+
 At-speed BIST
 -------------
 

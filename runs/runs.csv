@@ -33,3 +33,4 @@ power_analysis_1_1,12bf322,power,0.354,0.000,,,,,"analysis of release 1.1's rele
 lp_bringup,d47af05,final,0.132,0.000,0.119,0,,816765,"power level on release 1.1's RTL (empty power patch), signoff --only slack,electrical,power: 27.014 mW, corrected 35.957 mW (limit 30.5); floorplan as released; one antenna on scan_en repaired in the final stage; see lp_bringup.rst"
 lp_buffer_roots,e963b53,signoff,0.324,0.000,0.114,0,,,"power level with the power patch and buffer-rooted trees, signoff --only slack,electrical,power,clocks,sdc: 16.963 mW, corrected 25.824 mW; 4 new clock gates over the placement bound; see power_attempts.rst"
 lp_record,a98c6c8,signoff,0.113,0.000,0.127,0,0,816397,"power level, whole sign-off with --record (extra DRC rules included): SIGNOFF PASS, 30 passed; 16.224 mW, corrected 25.083 mW (limit 30.5); own checks 18 of 18; wrote the level's rows of signoff.csv; see power_attempts.rst"
+release_1_2,77cf5dc,signoff,0.113,0.000,0.127,0,0,816397,"all three levels with --release on a clean clone and empty build: release 1.0 level SIGNOFF PASS 30 passed, ECO level 31 passed, power level 31 passed, record within 2% at each; own checks 15, 13 and 18 of each; 25.083 mW corrected at the power level; hand-off of the three levels built and checked; 1 h 43 min plus 11 min; see release_1_2.rst"

@@ -24,9 +24,10 @@ power patch in `doc/design_review.rst`.
 
 ## Targets and results
 
-Release 1.2's figures come from the power level's whole `signoff run --record` of commit `a98c6c8` (extra
-DRC rules included) and the project's own checks on that run (`make lp-own-checks`); the release run of
-release 1.2 is recorded under Status. Release 1.1's figures come from its release run: `make signoff
+Release 1.2's figures come from its release run: `make signoff SIGNOFF_FLAGS=--release` on a clean clone
+of commit `77cf5dc` with an empty build folder, which judged all three levels, and the project's own checks
+in it (`make lp-own-checks`). The power level's record run of commit `a98c6c8` gave the same figures and
+also ran the kit's extra DRC rules. Release 1.1's figures come from its release run: `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of commit `12bf322` with an empty build folder. Release 1.0's
 figures, where they differ from release 1.1's, follow in parentheses. Each run covers all three modes at the
 slow, typical and fast corners. SRAM timing and power rest on the kit's Liberty for the macro, which is a
@@ -52,12 +53,12 @@ characterised view. The SRAM's layout is a black box in DRC and LVS.
 | Clock trunks (12) | twice minimum width and spacing on Metal4 or Metal5 | rule `clock_trunk` 0.40 um width, 0.42 um spacing on both trunks | the same | `make clock-trunk-check` |
 | Clock slew | 0.15 ns at the clock pins, typical corner | met | met | `clocks` |
 | Clock gates beside their registers (release 1.2) | each new gate within the larger of 50 um and half its registers' spread from their centre | 74 gates (48 new, 26 copies of them), worst 386 of 424 um | | `make gate-placement` |
-| DRC and LVS (exit 1) | no marker, no error | 0 markers with the main and the extra rules, LVS clean | 0 markers with the main rules, LVS clean; the extra rules 0 in the ECO's record run | `drc`, `lvs` |
+| DRC and LVS (exit 1) | no marker, no error | 0 markers with the main rules, LVS clean; the extra rules 0 in the record run | 0 markers with the main rules, LVS clean; the extra rules 0 in the ECO's record run | `drc`, `lvs` |
 | BIST on the final netlist (4, exit 4) | pass | `test=mbist` passes on the synthesized and final netlists, its length checked to the cycle (10,314 link cycles) | the same | `gatesim` |
 | Scan shift on the final netlist (exit 4) | every chain, balanced within 10% | 8 chains of 694, 694, 694, 858, 858, 858, 858 and 1,075 flops shift clean | 694, 694, 694, 855, 855, 860, 855, 1,075 | `make scan-flush` |
 | Size (6) | about 30,000 instances | 29,264 cells at synthesis of the level's RTL | 30,225 (1.0: 30,191, `TABLE_DEPTH` 28) | `size` |
 | Coverage | 90% of lines and branches | 99.3% lines, 98.2% branches | 99.2%, 98.1% | `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80.0% (16 of 20) | 96.7%, 80.0% | `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85.0% (17 of 20; the record run 16 of 20) | 96.7%, 80.0% | `mutants` |
 
 The sign-off command's power analysis takes each SRAM port's memory enable and its read or write enable
 as independent pins, so it prices an access state at the square of the enable's duty. The RTL drives both
@@ -68,21 +69,26 @@ Power, Peak power gives the method and the figures.
 
 ## Status
 
-1. Release 1.2, the power level `aardwolf_advb_lp`, passed its whole `signoff run --record` on commit
-   `a98c6c8` with the kit's extra DRC rules: `SIGNOFF PASS aardwolf_advb_lp: 30 passed; not applicable:
-   rebuilt, levels, faults, record`, which wrote the level's rows into `runs/signoff.csv`. Its own checks on
-   that run passed 18 of 18, among them the corrected power of 25.083 mW against the limit of 30.5 mW. Its
-   release run, `make signoff SIGNOFF_FLAGS=--release` over all three levels and `make handoff` on a clean
-   clone, is not recorded yet. The attempts that led to the layout, with power by group and unit before and
-   after and the slack given back, are in `runs/power_attempts.rst`, and the analysis of release 1.1 that
-   chose the fixes in `runs/power_analysis.rst`.
-2. Release 1.1 is signed off at both levels. The release run of commit `12bf322` (`make signoff
+1. Release 1.2 is signed off at all three levels. The release run of commit `77cf5dc` (`make signoff
+   SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
+   `SIGNOFF PASS aardwolf_advb: 30 passed`, `SIGNOFF PASS aardwolf_advb_eco1: 31 passed` and
+   `SIGNOFF PASS aardwolf_advb_lp: 31 passed; not applicable: rebuilt, levels, faults`, `record` passing at
+   each (release 1.0's and release 1.1's figures unchanged, and both their final DEFs byte-identical to
+   release 1.1's release run). The own checks passed at every level (15, 13 and 18 of each), among them
+   the power level's corrected power of 25.083 mW against the limit of 30.5 mW, and `make handoff` built and
+   checked every view of the three levels. `make signoff` took 1 hour 43 minutes and `make handoff` 11
+   minutes. The record is `runs/release_1_2.rst`. Before it, the level's whole `signoff run --record` of
+   commit `a98c6c8`, with the kit's extra DRC rules, gave `SIGNOFF PASS` and wrote the level's rows into
+   `runs/signoff.csv`. The attempts that led to the layout, with power by group and unit before and after
+   and the slack given back, are in `runs/power_attempts.rst`, and the analysis of release 1.1 that chose
+   the fixes in `runs/power_analysis.rst`.
+2. Release 1.1 was signed off at both levels. The release run of commit `12bf322` (`make signoff
    SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
    `SIGNOFF PASS aardwolf_advb: 30 passed; not applicable: frozen, rebuilt, levels, faults` and
    `SIGNOFF PASS aardwolf_advb_eco1: 31 passed; not applicable: rebuilt, levels, faults`, `record` passing at
    both (every figure within 2% of `runs/signoff.csv`). The project's own checks passed at both levels
    (`own checks: 15 passed, 0 failed` and `13 passed, 0 failed`), and `make handoff` built and checked every
-   view of both levels. `make signoff` took 1 hour 54 minutes and `make handoff` 7 minutes. The record with
+   view of both levels. That `make signoff` took 1 hour 54 minutes and `make handoff` 7 minutes. The record with
    the reports' lines is `runs/release_1_1.rst`.
 3. Before it, the whole `signoff run --record` of the ECO level on commit `1566d54` gave `SIGNOFF PASS`
    and wrote the ECO level's rows into `runs/signoff.csv`. It ran the kit's extra DRC rules too, with 0
@@ -113,12 +119,16 @@ Power, Peak power gives the method and the figures.
 
 Open points and known weaknesses:
 
-1. Release 1.2 (power level). Six mutants survive, within the bars: 2 of 30 over all modules and 4 of 20
-   in control logic. One inverts the reset term of a slot's capture gate (99), which leaves the gate open
-   outside reset, so only power changes and no port can show it. Two configuration handshakes one
+1. Release 1.2 (power level). Five mutants survive in the release run, within the bars: 2 of 30 over all
+   modules and 3 of 20 in control logic. The record run also let survive one that inverts the reset term of
+   a slot's capture gate (99), which the release run set aside; it leaves the gate open outside reset, so
+   only power changes and no port can show it. Two configuration handshakes one
    `clk_pix` cycle late (97, 104) and a constant bit in the ingest unit's word write (98) match survivors
    of the released levels. An inverted read address bit of the BIST controller while no read is issued (5)
-   and an inverted `lower_first_q` bit in the poster's oldest-entry choice (33) have not been analysed yet.
+   changes idle SRAM pins only, like survivor 30 of the released levels. An inverted `lower_first_q` bit
+   (33) flips the order of slots 8 (source 2) and 12 (source 4) in the poster's choice of the oldest full
+   slot, which matters only while both are full and waiting at once. Read from the RTL and not traced in
+   simulation, the bench never brings them there. The bench is locked, so no test was added for it.
 2. Release 1.2: three of release 1.1's `clk_axi` clock gates (`u_csr.u_gate_read`,
    `u_csr.g_source[3].u_gate_cfg`, `u_csr.g_source[1].u_gate_snap`) lie 443 to 724 um from their registers'
    centre on the new layout, over the bound that the new gates meet. The clock stage leaves `clk_axi`'s
@@ -189,11 +199,12 @@ Open points and known weaknesses:
 
 ## Release 1.2
 
-Release 1.2 is the power level `aardwolf_advb_lp`: release 1.1's RTL with the power patch `lp/rtl.patch`,
+Release 1.2 is commit `77cf5dc`, the power level `aardwolf_advb_lp`: release 1.1's RTL with the power patch `lp/rtl.patch`,
 laid out anew through the whole flow on the released floorplan, with three settings of its own
 (`lp/config.mk`). It keeps release 1.1's function at the ports, its outline, ports and pin positions, its
 macros, power grid and taps (*Aardwolf-ADVB specification*, section Release 1.2: power). The figures below
-are those of the level's whole sign-off run of commit `a98c6c8` and of release 1.1's release run.
+are those of release 1.2's release run of commit `77cf5dc` (the same as the level's record run of `a98c6c8`)
+and of release 1.1's release run.
 
 | power by group (mW, corrected) | release 1.1 | release 1.2 | change |
 |---|---|---|---|
