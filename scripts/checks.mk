@@ -11,7 +11,8 @@ FLOORPLAN_CHECK_SETTINGS = TECH_LEF CELL_LEF SRAM_LEF LIMITS_FILE TARGET_UTILISA
   SIGNAL_LAYERS SCAN_CELL SCAN_CHAINS DIE_WIDTH DIE_HEIGHT
 FLOORPLAN_CHECK_RUN = $(foreach name,$(FLOORPLAN_CHECK_SETTINGS),$(name)='$($(name))') $(PNR_RUN) $(FLOORPLAN_CHECK)
 
-.PHONY: floorplan-check floorplan-check-selftest floorplan-compare floorplan-compare-selftest print-placed-def print-check-inputs
+.PHONY: floorplan-check floorplan-check-selftest floorplan-compare floorplan-compare-selftest spare-check spare-check-selftest \
+  print-placed-def print-check-inputs
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -43,6 +44,21 @@ floorplan-compare: | $(CHECKS_DIR)
 # Show the comparison failing on copies of the floorplan with a pin, a macro, a strap or the outline moved
 floorplan-compare-selftest: | $(CHECKS_DIR)
 	@python3 tests/floorplan_compare/selftest.py $(FLOORPLAN_DEF) $(CHECKS_DIR)/floorplan_compare_selftest $(SRAM_NAME)
+
+# Spare cells of the spare level against their plan and mix
+# SPARE_USED names the spares that an ECO has taken, which are then held only to their place and master.
+SPARE_CHECK_DEF ?= $(BUILD)/spare/final/$(DESIGN_TOP).def
+SPARE_PLAN ?= spare/plan.csv
+SPARE_MIX ?= spare/mix.csv
+SPARE_USED ?=
+
+spare-check: | $(CHECKS_DIR)
+	@set -o pipefail; python3 scripts/check_spares.py --def $(SPARE_CHECK_DEF) --plan $(SPARE_PLAN) --mix $(SPARE_MIX) \
+	  --lef $(CELL_LEF) --lef $(SRAM_LEF) $(if $(SPARE_USED),--used $(SPARE_USED)) 2>&1 | tee $(CHECKS_DIR)/spare_check.log
+
+# Show the spare check failing on small layouts with one fault each
+spare-check-selftest: | $(CHECKS_DIR)
+	@python3 tests/spare_check/selftest.py $(CHECKS_DIR)/spare_check_selftest
 
 # Placed view of a final layout, for a level that has no placed design of its own
 # The fillers are left out, since the check counts every cell in the utilisation.

@@ -324,6 +324,7 @@ layout, simulation and equivalence tools, with their versions and the step that 
 | `make model-test` | the reference model's tests |
 | `make bench` | the testbench on the RTL, through `signoff run --only lock,design,bench` |
 | `make floorplan-check`, `equiv-placed` | the floorplan and scan check of the placed layout, and its equivalence with the RTL |
+| `make spare-check` | the spare cells of a layout (`SPARE_CHECK_DEF`, by default the spare level's) against `spare/plan.csv` and `spare/mix.csv`, by cluster and arm, with tied inputs, unloaded outputs, the flop off clock trees and scan chains, each spare within 60 um of its plan point and each unit's logic within 200 um of a whole cluster (`SPARE_USED` names the spares that an ECO has taken) |
 | `make clock-trunk-check`, `current-density`, `ir-check` | the clock-trunk rule, current density at 1.25 x peak power, and IR drop with room for 125 C, both at the corrected peak power |
 | `make grid-power`, `sram-power`, `grid-reports` | the corrected power and grid analysis of the peak workload, its SRAM access counts, and the hand-off's grid reports |
 | `make power-analysis`, `power-compare`, `gate-placement` | the peak power of a level's sign-off run by group, unit, clock gate and register, the comparison of two such analyses, and each clock gate's distance from the centroid of its flops (`make power-analysis-selftest` feeds both a broken input) |
