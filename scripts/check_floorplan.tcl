@@ -974,16 +974,55 @@ proc check_scan_lengths {} {
   report "scan lengths" [expr {[llength $faults] == 0}] "[join $figure {, }]; at most [expr {round(100 * $::scan_length_spread)}]%" $faults
 }
 
+# Tell whether a pin's net is driven by a tie cell alone
+proc tied_off {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set drivers {}
+  foreach net_iterm [$net getITerms] {
+    if {[$net_iterm isOutputSignal]} {
+      lappend drivers [$net_iterm getInst]
+    }
+  }
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  set driver [lindex $drivers 0]
+  return [expr {![[$driver getMaster] isBlock] && [llength [input_pins $driver]] == 0}]
+}
+
+# Spare flops stay out of the chains, but only with clock, scan enable and scan data tied off.
+proc tied_off_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach pin {CLK SCE SCD} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![tied_off $iterm]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Check that every flop is a scan flop in a chain
 proc check_scan_coverage {} {
   set faults {}
   set scan_flops 0
+  set spare_flops 0
   set plain_flops 0
   foreach inst [$::block getInsts] {
     set name [[$inst getMaster] getName]
     if {$name eq $::scan_cell} {
       incr scan_flops
-      if {![dict exists $::in_chain $inst]} {
+      if {[dict exists $::in_chain $inst]} {
+        continue
+      }
+      if {[tied_off_spare $inst]} {
+        incr spare_flops
+      } else {
         lappend faults "[$inst getName] is in no chain"
       }
     } elseif {[regexp $::flop_pattern $name] || [regexp {^sg13g2_dl[hl]} $name]} {
@@ -992,7 +1031,7 @@ proc check_scan_coverage {} {
     }
   }
   report "scan coverage" [expr {[llength $faults] == 0}] \
-    "[dict size $::in_chain] of $scan_flops $::scan_cell in chains, $plain_flops other registers" $faults
+    "[dict size $::in_chain] of $scan_flops $::scan_cell in chains, $plain_flops other registers; tied-off spare flops left out: $spare_flops" $faults
 }
 
 # Check the chain ends
@@ -1019,8 +1058,13 @@ proc check_scan_enable {} {
   set faults {}
   set reached 0
   set total 0
+  set spare_flops 0
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] ne $::scan_cell} {
+      continue
+    }
+    if {![dict exists $::in_chain $inst] && [tied_off_spare $inst]} {
+      incr spare_flops
       continue
     }
     incr total
@@ -1031,7 +1075,7 @@ proc check_scan_enable {} {
       lappend faults "[$inst getName] SCE comes from $port"
     }
   }
-  report "scan enable" [expr {[llength $faults] == 0 && $total > 0}] "$reached of $total scan enables on scan_en" $faults
+  report "scan enable" [expr {[llength $faults] == 0 && $total > 0}] "$reached of $total scan enables on scan_en; tied-off spare flops left out: $spare_flops" $faults
 }
 
 # Hold the flow's settings to the targets
