@@ -1489,3 +1489,181 @@ released levels leave each setting empty and rebuild byte for byte.
 
 Every new gate and every copy of one lies within the larger of 50 um and half
 its registers' spread from their centre (``make gate-placement``).
+
+Spare cells
+===========
+
+Release 1.3 adds spare cells to the base layers, so that a fix found after
+the base masks are made can be carried in metal and via layers alone. The
+spare base is the level ``aardwolf_advb_spare``. Its RTL, function, outline,
+ports, pin positions, macros, power grid and taps are release 1.2's, and so
+is every cell of release 1.2's layout, in the same place. The plan below was
+fixed and committed with the spare base's layout before any change was
+mapped onto it.
+
+Mix
+---
+
+Every cluster holds the same 13 cells. For each function, the cell is the
+drive strength that release 1.2's layout uses most, with two exceptions
+given in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 22 36
+
+   * - Function
+     - Cell
+     - Count
+     - Use in release 1.2
+     - Reason
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 1
+     - 1,681 (``_2``: 172)
+     - Most used strength.
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 1
+     - 922 (``_2``: 85)
+     - Most used strength.
+   * - Inverter
+     - ``sg13g2_inv_1``
+     - 1
+     - 5,148 (``_2``: 841)
+     - Most used strength.
+   * - AND-OR
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 910 (``a22oi_1``: 4,269)
+     - The three-input gate is taken over the more common four-input one,
+       so that a cluster's inputs fit its three tie cells.
+   * - OR-AND
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 2,921
+     - Only OR-AND gate in use.
+   * - 2:1 mux
+     - ``sg13g2_mux2_1``
+     - 1
+     - 1 (``_2``: 3)
+     - Smallest strength in use.
+   * - XOR
+     - ``sg13g2_xor2_1``
+     - 1
+     - 592
+     - Only strength in use.
+   * - XNOR
+     - ``sg13g2_xnor2_1``
+     - 1
+     - 1,114
+     - Only strength in use.
+   * - Buffer
+     - ``sg13g2_buf_2``
+     - 1
+     - 1,746 (``_1``: 6,516)
+     - A spare buffer may have to drive a new net of up to 400 um between
+       two clusters, so the second strength is taken.
+   * - Scan flop
+     - ``sg13g2_sdfrbp_1``
+     - 1
+     - 6,589
+     - The design's only flop, with reset and scan.
+   * - Tie-low
+     - ``sg13g2_tielo``
+     - 2
+     - 1,021
+     - Ties the cluster's inputs.
+   * - Tie-high
+     - ``sg13g2_tiehi``
+     - 1
+     - 1,951
+     - Ties the cluster's inputs.
+
+A cluster has 24 inputs. Each tie cell drives eight of them, the cells'
+fanout limit: the first tie-low takes the NAND2, NOR2, inverter and AND-OR
+inputs, the second the flop's five pins, the buffer and the XOR, and the
+tie-high the OR-AND, mux and XNOR. The flop is held in reset with its clock,
+scan enable and scan data low, so it is on no clock tree and no scan chain.
+Every output is left unconnected. Each spare is named
+``spare_<cluster>_<function>_<index>`` and each tie net
+``spare_<cluster>_lo0``, ``_lo1`` or ``_hi0``. The stage marks every spare
+dont_touch once it is placed.
+
+Number and places
+-----------------
+
+1. The clusters stand on a grid of 290 um over the core of both arms,
+   starting 203 um and 130.5 um from the core's lower left corner. A whole
+   cluster lies within 200 um of a point when its planned centre lies within
+   about 182 um, leaving 18 um for the cluster's own extent. A square grid
+   with that reach needs a pitch of at most 2 x 182 / 1.414 = 257 um, but
+   the macros cover 43% of the core and no cell lies inside them, so the
+   pitch was raised to 290 um, and the gaps are closed by added points as
+   below.
+2. A grid point that falls on a macro or within 15 um of one moves to the
+   nearest point of the free standard-cell area. Points within 60 um of an
+   earlier one are merged.
+3. A point with no unit cell within 182 um is left out (18 of 101), since it
+   serves no logic. Where a unit's cell is still farther than 182 um from
+   every point, a point is added in the free area nearest to it, choosing
+   each time the one that serves the most such cells (15 points).
+4. The unit cells are those that keep their unit's name in the flat layout:
+   registers and clock gates, 6,841 of them, ties and flow buffers aside.
+5. Among 48 grids (pitches of 270, 290 and 310 um, each with four offsets in
+   x and y) the counts ranged from 93 to 118 clusters. The grid above gives
+   98, 83 of them from the grid, within five of the lowest count. That is
+   1,274 spares, 2.89% of release 1.2's 44,077 instances (fillers and
+   macros aside), within the 1% to 3% the plan allows.
+
+``make spare-plan`` writes the plan again from release 1.2's final DEF
+(``scripts/spare_plan.py``, with the arguments in ``spare/spare.mk``).
+
+Insertion
+---------
+
+The spares go in by a stage of their own on release 1.2's routed database
+(``flow/spare.tcl``), not in the level's own flow. The stage moves no cell of
+release 1.2 and leaves its clock trees, scan chains and wires as they are,
+so release 1.2's closure, power analysis and clock-gate placement carry
+over, and the spare flops never meet the tree builder, which stops on a
+dont_touch flop. A flow of its own would have placed, built the trees and
+routed the whole block again.
+
+1. At each planned point the stage removes the fillers in the smallest
+   square that frees four times the cluster's area and holds one gap wide
+   enough for the flop with a free site on either side. The flop goes into
+   that gap. Left to the placer, the small gates took the long gaps first
+   and one flop landed 438 um away.
+2. The other spares are legalised with every other cell locked, each with a
+   free site on either side. A spare farther than 60 um from its planned
+   point stops the stage.
+3. The tie nets are routed with the rest of the wiring in place, and the
+   rows are filled again.
+
+Figures
+-------
+
+The figures come from the spare stage of the layout committed with this
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Clusters, spares
+     - 98, 1,274
+   * - Spare cell area
+     - 18,137 um2 (standard cells 816,397 to 834,533 um2)
+   * - Fillers removed, then placed again
+     - 7,559, then 7,548
+   * - Farthest spare from its planned point
+     - 41.3 um
+   * - Worst unit, distance to the farthest cell of its nearest cluster
+     - ``u_table``, 196.7 um
+   * - Leakage of the spares (Liberty, tied state not modelled)
+     - 0.22 uW typical, 0.93 uW slow at 125 C
+   * - Setup and hold slack of the stage's own timing, before and after
+     - +0.482 and +0.135 ns, both unchanged

@@ -60,17 +60,24 @@ $(PLACED_GATE_NETLIST): $(PLACE_DEF) tests/write_netlist.tcl
 	STAGE_INPUT=$(PLACE_DEF) STAGE_OUTPUT=$@ $(NETLIST_WRITE_RUN) tests/write_netlist.tcl
 
 # Shift a pattern through every scan chain
+# Spare flops whose clock, scan enable and scan data are tied off are left out of the count.
+SCAN_FLOP_COUNT = python3 tests/scan_flush/count_scan_flops.py $(SCAN_CELL)
+
 scan-flush:
 	@$(test_need_netlist); mkdir -p $(GATE_TESTS_DIR); start=$$EPOCHREALTIME; \
-	flops=$$(grep -cE '^ *$(SCAN_CELL) ' $(NETLIST)); \
-	echo "scan-flush: $(NETLIST) holds $$flops scan flops"; \
+	counts=$$($(SCAN_FLOP_COUNT) $(NETLIST)) || { echo "$$counts"; exit 1; }; read flops spares <<< "$$counts"; \
+	echo "scan-flush: $(NETLIST) holds $$flops scan flops, tied-off spare flops left out: $$spares"; \
 	$(call test_simulate,scan_flush,$(KIT_MODELS) $(NETLIST) $(SCAN_FLUSH_TB),scan_flush_tb,+scan_flops=$$flops); \
 	status=$$?; $(test_elapsed); exit $$status
 
 # Break a chain in a copy of the netlist: tie one scan data pin, or swap two; the flush test must fail
+# The count must keep a spare flop on a clock and a tied-off flop that is no spare.
 scan-flush-selftest:
 	@$(test_need_netlist); mkdir -p $(GATE_TESTS_DIR); start=$$EPOCHREALTIME; passed=0; failed=0; \
-	flops=$$(grep -cE '^ *$(SCAN_CELL) ' $(NETLIST)); \
+	counts=$$($(SCAN_FLOP_COUNT) $(NETLIST)) || { echo "$$counts"; exit 1; }; read flops spares <<< "$$counts"; \
+	count=$$($(SCAN_FLOP_COUNT) tests/cases/scan_flush/spare_flops.v); \
+	if [ "$$count" = "2 1" ]; then echo "selftest count: 2 flops kept, 1 tied-off spare left out, PASS"; passed=$$((passed + 1)); \
+	else echo "selftest count: '$$count' for 2 kept and 1 left out, FAIL"; failed=$$((failed + 1)); fi; \
 	for mode in tie swap; do \
 	  echo "scan-flush-selftest: chain broken by $$mode"; \
 	  log=$(GATE_TESTS_DIR)/scan_flush_$$mode.log; \

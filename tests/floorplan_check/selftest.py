@@ -48,11 +48,11 @@ def cut_scan_link(text):
     return text[:found.start()] + text[found.end():], 1
 
 
-# Add a scan flop beside the first one, with clock, scan enable and scan data on a tie cell's net
+# Add a scan flop beside the first one that is no spare, with clock, scan enable and scan data on a tie cell's net
 # With on_clock_tree, its clock pin joins the first flop's clock net instead.
 def add_tied_flop(text, flop, tie, on_clock_tree=False):
     scan_cell = os.environ["SCAN_CELL"]
-    first = re.search(rf"^\s*- (\S+) {scan_cell} .*?\( (-?\d+) (-?\d+) \) (\w+) ;\n", text, re.M)
+    first = re.search(rf"^\s*- (?!spare_)(\S+) {scan_cell} .*?\( (-?\d+) (-?\d+) \) (\w+) ;\n", text, re.M)
     if first is None:
         return text, 0
     name, x, y, orient = first.groups()
@@ -85,13 +85,13 @@ CASES = [
     ("tied-off flop that is no spare", lambda text: add_tied_flop(text, "u_extra.held_q", "u_extra.tie"),
      ["scan coverage", "scan enable"]),
     ("spare flop with its clock on the tree",
-     lambda text: add_tied_flop(text, "spare_c000_flop_0", "spare_c000_tielo_0", on_clock_tree=True),
+     lambda text: add_tied_flop(text, "spare_selftest_flop_0", "spare_selftest_tielo_0", on_clock_tree=True),
      ["scan coverage", "scan enable"]),
 ]
 
 # Case and edit after which every check must give what it gives on the unchanged copy
 KEPT_CASES = [
-    ("tied-off spare flop", lambda text: add_tied_flop(text, "spare_c000_flop_0", "spare_c000_tielo_0")),
+    ("tied-off spare flop", lambda text: add_tied_flop(text, "spare_selftest_flop_0", "spare_selftest_tielo_0")),
 ]
 
 
