@@ -16,6 +16,7 @@ include tools/equiv.mk
 include tests/tests.mk
 include eco/eco.mk
 include lp/lp.mk
+include eco/eco2.mk
 
 .PHONY: help model-test lock bench early ci signoff signoff-release signoff-eco signoff-lp \
   signoff-release-run signoff-eco-run signoff-lp-run signoff-release-checks signoff-eco-checks signoff-lp-checks bist-signoff own-checks eco-own-checks eco-bist-signoff eco-bist-power clean

@@ -1,0 +1,53 @@
+# ECO 2: credit of close frames after a BIST
+
+ECO2_DESIGN_JSON = eco/eco2_design.json
+# The design file names its sources here, so this folder is fixed.
+ECO2_BUILD = build/eco2
+ECO2_SOURCES = $(ECO2_BUILD)/src
+ECO2_RTL_PATCH = eco/eco2_rtl.patch
+ECO2_PATCHES = eco/rtl.patch eco/tb.patch lp/rtl.patch $(wildcard $(ECO2_RTL_PATCH)) eco/eco2_tb.patch
+ECO2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN_JSON)"))["files"]))')
+
+# Release 1.2's RTL under the same testbench, in a folder of its own
+ECO2_RELEASED_SOURCES = $(ECO2_BUILD)/released/src
+ECO2_RELEASED_PATCHES = $(filter-out $(ECO2_RTL_PATCH),$(ECO2_PATCHES))
+ECO2_RELEASED_RTL_FILES = $(subst $(ECO2_SOURCES)/,$(ECO2_RELEASED_SOURCES)/,$(ECO2_RTL_FILES))
+
+.PHONY: eco2-sources eco2-released-sources eco2-tests eco2-tests-released
+
+# Copy the RTL and testbench into a folder and apply patches in order: $(call eco2_patch_sources,FOLDER,PATCHES)
+eco2_patch_sources = rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb $(1)/ && \
+  for patch in $(2); do echo "applying $$patch"; patch -s -p1 -d $(1) < $$patch || exit 1; done && touch $(1)/stamp
+
+# Hash the inputs of a source folder, and touch the stamp only when they change: $(call eco2_hash_stamp,INPUTS)
+eco2_hash_stamp = mkdir -p $(dir $@) && set -o pipefail && new=$@.$$$$.new && sha256sum $(1) | sha256sum > $$new && \
+  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
+
+eco2-sources: $(ECO2_SOURCES)/stamp
+
+eco2-released-sources: $(ECO2_RELEASED_SOURCES)/stamp
+
+$(ECO2_BUILD)/stamps/sources.sha256: rtl/*.sv tb/*.sv $(ECO2_PATCHES) FORCE
+	@$(call eco2_hash_stamp,rtl/*.sv tb/*.sv $(ECO2_PATCHES))
+
+$(ECO2_BUILD)/stamps/released.sha256: rtl/*.sv tb/*.sv $(ECO2_RELEASED_PATCHES) FORCE
+	@$(call eco2_hash_stamp,rtl/*.sv tb/*.sv $(ECO2_RELEASED_PATCHES))
+
+$(ECO2_SOURCES)/stamp: $(ECO2_BUILD)/stamps/sources.sha256
+	@$(call eco2_patch_sources,$(ECO2_SOURCES),$(ECO2_PATCHES))
+
+$(ECO2_RELEASED_SOURCES)/stamp: $(ECO2_BUILD)/stamps/released.sha256
+	@$(call eco2_patch_sources,$(ECO2_RELEASED_SOURCES),$(ECO2_RELEASED_PATCHES))
+
+# Bench runs of ECO 2's testbench, on ECO 2's RTL and on release 1.2's
+# They use the runner of ECO 1's bench, pointed at this design file and folder. Release 1.2 debits no close
+# frame in case b of a BIST abort, so eco2-tests-released fails and stays out of CI.
+eco2-tests eco2-tests-released: ECO_DESIGN_JSON = $(ECO2_DESIGN_JSON)
+eco2-tests eco2-tests-released: ECO_TESTS_DIR = $(ECO2_BUILD)/tests
+eco2-tests-released: ECO_BENCH_FILES = $(subst $(ECO2_SOURCES)/,$(ECO2_RELEASED_SOURCES)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN_JSON)"))["bench"]["files"]))'))
+
+eco2-tests: eco2-sources
+	@$(call eco_bench_tests,eco2,$(ECO2_RTL_FILES))
+
+eco2-tests-released: eco2-released-sources
+	@$(call eco_bench_tests,released,$(ECO2_RELEASED_RTL_FILES))
