@@ -54,6 +54,10 @@ LINE_PERIOD_RESET = 5440
 ACTIVE_WIDTH_RESET = 1280
 ACTIVE_HEIGHT_RESET = 720
 
+# credit rules of a close frame after a BIST, by release
+CREDIT_RULE_RELEASED = "1.2"
+CREDIT_RULE_ECO2 = "1.3"
+
 # register map
 REGISTER_ADDRESS = {
     "ID": 0x000,
@@ -396,8 +400,9 @@ class SourceConfig:
 
 
 class IngestUnit:
-    def __init__(self, source):
+    def __init__(self, source, credit_rule=CREDIT_RULE_RELEASED):
         self.source = source
+        self.credit_rule = credit_rule
         self.cycle = 0
         self.config = SourceConfig()
         self.config_next = SourceConfig()
@@ -514,6 +519,11 @@ class IngestUnit:
     def abort_for_bist(self):
         if self.container_open:
             self.close_if_delivered()
+
+        # From release 1.3 every abort sets the close flag. The port may still hold a container open whose
+        # last line was posted and then discarded, and the close frame that it sends must be debited.
+        if self.credit_rule == CREDIT_RULE_ECO2:
+            self.close_flag = True
         self.stop_video()
 
     # line boundaries

@@ -1,6 +1,7 @@
 # Aardwolf-ADVB reference model tests
 
 import zlib
+from dataclasses import replace
 
 import pytest
 
@@ -342,6 +343,79 @@ def test_bist_abort_discards_the_partial_line():
     assert posted.meta == model.LineMeta(8, 0, True, False, True)
     assert posted.slot == 2
     assert unit.status()["LINES_POSTED"] == 2
+
+
+# close frames after a BIST
+
+def cycles_at_port(posted, min_idle, close_sent):
+    cycles = len(model.build_line_frame(posted, 0, 0, 0)) + len(model.build_line_frame(posted, 1, 0, 0)) + 2 * min_idle
+    if close_sent:
+        cycles += len(model.build_close_frame(posted.source, 0)) + min_idle
+    return cycles
+
+
+def bist_after_last_line(rule):
+    # Line 0 has left the port, lines 1 and 2 are queued when the BIST discards them and frees their slots.
+    unit = model.IngestUnit(3, credit_rule=rule)
+    unit.configure(True, 64, 3)
+    posts = feed_container(unit, 3, 64)
+    unit.set_bist_request(True)
+    for slot in range(model.SLOTS_PER_SOURCE):
+        unit.release(slot)
+    unit.set_bist_request(False)
+    return unit, posts + feed_container(unit, 2, 64)
+
+
+def test_credit_rule_of_release_1_2_is_the_default():
+    assert model.IngestUnit(0).credit_rule == model.CREDIT_RULE_RELEASED
+
+
+@pytest.mark.parametrize("rule, close_prev", [(model.CREDIT_RULE_RELEASED, False), (model.CREDIT_RULE_ECO2, True)])
+def test_bist_case_b_close_frame_debit(rule, close_prev):
+    unit, posts = bist_after_last_line(rule)
+    assert [posted.meta.last for posted in posts] == [False, False, True, False, False]
+    assert [posted.meta.first for posted in posts] == [True, False, False, True, False]
+    assert [posted.meta.close_prev for posted in posts] == [False, False, False, close_prev, False]
+    assert not unit.close_flag
+
+    # The port's container stays open, so a close frame goes ahead of the next container's first line.
+    after = posts[3]
+    shortfall = cycles_at_port(after, 6, close_sent=True) - model.line_cost(after.meta, 6)
+    assert shortfall == (0 if close_prev else model.FRAME_OVERHEAD + 6)
+
+
+def test_bist_case_b_under_min_idle_raise():
+    _, posts = bist_after_last_line(model.CREDIT_RULE_ECO2)
+    after = posts[3]
+    assert cycles_at_port(after, 12, close_sent=True) - model.line_cost(after.meta, 6) == 3 * (12 - 6)
+
+    _, posts = bist_after_last_line(model.CREDIT_RULE_RELEASED)
+    after = posts[3]
+    assert cycles_at_port(after, 12, close_sent=True) - model.line_cost(after.meta, 6) == 3 * (12 - 6) + model.FRAME_OVERHEAD + 6
+
+
+def test_bist_case_b_debit_at_the_link_under_release_1_3():
+    _, posts = bist_after_last_line(model.CREDIT_RULE_ECO2)
+    after = replace(posts[3], time=0)
+    config = model.LinkConfig(active_width=[64] * 5)
+    link, frames = run_lines([after], FIRST_REFILL + 300, config)
+    assert [(frame.line, frame.half) for frame in frames] == [(0xFFF, 1), (0, 0), (0, 1)]
+    assert link.scheduler.credit[3] == model.SHARE_RESET - cycles_at_port(after, 6, close_sent=True)
+
+
+def test_bist_case_a_debits_once_per_source_and_bist():
+    # Each container is posted whole, and a BIST discards it before any of its frames leaves.
+    unit = model.IngestUnit(1, credit_rule=model.CREDIT_RULE_ECO2)
+    unit.configure(True, 64, 2)
+    posts = []
+    for container in range(3):
+        posts += feed_container(unit, 2, 64)
+        if container < 2:
+            unit.set_bist_request(True)
+            for slot in range(model.SLOTS_PER_SOURCE):
+                unit.release(slot)
+            unit.set_bist_request(False)
+    assert [posted.meta.close_prev for posted in posts] == [False, False, True, False, True, False]
 
 
 # register fields
