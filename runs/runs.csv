@@ -34,3 +34,4 @@ lp_bringup,d47af05,final,0.132,0.000,0.119,0,,816765,"power level on release 1.1
 lp_buffer_roots,e963b53,signoff,0.324,0.000,0.114,0,,,"power level with the power patch and buffer-rooted trees, signoff --only slack,electrical,power,clocks,sdc: 16.963 mW, corrected 25.824 mW; 4 new clock gates over the placement bound; see power_attempts.rst"
 lp_record,a98c6c8,signoff,0.113,0.000,0.127,0,0,816397,"power level, whole sign-off with --record (extra DRC rules included): SIGNOFF PASS, 30 passed; 16.224 mW, corrected 25.083 mW (limit 30.5); own checks 18 of 18; wrote the level's rows of signoff.csv; see power_attempts.rst"
 release_1_2,77cf5dc,signoff,0.113,0.000,0.127,0,0,816397,"all three levels with --release on a clean clone and empty build: release 1.0 level SIGNOFF PASS 30 passed, ECO level 31 passed, power level 31 passed, record within 2% at each; own checks 15, 13 and 18 of each; 25.083 mW corrected at the power level; hand-off of the three levels built and checked; 1 h 43 min plus 11 min; see release_1_2.rst"
+eco2_tests,e058a78,function,,,,,,,"ECO 2 testbench patch: on release 1.2's RTL 10 of 12 runs pass, bist_containers and bist_containers_idle12 fail on case b with 12 and 10 errors; a local trial in which every BIST abort sets the close flag passes 12 of 12 (not committed); BIST container runs 442 us simulated, twelve runs 16.2 s in Verilator; see eco2_tests.rst"
