@@ -497,8 +497,11 @@ BIST abort
 1. While the synchronised ``bist_req`` is 1, the unit stops at once. A partly
    written line is discarded, no slot is written, the pixel inputs are
    ignored, and the unit raises ``bist_ack``.
-2. An abort sets the close flag under the rule above. Lines lost to a BIST
-   are counted in no counter.
+2. From release 1.3 on, every abort sets the close flag, so the first line
+   that the unit posts after a BIST carries ``close_prev``. Lines lost to a
+   BIST are counted in no counter. Release 1.2 rule: an abort set the close
+   flag under the rule above, only when a line of the container had been
+   posted and its last line had not.
 3. The BIST also discards lines that were posted but had not left the port.
    The close flag follows what the ingest unit delivered, but the close frame
    follows what the port sent (section Frame formats, Containers at the
@@ -509,9 +512,11 @@ BIST abort
       port. No close frame is sent, although the next line carries
       ``close_prev``.
    b. The container's SOFi3 had left the port, its last line had been
-      posted, and the BIST discarded lines still queued. The ingest unit set
-      no close flag, but the container is open at the port, so a close frame
-      goes ahead of the source's next container.
+      posted, and the BIST discarded lines still queued. The container is
+      open at the port, so a close frame goes ahead of the source's next
+      container. From release 1.3 the abort sets the close flag, so that
+      line also carries ``close_prev``. In release 1.2 the ingest unit set
+      no close flag here.
    c. The container's SOFi3 had left the port and lines were still to come
       at ingest. The abort sets the close flag, and a close frame goes ahead
       of the source's next container, as in release 1.0.
@@ -572,10 +577,21 @@ Credit
 2. A line's cost is its length at the port (section Frame formats) plus 9 +
    ``MIN_IDLE`` when it carries ``close_prev``. The poster computes it with
    the ``MIN_IDLE`` in force when it posts the line. The cost does not follow
-   the open flag at the port. After a BIST, a source's first line can
-   therefore be debited a close frame that is not sent (case a of BIST
-   abort), or send one that was not debited (case b), once per source and
-   BIST.
+   the open flag at the port, but every close frame that the port sends goes
+   ahead of a line that carries ``close_prev``, so no close frame leaves
+   the port without its 9 + ``MIN_IDLE`` cycles debited to its source. Two
+   bounds remain.
+
+   a. A line is debited a close frame that the port does not send only as
+      its source's first line after a BIST (case a of BIST abort), so at
+      most once per source and BIST.
+   b. A ``MIN_IDLE`` raised while lines are queued under-debits each queued
+      line by up to 3 times the increase (two frames and a close frame), and
+      a lowered one over-debits it by up to 3 times the decrease.
+
+   Release 1.2 rule. After a BIST, a source's first line could also send a
+   close frame that was not debited (case b), once per source and BIST, so
+   the link carried 9 + ``MIN_IDLE`` cycles beyond the source's share.
 3. The largest cost of source *n*, ``largest[n]``, is 3/4 of its
    ``ACTIVE_WIDTH`` + 22 + 2 x (9 + ``MIN_IDLE``), from the registers as they
    stand. This is the length of a container's first line at that width.
@@ -1667,3 +1683,64 @@ plan.
      - 0.22 uW typical, 0.93 uW slow at 125 C
    * - Setup and hold slack of the stage's own timing, before and after
      - +0.482 and +0.135 ns, both unchanged
+
+ECO 2
+=====
+
+ECO 2 holds the link budget across a BIST. Every close frame that the port
+sends is debited to its source (section Deadlines and credit, Credit, item
+2). It is a metal-only ECO on the spare base: it reconnects spare cells and
+changes wires and vias, and no cell is added, removed, moved or resized,
+fillers included. Its level is ``aardwolf_advb_eco2``. The RTL change is
+``eco/eco2_rtl.patch``, applied after ``lp/rtl.patch``, and the testbench
+change ``eco/eco2_tb.patch``, applied after ``eco/tb.patch``. Release 1.2's
+files are unchanged and rebuild the released levels.
+
+Change
+------
+
+Each ingest unit's close flag ``close_q`` gains one term: it is set in every
+``clk_pix`` cycle in which the synchronised BIST request is 1. The first line
+that the unit posts after a BIST then carries ``close_prev``, which is
+always a container's first line, since an abort ends the container at
+ingest. No register is added, and the link's one-cycle pick is not touched:
+the cost is still formed when the line is posted.
+
+Layout
+------
+
+``flow/eco2.tcl`` maps the term onto the spares of the plan in section Spare
+cells, which was not changed for it.
+
+1. In each ingest unit, a spare NOR2 takes the net on ``close_q``'s D pin
+   and the Q net of the BIST request's second synchroniser stage, and a
+   spare inverter of the same cluster drives the D pin.
+2. The cluster is the one with both spares still tied that lies nearest to
+   the flag, the D pin's driver and the synchroniser together (Manhattan
+   distance, summed).
+3. The two spares leave their tie net. Every net whose pins changed loses
+   its wires and is routed again, and all other wires stay. The stage then
+   compares every cell's master, place and orientation with the base, and
+   stops on any change.
+
+Each unit touches five nets: the old D net, the request's net, the
+cluster's first tie-low net and two new nets. The ECO's size is bounded as
+follows. Each bound is a goal of the level's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Figure
+     - At most
+     - Derivation
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``
+     - 0
+     - A metal-only ECO changes no cell.
+   * - ``nets_rerouted``
+     - 50
+     - 25 nets have a changed pin, five in each of five units. The router
+       may move one neighbour's wire for each of them.
+
+The new term runs from the request synchroniser's last stage to ``close_q``,
+both in ``clk_pix``, so no crossing is added.

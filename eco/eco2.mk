@@ -88,3 +88,28 @@ $(ECO2_FINAL_GDS): $(ECO2_LAYOUT_STAMP)
 	$(call run_stage,eco2_layout,STAGE_INPUT=$(SPARE_FINAL_DB) STAGE_OUTPUT=$(ECO2_FINAL_DB) FLOW_REPORTS=$(REPORTS) $(PNR_RUN) $(FLOW_DIR)/eco2.tcl)
 	$(call run_stage,eco2_gds,$(ECO2_STREAM_RUN))
 	$(call run_stage,eco2_picture,PICTURE_GRID=0 STAGE_INPUT=$(ECO2_FINAL_DEF) STAGE_OUTPUT=$(ECO2_FINAL_PICTURE) $(VIEWER_RUN) $(FLOW_DIR)/picture.tcl)
+
+# Own checks of ECO 2
+# They are the spare base's, on the ECO's layout, netlist and sign-off runs. The spare check holds the spares
+# that the ECO took only to their place and master.
+ECO2_NAME = $(DESIGN)_eco2
+ECO2_CONFIG = signoff/$(ECO2_NAME).toml
+ECO2_CHECKS_DIR = $(ECO2_BUILD)/checks
+ECO2_PLACED_DEF = $(ECO2_CHECKS_DIR)/$(DESIGN_TOP).placed.def
+ECO2_CHECK_SETTINGS = $(LP_CHECK_SETTINGS) NETLIST=$(ECO2_FINAL_DIR)/$(DESIGN_TOP).v FINAL_DEF=$(ECO2_FINAL_DEF) \
+  FLOORPLAN_CHECK_INPUT=$(ECO2_PLACED_DEF) FLOORPLAN_CHECK_SOURCE=$(ECO2_PLACED_DEF) \
+  IR_RUN_DIR=$(BUILD)/signoff/$(ECO2_NAME) BIST_IR_RUN_DIR=$(BUILD)/signoff/$(ECO2_NAME)_bist \
+  CHECKS_DIR=$(ECO2_CHECKS_DIR) GATE_TESTS_DIR=$(ECO2_BUILD)/gatetests X_CHECK_RTL_FILES='$(ECO2_RTL_FILES)' \
+  SPARE_CHECK_DEF=$(ECO2_FINAL_DEF) SPARE_USED=$(ECO2_FINAL_DIR)/eco2_spares_used.txt
+
+.PHONY: eco2-own-checks eco2-bist-signoff eco2-bist-power
+
+eco2-own-checks: eco2-sources
+	$(MAKE) -s own-checks OWN_CHECKS='$(SPARE_OWN_CHECKS)' $(ECO2_CHECK_SETTINGS)
+
+# The at-speed BIST power case of the ECO, for information
+eco2-bist-signoff:
+	$(MAKE) -s bist-signoff CONFIG=$(ECO2_CONFIG) BIST_IR_RUN_DIR=$(BUILD)/signoff/$(ECO2_NAME)_bist
+
+eco2-bist-power:
+	$(MAKE) -s bist-power $(ECO2_CHECK_SETTINGS)
