@@ -538,3 +538,305 @@ mutated copy outside the project. Every test passes on the patched RTL.
    a release, the first load of each register needs only its own domain, so
    no register misses it while another domain is still in reset
    (``test=reset``).
+
+
+Release 1.3: ECO 2 patch
+========================
+
+ECO 2 makes every ingest unit set its close flag (``close_q``) while its
+synchronised BIST request (``bist_req_sync``) is high. The first line that a
+unit posts after a BIST then carries ``close_prev`` and is debited 9 +
+``MIN_IDLE`` cycles for a close frame. A close frame that the builder sends
+for a container that the BIST left open at the port (case b of Ingest rules,
+BIST abort) is therefore debited to its source. The patch is one term in the
+flag's set condition. It is to be mapped onto the spare base as one NOR2 and
+one inverter per ingest unit, in front of the D pin of ``close_q``.
+
+The patch was reviewed against release 1.2's RTL as ``make lp-sources``
+writes it, with ECO 2's patch applied to a copy. Each case below was worked
+cycle by cycle through the ingest unit, poster, scheduler, builder, BIST
+controller and reset unit. Release 1.2's bench was run on the patched RTL.
+Ten of its 12 runs pass. ``test=bist_containers`` and
+``test=bist_containers_idle12`` fail with 2 errors each, and these are the
+case-b debits that the patch changes on purpose (115 cycles against the 100
+expected at ``MIN_IDLE`` = 6, 133 against 112 at 12).
+
+A directed simulation was also run outside the project. It added a monitor
+to release 1.2's bench that pairs the debit of every pick with the cycles
+that the port then sent for that line (close frame, frames A and B and the
+minimum idles after each). It also added four cases.
+
+1. A BIST with no container open at the port, one source disabled, one
+   never enabled and a width change pending.
+2. A BIST during a close frame.
+3. Three BISTs, the third flushing a line that carries ``close_prev``.
+4. Case b on three sources, with ``MIN_IDLE`` raised from 6 to 12 and later
+   lowered while lines are queued.
+
+On release 1.2's RTL the monitor found 8 close frames sent without their
+debit, in four of the 16 runs. On the patched RTL it found none, and every
+other difference between debit and port is one that the rows below state.
+The bench's own checks passed in all 16 runs once its model set the close
+flag at every BIST. That simulation is not part of the project, so no row
+is marked shown by it. Severity follows the scale above, and a case that
+holds has severity none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 28 8 22 12
+
+   * - Case
+     - Case worked
+     - Outcome
+     - Severity
+     - Covered by
+     - State
+   * - E2-1
+     - Case b. A container's SOFi3 has left the port, its last line is
+       posted and queued, and a BIST flushes it. Release 1.2 set no close
+       flag, because the last line had been posted, so the close frame ahead
+       of the next container was sent but not debited (100 debited against
+       115 sent at 64 pixels and ``MIN_IDLE`` = 6).
+     - Holds. The BIST term sets ``close_q``, so the next container's first
+       line carries ``close_prev`` and is debited 115 cycles, which the port
+       sends. The same holds with two and three sources in case b at once.
+     - none
+     - ``test=bist_containers`` and ``test=bist_containers_idle12`` as ECO
+       2's bench patch extends them, with case b on several sources and each
+       source's debit checked against what the port sent
+     - open until the extended runs pass
+   * - E2-2
+     - Case a, and a BIST with no container open. None of the container's
+       frames has left the port, or its last line has left with EOFt, or the
+       source is disabled or was never enabled.
+     - The source's first line after the BIST is debited 9 + ``MIN_IDLE``
+       cycles (15 to 21) that the port does not send, once per source and
+       BIST. Release 1.2 did so only when lines of the container were still
+       to come at ingest. Now every source without an open container is
+       debited, which is the usual state of a source when a BIST starts
+       between containers. The port sends less than the debit, so the
+       budget holds, but the source's ``CREDIT`` reads that much lower.
+     - low, accounting only
+     - The extended runs for their sources in case a (``PHASE_UNSENT``). No
+       run checks the debit of a source whose container was closed at the
+       port. ``test=mbist`` reaches that case on four sources after its
+       first BIST and five after its second, and reads no ``CREDIT``.
+     - open
+   * - E2-3
+     - Case c. The container's SOFi3 has left and lines are still to come
+       at ingest.
+     - Holds as in release 1.2. Both the release 1.2 term and the BIST term
+       set ``close_q``, and the close frame is sent and debited.
+     - none
+     - ``test=bist_containers`` and ``test=bist_containers_idle12``, phase
+       ``PHASE_LINES_TO_COME`` (source 4), which read ``CREDIT`` around the
+       source's first line after the BIST
+     - the check of source 4 passes on the patched RTL in release 1.2's
+       runs; open at the ECO level
+   * - E2-4
+     - A BIST while a line is on the link, with frame A sent and frame B
+       pending, or with its close frame being sent.
+     - Holds. The line was debited at its pick. Frame B is granted without
+       a pick during the request, and the close frame, frame A and frame B
+       all leave before the drain counts idle cycles. The next line of the
+       source is then debited as in E2-2 if the line was its container's
+       last, and as in E2-3 if not.
+     - none
+     - ``test=bist_containers_idle12`` (source 4's second line on the link,
+       lines still to come) and ``test=mbist`` (source 4's last line on the
+       link). No run starts a BIST during a close frame, which was settled
+       outside the project.
+     - open
+   * - E2-5
+     - BISTs back to back, and a BIST that flushes the first line posted
+       after an earlier one.
+     - Holds. ``close_q`` stays set until a post, so BISTs without a post
+       between them give one ``close_prev`` line. A flushed ``close_prev``
+       line clears the flag at its post, and the next BIST sets it again, so
+       the close frame of a container still open at the port is debited.
+     - none
+     - none in the bench; settled outside the project
+     - no project test
+   * - E2-6
+     - A BIST while a source is disabled or its configuration is pending.
+     - ``close_q`` is set in a disabled unit as well, and stays set until
+       the unit's first post after it is enabled again, which can come long
+       after the BIST. That line is debited one close frame more, as in
+       E2-2. A configuration taken during the BIST applies at the first
+       ``sof`` after it, and the cost follows the line's own width (163
+       debited and 148 sent at 128 pixels).
+     - low, accounting only
+     - none in the bench; settled outside the project
+     - no project test
+   * - E2-7
+     - ``MIN_IDLE`` raised or lowered with lines queued, a case-b line among
+       them.
+     - The cost is taken at the post and the idles at the grant, as in
+       release 1.2. A raise from 6 to 12 leaves a line with a close frame
+       18 cycles short of its debit (115 debited, 133 sent), which is 3 x
+       the raise, and a line without one 12 cycles. A source has at most
+       three lines queued, so a raise lets it send at most 54 cycles beyond
+       its debit. A lowering debits more than is sent.
+     - low
+     - The extended runs, with a ``MIN_IDLE`` raise while a case-b line is
+       queued and the debit checked against what the port sent
+     - open until the extended runs pass
+   * - E2-8
+     - Credit rules: cost at stamp time, debit at the pick, eligibility and
+       refill.
+     - Holds. Only the cost changes, by 9 + ``MIN_IDLE`` on each source's
+       first line after a BIST. The debit at the pick, one eligibility bit
+       per source at ``largest[n]``, the refill and the ceiling are
+       unchanged. A first line of 1,280 pixels with a close frame at
+       ``MIN_IDLE`` = 12 costs 1,045 cycles, within the 11-bit cost field.
+     - none
+     - ``test=credit_edge`` and ``test=uneven_shares``, which pass on the
+       patched RTL in release 1.2's bench
+     - open at the ECO level
+   * - E2-9
+     - A reset of one domain alone.
+     - ``rst_link_n``, ``rst_pix_n`` and ``rst_axi_n`` come from ``rst_n``
+       through one ``advb_sync_reset`` each in ``u_clkrst``. They are
+       asserted together and asynchronously, in ``test_mode`` too, and only
+       released apart, so no domain is reset alone. ``rst_pix_n`` clears
+       ``close_q`` and the BIST synchroniser, and ``rst_link_n`` clears
+       ``container_open``, the table, the credits and ``u_mbist.req_q``.
+       Every reset thus ends with no close flag, no open container and no
+       BIST request. Were one domain reset alone, case E5 would stand
+       unchanged, since the term reads only ``bist_req_sync``, which the
+       pixel reset clears.
+     - low
+     - ``test=reset``, which passes on the patched RTL in release 1.2's
+       bench
+     - note, no change
+   * - E2-10
+     - The new term adds a path from the BIST synchroniser's last stage to
+       ``close_q``.
+     - Holds. ``bist_req_sync`` is stage 2 of ``u_ingest*.u_sync_bist``,
+       which the abort, the acknowledge and the container end already read
+       in ``clk_pix``. The path lies in ``clk_pix`` behind a synchroniser
+       that release 1.2's synchroniser entry for ``u_mbist.req_q`` lists,
+       so no ``[[crossing]]`` entry is added. ``close_q`` reaches the
+       metadata only at a post, and no post falls inside a BIST request, so
+       ``u_ingest*.g_meta[*].meta_q`` is still held while its full flag is
+       high.
+     - none
+     - Sign-off ``crossings`` at the ECO level with release 1.2's entries
+     - open
+   * - E2-11
+     - The mapping onto a NOR2 and an inverter, and scan.
+     - Holds. ``close_q`` is clocked by the ungated ``clk_pix``, not by
+       ``u_gate_pixel``, so the term acts in every cycle of the request. A
+       post lies in the branch that the request excludes, so the patched
+       next state is the released one ORed with ``bist_req_sync``, which the
+       two spares form exactly. ``close_q`` stays ``sg13g2_sdfrbp_1`` with
+       its scan data and scan enable as placed. No flop is added and the
+       chains do not change.
+     - low
+     - Equivalence of the ECO level's netlist with the patched RTL,
+       ``make scan-flush`` on that netlist, and the spare check with the ten
+       spares listed in ``SPARE_USED``
+     - open
+   * - E2-12
+     - Timing of the new path.
+     - The path runs in ``clk_pix`` (13.468 ns) from the synchroniser's
+       second stage through a spare cluster within about 200 um of the
+       ingest unit and back to ``close_q``. Its slack was not measured.
+     - low
+     - Sign-off timing of the ECO level, setup at the slow corner and hold
+       at the slow and fast corners, in func and bist
+     - open
+   * - E2-13
+     - The one-cycle pick loop, and the BIST and its length.
+     - Holds. The change is in ``clk_pix``. ``close_prev`` reaches the cost
+       at the poster, which writes it into the table's existing cost field,
+       so the loop of pick, removal and debit is untouched. ``u_mbist`` and the
+       acknowledge are unchanged, so *L* stays 10,311 to 10,315 cycles.
+     - none
+     - ``test=mbist``, which checks *L* to the cycle and passes on the
+       patched RTL in release 1.2's bench; equivalence at the ECO level
+     - open at the ECO level
+   * - E2-14
+     - In the abort branch, ``container_end = in_container_q`` now only
+       feeds a set condition that the BIST term already makes true.
+     - A mutant that removes that assignment changes nothing at the ports.
+       It survived every BIST run in the directed simulation.
+     - low
+     - none, because no port shows the difference. List the mutant as a
+       survivor with this reason if the ECO level's mutant run draws it.
+     - note, no change
+   * - E2-15
+     - Release 1.2's bench models ``close_prev`` by release 1.2's rule.
+     - On the patched RTL its credit model debits each source's first line
+       after a BIST 9 + ``MIN_IDLE`` cycles too little. Its set of eligible
+       sources is then no longer certain, so its deadline-order check can
+       fail falsely, and its debit check expects no ``close_prev`` in case
+       b. ECO 2's bench patch must set the model's close flag for every
+       source at each BIST (``model_bist_abort``) and expect ``close_prev``
+       in every phase. With that change all 12 runs passed on the patched
+       RTL in the directed simulation.
+     - low
+     - ECO 2's bench patch
+     - open
+   * - E2-16
+     - The documents still state release 1.2's rule.
+     - The specification's Delivery across drops item 2 and BIST abort
+       items 2 and 3 b say that a BIST sets the close flag only for a cut
+       container, and Credit item 2 says that case b sends an undebited
+       close frame. Credit item 10 assumes that no line costs more than
+       ``largest[n]``, which each first line after a BIST now does by 9 +
+       ``MIN_IDLE``. Case E4 above and the README's known limitations still
+       expect release 1.2's debit. Release 1.3's rule is that a BIST sets
+       every close flag, so each source's first line after it is debited
+       one close frame, sent or not, and no close frame is sent without its
+       debit.
+     - low, documentation
+     - The specification (Ingest rules, Deadlines and credit, Review
+       cases), this review and the README for release 1.3
+     - open
+   * - E2-17
+     - Spare flops and the tree builder. The tree builder stops on a
+       dont_touch flop, and every spare is marked dont_touch once it is
+       placed.
+     - Holds. The spares went in by a stage on release 1.2's routed layout,
+       after the trees were built, so the tree builder never meets them.
+       ECO 2's layout builds no tree, and the spare flops keep their ties
+       and places.
+     - low
+     - ``make spare-check`` on the spare base, and on the ECO level with
+       the used spares listed
+     - passed on the spare base when it was laid out, not run again for
+       this review; self-test 17 of 17; open at the ECO level
+   * - E2-18
+     - Spare flops and the scan coverage checks.
+     - Holds. The floorplan check and the scan flush leave out ``spare_*``
+       flops whose clock, scan enable and scan data come from a tie cell
+       alone. They still fail on a tied-off flop of another name and on a
+       spare flop on a clock.
+     - low
+     - The floorplan check's self-test and the scan flush's count case
+     - the count case keeps 2 flops and leaves out 1 spare; the floorplan
+       self-test passed 6 of 6 on release 1.0's placed layout when the check
+       was changed, not run again for this review; open on the ECO level's
+       netlist
+   * - E2-19
+     - The bench's cap of 12 runs.
+     - Holds. ECO 2's tests extend ``test=bist_containers`` and
+       ``test=bist_containers_idle12``, and no run is added, so the bench
+       keeps the 12 runs that the specification allows (section
+       Verification).
+     - low
+     - The ECO level's design file, which must list the same 12 runs
+     - open
+   * - E2-20
+     - A release run while ECO 2 is open.
+     - Releases 1.0 to 1.2 and the spare base are run with ``--release``,
+       where nothing may be open. ECO 2's level is run without it, so that
+       its pending rows give SIGNOFF OPEN until they close.
+     - low
+     - The release run
+     - open until the release run
+
+Synthesis of the patched RTL, the layout ECO, and the level's equivalence,
+timing, crossing and scan runs were not run for this review. Their rows stay
+open until the ECO level's sign-off run.
