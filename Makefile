@@ -19,18 +19,22 @@ include lp/lp.mk
 include spare/spare.mk
 include eco/eco2.mk
 
-.PHONY: help model-test lock bench early ci signoff signoff-release signoff-eco signoff-lp \
-  signoff-release-run signoff-eco-run signoff-lp-run signoff-release-checks signoff-eco-checks signoff-lp-checks bist-signoff own-checks eco-own-checks eco-bist-signoff eco-bist-power clean
+.PHONY: help model-test lock bench early ci signoff signoff-release signoff-eco signoff-lp signoff-spare signoff-eco2 \
+  signoff-release-run signoff-eco-run signoff-lp-run signoff-spare-run signoff-eco2-run signoff-release-checks \
+  signoff-eco-checks signoff-lp-checks signoff-spare-checks signoff-eco2-checks signoff-build-released \
+  signoff-build-power bist-signoff own-checks eco-own-checks eco-bist-signoff eco-bist-power clean
 
 help:
 	@echo "make ci          checks that CI runs on every landing"
-	@echo "make signoff     all three levels: the flow to GDS, ECO 1 on it and the power level's own flow, each level's"
-	@echo "                 whole sign-off run and own checks"
+	@echo "make signoff     all five levels: the flow to GDS, ECO 1 on it, the power level's own flow, the spare base on it"
+	@echo "                 and ECO 2 on that, each level's whole sign-off run and own checks"
 	@echo "make synth | floorplan | place | cts | route | final   flow stages (flow/flow.mk)"
 	@echo "make handoff     GDS, abstract LEF and L outline, Liberty per mode and corner, netlist, SPEF per corner and SDC"
 	@echo "make own-checks  the project's own checks on the final layout and netlist"
 	@echo "make eco-own-checks  the same checks on the ECO level (eco-bist-signoff and eco-bist-power first)"
 	@echo "make lp-final | lp-own-checks | signoff-lp   the power level of release 1.2 (lp/lp.mk)"
+	@echo "make spare-layout | spare-own-checks | signoff-spare   the spare base of release 1.3 (spare/spare.mk)"
+	@echo "make eco2-layout | eco2-tests | eco2-own-checks | signoff-eco2   ECO 2 on the spare base (eco/eco2.mk)"
 
 # reference model
 model-test:
@@ -59,16 +63,27 @@ OWN_CHECKS = floorplan-check floorplan-check-selftest clock-trunk-check clock-tr
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
-# Every level, one whole sign-off at a time: release 1.0's layout, ECO 1 on it, then the power level of release 1.2.
-# A level's BIST power case and own checks run beside the next level's sign-off run, with their output in a log
-# that is printed when they end. Each level is judged even when one before it failed; the target then fails.
-SIGNOFF_LEVELS = release eco lp
+# Every level, one whole sign-off at a time: release 1.0, ECO 1, release 1.2, the spare base and ECO 2.
+# The two chains of levels that share no layout, release 1.0 with ECO 1 and release 1.2 with the spare base and
+# ECO 2, are built first, side by side, each at its own pinned thread count. Both stay at THREADS, which every
+# stage's stamp holds: the own checks read the stages through make, and another count would build them again. A level's BIST power case and own
+# checks run beside the next level's sign-off run, with their output in a log that is printed when they end.
+# Each level is judged even when one before it failed; the target then fails.
+SIGNOFF_LEVELS = release eco lp spare eco2
 SIGNOFF_LOGS = $(BUILD)/logs/signoff
+RELEASED_CHAIN_THREADS ?= $(THREADS)
+POWER_CHAIN_THREADS ?= $(THREADS)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); status=0; pids=""; \
+	echo "building release 1.0 and ECO 1 at $(RELEASED_CHAIN_THREADS) threads, release 1.2, the spare base and ECO 2 at $(POWER_CHAIN_THREADS)"; \
+	$(MAKE) -s signoff-build-released THREADS=$(RELEASED_CHAIN_THREADS) > $(SIGNOFF_LOGS)/build-released.log 2>&1 & released=$$!; \
+	$(MAKE) -s signoff-build-power THREADS=$(POWER_CHAIN_THREADS) > $(SIGNOFF_LOGS)/build-power.log 2>&1 & power=$$!; \
+	wait $$released || { status=1; tail -20 $(SIGNOFF_LOGS)/build-released.log; echo "build of release 1.0 and ECO 1 failed"; }; \
+	wait $$power || { status=1; tail -20 $(SIGNOFF_LOGS)/build-power.log; echo "build of release 1.2, the spare base and ECO 2 failed"; }; \
+	cat $(SIGNOFF_LOGS)/build-released.log $(SIGNOFF_LOGS)/build-power.log; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  if $(MAKE) -s signoff-$$level-run; then \
+	  if $(MAKE) -s signoff-$$level-run THREADS=$$([ $$level = release -o $$level = eco ] && echo $(RELEASED_CHAIN_THREADS) || echo $(POWER_CHAIN_THREADS)); then \
 	    { $(MAKE) -s signoff-$$level-checks > $(SIGNOFF_LOGS)/$$level-checks.log 2>&1; } & pids="$$pids $$!:$$level"; \
 	  else status=1; echo "sign-off run of level $$level failed; its checks are not run"; fi; \
 	done; \
@@ -77,8 +92,18 @@ signoff:
 	  echo "=== BIST power case and own checks of level $$level"; cat $(SIGNOFF_LOGS)/$$level-checks.log; \
 	  [ $$result -eq 0 ] || { status=1; echo "checks of level $$level: FAIL"; }; \
 	done; \
-	echo "sign-off of all three levels: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
+	echo "sign-off of all five levels: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
 	exit $$status
+
+# The two chains of levels, built ahead of their sign-off runs
+signoff-build-released:
+	$(MAKE) -s final
+	$(MAKE) -s eco-layout eco-synth
+
+signoff-build-power:
+	$(MAKE) -s lp-final lp-synth
+	$(MAKE) -s spare-layout
+	$(MAKE) -s eco2-layout eco2-synth
 
 # One level in turn: its whole sign-off run, then its BIST power case and own checks
 signoff-release: signoff-release-run
@@ -89,6 +114,12 @@ signoff-eco: signoff-eco-run
 
 signoff-lp: signoff-lp-run
 	$(MAKE) -s signoff-lp-checks
+
+signoff-spare: signoff-spare-run
+	$(MAKE) -s signoff-spare-checks
+
+signoff-eco2: signoff-eco2-run
+	$(MAKE) -s signoff-eco2-checks
 
 signoff-release-run: final
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) -j $(SIGNOFF_JOBS)
@@ -113,6 +144,26 @@ signoff-lp-checks:
 	$(MAKE) -s lp-bist-signoff
 	$(MAKE) -s lp-bist-power
 	$(MAKE) -s lp-own-checks
+
+signoff-spare-run: spare-layout
+	signoff run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SPARE_NAME) -j $(SIGNOFF_JOBS)
+
+signoff-spare-checks:
+	$(MAKE) -s spare-bist-signoff
+	$(MAKE) -s spare-bist-power
+	$(MAKE) -s spare-own-checks
+
+# ECO 2 takes the flags of its own, ECO2_SIGNOFF_FLAGS, so that a release run can judge it without --release
+# while it stands open.
+ECO2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+signoff-eco2-run: eco2-layout eco2-synth
+	signoff run $(ECO2_CONFIG) $(ECO2_SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO2_NAME) -j $(SIGNOFF_JOBS)
+
+signoff-eco2-checks:
+	$(MAKE) -s eco2-bist-signoff
+	$(MAKE) -s eco2-bist-power
+	$(MAKE) -s eco2-own-checks
 
 # The at-speed BIST power case, reported as information beside the peak workload
 # Its run folder is the one that the power checks read.

@@ -299,7 +299,9 @@ by it. E5 and E6 are notes below the bar. Severity follows the scale above.
        ``CREDIT`` around each source's first line after the BIST and expect
        the debit that the specification states (115 and 100 cycles at
        ``MIN_IDLE`` 6, 133 and 112 at 12)
-     - shown: both runs pass on the ECO's RTL (``runs/eco1_tests.rst``)
+     - shown: both runs pass on the ECO's RTL (``runs/eco1_tests.rst``).
+       Release 1.3 closes the E1 half: ECO 2 debits every close frame that
+       is sent (section Release 1.3: ECO 2 patch, row E2-1)
    * - E5
      - A reset of the link domain alone clears the open flags, while the
        pixel domain keeps its close flag. A container open at the port that

@@ -48,6 +48,11 @@ lp_groups() {
   signoff_partial lp-groups signoff/aardwolf_advb_lp.toml --only "${CI_LP_GROUPS}" -j "${THREADS:-8}"
 }
 
+eco2_groups() {
+  make -s eco2-sources || return 1
+  signoff_partial eco2-groups signoff/aardwolf_advb_eco2.toml --only "${CI_ECO2_GROUPS}" -j "${THREADS:-8}"
+}
+
 signoff_early() {
   signoff_partial early signoff/aardwolf_advb.toml --early "$(make -s print-placed-def)"
 }
@@ -62,11 +67,14 @@ mkdir -p build
 CI_SIGNOFF_GROUPS="${CI_SIGNOFF_GROUPS:-lock,design,bench,coverage,mutants}"
 CI_ECO_GROUPS="${CI_ECO_GROUPS:-lock,design,bench}"
 CI_LP_GROUPS="${CI_LP_GROUPS:-lock,design,bench}"
+CI_ECO2_GROUPS="${CI_ECO2_GROUPS:-lock,design,bench}"
 
 run_step model make -s model-test
 run_step signoff-groups signoff_groups
 run_step eco-groups eco_groups
 run_step lp-groups lp_groups
+run_step eco2-groups eco2_groups
+run_step spare-check-selftest make -s spare-check-selftest
 run_step place make -s place
 run_step floorplan-check make -s floorplan-check
 run_step equivalence make -s equiv-placed
