@@ -113,3 +113,20 @@ eco2-bist-signoff:
 
 eco2-bist-power:
 	$(MAKE) -s bist-power $(ECO2_CHECK_SETTINGS)
+
+# Hand-made mutants of the close flag, each run through the twelve bench runs
+# A mutant that no run fails must be listed with its reason in the survivors file, or the target fails.
+ECO2_MUTANT_CASES = tests/cases/eco2_mutants
+ECO2_MUTANTS_DIR = $(ECO2_BUILD)/mutants
+ECO2_MUTANT_JOBS = 4
+
+.PHONY: eco2-mutants
+
+eco2-mutants: ECO_DESIGN_JSON = $(ECO2_DESIGN_JSON)
+eco2-mutants: SIM_THREADS = 1
+eco2-mutants: eco2-sources
+	@rm -rf $(ECO2_MUTANTS_DIR) && mkdir -p $(ECO2_MUTANTS_DIR)
+	@printf '%s\n' $(SIM_MODEL_OPTIONS) $(KIT_MODELS) $(ECO2_RTL_FILES) $(ECO_BENCH_FILES) > $(ECO2_MUTANTS_DIR)/eco2.f
+	@python3 tests/mutants/run_mutants.py --cases $(ECO2_MUTANT_CASES) --sources $(ECO2_SOURCES) \
+	  --list $(ECO2_MUTANTS_DIR)/eco2.f --out $(ECO2_MUTANTS_DIR) --jobs $(ECO2_MUTANT_JOBS) --tests '$(ECO_BENCH_TESTS)' \
+	  --simulate '$(call sim_run,{list},$(ECO_BENCH_TOP),+test={test})'
