@@ -213,6 +213,119 @@ machine's spread and under the bench's 40 s.
 
 The watchdog of both runs stays at 700 us.
 
+Hand-made mutants
+-----------------
+
+The sign-off's drawn mutants need not fall on ECO 2's changed line, so eleven changes of the close flag's
+set condition were made by hand. Each is a patch of ECO 2's ``advb_ingest.sv`` in
+``tests/cases/eco2_mutants``, whose first line names the change. ``make eco2-mutants`` writes ECO 2's
+sources, runs the twelve runs on them as a control, and then runs the twelve on a copy of the file with each
+patch applied. It runs four at a time, with one simulator thread each, and prints the runs that fail for
+each mutant. A mutant that no run fails prints ``SURVIVED``, and the target fails unless that mutant is
+listed in ``tests/cases/eco2_mutants/survivors`` with its reason. It also fails on a listed mutant that was
+killed, a patch that does not apply, a run that ends without the bench's verdict, and a control run that
+does not pass.
+
+On commit ``cf70e57`` the control passed 12 of 12 and the target passed in 96 s.
+
+::
+
+   mutant term_left_out: killed, 2 of 12 runs fail: bist_containers bist_containers_idle12
+   mutant unsynchronised: SURVIVED, listed: No port can show it in RTL simulation: ...
+   mutants: 11 made, 4 killed, 7 survived (7 listed), 0 problems, 95.8 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Mutant
+     - Change in the close flag of ``advb_ingest``
+     - Tests that fail
+   * - ``term_left_out``
+     - BIST term left out, as in release 1.2
+     - both BIST container tests (12 and 10 errors)
+   * - ``gated_not_complete``
+     - BIST term gated by ``~complete_q``
+     - both BIST container tests (12 and 10 errors)
+   * - ``and_post``
+     - BIST term ANDed with ``post_now``, whose clear then wins
+     - both BIST container tests (12 and 10 errors)
+   * - ``assigned_not_held``
+     - flag assigned from the set condition in every cycle instead of held
+     - both BIST container tests (14 and 14 errors)
+   * - ``gated_delivered``
+     - BIST term gated by ``delivered_q``
+     - none
+   * - ``gated_in_container``
+     - BIST term gated by ``in_container_q``, the abort's ``container_end``
+     - none
+   * - ``old_term_dropped``
+     - container-end term dropped, BIST term kept
+     - none
+   * - ``falling_edge``
+     - flag set for one cycle after the request falls, from a delayed copy
+     - none
+   * - ``unsynchronised``
+     - BIST term taken from ``bist_req_link`` before its synchroniser
+     - none
+   * - ``set_after_post``
+     - BIST set moved below the post's clear, so the set wins
+     - none
+   * - ``abort_container_end_dropped``
+     - ``container_end`` no longer set in the abort branch
+     - none
+
+Every failure is a case-b source whose close frame was sent and not debited, for example
+``first line alone, source 2 at PHASE_LAST_QUEUED: debited 100 cycles, short of the 115 due``. In ECO 2 the
+BIST term already stands above the post's clear, so the mutant that lets the clear win while the request
+is held is ECO 2 itself, and ``set_after_post`` tries the other order.
+
+To see what the survivors change, a local copy of the bench that printed the cost of every pick was run on
+ECO 2 and on five survivors. It was not committed. Under ``old_term_dropped``, ``container_edges`` debited
+100 cycles instead of 115 for three lines that follow a close frame, and ``config_change`` 532 instead of
+547 for one, while ``mbist`` was unchanged. Under ``gated_delivered``,
+``gated_in_container``, ``unsynchronised`` and ``falling_edge`` every cost in ``mbist``, ``reset``,
+``config_change`` and both BIST container tests was the same as ECO 2's. The logs of all twelve runs of
+every survivor are identical to the control's.
+
+Four survivors cannot show at the ports.
+
+1. ``abort_container_end_dropped``. In the abort branch the BIST term sets the flag anyway, and
+   ``container_end`` feeds nothing else. This is the case of the design review, Release 1.3: ECO 2
+   patch, row E2-14.
+2. ``set_after_post``. ``post_now`` is set only in a branch that the synchronised request excludes, so the
+   set and the post's clear never meet in one cycle.
+3. ``falling_edge``. The flag is set in the first cycle after the request falls, while the line state is
+   still ignore. A post needs a ``sof`` and then at least one more cycle, so it reads the flag already
+   set, and ``close_q`` reaches nothing but the metadata of a post.
+4. ``unsynchronised``. The flag rises up to two ``clk_pix`` cycles early. A line posted in those cycles
+   carries ``close_prev``, but the scheduler grants nothing while ``bist_req_link`` is 1, and the flush
+   discards the line before it is debited. The flag is set again for the rest of the request. What
+   remains is a crossing without a synchroniser, which RTL simulation cannot show.
+
+Three survivors are gaps of the bench. Each is listed as a weakness.
+
+1. ``old_term_dropped``. A container cut short at ingest, by an early ``sof`` or a disable, still gets its
+   close frame at the port, but the next line carries no ``close_prev``. ``container_edges`` and
+   ``config_change`` send such close frames (3 and 1), and no run reads ``CREDIT`` around them. This
+   is a weakness of release 1.2's bench as well.
+2. ``gated_delivered``. The term is lost when the BIST meets a source after its next ``sof`` and before
+   that container's first post. In case b the close frame is then sent and not debited. No run starts a
+   BIST there.
+3. ``gated_in_container``. The term is lost when the source was disabled at its next ``sof`` or has had
+   no ``sof`` since reset. In case b with the source disabled, the close frame is sent and not debited.
+   No run starts a BIST there.
+
+Where no container is open at the port, the last two mutants also drop the debit of the close frame that
+is not sent, which the specification, section BIST abort, item 2 asks for. The bench takes that close
+frame as optional in every run, so it cannot see this difference. The review marks these states open or
+untested (rows E2-2 and E2-6).
+
+The target was seen to fail on bad inputs. With the survivors file empty it printed ``SURVIVED, not
+listed`` for all seven and ``7 problems``. A folder with a patch that does not apply, a patch that does
+not compile, a killed mutant listed as a survivor and a survivor without a patch gave four problems and
+exit 1, and a control list with a broken source gave ``the unmutated design does not pass``.
+
 Not checked
 -----------
 
@@ -225,3 +338,6 @@ Not checked
 4. The reference model's frame builder follows release 1.0's close-frame rule, so its tests of case b
    take the close frame at the port from the frame sizes (``make model-test``: 32 passed).
 5. The runs were not made on a netlist.
+6. The hand-made mutants were run on RTL only, with one seed, and not through the sign-off's mutant or
+   crossing checks. The bench gaps of ``old_term_dropped``, ``gated_delivered`` and
+   ``gated_in_container`` were not closed.
