@@ -7,7 +7,7 @@ BIST abort (section Ingest rules, BIST abort, item 3) the port still holds the s
 so the source's next line gets a close frame that was never debited. ECO 2, release 1.3, debits every
 close frame that leaves the port. The testbench change is ``eco/eco2_tb.patch``, applied after
 ``eco/tb.patch``. ``make eco2-sources`` writes release 1.2's sources with the testbench patch to
-``build/eco2/src`` and adds ``eco/eco2_rtl.patch`` once that file exists. ``make eco2-tests`` runs the
+``build/eco2/src`` with ``eco/eco2_rtl.patch``. ``make eco2-tests`` runs the
 twelve runs there, and ``make eco2-tests-released`` runs them on release 1.2's RTL in
 ``build/eco2/released/src``.
 
@@ -16,12 +16,11 @@ Testbench change
 
 The scoreboard keeps the ``MIN_IDLE`` in force when each line is posted, and marks each source's first
 line posted after a BIST. At every frame A it adds to the source's debit window the line's cost at the
-posted ``MIN_IDLE``, with 9 + ``MIN_IDLE`` for a close frame that was sent. The close frame of a first
-line after a BIST is added as optional when it was not sent, and the port's own cycles at the current
-``MIN_IDLE`` are added too. A window opens past any refill due within 3,000 or 4,000 cycles, reads every
+posted ``MIN_IDLE``, with 9 + ``MIN_IDLE`` for a close frame that was sent. A source's first line after a
+BIST is also due a close frame when the port sends none, because every abort sets the close flag (section
+BIST abort, item 2). The port's own cycles at the current ``MIN_IDLE`` are added too. A window opens past any refill due within 3,000 or 4,000 cycles, reads every
 source's ``CREDIT``, and reads them all again when its lines have left. The test fails a source whose
-debit is short of the cycles due, or that differs from both the cycles due and those plus the optional
-close frame. It also fails a source whose port cycles exceed its debit by more than 3 x the ``MIN_IDLE``
+debit differs from the cycles due. It also fails a source whose port cycles exceed its debit by more than 3 x the ``MIN_IDLE``
 increase of each line sent, a close frame count that differs from the container monitor's, and a refill
 that may fall between the reads.
 
@@ -34,6 +33,17 @@ window of its own, and the rest of every container follows in one window. A seco
 containers with the link disabled. Every source's first line after it is posted, ``MIN_IDLE`` is raised,
 and the link is enabled, all in one window.
 
+In ``bist_containers`` the second BIST also meets sources that are past their next ``sof``. Source 0 has
+started its next container with a line left at 40 of 64 pixels, and source 2 was disabled before its next
+``sof``, so that line is ignored. Both still hold their last line queued, so the port closes the old
+container ahead of the next. Source 3 has sent its whole container and was disabled at its next ``sof``, so
+its first line after the BIST is due a close frame that the port does not send. The disabled sources are
+enabled again after the BIST.
+
+``container_edges`` and ``config_change`` read ``CREDIT`` around the four lines that follow a container cut
+short at ingest: a short last line, a container that ends early, a last line dropped for want of a slot
+and a last line lost to a width change. Each such line is sent alone, once the link has drained.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
@@ -42,8 +52,17 @@ and the link is enabled, all in one window.
      - ``bist_containers``
      - ``bist_containers_idle12``
    * - ``PHASE_LAST_QUEUED`` (case b)
-     - sources 0 to 3, with 1, 3, 1 and 2 lines queued up to the last
+     - source 1, with 3 lines queued up to the last
      - sources 2 to 4, with 1, 3 and 1 lines queued up to the last
+   * - ``PHASE_NEXT_STARTED`` (case b)
+     - source 0, with its last line queued
+     - none
+   * - ``PHASE_NEXT_DISABLED`` (case b)
+     - source 2, with its last line queued
+     - none
+   * - ``PHASE_SENT_DISABLED`` (no container open at the port)
+     - source 3
+     - none
    * - ``PHASE_UNSENT`` (case a)
      - source 4
      - source 1
@@ -60,39 +79,37 @@ run is at 12 everywhere else.
 Release 1.2's RTL
 -----------------
 
-``make eco2-tests-released`` on commit ``e058a78`` passed 10 runs and failed both BIST container runs,
-``bist_containers`` with 12 errors and ``bist_containers_idle12`` with 10. Every error falls on a case-b
-source, two for the first BIST and three or four for the second, and each such source fails both the
-debit and the under-debit check. Cases a and c pass.
+``make eco2-tests-released`` with this bench passed 10 runs and failed both BIST
+container runs, ``bist_containers`` with 11 errors and ``bist_containers_idle12`` with 10. Every case-b
+source fails both the debit and the under-debit check, two for the first BIST and three in each second
+BIST. Source 3 of ``bist_containers``, disabled at its next ``sof``, is also debited no close frame. The
+case-a sources (``PHASE_UNSENT``) pass, since release 1.2 sets their flag under the container-end rule.
 
 ::
 
-   ERROR 158728.7 ns (link cycle 16865): first line alone, source 2 at PHASE_LAST_QUEUED: debited 100 cycles, short of the 115 due (close frames sent: 1)
-   ERROR 158728.7 ns (link cycle 16865): first line alone, source 2 at PHASE_LAST_QUEUED: the port sent 115 cycles, 15 more than debited, and the MIN_IDLE raise allows 0
-   ERROR 373303.5 ns (link cycle 39663): first lines across the raise, source 0 at PHASE_LAST_QUEUED: debited 100 cycles, short of the 115 due (close frames sent: 1)
-   ERROR 373303.5 ns (link cycle 39663): first lines across the raise, source 0 at PHASE_LAST_QUEUED: the port sent 133 cycles, 33 more than debited, and the MIN_IDLE raise allows 18
-   ERROR 125974.9 ns (link cycle 13385): first line alone, source 0 at PHASE_LAST_QUEUED: debited 112 cycles, short of the 133 due (close frames sent: 1)
-   ERROR 373454.0 ns (link cycle 39679): first lines across the raise, source 2 at PHASE_LAST_QUEUED: debited 106 cycles, short of the 124 due (close frames sent: 1)
-   ERROR 373454.0 ns (link cycle 39679): first lines across the raise, source 2 at PHASE_LAST_QUEUED: the port sent 133 cycles, 27 more than debited, and the MIN_IDLE raise allows 9
+   ERROR 158728.7 ns (link cycle 16865): first line alone, source 2 at PHASE_LAST_QUEUED: debited 100 cycles, short of the 115 due (close frames sent 1, unsent close frame after the BIST 0)
+   ERROR 384861.4 ns (link cycle 40891): first lines across the raise, source 0 at PHASE_NEXT_STARTED: debited 100 cycles, short of the 115 due (close frames sent 1, unsent close frame after the BIST 0)
+   ERROR 384861.4 ns (link cycle 40891): first lines across the raise, source 0 at PHASE_NEXT_STARTED: the port sent 133 cycles, 33 more than debited, and the MIN_IDLE raise allows 18
+   ERROR 385087.3 ns (link cycle 40915): first lines across the raise, source 3 at PHASE_SENT_DISABLED: debited 100 cycles, short of the 115 due (close frames sent 0, unsent close frame after the BIST 15)
+   ERROR 376183.5 ns (link cycle 39969): first lines across the raise, source 2 at PHASE_LAST_QUEUED: debited 106 cycles, short of the 124 due (close frames sent 1, unsent close frame after the BIST 0)
 
-The same two runs fail with the same counts when the bench is built by Verilator 5.046 directly.
+With the bench before the second BIST's new phases, the same two runs also failed when the bench was built
+by Verilator 5.046 directly. That was not repeated with this bench.
 
-Local trial of the candidate change
------------------------------------
+ECO 2's RTL
+-----------
 
-No ECO 2 RTL patch exists yet. As a local trial, not the patch, ``advb_ingest.sv`` in ``build/eco2/src``
-was edited by hand so that every BIST abort sets the close flag, below the container-end rule of the
-close flag:
+The RTL change is ``eco/eco2_rtl.patch``. It adds the synchronised BIST request to the set condition of the
+close flag, so every abort sets the flag:
 
 ::
 
-   if (bist_req_sync) begin
+   if ((container_end & delivered_q & ~complete_q) | bist_req_sync) begin
      close_d = 1'b1;
    end
 
-``make eco2-tests`` then passed all twelve runs. The edit was not committed and the folder was written
-again from the patches afterwards. The first lines after each BIST were debited as follows, on lines of
-64 pixels that open a container (100 cycles at ``MIN_IDLE`` 6, 106 at 9, 112 at 12).
+``make eco2-tests`` on it passed 12 of 12 runs in 25.2 s. The first lines after each BIST were debited as
+follows, on lines of 64 pixels that open a container (100 cycles at ``MIN_IDLE`` 6, 106 at 9, 112 at 12).
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +120,7 @@ again from the patches afterwards. The first lines after each BIST were debited 
      - Close frame sent
      - Port cycles
      - Release 1.2
-     - Local trial
+     - ECO 2
    * - ``bist_containers``, first BIST
      - case a
      - no
@@ -123,7 +140,7 @@ again from the patches afterwards. The first lines after each BIST were debited 
      - 115
      - 115
    * - ``bist_containers``, raise 6 to 12
-     - case b
+     - case b, also past the next ``sof``
      - yes
      - 133
      - 100
@@ -133,6 +150,12 @@ again from the patches afterwards. The first lines after each BIST were debited 
      - no
      - 112
      - 115
+     - 115
+   * - ``bist_containers``, raise 6 to 12
+     - sent, disabled at the next ``sof``
+     - no
+     - 112
+     - 100
      - 115
    * - ``bist_containers_idle12``, first BIST
      - case b
@@ -159,13 +182,16 @@ again from the patches afterwards. The first lines after each BIST were debited 
      - 124
      - 124
 
-Under the raise, the trial's case-b lines are 18 and 9 cycles short of the port, exactly 3 x the increase.
-Every window of the rest of the containers was debited exactly its port cycles on both RTLs.
+Under the raise, ECO 2's case-b lines are 18 and 9 cycles short of the port, exactly 3 x the increase.
+Every window of the rest of the containers was debited exactly its port cycles on both RTLs. The four lines
+after a container cut short at ingest were debited 115, 115, 115 (``container_edges``) and 547
+(``config_change``), their port cycles, on both RTLs.
 
 Checks seen to fail
 -------------------
 
-Three copies, run on the local trial's RTL, failed both BIST container runs:
+Three copies of the earlier bench, run on the change of ECO 2 edited by hand before its patch existed,
+failed both BIST container runs:
 
 1. The poster also debits a close frame for a line marked ``last``. The rest windows then fail, for
    example ``rest of the containers, source 0 at PHASE_UNSENT: debited 249 cycles, expected 234``.
@@ -174,13 +200,14 @@ Three copies, run on the local trial's RTL, failed both BIST container runs:
 3. The scoreboard counts no close frame in its windows, and the comparison with the container monitor
    fails, with ``the container monitor saw 1 close frames, the scoreboard 0``.
 
+The checks added for the mutants were seen to fail on release 1.2's RTL and on the mutants below.
+
 Run times
 ---------
 
-The runs were timed on a busy machine, in the simulator through make and in Verilator 5.046 built by
-hand with ``--binary --timing`` as the sign-off bench check builds it. The twelve Verilator runs took
-16.2 s on the local trial against 18.0 s for release 1.2's testbench in the same session, within the
-machine's spread and under the bench's 40 s.
+The runs were timed in the simulator through make, one run at a time. The twelve runs took 25.2 s. The
+Verilator times are those of the earlier bench, built by hand with ``--binary --timing`` as the sign-off
+bench check builds it, and were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -188,30 +215,30 @@ machine's spread and under the bench's 40 s.
 
    * - Run
      - Simulated time (us)
-     - Verilator (s)
      - Simulator (s)
-   * - ``bist_containers``, release 1.2's testbench
-     - 197
-     - 0.69
-     -
-   * - ``bist_containers``, ECO 2's testbench
+     - Verilator, earlier bench (s)
+   * - ``bist_containers``
      - 442
+     - 1.9
      - 1.49
-     - 1.8
-   * - ``bist_containers_idle12``, release 1.2's testbench
-     - 202
-     - 0.71
-     -
-   * - ``bist_containers_idle12``, ECO 2's testbench
+   * - ``bist_containers_idle12``
      - 442
+     - 2.2
      - 1.52
-     - 2.3
-   * - All twelve runs, ECO 2's testbench
+   * - ``container_edges``
+     - 310 (299 before the debit windows)
+     - 1.7
      -
+   * - ``config_change``
+     - 237 (230 before the debit window)
+     - 1.3
+     -
+   * - All twelve runs
+     -
+     - 25.2
      - 16.2
-     - 24.6
 
-The watchdog of both runs stays at 700 us.
+The watchdog of both BIST container runs stays at 700 us, and that of ``container_edges`` at 900 us.
 
 Hand-made mutants
 -----------------
@@ -226,13 +253,18 @@ listed in ``tests/cases/eco2_mutants/survivors`` with its reason. It also fails 
 killed, a patch that does not apply, a run that ends without the bench's verdict, and a control run that
 does not pass.
 
-On commit ``cf70e57`` the control passed 12 of 12 and the target passed in 96 s.
+With the first bench, on commit ``cf70e57``, four mutants were killed and seven survived, three of them by
+gaps of the bench (``old_term_dropped``, ``gated_delivered`` and ``gated_in_container``). The debit windows
+around the lines after a cut container, the second BIST's new phases and the close frame that is due after
+every BIST close those three gaps. With this bench the control passed 12 of 12 and
+the target passed in 108.2 s.
 
 ::
 
-   mutant term_left_out: killed, 2 of 12 runs fail: bist_containers bist_containers_idle12
-   mutant unsynchronised: SURVIVED, listed: No port can show it in RTL simulation: ...
-   mutants: 11 made, 4 killed, 7 survived (7 listed), 0 problems, 95.8 s
+   mutant gated_delivered: killed, 1 of 12 runs fail: bist_containers
+   mutant gated_in_container: killed, 1 of 12 runs fail: bist_containers
+   mutant old_term_dropped: killed, 2 of 12 runs fail: config_change container_edges
+   mutants: 11 made, 7 killed, 4 survived (4 listed), 0 problems, 108.2 s
 
 .. list-table::
    :header-rows: 1
@@ -243,25 +275,25 @@ On commit ``cf70e57`` the control passed 12 of 12 and the target passed in 96 s.
      - Tests that fail
    * - ``term_left_out``
      - BIST term left out, as in release 1.2
-     - both BIST container tests (12 and 10 errors)
+     - both BIST container tests (11 and 10 errors)
    * - ``gated_not_complete``
      - BIST term gated by ``~complete_q``
-     - both BIST container tests (12 and 10 errors)
+     - both BIST container tests (6 and 10 errors)
    * - ``and_post``
      - BIST term ANDed with ``post_now``, whose clear then wins
-     - both BIST container tests (12 and 10 errors)
+     - both BIST container tests (11 and 10 errors)
    * - ``assigned_not_held``
      - flag assigned from the set condition in every cycle instead of held
-     - both BIST container tests (14 and 14 errors)
+     - both BIST container tests (16 and 17 errors), ``container_edges`` (6), ``config_change`` (2)
    * - ``gated_delivered``
      - BIST term gated by ``delivered_q``
-     - none
+     - ``bist_containers`` (5 errors)
    * - ``gated_in_container``
      - BIST term gated by ``in_container_q``, the abort's ``container_end``
-     - none
+     - ``bist_containers`` (3 errors)
    * - ``old_term_dropped``
      - container-end term dropped, BIST term kept
-     - none
+     - ``container_edges`` (6 errors), ``config_change`` (2)
    * - ``falling_edge``
      - flag set for one cycle after the request falls, from a delayed copy
      - none
@@ -275,20 +307,15 @@ On commit ``cf70e57`` the control passed 12 of 12 and the target passed in 96 s.
      - ``container_end`` no longer set in the abort branch
      - none
 
-Every failure is a case-b source whose close frame was sent and not debited, for example
-``first line alone, source 2 at PHASE_LAST_QUEUED: debited 100 cycles, short of the 115 due``. In ECO 2 the
-BIST term already stands above the post's clear, so the mutant that lets the clear win while the request
-is held is ECO 2 itself, and ``set_after_post`` tries the other order.
+The BIST failures are sources whose close frame was sent and not debited, and one whose unsent close frame
+after the BIST was not debited. ``old_term_dropped`` fails every line after a container cut short at ingest,
+for example ``line after a short last line, source 1: debited 100 cycles, short of the 115 due``.
+``gated_delivered`` fails sources 0, 2 and 3 of the second BIST in ``bist_containers``, and
+``gated_in_container`` sources 2 and 3, since source 0 is still inside its new container. In ECO 2 the BIST
+term already stands above the post's clear, so the mutant that lets the clear win while the request is
+held is ECO 2 itself, and ``set_after_post`` tries the other order.
 
-To see what the survivors change, a local copy of the bench that printed the cost of every pick was run on
-ECO 2 and on five survivors. It was not committed. Under ``old_term_dropped``, ``container_edges`` debited
-100 cycles instead of 115 for three lines that follow a close frame, and ``config_change`` 532 instead of
-547 for one, while ``mbist`` was unchanged. Under ``gated_delivered``,
-``gated_in_container``, ``unsynchronised`` and ``falling_edge`` every cost in ``mbist``, ``reset``,
-``config_change`` and both BIST container tests was the same as ECO 2's. The logs of all twelve runs of
-every survivor are identical to the control's.
-
-Four survivors cannot show at the ports.
+Four mutants survive, and none of them can show at the ports. Each is listed with its reason.
 
 1. ``abort_container_end_dropped``. In the abort branch the BIST term sets the flag anyway, and
    ``container_end`` feeds nothing else. This is the case of the design review, Release 1.3: ECO 2
@@ -303,41 +330,25 @@ Four survivors cannot show at the ports.
    discards the line before it is debited. The flag is set again for the rest of the request. What
    remains is a crossing without a synchroniser, which RTL simulation cannot show.
 
-Three survivors are gaps of the bench. Each is listed as a weakness.
-
-1. ``old_term_dropped``. A container cut short at ingest, by an early ``sof`` or a disable, still gets its
-   close frame at the port, but the next line carries no ``close_prev``. ``container_edges`` and
-   ``config_change`` send such close frames (3 and 1), and no run reads ``CREDIT`` around them. This
-   is a weakness of release 1.2's bench as well.
-2. ``gated_delivered``. The term is lost when the BIST meets a source after its next ``sof`` and before
-   that container's first post. In case b the close frame is then sent and not debited. No run starts a
-   BIST there.
-3. ``gated_in_container``. The term is lost when the source was disabled at its next ``sof`` or has had
-   no ``sof`` since reset. In case b with the source disabled, the close frame is sent and not debited.
-   No run starts a BIST there.
-
-Where no container is open at the port, the last two mutants also drop the debit of the close frame that
-is not sent, which the specification, section BIST abort, item 2 asks for. The bench takes that close
-frame as optional in every run, so it cannot see this difference. The review marks these states open or
-untested (rows E2-2 and E2-6).
-
-The target was seen to fail on bad inputs. With the survivors file empty it printed ``SURVIVED, not
-listed`` for all seven and ``7 problems``. A folder with a patch that does not apply, a patch that does
-not compile, a killed mutant listed as a survivor and a survivor without a patch gave four problems and
-exit 1, and a control list with a broken source gave ``the unmutated design does not pass``.
+The target was seen to fail on bad inputs. With the first bench and the survivors file empty it printed
+``SURVIVED, not listed`` for all seven and ``7 problems``. A folder with a patch that does not apply, a
+patch that does not compile, a killed mutant listed as a survivor and a survivor without a patch gave four
+problems and exit 1, and a control list with a broken source gave ``the unmutated design does not pass``.
+With this bench and the three closed gaps still listed, it printed ``listed as a survivor but was killed``
+for each of them, ``3 problems`` and exit 1.
 
 Not checked
 -----------
 
-1. No sign-off configuration names ECO 2's design file, so the sign-off bench, coverage and mutant checks
-   were not run on it. The Verilator runs above were made by hand.
-2. ``make eco2-tests`` fails until ``eco/eco2_rtl.patch`` exists, since it then runs release 1.2's RTL.
-   Neither target is in CI.
-3. Lines are debit-checked only inside the windows after each BIST. A ``MIN_IDLE`` lowered while lines
-   wait, which over-debits them, is not run.
+1. The sign-off bench, coverage and mutant checks were not run on this bench. The Verilator runs above
+   were made by hand, on the earlier bench.
+2. ``make eco2-tests-released`` and ``make eco2-mutants`` are not in CI.
+3. Lines are debit-checked only inside the windows after each BIST and around the four lines after a
+   container cut short at ingest. A ``MIN_IDLE`` lowered while lines wait, which over-debits them, is not
+   run.
 4. The reference model's frame builder follows release 1.0's close-frame rule, so its tests of case b
    take the close frame at the port from the frame sizes (``make model-test``: 32 passed).
 5. The runs were not made on a netlist.
 6. The hand-made mutants were run on RTL only, with one seed, and not through the sign-off's mutant or
-   crossing checks. The bench gaps of ``old_term_dropped``, ``gated_delivered`` and
-   ``gated_in_container`` were not closed.
+   crossing checks. A BIST on a source that has had no ``sof`` since reset, the other state that
+   ``gated_in_container`` misses, is not run.
