@@ -1,6 +1,9 @@
 # Self-test cases
 
+import os
 import re
+import shutil
+import subprocess
 
 
 def judge_cases(label, cases, run_case):
@@ -26,3 +29,25 @@ def judge_cases(label, cases, run_case):
             passed += 1
     print(f"{label}: {passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
+
+
+def run_logged(command, log_path, output=None):
+    """Run a command and return its exit and its log, with the text of its output file after the log.
+
+    The log is saved as log_path, so that a miss can be read again.
+    """
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    log = result.stdout
+    if output is not None and os.path.isfile(output):
+        with open(output) as written:
+            log += written.read()
+    with open(log_path, "w") as saved:
+        saved.write(log)
+    return result.returncode, log
+
+
+def fresh_folder(path):
+    """Empty a case folder, or make it, and return its path."""
+    shutil.rmtree(path, ignore_errors=True)
+    os.makedirs(path)
+    return path
