@@ -70,9 +70,10 @@ define run_handoff
 endef
 
 # Levels
-# make handoff writes the views of release 1.0, of ECO 1 and of the power level, each from its own final layout and
-# sign-off run. handoff-views writes one level's, from FINAL_DIR into HANDOFF_DIR, with the power run in IR_RUN_DIR.
-# The grid reports of ECO 1 and of the power level join when the level's sign-off run has the power files that they read.
+# make handoff writes the views of release 1.0, of ECO 1, of the power level, of the spare base and of ECO 2, each from
+# its own final layout and sign-off run. handoff-views writes one level's, from FINAL_DIR into HANDOFF_DIR, with the
+# power run in IR_RUN_DIR. The grid reports of every level but release 1.0 join when the level's sign-off run has the
+# power files that they read.
 HANDOFF_LEVEL ?= release 1.0
 HANDOFF_ECO_FINAL_DIR = $(ECO_BUILD)/final
 HANDOFF_ECO_DIR = $(ECO_BUILD)/handoff
@@ -85,11 +86,25 @@ HANDOFF_LP_RUN_DIR = build/signoff/$(LP_NAME)
 HANDOFF_LP_POWER_FILES = $(addprefix $(HANDOFF_LP_RUN_DIR)/,$(RUN_INPUTS))
 HANDOFF_LP_GRID_TARGETS = $(if $(filter $(words $(HANDOFF_LP_POWER_FILES)),$(words $(wildcard $(HANDOFF_LP_POWER_FILES)))),grid-reports)
 
-.PHONY: handoff handoff-views handoff-eco1 handoff-lp handoff-check-selftest
-handoff: handoff-views handoff-eco1 handoff-lp
+# Release 1.3's spare base and ECO 2 add the spare map to their views, and ECO 2 the list of masks that it changes
+# against the spare base.
+handoff_grid_targets = $(if $(filter $(words $(RUN_INPUTS)),$(words $(wildcard $(addprefix $(1)/,$(RUN_INPUTS))))),grid-reports)
+HANDOFF_SPARE_DIR = $(SPARE_BUILD)/handoff
+HANDOFF_SPARE_RUN_DIR = build/signoff/$(SPARE_NAME)
+HANDOFF_SPARE_GRID_TARGETS = $(call handoff_grid_targets,$(HANDOFF_SPARE_RUN_DIR))
+HANDOFF_ECO2_DIR = $(ECO2_BUILD)/handoff
+HANDOFF_ECO2_RUN_DIR = build/signoff/$(ECO2_NAME)
+HANDOFF_ECO2_GRID_TARGETS = $(call handoff_grid_targets,$(HANDOFF_ECO2_RUN_DIR))
+
+# Files that only these levels hand off, named when HANDOFF_MIX or HANDOFF_BASE_GDS is given
+HANDOFF_SPARE_MAP = $(if $(HANDOFF_MIX),$(HANDOFF_DIR)/spare_map.csv)
+HANDOFF_CHANGED_MASKS = $(if $(HANDOFF_BASE_GDS),$(HANDOFF_DIR)/changed_masks.txt)
+
+.PHONY: handoff handoff-views handoff-eco1 handoff-lp handoff-spare handoff-eco2 handoff-check-selftest
+handoff: handoff-views handoff-eco1 handoff-lp handoff-spare handoff-eco2
 
 handoff-views: $(HANDOFF_LEF) $(HANDOFF_OUTLINE) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_FINAL_COPIES) $(HANDOFF_SDCS) \
-  $(HANDOFF_CHECK) $(HANDOFF_GRID_TARGETS)
+  $(HANDOFF_CHECK) $(HANDOFF_GRID_TARGETS) $(HANDOFF_SPARE_MAP) $(HANDOFF_CHANGED_MASKS)
 
 handoff-eco1:
 	@echo "Hand-off of ECO 1 into $(HANDOFF_ECO_DIR)"
@@ -103,6 +118,21 @@ handoff-lp:
 	@$(MAKE) --no-print-directory handoff-views HANDOFF_LEVEL='release 1.2' FINAL_DIR=$(LP_FINAL_DIR) \
 	  HANDOFF_DIR=$(HANDOFF_LP_DIR) IR_RUN_DIR=$(HANDOFF_LP_RUN_DIR) CHECKS_DIR=$(LP_CHECKS_DIR) \
 	  HANDOFF_GRID_TARGETS='$(HANDOFF_LP_GRID_TARGETS)'
+
+handoff-spare:
+	@echo "Hand-off of the spare base into $(HANDOFF_SPARE_DIR)"
+	$(if $(HANDOFF_SPARE_GRID_TARGETS),,@echo "handoff: $(HANDOFF_SPARE_RUN_DIR) has no power run, so the spare base is handed off without grid reports")
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_LEVEL='spare base' FINAL_DIR=$(SPARE_FINAL_DIR) \
+	  HANDOFF_DIR=$(HANDOFF_SPARE_DIR) IR_RUN_DIR=$(HANDOFF_SPARE_RUN_DIR) CHECKS_DIR=$(SPARE_CHECKS_DIR) \
+	  HANDOFF_GRID_TARGETS='$(HANDOFF_SPARE_GRID_TARGETS)' HANDOFF_MIX=$(SPARE_MIX)
+
+handoff-eco2:
+	@echo "Hand-off of ECO 2 into $(HANDOFF_ECO2_DIR)"
+	$(if $(HANDOFF_ECO2_GRID_TARGETS),,@echo "handoff: $(HANDOFF_ECO2_RUN_DIR) has no power run, so ECO 2 is handed off without grid reports")
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_LEVEL='ECO 2' FINAL_DIR=$(ECO2_FINAL_DIR) \
+	  HANDOFF_DIR=$(HANDOFF_ECO2_DIR) IR_RUN_DIR=$(HANDOFF_ECO2_RUN_DIR) CHECKS_DIR=$(ECO2_CHECKS_DIR) \
+	  HANDOFF_GRID_TARGETS='$(HANDOFF_ECO2_GRID_TARGETS)' HANDOFF_MIX=$(SPARE_MIX) \
+	  HANDOFF_SPARES_USED=$(ECO2_FINAL_DIR)/eco2_spares_used.txt HANDOFF_BASE_GDS=$(SPARE_FINAL_GDS)
 
 # Content stamp of the final layout
 $(HANDOFF_LAYOUT_STAMP): FORCE
@@ -177,3 +207,34 @@ handoff-check-selftest: $(HANDOFF_CHECK)
 	  "HANDOFF_VIEW=constraints_check HANDOFF_MODE=$(MAIN_MODE) HANDOFF_CORNER=slow_1p08V_125C \
 	  HANDOFF_LIBS='$(call corner_libs,slow_1p08V_125C)' env -u SIGNOFF_SDC_HELPER $(HANDOFF_ENV) $(VIEWER_RUN) \
 	  $(abspath $(HANDOFF_SCRIPT))" $(SDC_FILE)
+
+# Spare map and changed masks
+# Their inputs are hashed rather than named as prerequisites, since the final layouts have rules of their own,
+# which the hand-off must not run.
+HANDOFF_INPUTS_spare_map = $(FINAL_DEF) $(HANDOFF_SPARES_USED)
+HANDOFF_INPUTS_changed_masks = $(HANDOFF_BASE_GDS) $(FINAL_GDS)
+KIT_LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+$(HANDOFF_WORK)/%.inputs.sha256: FORCE
+	@mkdir -p $(HANDOFF_WORK)
+	@new=$@.$$$$.new; sha256sum $(HANDOFF_INPUTS_$*) > $$new || { rm -f $$new; echo "handoff: an input of $* is missing or unreadable"; exit 1; }; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
+
+$(HANDOFF_DIR)/spare_map.csv: $(HANDOFF_WORK)/spare_map.inputs.sha256 $(HANDOFF_MIX) scripts/spare_map.py scripts/check_spares.py
+	$(call run_handoff,spare_map,python3 scripts/spare_map.py --def $(FINAL_DEF) --mix $(HANDOFF_MIX) \
+	  $(if $(HANDOFF_SPARES_USED),--used $(HANDOFF_SPARES_USED)) --out $@)
+	@grep '^spare map:' $(HANDOFF_LOGS)/spare_map.log
+
+$(HANDOFF_DIR)/changed_masks.txt: $(HANDOFF_WORK)/changed_masks.inputs.sha256 scripts/changed_masks.py
+	$(call run_handoff,changed_masks,python3 scripts/changed_masks.py --base $(HANDOFF_BASE_GDS) --changed $(FINAL_GDS) \
+	  --layers $(KIT_LAYER_PROPERTIES) --out $@)
+	@grep '^Masks that change' $(HANDOFF_LOGS)/changed_masks.log
+
+# Show both failing on small cases of their own
+.PHONY: spare-map-selftest changed-masks-selftest
+
+spare-map-selftest:
+	@python3 tests/spare_map/selftest.py $(CHECKS_DIR)/spare_map_selftest
+
+changed-masks-selftest:
+	@python3 tests/changed_masks/selftest.py $(CHECKS_DIR)/changed_masks_selftest $(KIT_LAYER_PROPERTIES)

@@ -321,6 +321,8 @@ layout, simulation and equivalence tools, with their versions and the step that 
 | `make lp-own-checks`, `power-limit`, `floorplan-compare` | the power level's own checks, with the 30.5 mW corrected power limit and the comparison of its floorplan with release 1.0's |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each is redone only when the content of its inputs changes |
 | `make handoff` | the hand-off views of all three levels, after `make signoff`: GDS, abstract LEF and L outline, Liberty for each mode and corner, netlist, SPEF for each corner, a stand-alone SDC for each mode and corner, and the grid reports |
+| `make handoff-spare`, `handoff-eco2` | the hand-off of the spare base into `build/spare/handoff/` and of ECO 2 into `build/eco2/handoff/`, which `make handoff` also builds: the same views as release 1.2, the spare map `spare_map.csv` with each spare's cell, place, orientation and state (`free`, or `taken` by ECO 2), and for ECO 2 `changed_masks.txt`, which lists the GDS layers that differ from the spare base's |
+| `make spare-map-selftest`, `changed-masks-selftest` | the spare map on a small DEF and on broken copies of it, and the mask comparison on small GDS files that the test writes (one changed on Metal2, one with a via moved, one with a cell changed, one against itself) and on missing or broken files |
 | `make model-test` | the reference model's tests |
 | `make bench` | the testbench on the RTL, through `signoff run --only lock,design,bench` |
 | `make floorplan-check`, `equiv-placed` | the floorplan and scan check of the placed layout, and its equivalence with the RTL |
