@@ -37,6 +37,25 @@ aardwolf_advb_eco1,setup_slack_ns,0.354345
 aardwolf_advb_eco1,synth_cells,30225
 aardwolf_advb_eco1,timed_endpoints,64731
 aardwolf_advb_eco1,wire_length_um,5.10917e+06
+aardwolf_advb_eco2,bench_bist_cycles,10314
+aardwolf_advb_eco2,bench_bist_from_ns,43881
+aardwolf_advb_eco2,bench_bist_to_ns,118597
+aardwolf_advb_eco2,bench_line_cycles,1012
+aardwolf_advb_eco2,bench_power_from_ns,70858
+aardwolf_advb_eco2,bench_power_to_ns,219850
+aardwolf_advb_eco2,cell_area_um2,834533
+aardwolf_advb_eco2,core_area_um2,1.22047e+07
+aardwolf_advb_eco2,die_area_um2,1.23726e+07
+aardwolf_advb_eco2,excepted_endpoints,23048
+aardwolf_advb_eco2,exceptions,37
+aardwolf_advb_eco2,hold_slack_ns,0.127499
+aardwolf_advb_eco2,max_delays_ns,62.879
+aardwolf_advb_eco2,period_ns,9.411
+aardwolf_advb_eco2,power_mw,16.2326
+aardwolf_advb_eco2,setup_slack_ns,0.102007
+aardwolf_advb_eco2,synth_cells,29380
+aardwolf_advb_eco2,timed_endpoints,65169
+aardwolf_advb_eco2,wire_length_um,5.24906e+06
 aardwolf_advb_lp,bench_bist_cycles,10314
 aardwolf_advb_lp,bench_bist_from_ns,43881
 aardwolf_advb_lp,bench_bist_to_ns,118597
@@ -56,3 +75,22 @@ aardwolf_advb_lp,setup_slack_ns,0.11285
 aardwolf_advb_lp,synth_cells,29264
 aardwolf_advb_lp,timed_endpoints,65169
 aardwolf_advb_lp,wire_length_um,5.23608e+06
+aardwolf_advb_spare,bench_bist_cycles,10314
+aardwolf_advb_spare,bench_bist_from_ns,43881
+aardwolf_advb_spare,bench_bist_to_ns,118597
+aardwolf_advb_spare,bench_line_cycles,1012
+aardwolf_advb_spare,bench_power_from_ns,70858
+aardwolf_advb_spare,bench_power_to_ns,219850
+aardwolf_advb_spare,cell_area_um2,834533
+aardwolf_advb_spare,core_area_um2,1.22047e+07
+aardwolf_advb_spare,die_area_um2,1.23726e+07
+aardwolf_advb_spare,excepted_endpoints,23048
+aardwolf_advb_spare,exceptions,37
+aardwolf_advb_spare,hold_slack_ns,0.127499
+aardwolf_advb_spare,max_delays_ns,62.879
+aardwolf_advb_spare,period_ns,9.411
+aardwolf_advb_spare,power_mw,16.2308
+aardwolf_advb_spare,setup_slack_ns,0.102007
+aardwolf_advb_spare,synth_cells,29264
+aardwolf_advb_spare,timed_endpoints,65169
+aardwolf_advb_spare,wire_length_um,5.24735e+06

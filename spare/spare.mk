@@ -55,7 +55,7 @@ $(SPARE_FINAL_GDS): $(SPARE_LAYOUT_STAMP)
 # floorplan check reads the final layout without its fillers, since the base has no placed design of its own.
 SPARE_CHECKS_DIR = $(SPARE_BUILD)/checks
 SPARE_PLACED_DEF = $(SPARE_CHECKS_DIR)/$(DESIGN_TOP).placed.def
-SPARE_OWN_CHECKS = $(LP_OWN_CHECKS) spare-check spare-check-selftest
+SPARE_OWN_CHECKS = $(LP_OWN_CHECKS) spare-check spare-check-selftest spare-map-selftest changed-masks-selftest
 SPARE_CHECK_SETTINGS = $(LP_CHECK_SETTINGS) NETLIST=$(SPARE_FINAL_DIR)/$(DESIGN_TOP).v FINAL_DEF=$(SPARE_FINAL_DEF) \
   FLOORPLAN_CHECK_INPUT=$(SPARE_PLACED_DEF) FLOORPLAN_CHECK_SOURCE=$(SPARE_PLACED_DEF) \
   IR_RUN_DIR=$(BUILD)/signoff/$(SPARE_NAME) BIST_IR_RUN_DIR=$(BUILD)/signoff/$(SPARE_NAME)_bist \

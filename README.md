@@ -313,14 +313,17 @@ layout, simulation and equivalence tools, with their versions and the step that 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --only lock,design,bench` at the ECO level and the power level, the power level's flow through placement with its checks, the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed layout |
-| `make signoff` | all three levels, one whole `signoff run` at a time (`SIGNOFF_FLAGS=--record` or `--release`): release 1.0's flow to GDS and its run, ECO 1 on that layout (`make eco-layout`) and its run, then the power level's flow and its run; each level's BIST power case and own checks run beside the next level's run |
+| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --only lock,design,bench` at the ECO level, the power level and ECO 2, the spare check's self-test, the power level's flow through placement with its checks, the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed layout |
+| `make signoff` | all five levels, one whole `signoff run` at a time (`SIGNOFF_FLAGS=--record` or `--release`; `ECO2_SIGNOFF_FLAGS` for ECO 2 alone): the two chains of levels are built side by side first (release 1.0 and ECO 1; release 1.2, the spare base and ECO 2), then each level's run in turn, with each level's BIST power case and own checks beside the next level's run |
 | `make eco-sources`, `eco-synth`, `eco-layout` | the patched copies of the RTL and testbench, the synthesis of the patched RTL, and the ECO stage on the released layout |
 | `make eco-tests`, `eco-tests-released` | every bench run of the patched testbench on the ECO's RTL, and on release 1.0's RTL, where the two BIST container runs fail |
 | `make lp-sources`, `lp-tests`, `lp-synth` to `lp-final` | release 1.2's power level: its patched RTL, release 1.1's bench on it, and its flow stages in `build/lp/flow` |
+| `make spare-plan`, `spare-layout`, `spare-own-checks` | release 1.3's spare base: the plan written again from release 1.2's final DEF, the spare stage on release 1.2's routed layout in `build/spare/final`, and release 1.2's own checks on the base with the spare check and the hand-off tools' self-tests |
+| `make eco2-sources`, `eco2-tests`, `eco2-tests-released`, `eco2-mutants` | ECO 2's patched RTL and testbench, its twelve bench runs on ECO 2's RTL and on release 1.2's (where the two BIST container runs fail), and its hand-made mutants with the listed survivors |
+| `make eco2-synth`, `eco2-layout`, `eco2-own-checks` | the synthesis of ECO 2's RTL, the metal-only ECO stage on the spare base in `build/eco2/final`, and the own checks on its layout, with the spare check holding the ten spares it took to their place |
 | `make lp-own-checks`, `power-limit`, `floorplan-compare` | the power level's own checks, with the 30.5 mW corrected power limit and the comparison of its floorplan with release 1.0's |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each is redone only when the content of its inputs changes |
-| `make handoff` | the hand-off views of all three levels, after `make signoff`: GDS, abstract LEF and L outline, Liberty for each mode and corner, netlist, SPEF for each corner, a stand-alone SDC for each mode and corner, and the grid reports |
+| `make handoff` | the hand-off views of all five levels, after `make signoff`: GDS, abstract LEF and L outline, Liberty for each mode and corner, netlist, SPEF for each corner, a stand-alone SDC for each mode and corner, and the grid reports |
 | `make handoff-spare`, `handoff-eco2` | the hand-off of the spare base into `build/spare/handoff/` and of ECO 2 into `build/eco2/handoff/`, which `make handoff` also builds: the same views as release 1.2, the spare map `spare_map.csv` with each spare's cell, place, orientation and state (`free`, or `taken` by ECO 2), and for ECO 2 `changed_masks.txt`, which lists the GDS layers that differ from the spare base's |
 | `make spare-map-selftest`, `changed-masks-selftest` | the spare map on a small DEF and on broken copies of it, and the mask comparison on small GDS files that the test writes (one changed on Metal2, one with a via moved, one with a cell changed, one against itself) and on missing or broken files |
 | `make model-test` | the reference model's tests |
