@@ -104,6 +104,77 @@ notes is release 1.0's or release 1.1's, as stated there.
    and capture work as before.
 
 
+Release 1.3
+===========
+
+Release 1.3 comes in two levels. The spare base ``aardwolf_advb_spare`` is
+release 1.2's layout with 1,274 spare cells in 98 clusters (section Spare
+cells of the specification), and ECO 2 ``aardwolf_advb_eco2`` is a
+metal-only ECO on it. You integrate ECO 2. Its function differs from
+release 1.2's only in the credit that a source is debited after a BIST. The
+figures below come from the spare base's whole sign-off run of commit
+``b99f79c``, ECO 2's recorded run of commit ``4bf606c`` and the stages'
+reports (``runs/spare_base.rst``, ``runs/eco2_layout.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - What the chip sees
+     - Release 1.2
+     - Spare base
+     - ECO 2
+   * - Masks that change
+     - not applicable
+     - all of them, against release 1.2
+     - Metal1 to Metal5 and Via1 to Via4, against the spare base
+       (``changed_masks.txt``)
+   * - Masks that do not change
+     - not applicable
+     - none
+     - every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2
+   * - Peak power by the sign-off command (``test=sustained``, typical)
+     - 16.224 mW
+     - 16.231 mW
+     - 16.233 mW
+   * - Leakage of the spares (Liberty)
+     - no spares
+     - 0.22 uW typical, 0.93 uW slow at 125 C
+     - the same
+   * - Setup and hold slack, worst mode and corner
+     - +0.113 ns, +0.127 ns
+     - +0.102 ns, +0.127 ns
+     - +0.102 ns, +0.127 ns
+   * - Credit debited for a close frame after a BIST
+     - follows ``close_prev``: case b sends a close frame not debited
+     - as release 1.2
+     - every close frame sent is debited; case a debits one not sent, at
+       most once per source and BIST
+
+1. Outline, pins and pin order, macros, the supply grid and the taps do not
+   change at either level. The spare base keeps every cell of release 1.2 in
+   its place, and ECO 2 keeps every cell of the spare base, fillers
+   included.
+2. The timing views change with each layout. ``make handoff`` writes the
+   spare base's views into ``build/spare/handoff`` and ECO 2's into
+   ``build/eco2/handoff``, with the same files, modes, corners and pins as
+   release 1.2's. Read the chip's timing with ECO 2's views and their
+   stand-alone SDCs.
+3. The spare flops are held in reset with their clock tied low and are on
+   no scan chain, so the chains keep release 1.2's lengths (694, 694, 694,
+   858, 858, 858, 858 and 1,075 flops) and the test program does not
+   change.
+4. ``spare_map.csv`` in each level's hand-off folder lists every spare with
+   its cell, place, orientation and state. Later metal-only ECOs take their
+   spares from ECO 2's map, where the ten spares of ECO 2 are marked
+   ``taken``.
+5. At the port, the link budget now holds across a BIST: the close frame
+   that follows a container left open by a BIST is debited to its source,
+   and a source's first line after a BIST may be debited 9 + ``MIN_IDLE``
+   cycles that it does not send (section Deadlines and credit, Credit, of
+   the specification).
+
+
 Hand-off views
 ==============
 

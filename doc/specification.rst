@@ -615,7 +615,10 @@ Credit
    refills go on.
 10. From the cycle after one refill to the cycle before the *m*-th refill
     after it, a source is debited at most *m* x ``SHARE[n]`` +
-    ``largest[n]``, as long as no line costs more than ``largest[n]``.
+    ``largest[n]``, as long as no line costs more than ``largest[n]``. A
+    line that carries ``close_prev`` costs up to 9 + ``MIN_IDLE`` more, and
+    from release 1.3 every source's first line after a BIST does, so the
+    bound grows by that much when such a line is the last one debited.
 
 At the sustained workload (section Power), five lines of 990 to 1,012 cycles
 per 5,440 cycles fill 91% of the link, and the payload alone is 3.0 Gbit/s of
@@ -1236,6 +1239,11 @@ specification as follows.
    * - E5, E6
      - Notes on a domain reset and on scan
      - Reset, ECO 1
+   * - E2-1 to E2-20
+     - ECO 2: debit of close frames after a BIST, its bounds, the spare
+       mapping, the spare flops and the release rule
+     - Deadlines and credit, Credit; Ingest rules, BIST abort; Spare cells;
+       ECO 2
 
 
 ECO 1
@@ -1661,7 +1669,8 @@ Figures
 -------
 
 The figures come from the spare stage of the layout committed with this
-plan.
+plan, and the sign-off figures from the base's whole run of commit
+``b99f79c``.
 
 .. list-table::
    :header-rows: 1
@@ -1683,6 +1692,11 @@ plan.
      - 0.22 uW typical, 0.93 uW slow at 125 C
    * - Setup and hold slack of the stage's own timing, before and after
      - +0.482 and +0.135 ns, both unchanged
+   * - Setup and hold slack at sign-off, release 1.2's record run and the
+       base's
+     - +0.113 and +0.127 ns, then +0.102 and +0.127 ns
+   * - Utilisation of the L core, final layout without fillers
+     - 52.66%
 
 ECO 2
 =====
@@ -1742,5 +1756,13 @@ follows. Each bound is a goal of the level's sign-off.
      - 25 nets have a changed pin, five in each of five units. The router
        may move one neighbour's wire for each of them.
 
+ECO 2's recorded run measured 0 cells added, removed, resized and moved,
+and 30 nets rerouted: the router moved the wires of five neighbours. The
+masks that change are Metal1 to Metal5 and Via1 to Via4. Every base layer,
+TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as the spare base has them
+(``changed_masks.txt`` in ECO 2's hand-off, which compares the two GDS files
+layer by layer).
+
 The new term runs from the request synchroniser's last stage to ``close_q``,
-both in ``clk_pix``, so no crossing is added.
+both in ``clk_pix``, so no crossing is added. Its worst setup slack is
++7.753 ns and its worst hold slack +0.331 ns, by the stage's own timing.

@@ -35,3 +35,7 @@ lp_buffer_roots,e963b53,signoff,0.324,0.000,0.114,0,,,"power level with the powe
 lp_record,a98c6c8,signoff,0.113,0.000,0.127,0,0,816397,"power level, whole sign-off with --record (extra DRC rules included): SIGNOFF PASS, 30 passed; 16.224 mW, corrected 25.083 mW (limit 30.5); own checks 18 of 18; wrote the level's rows of signoff.csv; see power_attempts.rst"
 release_1_2,77cf5dc,signoff,0.113,0.000,0.127,0,0,816397,"all three levels with --release on a clean clone and empty build: release 1.0 level SIGNOFF PASS 30 passed, ECO level 31 passed, power level 31 passed, record within 2% at each; own checks 15, 13 and 18 of each; 25.083 mW corrected at the power level; hand-off of the three levels built and checked; 1 h 43 min plus 11 min; see release_1_2.rst"
 eco2_tests,e058a78,function,,,,,,,"ECO 2 testbench patch: on release 1.2's RTL 10 of 12 runs pass, bist_containers and bist_containers_idle12 fail on case b with 12 and 10 errors; a local trial in which every BIST abort sets the close flag passes 12 of 12 (not committed); BIST container runs 442 us simulated, twelve runs 16.2 s in Verilator; see eco2_tests.rst"
+spare_stage,b99f79c,eco,0.482,0.000,0.135,0,0,834533,"spare stage on release 1.2's routed layout (flow's own timing): 98 clusters, 1,274 spares, 294 tie nets routed, 7,559 fillers removed and 7,548 placed again, farthest spare 41.3 um from its point, 0 antennas; see spare_base.rst"
+spare_record,b99f79c,signoff,0.102,0.000,0.127,0,0,834533,"spare base, whole sign-off with --record (extra DRC rules included): SIGNOFF PASS, 30 passed; 16.231 mW; spare flops excepted from the clock-tree comparison; wrote the level's rows of signoff.csv; see spare_base.rst"
+eco2_stage,398ba7a,eco,0.482,0.000,0.135,0,0,834533,"ECO 2 stage on the spare base (flow's own timing): 10 spares rewired (NOR2 and inverter in clusters c078, c087, c047, c030, c009), 25 nets routed again, no cell added, removed, moved or resized, 0 antennas; new paths +7.753 ns setup, +0.331 ns hold; see eco2_layout.rst"
+eco2_record,4bf606c,signoff,0.102,0.000,0.127,0,0,834533,"ECO 2, partial sign-off with --record (bench, size, placement, routing, slack, constrained, exceptions, power, frozen, goals): all passed; 16.233 mW; cells added, removed, resized and moved 0, nets rerouted 30 of 50; wrote the level's rows of signoff.csv; see eco2_layout.rst"

@@ -8,19 +8,24 @@ flags to the FC-1 encoder of the SerDes PCS at 106.25 MHz (4.25 GBd). Configurat
 memory BIST sit behind AXI4-Lite. The block is one flat level, `aardwolf_advb`, on an L-shaped outline
 whose northeast quarter is left to the PCS.
 
-Release 1.2 is release 1.1's function at 30% less peak power: the same chip-level block (outline,
-ports and pin positions, macros, power grid and taps), laid out anew as the level `aardwolf_advb_lp` from
-release 1.1's RTL with a power patch of 48 clock gates. Release 1.1 is release 1.0 with ECO 1, a functional
-ECO on the released layout. ECO 1 keeps each source's containers well formed at the port across a BIST:
-every SOFi3 is followed by exactly one EOFt of its source before the next, and a close frame is sent only
-for a container that is open at the port.
+Release 1.3 adds spare cells to the base layers and a first metal-only ECO on them. The spare base,
+level `aardwolf_advb_spare`, is release 1.2's routed layout with 1,274 spare cells in 98 clusters, placed
+in filler space without moving a cell. ECO 2, level `aardwolf_advb_eco2`, rewires ten of those spares in
+Metal1 to Metal5 and Via1 to Via4 alone, so that every close frame that the port sends after a BIST is
+debited to its source and the link budget holds. Release 1.2 is release 1.1's function at 30% less peak
+power: the same chip-level block (outline, ports and pin positions, macros, power grid and taps), laid out
+anew as the level `aardwolf_advb_lp` from release 1.1's RTL with a power patch of 48 clock gates. Release
+1.1 is release 1.0 with ECO 1, a functional ECO on the released layout. ECO 1 keeps each source's
+containers well formed at the port across a BIST: every SOFi3 is followed by exactly one EOFt of its
+source before the next, and a close frame is sent only for a container that is open at the port.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of release 1.2 from the run named below, drawn by `flow/picture.tcl` from
-the level's final DEF. The specification is `doc/specification.rst`. Ports and registers are in
-`doc/interface.rst`, chip integration in `doc/integration.rst`, the review of the plan, of ECO 1 and of the
-power patch in `doc/design_review.rst`.
+The picture is the routed layout of release 1.3, ECO 2 on the spare base, from the run named below,
+drawn by `flow/picture.tcl` from the level's final DEF. At this scale it matches release 1.2's: the spares
+and ECO 2's wires are too small to show. The specification is `doc/specification.rst`. Ports and registers
+are in `doc/interface.rst`, chip integration in `doc/integration.rst`, the review of the plan, of ECO 1, of
+the power patch and of ECO 2 in `doc/design_review.rst`.
 
 ## Targets and results
 
@@ -69,7 +74,15 @@ Power, Peak power gives the method and the figures.
 
 ## Status
 
-1. Release 1.2 is signed off at all three levels. The release run of commit `77cf5dc` (`make signoff
+1. Release 1.3 is SIGNOFF_RESULT
+2. Before it, the spare base's whole `signoff run --record` of commit `b99f79c`, with the kit's extra DRC
+   rules, gave `SIGNOFF PASS aardwolf_advb_spare: 30 passed` and wrote its rows into `runs/signoff.csv`.
+   ECO 2's rows come from a partial run with `--record` of commit `4bf606c` (bench, size, placement,
+   routing, slack, constrained, exceptions, power, frozen and goals, all passing); its whole run is the
+   release run's. ECO 2's tests fail on release 1.2's RTL and pass on ECO 2's (`make eco2-tests`,
+   `runs/eco2_tests.rst`), and a fresh review of its patch found no case of medium or high severity
+   (`doc/design_review.rst`, Release 1.3: ECO 2 patch).
+3. Release 1.2 was signed off at all three levels. The release run of commit `77cf5dc` (`make signoff
    SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
    `SIGNOFF PASS aardwolf_advb: 30 passed`, `SIGNOFF PASS aardwolf_advb_eco1: 31 passed` and
    `SIGNOFF PASS aardwolf_advb_lp: 31 passed; not applicable: rebuilt, levels, faults`, `record` passing at
@@ -82,7 +95,7 @@ Power, Peak power gives the method and the figures.
    `runs/signoff.csv`. The attempts that led to the layout, with power by group and unit before and after
    and the slack given back, are in `runs/power_attempts.rst`, and the analysis of release 1.1 that chose
    the fixes in `runs/power_analysis.rst`.
-2. Release 1.1 was signed off at both levels. The release run of commit `12bf322` (`make signoff
+4. Release 1.1 was signed off at both levels. The release run of commit `12bf322` (`make signoff
    SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
    `SIGNOFF PASS aardwolf_advb: 30 passed; not applicable: frozen, rebuilt, levels, faults` and
    `SIGNOFF PASS aardwolf_advb_eco1: 31 passed; not applicable: rebuilt, levels, faults`, `record` passing at
@@ -90,36 +103,61 @@ Power, Peak power gives the method and the figures.
    (`own checks: 15 passed, 0 failed` and `13 passed, 0 failed`), and `make handoff` built and checked every
    view of both levels. That `make signoff` took 1 hour 54 minutes and `make handoff` 7 minutes. The record with
    the reports' lines is `runs/release_1_1.rst`.
-3. Before it, the whole `signoff run --record` of the ECO level on commit `1566d54` gave `SIGNOFF PASS`
+5. Before it, the whole `signoff run --record` of the ECO level on commit `1566d54` gave `SIGNOFF PASS`
    and wrote the ECO level's rows into `runs/signoff.csv`. It ran the kit's extra DRC rules too, with 0
    markers. The ECO stage and its figures are recorded in `runs/eco1_layout.rst`, and the ECO's tests, which
    fail on release 1.0's RTL, in `runs/eco1_tests.rst`.
-4. Release 1.0 (commit `f5645ec`) stays as it was released. `make final` rebuilds its layout from the same
+6. Release 1.0 (commit `f5645ec`) stays as it was released. `make final` rebuilds its layout from the same
    scripts, and its level's figures, `record` included, are unchanged in the release run of release 1.1.
-5. RTL freeze is declared at commit `fb8582f`. The released RTL in `rtl/` has not changed since, and the
+7. RTL freeze is declared at commit `fb8582f`. The released RTL in `rtl/` has not changed since, and the
    lock check fails if it does. ECO 1's RTL change is `eco/rtl.patch`, and its testbench change
    `eco/tb.patch`, which make applies to a copy of each (`make eco-sources`). Both are locked with the
    testbench in `tb/`. Release 1.2's power patch is `lp/rtl.patch`, applied on top of ECO 1's
-   (`make lp-sources`), and release 1.2 runs release 1.1's bench unchanged; no bench item fails, so the
-   project keeps no `tb/pending`.
-6. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
+   (`make lp-sources`), and release 1.2 runs release 1.1's bench unchanged. From release 1.3 on, the power
+   patch is locked too. ECO 2's changes are `eco/eco2_rtl.patch`, applied after the power patch, and
+   `eco/eco2_tb.patch`, applied after ECO 1's testbench change (`make eco2-sources`). No bench item fails,
+   so the project keeps no `tb/pending`.
+8. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
    northeast quarter notched. It comes from the placed cell area at 52% utilisation of the L-shaped core,
    and the locked limits hold it as a goal. The ECO keeps ports, pins and outline, and release 1.2 keeps
    release 1.0's whole floorplan: outline, pins, macros, supply grid and taps.
-7. Power at the peak workload (typical corner, `test=sustained`) is 25.1 mW in release 1.2, of which the
-   SRAMs draw 9.9 mW, against 35.9 mW and 10.2 mW in release 1.1. The sign-off command's own figures are
-   16.2 and 26.9 mW.
-8. CI runs `make ci` through `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`
-   at release 1.0's level, `signoff run --only lock,design,bench` at the ECO level and at the power level,
-   and for release 1.0's level and the power level the flow through global placement, the floorplan and
-   scan check, equivalence of the placed netlist with the RTL, and `signoff run --early`; the power level
-   adds the comparison of its floorplan with release 1.0's. On a clean clone of commit `a98c6c8` with an
-   empty `HOME` it gave `ci: 13 passed, 0 failed` in 9 minutes 44 seconds. It does not run DRC, LVS,
-   routing or the whole sign-off, which run in `make signoff`.
+9. Power at the peak workload (typical corner, `test=sustained`) is POWER13 mW in release 1.3 and 25.1 mW in
+   release 1.2, of which the SRAMs draw 9.9 mW, against 35.9 mW and 10.2 mW in release 1.1. The sign-off
+   command's own figures are 16.2 mW at releases 1.2 and 1.3 and 26.9 mW at release 1.1.
+10. CI runs `make ci` through `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`
+   at release 1.0's level, `signoff run --only lock,design,bench` at the ECO level, the power level and
+   ECO 2, the spare check's self-test, and for release 1.0's level and the power level the flow through
+   global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
+   `signoff run --early`; the power level adds the comparison of its floorplan with release 1.0's. On a
+   clean clone of commit `7c6d3ed` with an empty `HOME` and 4 threads, while other runs shared the machine,
+   it gave `ci: 15 passed, 0 failed` in 13 minutes 37 seconds. It does not run DRC, LVS, routing or the
+   whole sign-off, which run in `make signoff`.
 
 Open points and known weaknesses:
 
-1. Release 1.2 (power level). Five mutants survive in the release run, within the bars: 2 of 30 over all
+1. Release 1.3, sign-off runs: `make signoff` keeps the project's rule of one whole sign-off run at a time;
+   only the two chains of levels are built side by side, each at 8 threads, so 16 threads share the 15
+   cores for the few minutes of the layout stages. ECO 2's whole sign-off run is the release run's alone;
+   its recorded figures come from a partial run, which left out the kit's extra DRC rules at that level.
+2. Release 1.3, spare plan: the worst unit (`u_table`) has a whole cluster at 197.0 um, 3 um inside the
+   bound. The reach is measured from the cells that keep their unit's name (registers and clock gates); the
+   flat layout's other cells carry no unit. ECO 2 needed two spares in each of five clusters, and the plan
+   was not changed for it.
+3. Release 1.3, slack: the spares cost 11 ps of setup slack at sign-off (+0.113 to +0.102 ns), although
+   the stage's own timing saw none; the path was not traced.
+4. Release 1.3, ECO 2: four of eleven hand-made mutants of its logic survive, each for a reason given in
+   `runs/eco2_tests.rst` (the flag set after the request falls, the term set below the post's clear, the
+   old abort term dropped, and the term taken from the unsynchronised request, which only a crossing check
+   could show). A BIST on a source that has seen no `sof` since reset is not run, and a `MIN_IDLE` lowered
+   while lines are queued (an over-debit) is not exercised.
+5. Release 1.3, credit: after a BIST, a source's first line is debited a close frame that is not sent
+   whenever no container of the source is open at the port, now also for a source between containers, and
+   for a source disabled over the BIST its first line after it is enabled again, possibly long after
+   (review rows E2-2 and E2-6, low).
+6. Release 1.3, hand-off: the mask comparison reports a layer as changed when the two layouts draw the same
+   area in different pieces, so it can over-report, never under-report. Only ECO 2's views were compared
+   with the spare base's.
+7. Release 1.2 (power level). Five mutants survive in the release run, within the bars: 2 of 30 over all
    modules and 3 of 20 in control logic. The record run also let survive one that inverts the reset term of
    a slot's capture gate (99), which the release run set aside; it leaves the gate open outside reset, so
    only power changes and no port can show it. Two configuration handshakes one
@@ -129,22 +167,22 @@ Open points and known weaknesses:
    (33) flips the order of slots 8 (source 2) and 12 (source 4) in the poster's choice of the oldest full
    slot, which matters only while both are full and waiting at once. Read from the RTL and not traced in
    simulation, the bench never brings them there. The bench is locked, so no test was added for it.
-2. Release 1.2: three of release 1.1's `clk_axi` clock gates (`u_csr.u_gate_read`,
+8. Release 1.2: three of release 1.1's `clk_axi` clock gates (`u_csr.u_gate_read`,
    `u_csr.g_source[3].u_gate_cfg`, `u_csr.g_source[1].u_gate_snap`) lie 443 to 724 um from their registers'
    centre on the new layout, over the bound that the new gates meet. The clock stage leaves `clk_axi`'s
    gates as placed, because moving them put `clk_axi` 0.150 ns after `clk_link`. The bound itself (the
    larger of 50 um and half the registers' spread) was set here from the measured spread of a leaf's flops.
-3. Release 1.2 gives back 0.241 ns of setup slack (+0.354 to +0.113 ns). Trees rooted on inverters drew
+9. Release 1.2 gives back 0.241 ns of setup slack (+0.354 to +0.113 ns). Trees rooted on inverters drew
    1.2 mW less clock power in a hand-mended run, but the clock stage's own change for them missed hold at
    global routing, so the level roots its trees on buffers (`runs/power_attempts.rst`, attempts 2 and 3).
-4. Release 1.2: the last change to the power patch (one stage-1 load flag per source) came after the
+10. Release 1.2: the last change to the power patch (one stage-1 load flag per source) came after the
    review's side-by-side comparison with release 1.1 and was run on release 1.1's bench and in the level's
    sign-off run only. Registers whose only enable would come from `clk_axi` stay ungated (0.97 mW in
    release 1.1's analysis).
-5. Release 1.2's at-speed BIST case, as information: 116.0 mW in the sign-off BIST run, 150.2 mW in its
+11. Release 1.2's at-speed BIST case, as information: 116.0 mW in the sign-off BIST run, 150.2 mW in its
    window and 200.1 mW in the March read-write elements with the SRAM accesses counted; the grid was not
    widened for it, and the taps' need of 1.120 V or more during an at-speed BIST stands.
-6. The at-speed BIST power case is reported as information. The sign-off BIST run (`make bist-signoff`:
+12. The at-speed BIST power case is reported as information. The sign-off BIST run (`make bist-signoff`:
    `signoff run --only power,ir` with `test=mbist` in mode `bist`) gives 121.5 mW, of which the SRAMs draw
    87.3 mW, with the enables' duty squared. With their true probability (`make bist-power`), the BIST draws
    155.9 mW in that run's window, and 205.9 mW in the March read-write elements (SRAMs 172.0 mW, 38.6 us
@@ -155,7 +193,7 @@ Open points and known weaknesses:
    during an at-speed BIST, the chip must keep the block's taps at 1.120 V or more (1.08 V plus
    1.4 x 28.7 mV for 125 C wire resistance); at the functional peak, 1.090 V or more. The figures are
    release 1.0's; the ECO level's differ by under 0.1 mW (`make eco-bist-power`).
-7. Five mutants survive at each released level, within the bars: 1 of 30 over all modules and 4 of 20 in control
+13. Five mutants survive at each released level, within the bars: 1 of 30 over all modules and 4 of 20 in control
    logic (numbers as each run drew them). An address bit inverted on BIST reads only while no read is
    issued (30) changes idle SRAM pins. A late `S_ID` load (90) and two configuration handshakes one
    `clk_pix` cycle late (98, 104) change nothing that the specification fixes at the ports. An extra write
@@ -164,38 +202,80 @@ Open points and known weaknesses:
    No register reads the SRAMs, the BIST writes every word before it reads it, and the mutants are
    simulated without the RTL's assertions, so no port-level test can catch it. The specification states
    the words that a line writes (section Ingest rules, Slots).
-8. No drawn mutant fell in ECO 1's new logic, so seven hand-made changes of it were run through all twelve
+14. No drawn mutant fell in ECO 1's new logic, so seven hand-made changes of it were run through all twelve
    runs. Six were caught. The seventh sends a close frame on an open flag and `first` alone, without
    `close_prev`. It cannot show at the ports, because a line that carries `close_prev` also carries
    `first` under the ingest rules (`runs/eco1_tests.rst`).
-9. After a BIST, a source's first line is debited the close frame that `close_prev` asks for, sent or not.
-   Once per source and BIST, a line can be debited 9 + `MIN_IDLE` cycles that it does not send, or send a
-   close frame that it was not debited for. The specification states this (section Deadlines and credit,
-   Credit), and both BIST container runs check the debit.
-10. The ECO's container runs check each source's phase at the write to `BIST_CONTROL`, not when the BIST
+15. Releases 1.1 and 1.2: after a BIST, a source's first line is debited the close frame that `close_prev`
+   asks for, sent or not. Once per source and BIST, a line can be debited 9 + `MIN_IDLE` cycles that it
+   does not send, or send a close frame that it was not debited for. The specification states this
+   (section Deadlines and credit, Credit, release 1.2 rule), and both BIST container runs check the debit.
+   Release 1.3 closes the second half.
+16. The ECO's container runs check each source's phase at the write to `BIST_CONTROL`, not when the BIST
    request reaches the units, and `test=bist_containers_idle12` starts its BIST about 50 link cycles before
    the builder would ask for its next line. Both runs use seed 1 and lines of 64 pixels. The monitor's
    check that a frame names its source was never seen to fail.
-11. Three guards of the ECO script (a second load of `granted_close` in the cone, the moved pin reaching more
+17. Three guards of the ECO script (a second load of `granted_close` in the cone, the moved pin reaching more
    than `sending_close`, too little filler room) have not been seen to fail on a bad input.
-12. The hand-off Liberty views cover func, shift and bist at each corner, each from its corner's SPEF. They
+18. The hand-off Liberty views cover func, shift and bist at each corner, each from its corner's SPEF. They
    leave out the crossing exceptions that `write_timing_model` cannot carry, the reset's own bound and the
    clock definitions, which the chip's SDC must give (`doc/integration.rst`). The slow and fast SPEFs scale
    only capacitance, as sign-off does, while the kit's max and min rule sets also move resistance. The
    abstract gives the L on the `OVERLAP` layer, and the L goes out as an outline DEF too, but no chip
    floorplan has read either yet.
-13. The hand-off SDCs stand alone. Their clock arrivals come from the hand-off's SPEF, whose clock arrivals
+19. The hand-off SDCs stand alone. Their clock arrivals come from the hand-off's SPEF, whose clock arrivals
    lie about 40 ps from those of sign-off's own extraction. In shift mode, the feedthrough from `rst_n` to
    `s_axi_arready` reads 0.49 ns better at the slow corner with the stand-alone SDC (15.60 against
    15.11 ns), because the timer adds the reference register's arrival to such a path's input side only.
    The hand-off check lists feedthroughs and does not compare them.
-14. The power grid's TopMetal2 check cannot fail through the tap spacing alone: each tap's VDD and VSS bars
+20. The power grid's TopMetal2 check cannot fail through the tap spacing alone: each tap's VDD and VSS bars
    run side by side for 43.5 um, under the 50 um of TM2.bR. Its selftest breaks the rule with wider
    TopMetal1 straps as well. It and the hand-off check's selftest read only release 1.0's files.
-15. Sign-off analyses static IR drop at 25 C. The project's own check holds the result to 1.15% for the
+21. Sign-off analyses static IR drop at 25 C. The project's own check holds the result to 1.15% for the
     higher wire resistance at 125 C, and does not analyse the SRAM's internal grid.
-16. The ECO level has no placed database, so its floorplan and scan check reads the ECO's final layout
+22. The ECO level has no placed database, so its floorplan and scan check reads the ECO's final layout
     without fillers, and its utilisation counts the tree, repair and tie cells (52.38%).
+
+## Release 1.3
+
+Release 1.3 is commit `f6fb717`: the spare base `aardwolf_advb_spare` and, on it, ECO 2
+`aardwolf_advb_eco2`. Releases 1.0 to 1.2 stay as they were released and rebuild byte for byte from the same
+files. The figures below come from the release run of that commit and from the stages' reports
+(`runs/spare_base.rst`, `runs/eco2_layout.rst`).
+
+The spare plan (*Aardwolf-ADVB specification*, section Spare cells; `runs/spare_plan.rst`):
+
+| figure | value |
+|---|---|
+| cluster mix | one each of `sg13g2_nand2_1`, `nor2_1`, `inv_1`, `a21oi_1`, `o21ai_1`, `mux2_1`, `xor2_1`, `xnor2_1`, `buf_2` and `sdfrbp_1`, two `tielo` and one `tiehi` |
+| clusters | 98 on a 290 um grid over both arms (83 on the grid, 15 added where unit cells had none within reach) |
+| spares | 1,274, 2.89% of release 1.2's 44,077 instances; 18,137 um2 |
+| ties | every input on a tie cell of its cluster, eight at most a tie; flops in reset, clock, scan enable and scan data tied low |
+| reach | every unit's registers and clock gates within 200 um of a whole cluster; worst `u_table` at 197.0 um |
+| leakage | 0.22 uW typical, 0.93 uW slow at 125 C |
+| insertion | a stage on release 1.2's routed layout (`flow/spare.tcl`), moving no cell; 45 s |
+
+What ECO 2 changed:
+
+1. Rule: every BIST abort sets each ingest unit's close flag, so the first line that a source posts after a
+   BIST carries `close_prev` and is debited its close frame. Every close frame that the port sends is then
+   debited 9 + `MIN_IDLE` at the `MIN_IDLE` of its posting. A line can still be debited a close frame that
+   is not sent, only as its source's first line after a BIST, and a `MIN_IDLE` changed while lines are
+   queued moves each queued line's debit by up to 3 times the change (specification, section Deadlines and
+   credit, Credit).
+2. RTL: one term in the flag's set condition (`eco/eco2_rtl.patch`); tests in `eco/eco2_tb.patch`, which
+   fail on release 1.2's RTL (`runs/eco2_tests.rst`).
+3. Layout: one spare NOR2 and one spare inverter per ingest unit, from clusters c078, c087, c047, c030
+   and c009; no cell added, removed, moved or resized, fillers included.
+4. Nets: 25 with a changed pin, 30 rerouted by sign-off's count (bound 50).
+5. Masks: Metal1 to Metal5 and Via1 to Via4 change; every base layer, TopVia1, TopMetal1, TopVia2 and
+   TopMetal2 do not (`changed_masks.txt` in ECO 2's hand-off).
+6. Slack: setup +0.113 ns in release 1.2, +0.102 ns on the spare base, +0.102 ns after ECO 2; hold
+   +0.127 ns at all three.
+
+`make handoff` writes the spare base's views into `build/spare/handoff/` and ECO 2's into
+`build/eco2/handoff/`, each with its spare map (`spare_map.csv`). What stays open is listed under Open
+points above, items 1 to 6, with the earlier releases' items after them.
 
 ## Release 1.2
 
@@ -233,7 +313,7 @@ What changed:
 4. Scan: the four `clk_link` chains hold 858 flops each (release 1.1: 855, 855, 860, 855).
 
 `make handoff` writes release 1.2's views into `build/lp/handoff/`, with the same files as release 1.1's. What
-stays open is listed under Open points above, items 1 to 5, with the released levels' items after them.
+stays open is listed under Open points above, items 7 to 11, with the earlier releases' items after them.
 
 ## Release 1.1
 
@@ -344,14 +424,15 @@ Each own check has a `-selftest` target that feeds it a broken input and expects
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking testbench |
-| `eco/` | ECO 1: the RTL and testbench patches, the ECO level's design file and its make targets |
+| `eco/` | ECO 1 and ECO 2: their RTL and testbench patches, design files and make targets |
 | `lp/` | release 1.2's power level: its RTL power patch, design file, settings and make targets |
+| `spare/` | release 1.3's spare base: the plan of the clusters (`plan.csv`, written by `make spare-plan`), their mix and the make targets |
 | `model/` | the reference model and its tests |
 | `constraints/` | the SDC of each mode: `func`, `shift`, `bist` |
-| `flow/` | the layout scripts: setup, floorplan, power grid, scan, placement, clock, routing, ECO, hand-off |
+| `flow/` | the layout scripts: setup, floorplan, power grid, scan, placement, clock, routing, ECO, spare and ECO 2 stages, hand-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
 | `tests/` | the netlist tests and the checks' selftests; `tests/cases/` holds own test inputs |
-| `signoff/` | the sign-off configurations of the three levels and the locked limits |
+| `signoff/` | the sign-off configurations of the five levels and the locked limits |
 | `runs/` | the table of runs (`runs/runs.csv`), the sign-off record (`runs/signoff.csv`) and a record of each run that decided something |
 | `doc/` | the specification, interface, integration notes and design review |
