@@ -606,7 +606,8 @@ holds has severity none.
      - ``test=bist_containers`` and ``test=bist_containers_idle12`` as ECO
        2's bench patch extends them, with case b on several sources and each
        source's debit checked against what the port sent
-     - open until the extended runs pass
+     - shown: both runs pass on ECO 2's RTL and fail on release 1.2's
+       (``runs/eco2_tests.rst``)
    * - E2-2
      - Case a, and a BIST with no container open. None of the container's
        frames has left the port, or its last line has left with EOFt, or the
@@ -619,11 +620,12 @@ holds has severity none.
        between containers. The port sends less than the debit, so the
        budget holds, but the source's ``CREDIT`` reads that much lower.
      - low, accounting only
-     - The extended runs for their sources in case a (``PHASE_UNSENT``). No
-       run checks the debit of a source whose container was closed at the
-       port. ``test=mbist`` reaches that case on four sources after its
-       first BIST and five after its second, and reads no ``CREDIT``.
-     - open
+     - ``test=bist_containers``, second BIST: source 3 sent its whole
+       container and was disabled at its next ``sof``, source 4 is in case a;
+       the first line of each must be debited the close frame that the port
+       does not send
+     - shown: passes on ECO 2's RTL; the copy that gates the term by
+       ``delivered_q`` fails it (``runs/eco2_tests.rst``, Hand-made mutants)
    * - E2-3
      - Case c. The container's SOFi3 has left and lines are still to come
        at ingest.
@@ -633,8 +635,8 @@ holds has severity none.
      - ``test=bist_containers`` and ``test=bist_containers_idle12``, phase
        ``PHASE_LINES_TO_COME`` (source 4), which read ``CREDIT`` around the
        source's first line after the BIST
-     - the check of source 4 passes on the patched RTL in release 1.2's
-       runs; open at the ECO level
+     - shown: ECO 2's bench passes 12 of 12 on ECO 2's RTL and netlists in
+       the release run of ``f6fb717``
    * - E2-4
      - A BIST while a line is on the link, with frame A sent and frame B
        pending, or with its close frame being sent.
@@ -648,7 +650,8 @@ holds has severity none.
        lines still to come) and ``test=mbist`` (source 4's last line on the
        link). No run starts a BIST during a close frame, which was settled
        outside the project.
-     - open
+     - no project test for a BIST during a close frame; the rest shown by ECO
+       2's bench
    * - E2-5
      - BISTs back to back, and a BIST that flushes the first line posted
        after an earlier one.
@@ -668,8 +671,11 @@ holds has severity none.
        ``sof`` after it, and the cost follows the line's own width (163
        debited and 148 sent at 128 pixels).
      - low, accounting only
-     - none in the bench; settled outside the project
-     - no project test
+     - ``test=bist_containers``, second BIST: sources 2 and 3 disabled at
+       their next ``sof`` and enabled again after the BIST, each first line's
+       debit checked
+     - shown: passes on ECO 2's RTL; a configuration pending over a BIST has
+       no project test
    * - E2-7
      - ``MIN_IDLE`` raised or lowered with lines queued, a case-b line among
        them.
@@ -682,7 +688,8 @@ holds has severity none.
      - low
      - The extended runs, with a ``MIN_IDLE`` raise while a case-b line is
        queued and the debit checked against what the port sent
-     - open until the extended runs pass
+     - shown: the raise in both runs passes on ECO 2's RTL; a lowering is not
+       run
    * - E2-8
      - Credit rules: cost at stamp time, debit at the pick, eligibility and
        refill.
@@ -694,7 +701,8 @@ holds has severity none.
      - none
      - ``test=credit_edge`` and ``test=uneven_shares``, which pass on the
        patched RTL in release 1.2's bench
-     - open at the ECO level
+     - shown: both runs pass at the ECO level in the release run of
+       ``f6fb717``
    * - E2-9
      - A reset of one domain alone.
      - ``rst_link_n``, ``rst_pix_n`` and ``rst_axi_n`` come from ``rst_n``
@@ -724,7 +732,8 @@ holds has severity none.
        high.
      - none
      - Sign-off ``crossings`` at the ECO level with release 1.2's entries
-     - open
+     - shown: ``crossings`` passes at the ECO level in the release run of
+       ``f6fb717`` with release 1.2's entries
    * - E2-11
      - The mapping onto a NOR2 and an inverter, and scan.
      - Holds. ``close_q`` is clocked by the ungated ``clk_pix``, not by
@@ -738,7 +747,9 @@ holds has severity none.
      - Equivalence of the ECO level's netlist with the patched RTL,
        ``make scan-flush`` on that netlist, and the spare check with the ten
        spares listed in ``SPARE_USED``
-     - open
+     - shown: ``equiv`` and ``rtl`` pass in the release run of ``f6fb717``;
+       ``make scan-flush`` and the spare check with ``SPARE_USED`` pass in
+       the level's own checks
    * - E2-12
      - Timing of the new path.
      - The path runs in ``clk_pix`` (13.468 ns) from the synchroniser's
@@ -747,7 +758,9 @@ holds has severity none.
      - low
      - Sign-off timing of the ECO level, setup at the slow corner and hold
        at the slow and fast corners, in func and bist
-     - open
+     - shown: setup +7.753 ns and hold +0.331 ns on the new paths by the
+       stage's timing (``runs/eco2_layout.rst``), and ``slack`` passes in the
+       release run of ``f6fb717``
    * - E2-13
      - The one-cycle pick loop, and the BIST and its length.
      - Holds. The change is in ``clk_pix``. ``close_prev`` reaches the cost
@@ -757,7 +770,8 @@ holds has severity none.
      - none
      - ``test=mbist``, which checks *L* to the cycle and passes on the
        patched RTL in release 1.2's bench; equivalence at the ECO level
-     - open at the ECO level
+     - shown: ``test=mbist`` passes on ECO 2's netlists (``gatesim``) and
+       ``equiv`` passes in the release run of ``f6fb717``
    * - E2-14
      - In the abort branch, ``container_end = in_container_q`` now only
        feeds a set condition that the BIST term already makes true.
@@ -779,7 +793,8 @@ holds has severity none.
        RTL in the directed simulation.
      - low
      - ECO 2's bench patch
-     - open
+     - closed: ECO 2's bench sets every source's close flag at a BIST and
+       passes 12 of 12
    * - E2-16
      - The documents still state release 1.2's rule.
      - The specification's Delivery across drops item 2 and BIST abort
@@ -795,7 +810,8 @@ holds has severity none.
      - low, documentation
      - The specification (Ingest rules, Deadlines and credit, Review
        cases), this review and the README for release 1.3
-     - open
+     - closed: the specification, row E4 and the README state release 1.3's
+       rule, with release 1.2's kept beside it
    * - E2-17
      - Spare flops and the tree builder. The tree builder stops on a
        dont_touch flop, and every spare is marked dont_touch once it is
@@ -807,8 +823,8 @@ holds has severity none.
      - low
      - ``make spare-check`` on the spare base, and on the ECO level with
        the used spares listed
-     - passed on the spare base when it was laid out, not run again for
-       this review; self-test 17 of 17; open at the ECO level
+     - shown: the spare check passes on the spare base and, with the ten
+       taken spares listed, on ECO 2's layout; self-test 17 of 17
    * - E2-18
      - Spare flops and the scan coverage checks.
      - Holds. The floorplan check and the scan flush leave out ``spare_*``
@@ -817,10 +833,9 @@ holds has severity none.
        spare flop on a clock.
      - low
      - The floorplan check's self-test and the scan flush's count case
-     - the count case keeps 2 flops and leaves out 1 spare; the floorplan
-       self-test passed 6 of 6 on release 1.0's placed layout when the check
-       was changed, not run again for this review; open on the ECO level's
-       netlist
+     - shown: the floorplan check and the scan flush pass on the spare base
+       and on ECO 2 (6,589 flops in the chains, 98 spare flops left out);
+       both self-tests pass on the spare base's files
    * - E2-19
      - The bench's cap of 12 runs.
      - Holds. ECO 2's tests extend ``test=bist_containers`` and
@@ -829,7 +844,8 @@ holds has severity none.
        Verification).
      - low
      - The ECO level's design file, which must list the same 12 runs
-     - open
+     - closed: ECO 2's design file lists the same 12 runs, and ``design`` and
+       ``bench`` pass in CI and in the release run
    * - E2-20
      - A release run while ECO 2 is open.
      - Releases 1.0 to 1.2 and the spare base are run with ``--release``,
@@ -837,8 +853,10 @@ holds has severity none.
        its pending rows give SIGNOFF OPEN until they close.
      - low
      - The release run
-     - open until the release run
+     - closed: ECO 2 passed with ``--release`` in the release run of
+       ``f6fb717``, so the rule was not needed
 
 Synthesis of the patched RTL, the layout ECO, and the level's equivalence,
-timing, crossing and scan runs were not run for this review. Their rows stay
-open until the ECO level's sign-off run.
+timing, crossing and scan runs were not run for this review. The states above
+were set later from ECO 2's tests, hand-made mutants, own checks and the
+release run of ``f6fb717``.
