@@ -114,7 +114,8 @@ metal-only ECO on it. You integrate ECO 2. Its function differs from
 release 1.2's only in the credit that a source is debited after a BIST. The
 figures below come from the spare base's whole sign-off run of commit
 ``b99f79c``, ECO 2's recorded run of commit ``4bf606c`` and the stages'
-reports (``runs/spare_base.rst``, ``runs/eco2_layout.rst``).
+reports (``runs/spare_base.rst``, ``runs/eco2_layout.rst``). The release run
+of commit ``f6fb717`` repeated them (``runs/release_1_3.rst``).
 
 .. list-table::
    :header-rows: 1

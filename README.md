@@ -29,41 +29,43 @@ the power patch and of ECO 2 in `doc/design_review.rst`.
 
 ## Targets and results
 
-Release 1.2's figures come from its release run: `make signoff SIGNOFF_FLAGS=--release` on a clean clone
-of commit `77cf5dc` with an empty build folder, which judged all three levels, and the project's own checks
-in it (`make lp-own-checks`). The power level's record run of commit `a98c6c8` gave the same figures and
-also ran the kit's extra DRC rules. Release 1.1's figures come from its release run: `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of commit `12bf322` with an empty build folder. Release 1.0's
-figures, where they differ from release 1.1's, follow in parentheses. Each run covers all three modes at the
-slow, typical and fast corners. SRAM timing and power rest on the kit's Liberty for the macro, which is a
-characterised view. The SRAM's layout is a black box in DRC and LVS.
+Release 1.3's figures are ECO 2's, from the release run: `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of commit `f6fb717` with an empty build folder, which judged all five levels, and the project's own
+checks in it (`make eco2-own-checks`). Release 1.2's figures come from its release run of commit `77cf5dc`,
+which the release run of `f6fb717` repeated. Release 1.1's and release 1.0's figures stand in their own
+sections below. Each run covers all three modes at the slow, typical and fast corners. SRAM timing and
+power rest on the kit's Liberty for the macro, which is a characterised view. The SRAM's layout is a black
+box in DRC and LVS.
 
-| target (requirement) | limit | release 1.2 | release 1.1 | check |
+| target (requirement) | limit | release 1.3 | release 1.2 | check |
 |---|---|---|---|---|
-| Peak power, corrected (10; release 1.2) | 30.5 mW, 15% under release 1.1 | 25.1 mW, SRAMs 9.9 mW | 35.9 mW, SRAMs 10.2 mW | `make power-limit`, `make sram-power` |
-| Peak power, sign-off command (release 1.2) | 22.9 mW | 16.2 mW | 26.9 mW | `power`, `goals` |
-| Link clock `clk_link` (12) | 9.411 ns, setup uncertainty 0.283 ns | setup slack +0.113 ns, func and bist, slow_1p08V_125C | +0.354 ns (1.0: +0.367 ns) | `slack` |
-| Pixel clock `clk_pix` (12) | 13.468 ns, asynchronous | met in every mode and corner; crossings bounded by `set_max_delay` | the same | `slack`, `constrained`, `crossings` |
-| AXI clock `clk_axi` (12) | 18.822 ns, `clk_link` / 2, port offset +-0.3 ns | met; tree arrival 0.045 ns after `clk_link` at slow (plan: within 0.150 ns) | met; 0.082 ns | `slack`, `clocks` |
-| Scan shift (12) | 40 ns | setup slack +15.142 ns (shift, slow) | +15.108 ns | `slack` |
-| Hold (8, 12) | 0.050 ns uncertainty, every mode, fast and slow | hold slack +0.127 ns (every mode, fast_1p32V_m40C) | +0.076 ns | `slack` |
-| Port budgets (12) | `pix*` 5.4 ns, `pcs_*` 3.3 ns, `s_axi_*` 10.3 ns | met; port skew 0.262 ns | met; 0.189 ns | `sdc`, `slack`, `clocks` |
-| Throughput (5) | a 1,280-pixel line within 1,024 link cycles | 1,012 cycles (`test=sustained`, MIN_IDLE 6) | the same | `goals` |
-| Containers at the port (ECO 1) | one EOFt per SOFi3 per source, close frames only for open containers, across a BIST | met in all 12 runs of release 1.1's bench, by its container monitor at the port | met; release 1.0 fails `test=bist_containers` and `test=bist_containers_idle12` with 12 errors each | `bench`, `gatesim` |
-| Outline (9) | fixed at RTL freeze: `die_area_um2` at most 12,372,576 | 4,308 x 2,872 um box, 12,372,576 um2, northeast quarter notched; ports, pins, pin order and outline as release 1.1, floorplan as release 1.0 | the same | `goals`, `frozen`, `make floorplan-compare` |
-| Utilisation (12) | 52% of the L-shaped core | 51.84% placed | 51.90% placed (release 1.0) | `make floorplan-check` |
-| Signal routing (12) | Metal1 to Metal5 | no signal wire above Metal5 | the same | `routing` |
-| Static IR drop (12) | 2% per rail at 1.25 x peak: 1.6% at peak, 1.15% held for 125 C | 0.203% (VSS) at the corrected peak of 25.1 mW; the sign-off command reads 0.155% at 16.2 mW | 0.318% at 35.9 mW; 0.265% | `make ir-check`, `ir` |
-| Current density (10, 12) | 70% of the LEF limit derated to 50%, at 1.25 x peak | worst 0.442 of that share (Metal1) at 1.25 x 25.1 mW | 0.552 (Metal5) | `make current-density` |
-| Clock trunks (12) | twice minimum width and spacing on Metal4 or Metal5 | rule `clock_trunk` 0.40 um width, 0.42 um spacing on both trunks | the same | `make clock-trunk-check` |
+| Peak power, corrected (10; release 1.2) | 30.5 mW, 15% under release 1.1 | 25.1 mW (ECO 2) | 25.1 mW, SRAMs 9.9 mW | `make power-limit`, `make sram-power` |
+| Peak power, sign-off command (release 1.2) | 22.9 mW | 16.2 mW | 16.2 mW | `power`, `goals` |
+| Link clock `clk_link` (12) | 9.411 ns, setup uncertainty 0.283 ns | setup slack +0.102 ns, func and bist, slow_1p08V_125C | setup slack +0.113 ns, func and bist, slow_1p08V_125C | `slack` |
+| Pixel clock `clk_pix` (12) | 13.468 ns, asynchronous | the same | met in every mode and corner; crossings bounded by `set_max_delay` | `slack`, `constrained`, `crossings` |
+| AXI clock `clk_axi` (12) | 18.822 ns, `clk_link` / 2, port offset +-0.3 ns | met; tree arrival 0.045 ns after `clk_link` at slow | met; tree arrival 0.045 ns after `clk_link` at slow (plan: within 0.150 ns) | `slack`, `clocks` |
+| Scan shift (12) | 40 ns | setup slack +15.139 ns (shift, slow) | setup slack +15.142 ns (shift, slow) | `slack` |
+| Hold (8, 12) | 0.050 ns uncertainty, every mode, fast and slow | hold slack +0.127 ns (every mode, fast_1p32V_m40C) | hold slack +0.127 ns (every mode, fast_1p32V_m40C) | `slack` |
+| Port budgets (12) | `pix*` 5.4 ns, `pcs_*` 3.3 ns, `s_axi_*` 10.3 ns | met; port skew 0.273 ns | met; port skew 0.262 ns | `sdc`, `slack`, `clocks` |
+| Throughput (5) | a 1,280-pixel line within 1,024 link cycles | 1,012 cycles | 1,012 cycles (`test=sustained`, MIN_IDLE 6) | `goals` |
+| Containers at the port (ECO 1) | one EOFt per SOFi3 per source, close frames only for open containers, across a BIST | met in all 12 runs of ECO 2's bench | met in all 12 runs of release 1.1's bench, by its container monitor at the port | `bench`, `gatesim` |
+| Link budget across a BIST (ECO 2) | every close frame sent debited 9 + `MIN_IDLE` to its source | met in all 12 runs of ECO 2's bench; release 1.2's RTL fails `test=bist_containers` and `test=bist_containers_idle12` (11 and 10 errors) | case b sends a close frame not debited | `bench`, `gatesim`, `make eco2-tests-released` |
+| Outline (9) | fixed at RTL freeze: `die_area_um2` at most 12,372,576 | the same; every cell of release 1.2 in place at the spare base, and every cell of the spare base at ECO 2 (`frozen` base layers) | 4,308 x 2,872 um box, 12,372,576 um2, northeast quarter notched; ports, pins, pin order and outline as release 1.1, floorplan as release 1.0 | `goals`, `frozen`, `make floorplan-compare` |
+| Utilisation (12) | 52% of the L-shaped core | 52.66% of the final layout without fillers (spares, tree, repair and tie cells included) | 51.84% placed | `make floorplan-check` |
+| Signal routing (12) | Metal1 to Metal5 | the same | no signal wire above Metal5 | `routing` |
+| Static IR drop (12) | 2% per rail at 1.25 x peak: 1.6% at peak, 1.15% held for 125 C | 0.2013% (VSS) at the corrected peak of 25.1 mW | 0.203% (VSS) at the corrected peak of 25.1 mW; the sign-off command reads 0.155% at 16.2 mW | `make ir-check`, `ir` |
+| Current density (10, 12) | 70% of the LEF limit derated to 50%, at 1.25 x peak | worst 0.443 of that share (Metal1) | worst 0.442 of that share (Metal1) at 1.25 x 25.1 mW | `make current-density` |
+| Clock trunks (12) | twice minimum width and spacing on Metal4 or Metal5 | the same | rule `clock_trunk` 0.40 um width, 0.42 um spacing on both trunks | `make clock-trunk-check` |
 | Clock slew | 0.15 ns at the clock pins, typical corner | met | met | `clocks` |
-| Clock gates beside their registers (release 1.2) | each new gate within the larger of 50 um and half its registers' spread from their centre | 74 gates (48 new, 26 copies of them), worst 386 of 424 um | | `make gate-placement` |
-| DRC and LVS (exit 1) | no marker, no error | 0 markers with the main rules, LVS clean; the extra rules 0 in the record run | 0 markers with the main rules, LVS clean; the extra rules 0 in the ECO's record run | `drc`, `lvs` |
-| BIST on the final netlist (4, exit 4) | pass | `test=mbist` passes on the synthesized and final netlists, its length checked to the cycle (10,314 link cycles) | the same | `gatesim` |
-| Scan shift on the final netlist (exit 4) | every chain, balanced within 10% | 8 chains of 694, 694, 694, 858, 858, 858, 858 and 1,075 flops shift clean | 694, 694, 694, 855, 855, 860, 855, 1,075 | `make scan-flush` |
-| Size (6) | about 30,000 instances | 29,264 cells at synthesis of the level's RTL | 30,225 (1.0: 30,191, `TABLE_DEPTH` 28) | `size` |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.2% branches | 99.2%, 98.1% | `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85.0% (17 of 20; the record run 16 of 20) | 96.7%, 80.0% | `mutants` |
+| Clock gates beside their registers (release 1.2) | each new gate within the larger of 50 um and half its registers' spread from their centre | the same 74 gates, 0 over | 74 gates (48 new, 26 copies of them), worst 386 of 424 um | `make gate-placement` |
+| Spare cells (release 1.3) | 1% to 3% of the instances; every unit's logic within 200 um of a whole cluster | 1,274 spares in 98 clusters, 2.89%; worst unit 197.0 um | no spares | `make spare-check` |
+| Metal-only ECO (release 1.3) | no cell added, removed or resized; nets rerouted at most 50 | 0, 0, 0; 30 nets; Metal1 to Metal5 and Via1 to Via4 change | | `frozen`, `goals`, `changed_masks.txt` |
+| DRC and LVS (exit 1) | no marker, no error | 0 markers with the main rules, LVS clean; the extra rules 0 in the spare base's record run, not run at ECO 2 | 0 markers with the main rules, LVS clean; the extra rules 0 in the record run | `drc`, `lvs` |
+| BIST on the final netlist (4, exit 4) | pass | the same, on the ECO level | `test=mbist` passes on the synthesized and final netlists, its length checked to the cycle (10,314 link cycles) | `gatesim` |
+| Scan shift on the final netlist (exit 4) | every chain, balanced within 10% | the same 8 chains; the 98 spare flops are on none | 8 chains of 694, 694, 694, 858, 858, 858, 858 and 1,075 flops shift clean | `make scan-flush` |
+| Size (6) | about 30,000 instances | 29,380 cells at synthesis of ECO 2's RTL; 1,274 spares in the layout | 29,264 cells at synthesis of the level's RTL | `size` |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.2% branches | 99.3% lines, 98.2% branches | `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85.0% (17 of 20) | 93.3% (28 of 30), 85.0% (17 of 20; the record run 16 of 20) | `mutants` |
 
 The sign-off command's power analysis takes each SRAM port's memory enable and its read or write enable
 as independent pins, so it prices an access state at the square of the enable's duty. The RTL drives both
@@ -74,7 +76,16 @@ Power, Peak power gives the method and the figures.
 
 ## Status
 
-1. Release 1.3 is SIGNOFF_RESULT
+1. Release 1.3 is signed off at all five levels. The release run of commit `f6fb717` (`make signoff
+   SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
+   `SIGNOFF PASS` at each: `aardwolf_advb: 30 passed`, `aardwolf_advb_eco1: 31 passed`,
+   `aardwolf_advb_lp: 31 passed`, `aardwolf_advb_spare: 31 passed` and `aardwolf_advb_eco2: 31 passed`,
+   `record` passing at each. Release 1.0's, 1.1's and 1.2's final DEFs are byte-identical to release 1.2's
+   release run, and the spare base's to its record run. The own checks passed at every level (15, 13, 18,
+   22 and 22 of each), among them ECO 2's corrected power of 25.091 mW against 30.5 mW and the spare check,
+   and `make handoff` built and checked every view of the five levels, with the spare maps and ECO 2's list
+   of changed masks. `make signoff` took 2 hours 37 minutes and `make handoff` 21 minutes. The record is
+   `runs/release_1_3.rst`.
 2. Before it, the spare base's whole `signoff run --record` of commit `b99f79c`, with the kit's extra DRC
    rules, gave `SIGNOFF PASS aardwolf_advb_spare: 30 passed` and wrote its rows into `runs/signoff.csv`.
    ECO 2's rows come from a partial run with `--record` of commit `4bf606c` (bench, size, placement,
@@ -129,8 +140,8 @@ Power, Peak power gives the method and the figures.
    ECO 2, the spare check's self-test, and for release 1.0's level and the power level the flow through
    global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
    `signoff run --early`; the power level adds the comparison of its floorplan with release 1.0's. On a
-   clean clone of commit `7c6d3ed` with an empty `HOME` and 4 threads, while other runs shared the machine,
-   it gave `ci: 15 passed, 0 failed` in 13 minutes 37 seconds. It does not run DRC, LVS, routing or the
+   clean clone of commit `5b930ee` with an empty `HOME` and 4 threads, while the release run shared the
+   machine, it gave `ci: 15 passed, 0 failed` in 12 minutes 36 seconds. It does not run DRC, LVS, routing or the
    whole sign-off, which run in `make signoff`.
 
 Open points and known weaknesses:
