@@ -48,6 +48,8 @@ TARGET_UTILISATION = 52
 # Floorplan: macros
 MACRO_HALO = 20
 MACRO_CHANNEL = 80
+# Pin channel of the short arm's two upper rows
+SHORT_ARM_CHANNEL = $(MACRO_CHANNEL)
 # The long arm's two upper rows share one pin channel, which takes the arm's spare height.
 LONG_ARM_CHANNEL = 110
 # North-south wires cross the macro rows between the columns. At 80 to 100 um the grid laid an extra

@@ -135,8 +135,9 @@ set row_l2 [snap_up [expr {$row_l1 + $macro_height + $halo}] $row_height]
 # long arm's spare height.
 set long_channel [um $::env(LONG_ARM_CHANNEL)]
 set row_l3 [snap_up [expr {$row_l2 + $macro_height + $long_channel}] $row_height]
+set short_channel [um $::env(SHORT_ARM_CHANNEL)]
 set row_s3 [snap_down [expr {$core_top - $halo - $macro_height}] $row_height]
-set row_s2 [snap_down [expr {$row_s3 - $channel - $macro_height}] $row_height]
+set row_s2 [snap_down [expr {$row_s3 - $short_channel - $macro_height}] $row_height]
 set row_s1 [snap_down [expr {$row_s2 - $halo - $macro_height}] $row_height]
 
 # Row, orientation and column of each slot; MX puts the pin edge north, R0 south.
@@ -150,7 +151,7 @@ set plan [list \
 
 # Check the short arm fit first
 set pair_width [expr {2 * $macro_width + $column_step - $macro_width}]
-set stack_height [expr {3 * $macro_height + $channel + 2 * $halo}]
+set stack_height [expr {3 * $macro_height + $short_channel + 2 * $halo}]
 set bus_channel [expr {$arm_right - ($first_column + $column_step + $macro_width)}]
 set short_fits [expr {$bus_channel >= [um $::env(SHORT_ARM_BUS_CHANNEL)] && $row_s1 >= $notch_y}]
 note "Short arm fit: three rows of two macros take [microns [expr {2 * $macro_width}]] x [microns [expr {3 * $macro_height}]] um bare and [microns $pair_width] x [microns $stack_height] um with channel and halos, of [microns [expr {$arm_right - $core_left}]] x [microns [expr {$core_top - $notch_y}]] um"

@@ -1,0 +1,19 @@
+# Derivative settings
+
+# The level reads every setting of flow/config.mk and release 1.2's clock-gate and tree settings. A setting
+# named here replaces those for this level alone.
+include lp/config.mk
+
+# Slot macro
+SRAM_NAME = RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Floorplan: outline
+DIE_WIDTH = 3470
+DIE_HEIGHT = 2313
+
+# Floorplan: macros
+INGEST_STRIP = 40
+SHORT_ARM_BUS_CHANNEL = 180
+SHORT_ARM_CHANNEL = 150
+SOUTH_STRIP = 160
+LONG_ARM_CHANNEL = 150
