@@ -18,6 +18,7 @@ include eco/eco.mk
 include lp/lp.mk
 include spare/spare.mk
 include eco/eco2.mk
+include d640/layout.mk
 
 .PHONY: help model-test lock bench early ci signoff signoff-release signoff-eco signoff-lp signoff-spare signoff-eco2 \
   signoff-release-run signoff-eco-run signoff-lp-run signoff-spare-run signoff-eco2-run signoff-release-checks \

@@ -14,10 +14,14 @@ export SPARE_PLAN SPARE_MIX SPARE_REACH_UM
 # the specification, section Spare cells.
 SPARE_PLAN_ARGS = --pitch 290 --offset 203 130.5 --halo 15 --merge 60 --reach 182 --cells 13
 
-.PHONY: spare-plan spare-layout spare-stage
+.PHONY: spare-plan spare-plan-write spare-layout spare-stage
 
 spare-plan: lp-final
-	python3 scripts/spare_plan.py --def $(LP_FINAL_DIR)/$(DESIGN_TOP).def --macro-lef $(SRAM_LEF) --macro $(SRAM_NAME) \
+	$(MAKE) -s spare-plan-write SPARE_PLAN_DEF=$(LP_FINAL_DIR)/$(DESIGN_TOP).def
+
+# Plan of a routed layout: SPARE_PLAN_DEF in, SPARE_PLAN out, with the level's macro
+spare-plan-write:
+	python3 scripts/spare_plan.py --def $(SPARE_PLAN_DEF) --macro-lef $(SRAM_LEF) --macro $(SRAM_NAME) \
 	  $(SPARE_PLAN_ARGS) --search --out $(SPARE_PLAN)
 
 # Spare stage on release 1.2's routed layout
