@@ -17,3 +17,8 @@ SHORT_ARM_BUS_CHANNEL = 180
 SHORT_ARM_CHANNEL = 150
 SOUTH_STRIP = 160
 LONG_ARM_CHANNEL = 150
+
+# Scan
+# The gates' copies stand up to 2.7 mm from their originals on the smaller outline, so scan_en is buffered
+# again where they stand.
+SCAN_ENABLE_REBUILD = 1

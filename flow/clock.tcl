@@ -127,6 +127,13 @@ if {$::env(CLOCK_GATE_PLACEMENT) ne ""} {
     }
     place_gate $inst $sinks
   }
+
+  # Rebuild the scan_en tree
+  # A moved or copied gate keeps the scan_en branch of its old place, which can lie a millimetre off.
+  if {$::env(SCAN_ENABLE_REBUILD) ne ""} {
+    source [file join $flow_dir scan.tcl]
+    scan_enable_rebuild
+  }
   global_connect
   detailed_placement
 }

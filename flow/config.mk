@@ -129,6 +129,8 @@ CTS_ROOT_BUFFER =
 CLOCK_GATE_PLACEMENT =
 CLOCK_GATE_CLONE_UM =
 CLOCK_GATE_CLOCKS =
+# Any value builds the scan_en tree again once the gates stand at their registers.
+SCAN_ENABLE_REBUILD =
 # Clock slew limit at the slow corner (ns); sign-off holds clock pins to 0.15 ns at the typical corner.
 CTS_MAX_SLEW = 0.15
 # clk_axi's insertion delay must lie within this of clk_link's at the slow corner (ns).

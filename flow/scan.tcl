@@ -251,6 +251,36 @@ proc scan_enable_tree {} {
   puts "scan_en tree: $buffers buffers in $level levels"
 }
 
+# Build the scan_en tree again for the loads where they now stand
+# Every load returns to the port's net, the old buffers and nets go, and the tree is built anew. The port's
+# net is dont_touch from placement on, so it is released for the rebuild and kept again after it.
+proc scan_enable_rebuild {} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm scan_en] getNet]
+  $root setDoNotTouch 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match scan_en_buffer_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst && ![string match scan_en_buffer_* [[$iterm getInst] getName]]} {
+        set pin [[$iterm getMTerm] getName]
+        set load [$iterm getInst]
+        $iterm disconnect
+        [$load findITerm $pin] connect $root
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  puts "scan_en tree: $removed buffers removed"
+  scan_enable_tree
+  $root setDoNotTouch 1
+}
+
 # Stitch every chain
 proc scan_stitch_chains {} {
   set ::scan_hop_buffers 0
