@@ -22,7 +22,8 @@ include d640/layout.mk
 
 .PHONY: help model-test lock bench early ci signoff signoff-release signoff-eco signoff-lp signoff-spare signoff-eco2 \
   signoff-release-run signoff-eco-run signoff-lp-run signoff-spare-run signoff-eco2-run signoff-release-checks \
-  signoff-eco-checks signoff-lp-checks signoff-spare-checks signoff-eco2-checks signoff-build-released \
+  signoff-eco-checks signoff-lp-checks signoff-spare-checks signoff-eco2-checks signoff-d640 signoff-d640-run \
+  signoff-d640-checks release signoff-build-released \
   signoff-build-power bist-signoff own-checks eco-own-checks eco-bist-signoff eco-bist-power clean
 
 help:
@@ -36,6 +37,8 @@ help:
 	@echo "make lp-final | lp-own-checks | signoff-lp   the power level of release 1.2 (lp/lp.mk)"
 	@echo "make spare-layout | spare-own-checks | signoff-spare   the spare base of release 1.3 (spare/spare.mk)"
 	@echo "make eco2-layout | eco2-tests | eco2-own-checks | signoff-eco2   ECO 2 on the spare base (eco/eco2.mk)"
+	@echo "make d640-layout | d640-tests | d640-own-checks | signoff-d640   the derivative aardwolf_advb_d640 (d640/)"
+	@echo "make release     the release run: make signoff with --release at every level, then make handoff"
 
 # reference model
 model-test:
@@ -64,27 +67,27 @@ OWN_CHECKS = floorplan-check floorplan-check-selftest clock-trunk-check clock-tr
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
-# Every level, one whole sign-off at a time: release 1.0, ECO 1, release 1.2, the spare base and ECO 2.
-# The two chains of levels that share no layout, release 1.0 with ECO 1 and release 1.2 with the spare base and
-# ECO 2, are built first, side by side, each at its own pinned thread count. Both stay at THREADS, which every
+# Every level, one whole sign-off at a time: release 1.0, ECO 1, release 1.2, the spare base, ECO 2 and the
+# derivative. The two chains of levels, release 1.0 with ECO 1 and the derivative, and release 1.2 with the
+# spare base and ECO 2, are built first, side by side, each at its own pinned thread count. Both stay at THREADS, which every
 # stage's stamp holds: the own checks read the stages through make, and another count would build them again. A level's BIST power case and own
 # checks run beside the next level's sign-off run, with their output in a log that is printed when they end.
 # Each level is judged even when one before it failed; the target then fails.
-SIGNOFF_LEVELS = release eco lp spare eco2
+SIGNOFF_LEVELS = release eco lp spare eco2 d640
 SIGNOFF_LOGS = $(BUILD)/logs/signoff
 RELEASED_CHAIN_THREADS ?= $(THREADS)
 POWER_CHAIN_THREADS ?= $(THREADS)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); status=0; pids=""; \
-	echo "building release 1.0 and ECO 1 at $(RELEASED_CHAIN_THREADS) threads, release 1.2, the spare base and ECO 2 at $(POWER_CHAIN_THREADS)"; \
+	echo "building release 1.0, ECO 1 and the derivative at $(RELEASED_CHAIN_THREADS) threads, release 1.2, the spare base and ECO 2 at $(POWER_CHAIN_THREADS)"; \
 	$(MAKE) -s signoff-build-released THREADS=$(RELEASED_CHAIN_THREADS) > $(SIGNOFF_LOGS)/build-released.log 2>&1 & released=$$!; \
 	$(MAKE) -s signoff-build-power THREADS=$(POWER_CHAIN_THREADS) > $(SIGNOFF_LOGS)/build-power.log 2>&1 & power=$$!; \
-	wait $$released || { status=1; tail -20 $(SIGNOFF_LOGS)/build-released.log; echo "build of release 1.0 and ECO 1 failed"; }; \
+	wait $$released || { status=1; tail -20 $(SIGNOFF_LOGS)/build-released.log; echo "build of release 1.0, ECO 1 and the derivative failed"; }; \
 	wait $$power || { status=1; tail -20 $(SIGNOFF_LOGS)/build-power.log; echo "build of release 1.2, the spare base and ECO 2 failed"; }; \
 	cat $(SIGNOFF_LOGS)/build-released.log $(SIGNOFF_LOGS)/build-power.log; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  if $(MAKE) -s signoff-$$level-run THREADS=$$([ $$level = release -o $$level = eco ] && echo $(RELEASED_CHAIN_THREADS) || echo $(POWER_CHAIN_THREADS)); then \
+	  if $(MAKE) -s signoff-$$level-run THREADS=$$(case $$level in release|eco|d640) echo $(RELEASED_CHAIN_THREADS);; *) echo $(POWER_CHAIN_THREADS);; esac); then \
 	    { $(MAKE) -s signoff-$$level-checks > $(SIGNOFF_LOGS)/$$level-checks.log 2>&1; } & pids="$$pids $$!:$$level"; \
 	  else status=1; echo "sign-off run of level $$level failed; its checks are not run"; fi; \
 	done; \
@@ -93,13 +96,14 @@ signoff:
 	  echo "=== BIST power case and own checks of level $$level"; cat $(SIGNOFF_LOGS)/$$level-checks.log; \
 	  [ $$result -eq 0 ] || { status=1; echo "checks of level $$level: FAIL"; }; \
 	done; \
-	echo "sign-off of all five levels: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
+	echo "sign-off of all six levels: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
 	exit $$status
 
 # The two chains of levels, built ahead of their sign-off runs
 signoff-build-released:
 	$(MAKE) -s final
 	$(MAKE) -s eco-layout eco-synth
+	$(MAKE) -s d640-layout d640-synth
 
 signoff-build-power:
 	$(MAKE) -s lp-final lp-synth
@@ -165,6 +169,27 @@ signoff-eco2-checks:
 	$(MAKE) -s eco2-bist-signoff
 	$(MAKE) -s eco2-bist-power
 	$(MAKE) -s eco2-own-checks
+
+signoff-d640: signoff-d640-run
+	$(MAKE) -s signoff-d640-checks
+
+signoff-d640-run: d640-layout d640-synth
+	signoff run $(D640_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(D640_NAME) -j $(SIGNOFF_JOBS)
+
+signoff-d640-checks:
+	$(MAKE) -s d640-bist-signoff
+	$(MAKE) -s d640-bist-power
+	$(MAKE) -s d640-own-checks
+
+# The release run, as the release records give it: every level's whole sign-off with --release, ten jobs for
+# each, then the hand-off views of every level, four at a time on two threads each.
+RELEASE_SIGNOFF_JOBS = 10
+RELEASE_HANDOFF_JOBS = 4
+RELEASE_HANDOFF_THREADS = 2
+
+release:
+	$(MAKE) -s signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=$(RELEASE_SIGNOFF_JOBS)
+	$(MAKE) -s -j$(RELEASE_HANDOFF_JOBS) handoff THREADS=$(RELEASE_HANDOFF_THREADS)
 
 # The at-speed BIST power case, reported as information beside the peak workload
 # Its run folder is the one that the power checks read.

@@ -70,9 +70,9 @@ define run_handoff
 endef
 
 # Levels
-# make handoff writes the views of release 1.0, of ECO 1, of the power level, of the spare base and of ECO 2, each from
-# its own final layout and sign-off run. handoff-views writes one level's, from FINAL_DIR into HANDOFF_DIR, with the
-# power run in IR_RUN_DIR. The grid reports of every level but release 1.0 join when the level's sign-off run has the
+# make handoff writes the views of release 1.0, of ECO 1, of the power level, of the spare base, of ECO 2 and of the
+# derivative, each from its own final layout and sign-off run. handoff-views writes one level's, from FINAL_DIR into
+# HANDOFF_DIR, with the power run in IR_RUN_DIR. The grid reports of every level but release 1.0 join when the level's sign-off run has the
 # power files that they read.
 HANDOFF_LEVEL ?= release 1.0
 HANDOFF_ECO_FINAL_DIR = $(ECO_BUILD)/final
@@ -95,13 +95,17 @@ HANDOFF_SPARE_GRID_TARGETS = $(call handoff_grid_targets,$(HANDOFF_SPARE_RUN_DIR
 HANDOFF_ECO2_DIR = $(ECO2_BUILD)/handoff
 HANDOFF_ECO2_RUN_DIR = build/signoff/$(ECO2_NAME)
 HANDOFF_ECO2_GRID_TARGETS = $(call handoff_grid_targets,$(HANDOFF_ECO2_RUN_DIR))
+# The derivative is handed off with its own settings, which name its macro's views.
+HANDOFF_D640_DIR = $(D640_BUILD)/handoff
+HANDOFF_D640_RUN_DIR = build/signoff/$(D640_NAME)
+HANDOFF_D640_GRID_TARGETS = $(call handoff_grid_targets,$(HANDOFF_D640_RUN_DIR))
 
 # Files that only these levels hand off, named when HANDOFF_MIX or HANDOFF_BASE_GDS is given
 HANDOFF_SPARE_MAP = $(if $(HANDOFF_MIX),$(HANDOFF_DIR)/spare_map.csv)
 HANDOFF_CHANGED_MASKS = $(if $(HANDOFF_BASE_GDS),$(HANDOFF_DIR)/changed_masks.txt)
 
-.PHONY: handoff handoff-views handoff-eco1 handoff-lp handoff-spare handoff-eco2 handoff-check-selftest
-handoff: handoff-views handoff-eco1 handoff-lp handoff-spare handoff-eco2
+.PHONY: handoff handoff-views handoff-eco1 handoff-lp handoff-spare handoff-eco2 handoff-d640 handoff-check-selftest
+handoff: handoff-views handoff-eco1 handoff-lp handoff-spare handoff-eco2 handoff-d640
 
 handoff-views: $(HANDOFF_LEF) $(HANDOFF_OUTLINE) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_FINAL_COPIES) $(HANDOFF_SDCS) \
   $(HANDOFF_CHECK) $(HANDOFF_GRID_TARGETS) $(HANDOFF_SPARE_MAP) $(HANDOFF_CHANGED_MASKS)
@@ -133,6 +137,13 @@ handoff-eco2:
 	  HANDOFF_DIR=$(HANDOFF_ECO2_DIR) IR_RUN_DIR=$(HANDOFF_ECO2_RUN_DIR) CHECKS_DIR=$(ECO2_CHECKS_DIR) \
 	  HANDOFF_GRID_TARGETS='$(HANDOFF_ECO2_GRID_TARGETS)' HANDOFF_MIX=$(SPARE_MIX) \
 	  HANDOFF_SPARES_USED=$(ECO2_FINAL_DIR)/eco2_spares_used.txt HANDOFF_BASE_GDS=$(SPARE_FINAL_GDS)
+
+handoff-d640:
+	@echo "Hand-off of the derivative into $(HANDOFF_D640_DIR)"
+	$(if $(HANDOFF_D640_GRID_TARGETS),,@echo "handoff: $(HANDOFF_D640_RUN_DIR) has no power run, so the derivative is handed off without grid reports")
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_LEVEL='derivative' FINAL_DIR=$(D640_BUILD)/final \
+	  HANDOFF_DIR=$(HANDOFF_D640_DIR) IR_RUN_DIR=$(HANDOFF_D640_RUN_DIR) CHECKS_DIR=$(D640_BUILD)/checks \
+	  HANDOFF_GRID_TARGETS='$(HANDOFF_D640_GRID_TARGETS)' HANDOFF_MIX=$(SPARE_MIX) LEVEL_CONFIG=$(D640_SETTINGS)
 
 # Content stamp of the final layout
 $(HANDOFF_LAYOUT_STAMP): FORCE
