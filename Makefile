@@ -114,18 +114,6 @@ signoff-build-power:
 signoff-release: signoff-release-run
 	$(MAKE) -s signoff-release-checks
 
-signoff-eco: signoff-eco-run
-	$(MAKE) -s signoff-eco-checks
-
-signoff-lp: signoff-lp-run
-	$(MAKE) -s signoff-lp-checks
-
-signoff-spare: signoff-spare-run
-	$(MAKE) -s signoff-spare-checks
-
-signoff-eco2: signoff-eco2-run
-	$(MAKE) -s signoff-eco2-checks
-
 signoff-release-run: final
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) -j $(SIGNOFF_JOBS)
 
@@ -134,52 +122,29 @@ signoff-release-checks:
 	$(MAKE) -s bist-power
 	scripts/own_checks.sh $(OWN_CHECKS)
 
-signoff-eco-run: eco-layout eco-synth
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO_NAME) -j $(SIGNOFF_JOBS)
+# A level built on release 1.0: $(call signoff_level,PREFIX,LAYOUT TARGETS,CONFIG,NAME,FLAGS)
+define signoff_level
+signoff-$(1): signoff-$(1)-run
+	$$(MAKE) -s signoff-$(1)-checks
 
-signoff-eco-checks:
-	$(MAKE) -s eco-bist-signoff
-	$(MAKE) -s eco-bist-power
-	$(MAKE) -s eco-own-checks
+signoff-$(1)-run: $(2)
+	signoff run $(3) $$($(5)) --out $$(BUILD)/signoff/$(4) -j $$(SIGNOFF_JOBS)
 
-signoff-lp-run: lp-final lp-synth
-	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LP_NAME) -j $(SIGNOFF_JOBS)
-
-signoff-lp-checks:
-	$(MAKE) -s lp-bist-signoff
-	$(MAKE) -s lp-bist-power
-	$(MAKE) -s lp-own-checks
-
-signoff-spare-run: spare-layout
-	signoff run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SPARE_NAME) -j $(SIGNOFF_JOBS)
-
-signoff-spare-checks:
-	$(MAKE) -s spare-bist-signoff
-	$(MAKE) -s spare-bist-power
-	$(MAKE) -s spare-own-checks
+signoff-$(1)-checks:
+	$$(MAKE) -s $(1)-bist-signoff
+	$$(MAKE) -s $(1)-bist-power
+	$$(MAKE) -s $(1)-own-checks
+endef
 
 # ECO 2 takes the flags of its own, ECO2_SIGNOFF_FLAGS, so that a release run can judge it without --release
 # while it stands open.
 ECO2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff-eco2-run: eco2-layout eco2-synth
-	signoff run $(ECO2_CONFIG) $(ECO2_SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO2_NAME) -j $(SIGNOFF_JOBS)
-
-signoff-eco2-checks:
-	$(MAKE) -s eco2-bist-signoff
-	$(MAKE) -s eco2-bist-power
-	$(MAKE) -s eco2-own-checks
-
-signoff-d640: signoff-d640-run
-	$(MAKE) -s signoff-d640-checks
-
-signoff-d640-run: d640-layout d640-synth
-	signoff run $(D640_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(D640_NAME) -j $(SIGNOFF_JOBS)
-
-signoff-d640-checks:
-	$(MAKE) -s d640-bist-signoff
-	$(MAKE) -s d640-bist-power
-	$(MAKE) -s d640-own-checks
+$(eval $(call signoff_level,eco,eco-layout eco-synth,$(ECO_CONFIG),$(ECO_NAME),SIGNOFF_FLAGS))
+$(eval $(call signoff_level,lp,lp-final lp-synth,$(LP_CONFIG),$(LP_NAME),SIGNOFF_FLAGS))
+$(eval $(call signoff_level,spare,spare-layout,$(SPARE_CONFIG),$(SPARE_NAME),SIGNOFF_FLAGS))
+$(eval $(call signoff_level,eco2,eco2-layout eco2-synth,$(ECO2_CONFIG),$(ECO2_NAME),ECO2_SIGNOFF_FLAGS))
+$(eval $(call signoff_level,d640,d640-layout d640-synth,$(D640_CONFIG),$(D640_NAME),SIGNOFF_FLAGS))
 
 # The release run, as the release records give it: every level's whole sign-off with --release, ten jobs for
 # each, then the hand-off views of every level, four at a time on two threads each.
