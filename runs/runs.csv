@@ -40,3 +40,4 @@ spare_record,b99f79c,signoff,0.102,0.000,0.127,0,0,834533,"spare base, whole sig
 eco2_stage,398ba7a,eco,0.482,0.000,0.135,0,0,834533,"ECO 2 stage on the spare base (flow's own timing): 10 spares rewired (NOR2 and inverter in clusters c078, c087, c047, c030, c009), 25 nets routed again, no cell added, removed, moved or resized, 0 antennas; new paths +7.753 ns setup, +0.331 ns hold; see eco2_layout.rst"
 eco2_record,4bf606c,signoff,0.102,0.000,0.127,0,0,834533,"ECO 2, partial sign-off with --record (bench, size, placement, routing, slack, constrained, exceptions, power, frozen, goals): all passed; 16.233 mW; cells added, removed, resized and moved 0, nets rerouted 30 of 50; wrote the level's rows of signoff.csv; see eco2_layout.rst"
 release_1_3,f6fb717,signoff,0.102,0.000,0.127,0,0,834533,"all five levels with --release on a clean clone and empty build: release 1.0 SIGNOFF PASS 30 passed, ECO 1 31, release 1.2 31, spare base 31, ECO 2 31, record within 2% at each; own checks 15, 13, 18, 22 and 22; ECO 2 25.091 mW corrected, 0 cells added, removed or resized, 30 nets rerouted; hand-off of the five levels built and checked; 2 h 37 min plus 21 min; see release_1_3.rst"
+eco2_drc,58636ed,signoff,0.102,0.000,0.127,0,0,834533,"ECO 2, whole sign-off with --record and without --release on release 1.3's layouts of f6fb717 (extra DRC rules included): SIGNOFF PASS, 30 passed; drc 3 of 3 with 862 rules against 590 in the release run, 0 violations, 3569 s; 19 figures equal to the partial record, signoff.csv unchanged; see eco2_drc.rst"
