@@ -18,6 +18,7 @@ include eco/eco.mk
 include lp/lp.mk
 include spare/spare.mk
 include eco/eco2.mk
+include d640/d640.mk
 
 .PHONY: help model-test lock bench early ci signoff signoff-release signoff-eco signoff-lp signoff-spare signoff-eco2 \
   signoff-release-run signoff-eco-run signoff-lp-run signoff-spare-run signoff-eco2-run signoff-release-checks \
@@ -35,6 +36,7 @@ help:
 	@echo "make lp-final | lp-own-checks | signoff-lp   the power level of release 1.2 (lp/lp.mk)"
 	@echo "make spare-layout | spare-own-checks | signoff-spare   the spare base of release 1.3 (spare/spare.mk)"
 	@echo "make eco2-layout | eco2-tests | eco2-own-checks | signoff-eco2   ECO 2 on the spare base (eco/eco2.mk)"
+	@echo "make d640-sources | d640-tests | d640-tests-released   the derivative aardwolf_advb_d640's bench (d640/d640.mk)"
 
 # reference model
 model-test:

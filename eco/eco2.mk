@@ -6,14 +6,15 @@ ECO2_BUILD = build/eco2
 ECO2_SOURCES = $(ECO2_BUILD)/src
 ECO2_RTL_PATCH = eco/eco2_rtl.patch
 ECO2_PATCHES = eco/rtl.patch eco/tb.patch lp/rtl.patch $(wildcard $(ECO2_RTL_PATCH)) eco/eco2_tb.patch
-ECO2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN_JSON)"))["files"]))')
+ECO2_RTL_FILES = $(call eco2_design_list,$(ECO2_DESIGN_JSON),["files"])
 
 # Release 1.2's RTL under the same testbench, in a folder of its own
-ECO2_RELEASED_SOURCES = $(ECO2_BUILD)/released/src
 ECO2_RELEASED_PATCHES = $(filter-out $(ECO2_RTL_PATCH),$(ECO2_PATCHES))
-ECO2_RELEASED_RTL_FILES = $(subst $(ECO2_SOURCES)/,$(ECO2_RELEASED_SOURCES)/,$(ECO2_RTL_FILES))
 
 .PHONY: eco2-sources eco2-released-sources eco2-tests eco2-tests-released
+
+# A list in a design file: $(call eco2_design_list,DESIGN_JSON,KEYS), with KEYS such as ["bench"]["files"]
+eco2_design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))$(2)))')
 
 # Copy the RTL and testbench into a folder and apply patches in order: $(call eco2_patch_sources,FOLDER,PATCHES)
 eco2_patch_sources = rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb $(1)/ && \
@@ -23,34 +24,42 @@ eco2_patch_sources = rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb $(1)/ && \
 eco2_hash_stamp = mkdir -p $(dir $@) && set -o pipefail && new=$@.$$$$.new && sha256sum $(1) | sha256sum > $$new && \
   if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 
-eco2-sources: $(ECO2_SOURCES)/stamp
+# Rules of a patched copy and of the hash of its inputs: $(call eco2_source_rules,FOLDER,HASH,PATCHES)
+define eco2_source_rules
+$(2): rtl/*.sv tb/*.sv $(3) FORCE
+	@$$(call eco2_hash_stamp,rtl/*.sv tb/*.sv $(3))
 
-eco2-released-sources: $(ECO2_RELEASED_SOURCES)/stamp
+$(1)/stamp: $(2)
+	@$$(call eco2_patch_sources,$(1),$(3))
+endef
 
-$(ECO2_BUILD)/stamps/sources.sha256: rtl/*.sv tb/*.sv $(ECO2_PATCHES) FORCE
-	@$(call eco2_hash_stamp,rtl/*.sv tb/*.sv $(ECO2_PATCHES))
+# A patched level's copies and bench runs: $(eval $(call eco2_level_bench,NAME,DESIGN_JSON,BUILD,PATCHES,RELEASED_PATCHES))
+# NAME-sources writes BUILD/src with PATCHES, and NAME-released-sources BUILD/released/src with RELEASED_PATCHES,
+# each only when the hash of its inputs changes. NAME-tests and NAME-tests-released run the design file's bench
+# runs on the two copies with the runner of ECO 1's bench, pointed at the design file and BUILD/tests.
+define eco2_level_bench
+$(1)-sources: $(3)/src/stamp
 
-$(ECO2_BUILD)/stamps/released.sha256: rtl/*.sv tb/*.sv $(ECO2_RELEASED_PATCHES) FORCE
-	@$(call eco2_hash_stamp,rtl/*.sv tb/*.sv $(ECO2_RELEASED_PATCHES))
+$(1)-released-sources: $(3)/released/src/stamp
 
-$(ECO2_SOURCES)/stamp: $(ECO2_BUILD)/stamps/sources.sha256
-	@$(call eco2_patch_sources,$(ECO2_SOURCES),$(ECO2_PATCHES))
+$(call eco2_source_rules,$(3)/src,$(3)/stamps/sources.sha256,$(4))
 
-$(ECO2_RELEASED_SOURCES)/stamp: $(ECO2_BUILD)/stamps/released.sha256
-	@$(call eco2_patch_sources,$(ECO2_RELEASED_SOURCES),$(ECO2_RELEASED_PATCHES))
+$(call eco2_source_rules,$(3)/released/src,$(3)/stamps/released.sha256,$(5))
+
+$(1)-tests $(1)-tests-released: ECO_DESIGN_JSON = $(2)
+$(1)-tests $(1)-tests-released: ECO_TESTS_DIR = $(3)/tests
+$(1)-tests-released: ECO_BENCH_FILES = $$(subst $(3)/src/,$(3)/released/src/,$$(call eco2_design_list,$(2),["bench"]["files"]))
+
+$(1)-tests: $(1)-sources
+	@$$(call eco_bench_tests,$(1),$$(call eco2_design_list,$(2),["files"]))
+
+$(1)-tests-released: $(1)-released-sources
+	@$$(call eco_bench_tests,released,$$(subst $(3)/src/,$(3)/released/src/,$$(call eco2_design_list,$(2),["files"])))
+endef
 
 # Bench runs of ECO 2's testbench, on ECO 2's RTL and on release 1.2's
-# They use the runner of ECO 1's bench, pointed at this design file and folder. Release 1.2 debits no close
-# frame in case b of a BIST abort, so eco2-tests-released fails and stays out of CI.
-eco2-tests eco2-tests-released: ECO_DESIGN_JSON = $(ECO2_DESIGN_JSON)
-eco2-tests eco2-tests-released: ECO_TESTS_DIR = $(ECO2_BUILD)/tests
-eco2-tests-released: ECO_BENCH_FILES = $(subst $(ECO2_SOURCES)/,$(ECO2_RELEASED_SOURCES)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN_JSON)"))["bench"]["files"]))'))
-
-eco2-tests: eco2-sources
-	@$(call eco_bench_tests,eco2,$(ECO2_RTL_FILES))
-
-eco2-tests-released: eco2-released-sources
-	@$(call eco_bench_tests,released,$(ECO2_RELEASED_RTL_FILES))
+# Release 1.2 debits no close frame in case b of a BIST abort, so eco2-tests-released fails and stays out of CI.
+$(eval $(call eco2_level_bench,eco2,$(ECO2_DESIGN_JSON),$(ECO2_BUILD),$(ECO2_PATCHES),$(ECO2_RELEASED_PATCHES)))
 
 # ECO 2 stage on the spare base's routed layout
 # The spare base's final database is its start. The stage only reconnects spares and routes the nets it touched.
