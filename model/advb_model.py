@@ -58,6 +58,18 @@ ACTIVE_HEIGHT_RESET = 720
 CREDIT_RULE_RELEASED = "1.2"
 CREDIT_RULE_ECO2 = "1.3"
 
+
+# products: the largest active width, which is also the reset width, and the words of a line slot
+@dataclass(frozen=True)
+class Product:
+    name: str
+    max_width: int
+    slot_words: int
+
+
+RELEASED = Product("aardwolf_advb", MAX_WIDTH, 1024)
+DERIVATIVE_D640 = Product("aardwolf_advb_d640", 640, 512)
+
 # register map
 REGISTER_ADDRESS = {
     "ID": 0x000,
@@ -101,10 +113,10 @@ def min_idle_field(value):
     return min(max(value & 0xF, MIN_IDLE_LOW), MIN_IDLE_HIGH)
 
 
-def active_width_field(value):
+def active_width_field(value, product=RELEASED):
     width = value & 0x7FF
     width -= width % 8
-    return min(max(width, 8), MAX_WIDTH)
+    return min(max(width, 8), product.max_width)
 
 
 def active_height_field(value):
@@ -400,12 +412,13 @@ class SourceConfig:
 
 
 class IngestUnit:
-    def __init__(self, source, credit_rule=CREDIT_RULE_RELEASED):
+    def __init__(self, source, credit_rule=CREDIT_RULE_RELEASED, product=RELEASED):
         self.source = source
         self.credit_rule = credit_rule
+        self.product = product
         self.cycle = 0
-        self.config = SourceConfig()
-        self.config_next = SourceConfig()
+        self.config = SourceConfig(width=product.max_width)
+        self.config_next = SourceConfig(width=product.max_width)
         self.bist_request = False
 
         # container state
@@ -438,8 +451,10 @@ class IngestUnit:
         self.lines_malformed = 0
         self.framing_errors = 0
 
-    def configure(self, enable, width=ACTIVE_WIDTH_RESET, height=ACTIVE_HEIGHT_RESET):
-        self.config_next = SourceConfig(enable, active_width_field(width), active_height_field(height))
+    def configure(self, enable, width=None, height=ACTIVE_HEIGHT_RESET):
+        if width is None:
+            width = self.product.max_width
+        self.config_next = SourceConfig(enable, active_width_field(width, self.product), active_height_field(height))
 
     def status(self):
         return {
@@ -590,6 +605,8 @@ class IngestUnit:
         if len(self.pixel_group) == 4:
             self.slot_words[self.line_slot] += pack_pixels(self.pixel_group)
             self.pixel_group = []
+            if len(self.slot_words[self.line_slot]) > self.product.slot_words:
+                raise AssertionError(f"line of {self.pixel_count} pixels overflows a slot of {self.product.slot_words} words")
         if self.pixel_count == self.config.width:
             return self.post_line()
         return None
@@ -622,11 +639,17 @@ class LinkConfig:
     line_time: int = LINE_TIME_RESET
     share: list = field(default_factory=lambda: [SHARE_RESET] * NUM_SOURCES)
     line_period: list = field(default_factory=lambda: [LINE_PERIOD_RESET] * NUM_SOURCES)
-    active_width: list = field(default_factory=lambda: [ACTIVE_WIDTH_RESET] * NUM_SOURCES)
+    # None gives every source the product's reset width
+    active_width: list = None
+    product: Product = RELEASED
     d_id: list = field(default_factory=lambda: [0] * NUM_SOURCES)
     s_id: list = field(default_factory=lambda: [0] * NUM_SOURCES)
     table_depth: int = TABLE_DEPTH
     link_enable: bool = True
+
+    def __post_init__(self):
+        if self.active_width is None:
+            self.active_width = [self.product.max_width] * NUM_SOURCES
 
 
 def largest_cost(width, min_idle):
@@ -932,3 +955,91 @@ def run_link(posts, cycles, config=None):
             index += 1
         model.step()
     return model
+
+
+# memory BIST
+# March C- (w0, r0 w1, r1 w0, down r0 w1, down r1 w0, r0) and a checkerboard pass (write, read, inverse
+# write, read), one address per clk_link cycle. A read-write element writes each address one step after
+# reading it, so it takes one step more than the slot has words.
+
+BIST_ELEMENTS = (
+    # (down, read kind, write kind), None where the element does not read or write
+    (False, None, "zero"),
+    (False, "zero", "one"),
+    (False, "one", "zero"),
+    (True, "zero", "one"),
+    (True, "one", "zero"),
+    (False, "zero", None),
+    (False, None, "check"),
+    (False, "check", None),
+    (False, None, "inverse"),
+    (False, "inverse", None),
+)
+
+# drain 31, flush 9, enables low 4 and settle 4 before the elements, settle 5 and enables low 4 after them
+BIST_FIXED_CYCLES = 31 + 9 + 4 + 4 + 5 + 4
+
+# each crossing of bist_req and its acknowledges, at the nominal clocks
+BIST_HANDSHAKE_CYCLES = (5, 7)
+
+
+def bist_pattern_word(kind, address):
+    if kind == "zero":
+        return 0
+    if kind == "one":
+        return MASK32
+    odd = address & 1
+    if kind == "check":
+        return 0xAAAAAAAA if odd else 0x55555555
+    return 0x55555555 if odd else 0xAAAAAAAA
+
+
+def bist_march_cycles(steps):
+    return sum(steps + (1 if read and write else 0) for _, read, write in BIST_ELEMENTS)
+
+
+def bist_length_range(product):
+    march = bist_march_cycles(product.slot_words)
+    low, high = BIST_HANDSHAKE_CYCLES
+    return 2 * low + BIST_FIXED_CYCLES + march, 2 * high + BIST_FIXED_CYCLES + march
+
+
+def march_operations(steps):
+    # per cycle: (element, read address or None, read kind, write address or None, write kind)
+    top = steps - 1
+    for element, (down, read, write) in enumerate(BIST_ELEMENTS):
+        read_write = read is not None and write is not None
+        for step in range(steps + (1 if read_write else 0)):
+            read_address = None
+            write_address = None
+            if read is not None and step < steps:
+                read_address = top - step if down else step
+            if write is not None:
+                if not read_write:
+                    write_address = step
+                elif step > 0:
+                    write_address = top - (step - 1) if down else step - 1
+            yield element, read_address, read, write_address, write
+
+
+def run_march(steps, slot_words, stuck=None):
+    # A controller that steps through `steps` addresses on a slot of `slot_words`, which takes the low address
+    # bits only. `stuck` is (address, bit, value) for a cell stuck at a value. Returns the failing reads as
+    # (element, address as the controller issued it) and the number of cycles.
+    memory = [0] * slot_words
+    failures = []
+    cycles = 0
+    for element, read_address, read, write_address, write in march_operations(steps):
+        cycles += 1
+        if read_address is not None and write_address is not None and read_address % slot_words == write_address % slot_words:
+            raise AssertionError(f"read and write on one address in element {element}")
+        if read_address is not None:
+            word = memory[read_address % slot_words]
+            if word != bist_pattern_word(read, read_address):
+                failures.append((element, read_address))
+        if write_address is not None:
+            word = bist_pattern_word(write, write_address)
+            if stuck is not None and write_address % slot_words == stuck[0]:
+                word = (word & ~(1 << stuck[1]) & MASK32) | (stuck[2] << stuck[1])
+            memory[write_address % slot_words] = word
+    return failures, cycles

@@ -425,3 +425,70 @@ def test_register_fields():
     assert [model.active_width_field(value) for value in (0, 7, 15, 1280, 1287, 2047)] == [8, 8, 8, 1280, 1280, 1280]
     assert [model.active_height_field(value) for value in (0, 1, 720, 4095, 4096)] == [1, 1, 720, 4095, 1]
     assert model.source_register_address(4, "CREDIT") == 0x230
+
+
+# derivative aardwolf_advb_d640: 640-pixel lines in 512-word slots
+
+def test_derivative_clamps_widths_to_640():
+    product = model.DERIVATIVE_D640
+    widths = (0, 601, 640, 643, 648, 680, 1024, 1280, 2047)
+    assert [model.active_width_field(value, product) for value in widths] == [8, 600, 640, 640, 640, 640, 640, 640, 640]
+    assert [model.active_width_field(value) for value in widths] == [8, 600, 640, 640, 648, 680, 1024, 1280, 1280]
+    assert model.LinkConfig(product=product).active_width == [640] * model.NUM_SOURCES
+
+
+def test_derivative_line_fills_480_of_512_words():
+    product = model.DERIVATIVE_D640
+    unit = model.IngestUnit(0, product=product)
+    assert unit.config_next.width == 640
+    unit.configure(True, 1280, 2)
+    posts = unit.feed_line(model.pattern_pixels(0, 0, 1280), sof=True)
+    assert len(posts) == 1
+    assert posts[0].meta.width == 640
+    assert len(posts[0].words) == 480
+    assert unit.status()["LINES_MALFORMED"] == 1
+
+    # the released unit, whose slots hold 1,024 words, takes the whole line
+    unit = model.IngestUnit(0)
+    unit.configure(True, 1280, 2)
+    assert len(unit.feed_line(model.pattern_pixels(0, 0, 1280), sof=True)[0].words) == 960
+
+
+def test_slot_overflow_is_an_error():
+    unit = model.IngestUnit(0, product=replace(model.DERIVATIVE_D640, max_width=1280))
+    unit.configure(True, 1280, 2)
+    with pytest.raises(AssertionError, match="overflows a slot of 512 words"):
+        unit.feed_line(model.pattern_pixels(0, 0, 1280), sof=True)
+
+
+@pytest.mark.parametrize("min_idle, expected", [(6, 532), (12, 544)])
+def test_derivative_line_cycles(min_idle, expected):
+    config = model.LinkConfig(min_idle=min_idle, product=model.DERIVATIVE_D640)
+    lines = [model.make_line(0, 0, 0, width=640, first=True)]
+    link, frames = run_lines(lines, FIRST_REFILL + 600, config)
+    assert [len(frame.payload) for frame in frames] == [240, 240]
+    assert model.line_cycles(link.stream, min_idle) == [expected]
+    assert link.scheduler.credit[0] == model.SHARE_RESET - expected
+
+
+def test_derivative_bist_length():
+    assert model.bist_march_cycles(1024) == 10 * 1024 + 4
+    assert model.bist_march_cycles(512) == 10 * 512 + 4
+    assert model.bist_length_range(model.RELEASED) == (10311, 10315)
+    assert model.bist_length_range(model.DERIVATIVE_D640) == (5191, 5195)
+
+
+@pytest.mark.parametrize("product", [model.RELEASED, model.DERIVATIVE_D640])
+def test_march_on_its_own_depth_passes_and_finds_a_stuck_cell(product):
+    words = product.slot_words
+    failures, cycles = model.run_march(words, words)
+    assert failures == []
+    assert cycles == model.bist_march_cycles(words)
+    failures, _ = model.run_march(words, words, stuck=(words - 3, 7, 1))
+    assert failures[0] == (1, words - 3)
+
+
+def test_march_of_1024_steps_fails_a_fault_free_512_word_slot():
+    failures, cycles = model.run_march(1024, 512)
+    assert cycles == 10244
+    assert failures[0] == (1, 512)
