@@ -18,6 +18,7 @@ include eco/eco.mk
 include lp/lp.mk
 include spare/spare.mk
 include eco/eco2.mk
+include d640/d640.mk
 include d640/layout.mk
 
 .PHONY: help model-test lock bench early ci signoff signoff-release signoff-eco signoff-lp signoff-spare signoff-eco2 \
@@ -28,8 +29,8 @@ include d640/layout.mk
 
 help:
 	@echo "make ci          checks that CI runs on every landing"
-	@echo "make signoff     all five levels: the flow to GDS, ECO 1 on it, the power level's own flow, the spare base on it"
-	@echo "                 and ECO 2 on that, each level's whole sign-off run and own checks"
+	@echo "make signoff     all six levels: the flow to GDS, ECO 1 on it, the power level's own flow, the spare base on it,"
+	@echo "                 ECO 2 on that and the derivative, each level's whole sign-off run and own checks"
 	@echo "make synth | floorplan | place | cts | route | final   flow stages (flow/flow.mk)"
 	@echo "make handoff     GDS, abstract LEF and L outline, Liberty per mode and corner, netlist, SPEF per corner and SDC"
 	@echo "make own-checks  the project's own checks on the final layout and netlist"
@@ -37,7 +38,8 @@ help:
 	@echo "make lp-final | lp-own-checks | signoff-lp   the power level of release 1.2 (lp/lp.mk)"
 	@echo "make spare-layout | spare-own-checks | signoff-spare   the spare base of release 1.3 (spare/spare.mk)"
 	@echo "make eco2-layout | eco2-tests | eco2-own-checks | signoff-eco2   ECO 2 on the spare base (eco/eco2.mk)"
-	@echo "make d640-layout | d640-tests | d640-own-checks | signoff-d640   the derivative aardwolf_advb_d640 (d640/)"
+	@echo "make d640-tests | d640-tests-released   the derivative aardwolf_advb_d640's bench (d640/d640.mk)"
+	@echo "make d640-layout | d640-own-checks | signoff-d640   the derivative's layout and checks (d640/layout.mk)"
 	@echo "make release     the release run: make signoff with --release at every level, then make handoff"
 
 # reference model

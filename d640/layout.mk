@@ -2,8 +2,6 @@
 
 D640_NAME = $(DESIGN)_d640
 D640_CONFIG = signoff/$(D640_NAME).toml
-D640_BUILD = build/d640
-D640_DESIGN_JSON = d640/design.json
 D640_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D640_DESIGN_JSON)"))["files"]))')
 D640_SETTINGS = d640/config.mk
 D640_LIMITS = signoff/$(D640_NAME).limits.toml
