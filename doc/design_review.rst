@@ -860,3 +860,44 @@ Synthesis of the patched RTL, the layout ECO, and the level's equivalence,
 timing, crossing and scan runs were not run for this review. The states above
 were set later from ECO 2's tests, hand-made mutants, own checks and the
 release run of ``f6fb717``.
+
+
+Derivative aardwolf_advb_d640
+=============================
+
+The derivative keeps release 1.3's function on 15 slots of 512 words, with
+lines of at most 640 pixels, on an outline of its own. Its plan was read once
+for faults against the requirements, release 1.3's specification and RTL,
+and the kit's views of the 512-word and 1,024-word macros. Each case was
+worked by hand from those files, and nothing was simulated or synthesised
+for the review. Severity follows the scale above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 24 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - D1
+     - The plan changed ``SLOT_ADDR_BITS`` to 9 alone. ``advb_mbist`` steps
+       an 11-bit counter through 1,024 addresses with 10-bit BIST
+       addresses, and the slot takes bits 8:0. Element 1 (up r0 w1) reads
+       address 0 again at step 512, after it wrote 1 there, so every
+       fault-free macro fails (``BIST_FAIL_MAP`` 0x7FFF) after a March of
+       10,244 cycles.
+     - high
+     - The step counter, the element length and the BIST and failing
+       addresses follow ``SLOT_ADDR_BITS``. The March part is 10 x 512 + 4
+       = 5,124 cycles, and the BIST with the link idle 5,191 to 5,195.
+     - The derivative's ``test=mbist``, which expects done without fail and
+       times two BISTs to the cycle, and the two BIST container runs; on the
+       final netlist, ``gatesim`` and the BIST-fault check with a stuck cell
+       below address 512
+     - shown on RTL: the runs pass on the derivative's RTL (5,194 and 5,193
+       cycles) and fail without the controller's hunks (0x7FFF), and
+       ``bench`` passes at the level, run record Derivative bench; the
+       netlist runs are open

@@ -1244,6 +1244,9 @@ specification as follows.
        mapping, the spare flops and the release rule
      - Deadlines and credit, Credit; Ingest rules, BIST abort; Spare cells;
        ECO 2
+   * - D1
+     - Derivative: the BIST controller's depth
+     - Derivative aardwolf_advb_d640, BIST length
 
 
 ECO 1
@@ -1766,3 +1769,168 @@ layer by layer).
 The new term runs from the request synchroniser's last stage to ``close_q``,
 both in ``clk_pix``, so no crossing is added. Its worst setup slack is
 +7.753 ns and its worst hold slack +0.331 ns, by the stage's own timing.
+
+
+Derivative aardwolf_advb_d640
+=============================
+
+The derivative serves five sources of up to 640 active pixels per line, such
+as 640 x 480 and 640 x 512 sensors. It is release 1.3's block with its 15
+line slots on the kit's 512 x 32 two-port SRAM
+(``RM_IHPSG13_2P_512x32_c2_bm_bist``) and on a smaller L of its own. Its
+level is ``aardwolf_advb_d640``. The RTL change is ``d640/rtl.patch``,
+applied after ``eco/eco2_rtl.patch``, and the testbench change
+``d640/tb.patch``, applied after ``eco/eco2_tb.patch``. The header of the RTL
+patch gives the reason for each of its hunks. Release 1.3's files are
+unchanged and rebuild the released levels.
+
+Change
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.3
+     - Derivative
+     - Where it is set
+   * - Words of a line slot (``SLOT_ADDR_BITS``)
+     - 1,024 (10)
+     - 512 (9)
+     - ``advb_pkg``
+   * - Largest active width (``MAX_WIDTH_PX``), and its words
+     - 1,280 (960)
+     - 640 (480)
+     - ``advb_pkg``
+   * - ``ACTIVE_WIDTH`` after reset
+     - 1,280
+     - 640
+     - ``advb_csr``, from ``MAX_WIDTH_PX``
+   * - Longest line at the port, ``MIN_IDLE`` = 12
+     - 1,024 cycles
+     - 544 cycles
+     - goal ``bench_line_cycles``
+   * - Line period of the peak workload, per source
+     - 5,440 cycles
+     - 2,720 cycles
+     - ``test=sustained``
+   * - March part of the BIST
+     - 10,244 cycles
+     - 5,124 cycles
+     - ``advb_mbist``, from ``SLOT_ADDR_BITS``
+   * - BIST length *L* with the link idle
+     - 10,311 to 10,315 cycles
+     - 5,191 to 5,195 cycles
+     - section Memory BIST, BIST length
+   * - ``B_CLK`` to ``B_DOUT``, slow corner
+     - 7.41 to 7.71 ns
+     - 6.56 to 6.86 ns
+     - the macro's Liberty
+
+Everything else is release 1.3's. The ports, the register map and every
+field's place, the clocks, modes and resets, the crossings, framing, CRC,
+deadlines, credit, ``MIN_IDLE`` and its range, ``TABLE_DEPTH`` 28, the BIST's
+algorithm on all 15 macros at once, the rules of ECO 1 and ECO 2, release
+1.2's clock gates and full scan in 8 chains all stay. The register fields and
+internal counts that were sized for 1,280 pixels keep their widths, because
+each still holds the derivative's figures. The 11-bit cost holds the largest
+cost of 565 cycles (a container's first line with a close frame at
+``MIN_IDLE`` = 12). The 8-bit width in units of 8 pixels holds 80, and frame
+B starts at word 240 of the slot.
+
+``BIST_FAIL_ADDR`` keeps its layout. Bits 8:0 carry the first failing
+address and bit 9 reads 0.
+
+Slot and width
+--------------
+
+1. A 640-pixel line fills 480 words, 32 fewer than a slot holds. Frame A
+   carries words 0 to 239 and frame B words 240 to 479.
+2. ``ACTIVE_WIDTH`` is rounded down to a multiple of 8, then held within 8 to
+   640. A larger programmed width is clamped to 640 and reads back as 640, as
+   release 1.3 clamps a width above 1,280. Writes of 648, 1,280 and 2,047
+   therefore all give 640.
+3. The reset width is 640, the largest, as in release 1.3.
+
+Line length
+-----------
+
+The rule of section Frame formats holds. At *N* = 480 a line takes
+
+   2 x (9 + ``MIN_IDLE``) + 480 + 22 = 544 link cycles
+
+at ``MIN_IDLE`` = 12 if it is a container's first, which is the longest.
+That is the rule that gives the requirements' 1,024 cycles for 1,280
+pixels. At ``MIN_IDLE`` = 6 a line takes 510 cycles, and a container's first
+line 532. The goal ``bench_line_cycles`` is at most 544. In
+``test=sustained`` the bench prints ``FIGURE line_cycles N`` for 640-pixel
+lines.
+
+Peak workload
+-------------
+
+The peak workload (``test=sustained``) is five sources at 600 Mbit/s each,
+3.0 Gbit/s together. Each source sends a 640-pixel line every 2,720 link
+cycles, which is 640 x 24 bits in 25.6 us. You set ``LINE_PERIOD`` to 2,720
+for it. The sources start 340 pixel clocks (487 link cycles) apart, less
+than a line's 510 cycles at the port, so the link carries the lines back to
+back. A line then takes at most 532 of every 544 link cycles.
+
+The set in force after reset (``LINE_TIME`` = 5,440 and ``SHARE[n]`` =
+1,088) covers the workload. Each source sends two lines per line time, at
+1,020 to 1,042 cycles, and ``largest[n]`` is 532.
+
+The power ceilings are release 1.2's: 22.9 mW by the sign-off command's
+``power_mw`` and 30.5 mW corrected by the project's own analysis (section
+Release 1.2: power, Targets), both in the window that the run prints.
+
+BIST length
+-----------
+
+The controller steps each March element through the slot's 512 addresses,
+and a read-write element takes one step more. The ten elements therefore
+take
+
+   10 x 512 + 4 = 5,124 cycles,
+
+and the BIST with the link idle takes
+
+   *L* = *H*\ :sub:`rise` + 57 + 5,124 + *H*\ :sub:`fall`
+   = *H*\ :sub:`rise` + 5,181 + *H*\ :sub:`fall` cycles,
+
+5,191 to 5,195 cycles at the nominal clocks, with the phases and handshakes
+of section Memory BIST, BIST length. Each macro sees 14 x 512 = 7,168
+operations.
+
+The step counter, the element length and the BIST and failing addresses
+follow ``SLOT_ADDR_BITS``. Release 1.3's controller steps through 1,024
+addresses on 10-bit addresses. On a 512-word slot it reads address 0 again
+at step 512 of element 1, after it has written 1 there, so every fault-free
+macro fails (*Aardwolf-ADVB design review*, case D1).
+
+Read path
+---------
+
+The slow corner's Liberty table of ``B_DOUT`` (``B_CLK`` transitions of
+0.008 to 0.595 ns, loads of 0.8 to 64 fF) gives 6.56 to 6.86 ns rising and
+6.45 to 6.73 ns falling, 0.85 ns less than the 1,024-word macro's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Path
+     - Budget inside the block (slow corner)
+   * - ``B_CLK`` to the read-capture register
+     - ``B_DOUT`` settles 6.56 to 6.86 ns after ``B_CLK``, 7.21 ns with 5%
+       late derate, which leaves 9.411 - 0.283 - 7.21 = 1.92 ns for the wire
+       and the register's setup, against 1.04 ns in release 1.3
+
+The capture register stays at the macro's pin edge, and nothing else loads
+``B_DOUT``.
+
+Outline and macros
+------------------
+
+The derivative's outline and macro arrangement follow from its fit study.

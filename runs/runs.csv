@@ -40,3 +40,5 @@ spare_record,b99f79c,signoff,0.102,0.000,0.127,0,0,834533,"spare base, whole sig
 eco2_stage,398ba7a,eco,0.482,0.000,0.135,0,0,834533,"ECO 2 stage on the spare base (flow's own timing): 10 spares rewired (NOR2 and inverter in clusters c078, c087, c047, c030, c009), 25 nets routed again, no cell added, removed, moved or resized, 0 antennas; new paths +7.753 ns setup, +0.331 ns hold; see eco2_layout.rst"
 eco2_record,4bf606c,signoff,0.102,0.000,0.127,0,0,834533,"ECO 2, partial sign-off with --record (bench, size, placement, routing, slack, constrained, exceptions, power, frozen, goals): all passed; 16.233 mW; cells added, removed, resized and moved 0, nets rerouted 30 of 50; wrote the level's rows of signoff.csv; see eco2_layout.rst"
 release_1_3,f6fb717,signoff,0.102,0.000,0.127,0,0,834533,"all five levels with --release on a clean clone and empty build: release 1.0 SIGNOFF PASS 30 passed, ECO 1 31, release 1.2 31, spare base 31, ECO 2 31, record within 2% at each; own checks 15, 13, 18, 22 and 22; ECO 2 25.091 mW corrected, 0 cells added, removed or resized, 30 nets rerouted; hand-off of the five levels built and checked; 2 h 37 min plus 21 min; see release_1_3.rst"
+d640_tests_released,c2b0b3f,function,,,,,,,"derivative's bench on release 1.3's RTL: 8 of 12 runs pass; sustained (reset width 1,280, so every 640-pixel line ends short), mixed_periods (18 errors, widths above 640 kept), mbist (2, a BIST of 1,024 addresses still busy at 5,194 cycles) and reset (14, reset width) fail; see the run record Derivative bench"
+d640_tests,c2b0b3f,function,,,,,,,"derivative's RTL: 12 of 12 runs; lock, design and bench pass (twelve runs 11.3 s in Verilator); line_cycles 532 against 544; BIST 5,194 and 5,193 cycles, checked to the cycle (March 5,124); without the BIST controller's hunks the three BIST runs fail with BIST_FAIL_MAP 0x7FFF; coverage 99.28% lines and 98.214% branches, mutants 29 of 30 and 16 of 20; see the run record Derivative bench"
