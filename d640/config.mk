@@ -8,8 +8,8 @@ include lp/config.mk
 SRAM_NAME = RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # Floorplan: outline
-DIE_WIDTH = 3470
-DIE_HEIGHT = 2313
+DIE_WIDTH = 3468
+DIE_HEIGHT = 2312
 
 # Floorplan: macros
 INGEST_STRIP = 40
@@ -22,3 +22,7 @@ LONG_ARM_CHANNEL = 150
 # The gates' copies stand up to 2.7 mm from their originals on the smaller outline, so scan_en is buffered
 # again where they stand.
 SCAN_ENABLE_REBUILD = 1
+
+# Spare cells
+# Cluster c078 of the plan falls in u_slot_1_1's read-capture strip, where no spare can stand.
+SPARE_SKIP_REGIONS = 1

@@ -89,6 +89,50 @@ proc longest_run {boxes} {
   return $longest
 }
 
+# List the lengths of the runs of fillers, row by row
+proc run_lengths {boxes} {
+  set lengths {}
+  set row ""
+  set start 0
+  set end 0
+  foreach box [lsort -integer -index 0 [lsort -integer -index 1 $boxes]] {
+    lassign $box y x_min x_max
+    if {$y ne $row || $x_min != $end} {
+      if {$row ne ""} {
+        lappend lengths [expr {$end - $start}]
+      }
+      set row $y
+      set start $x_min
+    }
+    set end $x_max
+  }
+  if {$row ne ""} {
+    lappend lengths [expr {$end - $start}]
+  }
+  return $lengths
+}
+
+# Fit the gates, widest first, into the runs that the flop leaves
+# The longest run holds the flop. Where free sites lie in short pieces, as in dense logic, the placer
+# carried a gate 120 um off; the cluster's square then grows until every gate fits a run.
+proc gates_fit {boxes widths} {
+  set runs [lrange [lsort -integer -decreasing [run_lengths $boxes]] 1 end]
+  foreach width [lsort -integer -decreasing $widths] {
+    set fitted 0
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+      if {[lindex $runs $index] >= $width} {
+        lset runs $index [expr {[lindex $runs $index] - $width}]
+        set fitted 1
+        break
+      }
+    }
+    if {!$fitted} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The widest spare, with a free site on either side, must fit in one run of fillers.
 set widest 0
 foreach row [read_table $::env(SPARE_MIX)] {
@@ -109,11 +153,32 @@ proc area_um2 {inst} {
   return [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
 }
 
+# Read the placement regions
+# The read-capture strips are regions of their registers, where the placer puts no other cell, so a
+# filler there frees no room for a spare. Release 1.3's base counted them, and keeps doing so.
+set region_boxes {}
+foreach region [expr {$::env(SPARE_SKIP_REGIONS) ne "" ? [$block getRegions] : {}}] {
+  foreach box [$region getBoundaries] {
+    lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc in_region {inst} {
+  set box [$inst getBBox]
+  foreach region $::region_boxes {
+    lassign $region x1 y1 x2 y2
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Group the fillers in squares of 100 um
 set bucket_size [expr {100 * $dbu}]
 set buckets [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" && ![in_region $inst]} {
     lassign [$inst getLocation] x y
     dict lappend buckets [expr {$x / $bucket_size}],[expr {$y / $bucket_size}] $inst
   }
@@ -185,8 +250,12 @@ foreach cluster $clusters {
 
   # Free four times the cluster's area from fillers around its point
   set cluster_area 0.0
+  set gate_widths {}
   dict for {key inst} $cells {
     set cluster_area [expr {$cluster_area + [area_um2 $inst]}]
+    if {$key ne "flop_0"} {
+      lappend gate_widths [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
+    }
   }
   set near {}
   set column [expr {$anchor_x / $bucket_size}]
@@ -220,11 +289,12 @@ foreach cluster $clusters {
       }
     }
     lassign [longest_run $runs] longest run_y run_x
-    if {$free >= 4 * $cluster_area && $longest >= $widest} {
+    set fits [gates_fit $runs $gate_widths]
+    if {$free >= 4 * $cluster_area && $longest >= $widest && $fits} {
       break
     }
   }
-  if {$free < 4 * $cluster_area || $longest < $widest} {
+  if {$free < 4 * $cluster_area || $longest < $widest || !$fits} {
     utl::error FLW 208 [format "Cluster %s: fillers within 100 um free %.1f um2 for %.1f um2, longest gap %.2f um." \
       $name $free $cluster_area [expr {double($longest) / $dbu}]]
   }

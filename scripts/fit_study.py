@@ -50,11 +50,12 @@ def outline(width_um, height_um, margin_um):
 
 
 def box_for_core(core_area, margin_um):
-    """Smallest 3:2 box on the site grid whose L core holds core_area"""
-    height = math.sqrt(core_area / 1.125)
-    while outline(1.5 * height, height, margin_um)['core_area'] < core_area:
-        height += 0.5
-    return 1.5 * height, height
+    """Smallest box of exactly 3:2, its width on the site grid, whose L core holds core_area"""
+    step = SITE_WIDTH / DBU
+    width = math.floor(1.5 * math.sqrt(core_area / 1.125) / step) * step
+    while outline(width, width / 1.5, margin_um)['core_area'] < core_area:
+        width += step
+    return round(width, 3), round(width / 1.5, 3)
 
 
 def cell_sizes(lef_file):

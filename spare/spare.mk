@@ -7,7 +7,9 @@ SPARE_PLAN = spare/plan.csv
 SPARE_MIX = spare/mix.csv
 # A spare may stand this far from its cluster's planned point
 SPARE_REACH_UM = 60
-export SPARE_PLAN SPARE_MIX SPARE_REACH_UM
+# Any value keeps the fillers of the read-capture strips out of a cluster's room.
+SPARE_SKIP_REGIONS ?=
+export SPARE_PLAN SPARE_MIX SPARE_REACH_UM SPARE_SKIP_REGIONS
 
 # Plan of the clusters
 # The plan is committed. This target writes it again from release 1.2's final DEF; the arguments are derived in
@@ -44,7 +46,7 @@ spare-stage: $(SPARE_FINAL_GDS)
 
 $(SPARE_LAYOUT_STAMP): private STAMPS = $(SPARE_BUILD)/stamps
 $(SPARE_LAYOUT_STAMP): $(SPARE_START_DB) $(SDC_FILES) $(SPARE_LAYOUT_SCRIPTS) $(SPARE_PLAN) $(SPARE_MIX) FORCE
-	$(call content_stamp,$(SPARE_START_DB) $(SDC_FILES) $(SIGNOFF_SDC_HELPER) $(SPARE_LAYOUT_SCRIPTS) $(SPARE_PLAN) $(SPARE_MIX) $(GDS_CELLS),$(FINAL_SETTINGS) SPARE_REACH_UM,$(PNR) --version; $(STREAM) -v)
+	$(call content_stamp,$(SPARE_START_DB) $(SDC_FILES) $(SIGNOFF_SDC_HELPER) $(SPARE_LAYOUT_SCRIPTS) $(SPARE_PLAN) $(SPARE_MIX) $(GDS_CELLS),$(FINAL_SETTINGS) SPARE_REACH_UM SPARE_SKIP_REGIONS,$(PNR) --version; $(STREAM) -v)
 
 $(SPARE_FINAL_GDS): private REPORTS = $(SPARE_BUILD)/reports
 $(SPARE_FINAL_GDS): private LOGS = $(SPARE_BUILD)/logs
