@@ -4,7 +4,6 @@
 # Utilisation, macro, pin and scan targets of the requirements and the architecture's floorplan and test sections.
 set target_utilisation 52.0
 set utilisation_tolerance 1.0
-set macro_master RM_IHPSG13_2P_1024x32_c2_bm_bist
 set macro_count 15
 set macro_pin_layer Metal2
 set channel_um 80.0
@@ -257,7 +256,9 @@ proc check_notch {} {
 }
 
 # Find the macros
+# The slot macro is the flow's, which the settings check holds to the level's design file.
 proc find_macros {} {
+  set ::macro_master [setting SRAM_NAME]
   set ::macros {}
   set others {}
   foreach inst [$::block getInsts] {
@@ -1097,12 +1098,25 @@ proc check_settings {} {
   if {[join $chains] ne $::scan_chains} {
     lappend faults "SCAN_CHAINS [setting SCAN_CHAINS], target $::scan_chains"
   }
+  set design_file [setting DESIGN_JSON]
+  if {[catch {open $design_file} file]} {
+    error "cannot read $design_file"
+  }
+  set design [read $file]
+  close $file
+  if {![regexp {"macros"\s*:\s*\[([^\]]*)\]} $design -> listed]} {
+    error "no macros in $design_file"
+  }
+  set macros [lmap {quoted name} [regexp -all -inline {"([^"]+)"} $listed] {set name}]
+  if {[setting SRAM_NAME] ni $macros} {
+    lappend faults "SRAM_NAME [setting SRAM_NAME], design file [join $macros {, }]"
+  }
   set ratio [expr {double([setting DIE_WIDTH]) / [setting DIE_HEIGHT]}]
   if {abs($ratio - 1.5) > 1e-6} {
     lappend faults "DIE_WIDTH / DIE_HEIGHT $ratio, target 3:2"
   }
   report settings [expr {[llength $faults] == 0}] \
-    "TARGET_UTILISATION [setting TARGET_UTILISATION], MACRO_HALO [setting MACRO_HALO], MACRO_CHANNEL [setting MACRO_CHANNEL], SCAN_CELL [setting SCAN_CELL], SCAN_CHAINS [setting SCAN_CHAINS], DIE [setting DIE_WIDTH] x [setting DIE_HEIGHT]" $faults
+    "TARGET_UTILISATION [setting TARGET_UTILISATION], MACRO_HALO [setting MACRO_HALO], MACRO_CHANNEL [setting MACRO_CHANNEL], SCAN_CELL [setting SCAN_CELL], SCAN_CHAINS [setting SCAN_CHAINS], DIE [setting DIE_WIDTH] x [setting DIE_HEIGHT], SRAM_NAME [setting SRAM_NAME]" $faults
 }
 
 # Run the checks

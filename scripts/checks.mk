@@ -8,11 +8,11 @@ FLOORPLAN_SELFTEST = tests/floorplan_check/selftest.py
 
 # Settings that the floorplan check holds to the targets, and the views it reads
 FLOORPLAN_CHECK_SETTINGS = TECH_LEF CELL_LEF SRAM_LEF LIMITS_FILE TARGET_UTILISATION MACRO_HALO MACRO_CHANNEL \
-  SIGNAL_LAYERS SCAN_CELL SCAN_CHAINS DIE_WIDTH DIE_HEIGHT
+  SIGNAL_LAYERS SCAN_CELL SCAN_CHAINS DIE_WIDTH DIE_HEIGHT SRAM_NAME DESIGN_JSON
 FLOORPLAN_CHECK_RUN = $(foreach name,$(FLOORPLAN_CHECK_SETTINGS),$(name)='$($(name))') $(PNR_RUN) $(FLOORPLAN_CHECK)
 
-.PHONY: floorplan-check floorplan-check-selftest floorplan-compare floorplan-compare-selftest spare-check spare-check-selftest \
-  print-placed-def print-check-inputs
+.PHONY: floorplan-check floorplan-check-final floorplan-check-selftest floorplan-compare floorplan-compare-selftest \
+  spare-check spare-check-selftest print-placed-def print-check-inputs
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -20,12 +20,18 @@ $(CHECKS_DIR):
 # Placed design that the floorplan check reads, and the file that it is made from
 FLOORPLAN_CHECK_INPUT ?= $(PLACE_DEF)
 FLOORPLAN_CHECK_SOURCE ?= $(PLACE_DB)
+FLOORPLAN_CHECK_LOG ?= $(CHECKS_DIR)/floorplan_check.log
 
 # Floorplan, pin and scan targets on the placed design
 # The check reads the DEF that the placement writes beside its database, as the self-test does.
 floorplan-check: $(FLOORPLAN_CHECK_SOURCE) | $(CHECKS_DIR)
-	@set -o pipefail; CHECK_INPUT=$(FLOORPLAN_CHECK_INPUT) $(FLOORPLAN_CHECK_RUN) 2>&1 | tee $(CHECKS_DIR)/floorplan_check.log \
+	@set -o pipefail; CHECK_INPUT=$(FLOORPLAN_CHECK_INPUT) $(FLOORPLAN_CHECK_RUN) 2>&1 | tee $(FLOORPLAN_CHECK_LOG) \
 	  | grep -E '^(Checking|PASS|FAIL|      |floorplan check)'
+
+# The same check on the final layout without its fillers, for a level whose utilisation is held after the spare stage
+floorplan-check-final:
+	@$(MAKE) -s --no-print-directory floorplan-check FLOORPLAN_CHECK_INPUT=$(FINAL_PLACED_DEF) \
+	  FLOORPLAN_CHECK_SOURCE=$(FINAL_PLACED_DEF) FLOORPLAN_CHECK_LOG=$(CHECKS_DIR)/floorplan_check_final.log
 
 # Show the check failing on placed designs with one fault each
 floorplan-check-selftest: $(FLOORPLAN_CHECK_SOURCE) | $(CHECKS_DIR)

@@ -61,8 +61,11 @@ def read_activity(path):
 # Read the clock energies of each port state
 
 def read_state_energies(path):
-    """Return {clock pin: [(literals, pJ per cycle)]} from the SRAM Liberty."""
+    """Return the SRAM Liberty's cell and {clock pin: [(literals, pJ per cycle)]}."""
     text = read_text(path, "Liberty")
+    cell = re.search(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', text, re.M)
+    if cell is None:
+        raise CheckError(f"{path}: no cell")
     unit = re.search(r'internal_power\s+unit\s*:\s*"([^"]*)"', text)
     if unit is None or not unit.group(1).startswith("1e-12 * J"):
         raise CheckError(f"{path}: internal power unit is not pJ")
@@ -84,15 +87,17 @@ def read_state_energies(path):
         if not states:
             raise CheckError(f"{path}: pin {clock} has no state energies")
         energies[clock] = states
-    return energies
+    return cell.group(1), energies
 
 
-def read_macro_power(path):
-    """Return {instance: internal W} of the SRAMs from an instance power table."""
+def read_macro_power(path, cell):
+    """Return {instance: internal W} of the SRAMs from an instance power table, each of them a Liberty's cell."""
     powers = {}
     with open(path, newline="") as table:
         for row in csv.DictReader(table, delimiter="\t"):
             if row["cell"].startswith("RM_IHPSG13"):
+                if row["cell"] != cell:
+                    raise CheckError(f"{path}: {row['instance']} is a {row['cell']}, the Liberty gives {cell}")
                 powers[row["instance"]] = float(row["internal_w"])
     if not powers:
         raise CheckError(f"{path}: no SRAM instances")
@@ -159,9 +164,9 @@ def main():
         print(f"Reading {arguments.activity}")
         activity = read_activity(arguments.activity)
         print(f"Reading {arguments.liberty}")
-        energies = read_state_energies(arguments.liberty)
-        as_read = read_macro_power(arguments.instances)
-        corrected = read_macro_power(arguments.corrected) if arguments.corrected else {}
+        cell, energies = read_state_energies(arguments.liberty)
+        as_read = read_macro_power(arguments.instances, cell)
+        corrected = read_macro_power(arguments.corrected, cell) if arguments.corrected else {}
 
         macros = sorted(as_read)
         print(f"SRAM accesses of the {arguments.name} in the window, {len(macros)} macros")

@@ -10,8 +10,8 @@ PLACED_GATE_NETLIST = $(GATE_TESTS_DIR)/3_place.v
 
 # Kit models of the cells and the SRAM
 CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-SRAM_MODELS = $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $(KIT_DIR)/sg13g2_sram/verilog/$(SRAM_NAME).v
+SRAM_MODEL = $(KIT_DIR)/sg13g2_sram/verilog/$(SRAM_NAME).v
+SRAM_MODELS = $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_MODEL)
 KIT_MODELS = $(CELL_MODELS) $(SRAM_MODELS)
 
 # Testbenches
@@ -20,7 +20,8 @@ BIST_FAULT_TB = tests/bist_fault/bist_fault_tb.sv
 X_CHECK_TB = tests/x_check/x_check_tb.sv
 
 # Stuck cells of the BIST test: source:slot:address:bit:value
-# The macro of source n, slot k is bit 3n + k of BIST_FAIL_MAP.
+# The macro of source n, slot k is bit 3n + k of BIST_FAIL_MAP. Each address must lie within the macro's
+# words, which the stuck-cell model takes from the width of the kit model's address port.
 BIST_FAULTS = 2:1:677:13:0 4:2:1023:31:1
 STUCK_MODEL = tests/cases/sram_stuck_cell.sv
 
@@ -96,6 +97,14 @@ scan-flush-selftest:
 # Run the BIST with good macros, then with one macro that has a stuck cell
 bist-fault:
 	@$(test_need_netlist); mkdir -p $(GATE_TESTS_DIR); start=$$EPOCHREALTIME; passed=0; failed=0; \
+	high=$$(sed -nE 's/^\s*input\s*\[([0-9]+):0\]\s*A_ADDR\s*;.*/\1/p' $(SRAM_MODEL)); \
+	if [ -z "$$high" ]; then echo "bist-fault: no A_ADDR port in $(SRAM_MODEL), FAIL"; exit 1; fi; \
+	bits=$$((high + 1)); words=$$((1 << bits)); \
+	echo "bist-fault: $(SRAM_NAME), $$words words ($$bits address bits)"; \
+	for fault in $(BIST_FAULTS); do \
+	  IFS=: read source slot address bit value <<< "$$fault"; \
+	  if [ "$$address" -ge "$$words" ]; then echo "bist-fault: address $$address of $$fault lies beyond $$words words, FAIL"; exit 1; fi; \
+	done; \
 	echo "bist-fault: every macro good"; \
 	$(call test_tally,$(call test_simulate,bist_good,$(KIT_MODELS) $(NETLIST) $(BIST_FAULT_TB),bist_fault_tb,+expect_fail=0),good macros); \
 	for fault in $(BIST_FAULTS); do \
@@ -103,7 +112,7 @@ bist-fault:
 	  macro=$$((3 * source + slot)); \
 	  echo "bist-fault: macro $$macro (u_slot_$${source}_$$slot) with bit $$bit of address $$address stuck at $$value"; \
 	  $(call test_tally,tclsh tests/bist_fault/replace_macro.tcl $(NETLIST) $(GATE_TESTS_DIR)/bist_stuck_$$macro.v \
-	    u_slot_$${source}_$$slot.u_sram "sram_stuck_cell #(.STUCK_ADDRESS($$address)$(,) .STUCK_BIT($$bit)$(,) .STUCK_VALUE($$value))" && \
+	    u_slot_$${source}_$$slot.u_sram "sram_stuck_cell #(.ADDRESS_BITS($$bits)$(,) .STUCK_ADDRESS($$address)$(,) .STUCK_BIT($$bit)$(,) .STUCK_VALUE($$value))" && \
 	    $(call test_simulate,bist_stuck_$$macro,$(KIT_MODELS) $(STUCK_MODEL) $(GATE_TESTS_DIR)/bist_stuck_$$macro.v $(BIST_FAULT_TB),bist_fault_tb,+expect_fail=1 +stuck_macro=$$macro +stuck_address=$$address),stuck cell in macro $$macro); \
 	done; \
 	$(test_close)

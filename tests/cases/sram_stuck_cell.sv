@@ -1,8 +1,10 @@
 // Two-port SRAM with a stuck cell
 
-// Behaves as the functional model of the kit's RM_IHPSG13_2P_1024x32_c2_bm_bist, except that
-// bit STUCK_BIT of word STUCK_ADDRESS always holds STUCK_VALUE.
+// Behaves as the kit's functional model of a two-port SRAM of 2**ADDRESS_BITS words of 32 bits
+// (RM_IHPSG13_2P_1024x32_c2_bm_bist at 10), except that bit STUCK_BIT of word STUCK_ADDRESS always
+// holds STUCK_VALUE.
 module sram_stuck_cell #(
+  parameter int ADDRESS_BITS = 10,
   parameter int STUCK_ADDRESS = 0,
   parameter int STUCK_BIT = 0,
   parameter bit STUCK_VALUE = 1'b0
@@ -11,7 +13,7 @@ module sram_stuck_cell #(
   input  logic        A_MEN,
   input  logic        A_WEN,
   input  logic        A_REN,
-  input  logic [9:0]  A_ADDR,
+  input  logic [ADDRESS_BITS-1:0] A_ADDR,
   input  logic [31:0] A_DIN,
   input  logic        A_DLY,
   output logic [31:0] A_DOUT,
@@ -21,14 +23,14 @@ module sram_stuck_cell #(
   input  logic        A_BIST_MEN,
   input  logic        A_BIST_WEN,
   input  logic        A_BIST_REN,
-  input  logic [9:0]  A_BIST_ADDR,
+  input  logic [ADDRESS_BITS-1:0] A_BIST_ADDR,
   input  logic [31:0] A_BIST_DIN,
   input  logic [31:0] A_BIST_BM,
   input  logic        B_CLK,
   input  logic        B_MEN,
   input  logic        B_WEN,
   input  logic        B_REN,
-  input  logic [9:0]  B_ADDR,
+  input  logic [ADDRESS_BITS-1:0] B_ADDR,
   input  logic [31:0] B_DIN,
   input  logic        B_DLY,
   output logic [31:0] B_DOUT,
@@ -38,26 +40,26 @@ module sram_stuck_cell #(
   input  logic        B_BIST_MEN,
   input  logic        B_BIST_WEN,
   input  logic        B_BIST_REN,
-  input  logic [9:0]  B_BIST_ADDR,
+  input  logic [ADDRESS_BITS-1:0] B_BIST_ADDR,
   input  logic [31:0] B_BIST_DIN,
   input  logic [31:0] B_BIST_BM
 );
 
-  logic [31:0] memory [1024];
+  logic [31:0] memory [2**ADDRESS_BITS];
 
   // select the BIST or the functional pins of each port
   logic        a_clk;
   logic        a_men;
   logic        a_wen;
   logic        a_ren;
-  logic [9:0]  a_addr;
+  logic [ADDRESS_BITS-1:0] a_addr;
   logic [31:0] a_din;
   logic [31:0] a_bm;
   logic        b_clk;
   logic        b_men;
   logic        b_wen;
   logic        b_ren;
-  logic [9:0]  b_addr;
+  logic [ADDRESS_BITS-1:0] b_addr;
   logic [31:0] b_din;
   logic [31:0] b_bm;
 
@@ -77,8 +79,8 @@ module sram_stuck_cell #(
   assign b_bm = B_BIST_EN ? B_BIST_BM : B_BM;
 
   // apply the stuck cell to a word of its address
-  function automatic logic [31:0] stuck(logic [9:0] address, logic [31:0] word);
-    if (address == 10'(STUCK_ADDRESS)) begin
+  function automatic logic [31:0] stuck(logic [ADDRESS_BITS-1:0] address, logic [31:0] word);
+    if (address == ADDRESS_BITS'(STUCK_ADDRESS)) begin
       word[STUCK_BIT] = STUCK_VALUE;
     end
     return word;
