@@ -12,7 +12,7 @@ FLOORPLAN_CHECK_SETTINGS = TECH_LEF CELL_LEF SRAM_LEF LIMITS_FILE TARGET_UTILISA
 FLOORPLAN_CHECK_RUN = $(foreach name,$(FLOORPLAN_CHECK_SETTINGS),$(name)='$($(name))') $(PNR_RUN) $(FLOORPLAN_CHECK)
 
 .PHONY: floorplan-check floorplan-check-final floorplan-check-selftest floorplan-compare floorplan-compare-selftest \
-  spare-check spare-check-selftest print-placed-def print-check-inputs
+  spare-check spare-check-selftest pin-order-check pin-order-selftest print-placed-def print-check-inputs
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -65,6 +65,25 @@ spare-check: | $(CHECKS_DIR)
 # Show the spare check failing on small layouts with one fault each
 spare-check-selftest: | $(CHECKS_DIR)
 	@python3 tests/spare_check/selftest.py $(CHECKS_DIR)/spare_check_selftest
+
+# Pin order of a layout against ECO 2's final layout
+# Each edge of the L must carry the same signal ports in the same order as the reference, on any outline. ECO 2's
+# layout is built first when it is the reference, by a make that inherits none of this level's settings and runs
+# at its chain's thread count, which its stages' stamps hold.
+PIN_ORDER_REFERENCE ?= $(ECO2_FINAL_DEF)
+PIN_ORDER_DEF ?= $(FINAL_DEF)
+COMMAND_LINE_VARIABLES = $(strip $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name))))
+
+pin-order-check: MAKEOVERRIDES =
+pin-order-check: | $(CHECKS_DIR)
+	$(if $(filter $(ECO2_FINAL_DEF),$(PIN_ORDER_REFERENCE)),@env $(addprefix -u ,$(COMMAND_LINE_VARIABLES)) \
+	  $(MAKE) -s --no-print-directory eco2-layout THREADS=$(POWER_CHAIN_THREADS))
+	@set -o pipefail; python3 scripts/compare_pin_order.py --reference $(PIN_ORDER_REFERENCE) --layout $(PIN_ORDER_DEF) \
+	  2>&1 | tee $(CHECKS_DIR)/pin_order.log
+
+# Show the comparison failing on copies of a layout's pins with a pair swapped, a pin moved or left out, or a file cut
+pin-order-selftest: | $(CHECKS_DIR)
+	@python3 tests/pin_order/selftest.py $(CHECKS_DIR)/pin_order_selftest $(PIN_ORDER_DEF)
 
 # Placed view of a final layout, for a level that has no placed design of its own
 # The fillers are left out, since the check counts every cell in the utilisation.
