@@ -19,6 +19,7 @@ include lp/lp.mk
 include spare/spare.mk
 include eco/eco2.mk
 include d640/layout.mk
+include d640/checks.mk
 
 .PHONY: help model-test lock bench early ci signoff signoff-release signoff-eco signoff-lp signoff-spare signoff-eco2 \
   signoff-release-run signoff-eco-run signoff-lp-run signoff-spare-run signoff-eco2-run signoff-release-checks \
@@ -36,6 +37,7 @@ help:
 	@echo "make lp-final | lp-own-checks | signoff-lp   the power level of release 1.2 (lp/lp.mk)"
 	@echo "make spare-layout | spare-own-checks | signoff-spare   the spare base of release 1.3 (spare/spare.mk)"
 	@echo "make eco2-layout | eco2-tests | eco2-own-checks | signoff-eco2   ECO 2 on the spare base (eco/eco2.mk)"
+	@echo "make d640-layout | d640-own-checks   the derivative aardwolf_advb_d640 (d640/layout.mk, d640/checks.mk)"
 
 # reference model
 model-test:
