@@ -20,6 +20,7 @@ include spare/spare.mk
 include eco/eco2.mk
 include d640/d640.mk
 include d640/layout.mk
+include d640/checks.mk
 
 .PHONY: help model-test lock bench early ci signoff signoff-release signoff-eco signoff-lp signoff-spare signoff-eco2 \
   signoff-release-run signoff-eco-run signoff-lp-run signoff-spare-run signoff-eco2-run signoff-release-checks \
@@ -39,7 +40,7 @@ help:
 	@echo "make spare-layout | spare-own-checks | signoff-spare   the spare base of release 1.3 (spare/spare.mk)"
 	@echo "make eco2-layout | eco2-tests | eco2-own-checks | signoff-eco2   ECO 2 on the spare base (eco/eco2.mk)"
 	@echo "make d640-tests | d640-tests-released   the derivative aardwolf_advb_d640's bench (d640/d640.mk)"
-	@echo "make d640-layout | d640-own-checks | signoff-d640   the derivative's layout and checks (d640/layout.mk)"
+	@echo "make d640-layout | d640-own-checks | signoff-d640   the derivative's layout and checks (d640/layout.mk, d640/checks.mk)"
 	@echo "make release     the release run: make signoff with --release at every level, then make handoff"
 
 # reference model

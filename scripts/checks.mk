@@ -8,11 +8,11 @@ FLOORPLAN_SELFTEST = tests/floorplan_check/selftest.py
 
 # Settings that the floorplan check holds to the targets, and the views it reads
 FLOORPLAN_CHECK_SETTINGS = TECH_LEF CELL_LEF SRAM_LEF LIMITS_FILE TARGET_UTILISATION MACRO_HALO MACRO_CHANNEL \
-  SIGNAL_LAYERS SCAN_CELL SCAN_CHAINS DIE_WIDTH DIE_HEIGHT
+  SIGNAL_LAYERS SCAN_CELL SCAN_CHAINS DIE_WIDTH DIE_HEIGHT SRAM_NAME DESIGN_JSON
 FLOORPLAN_CHECK_RUN = $(foreach name,$(FLOORPLAN_CHECK_SETTINGS),$(name)='$($(name))') $(PNR_RUN) $(FLOORPLAN_CHECK)
 
-.PHONY: floorplan-check floorplan-check-selftest floorplan-compare floorplan-compare-selftest spare-check spare-check-selftest \
-  print-placed-def print-check-inputs
+.PHONY: floorplan-check floorplan-check-final floorplan-check-selftest floorplan-compare floorplan-compare-selftest \
+  spare-check spare-check-selftest pin-order-check pin-order-selftest print-placed-def print-check-inputs
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -20,12 +20,18 @@ $(CHECKS_DIR):
 # Placed design that the floorplan check reads, and the file that it is made from
 FLOORPLAN_CHECK_INPUT ?= $(PLACE_DEF)
 FLOORPLAN_CHECK_SOURCE ?= $(PLACE_DB)
+FLOORPLAN_CHECK_LOG ?= $(CHECKS_DIR)/floorplan_check.log
 
 # Floorplan, pin and scan targets on the placed design
 # The check reads the DEF that the placement writes beside its database, as the self-test does.
 floorplan-check: $(FLOORPLAN_CHECK_SOURCE) | $(CHECKS_DIR)
-	@set -o pipefail; CHECK_INPUT=$(FLOORPLAN_CHECK_INPUT) $(FLOORPLAN_CHECK_RUN) 2>&1 | tee $(CHECKS_DIR)/floorplan_check.log \
+	@set -o pipefail; CHECK_INPUT=$(FLOORPLAN_CHECK_INPUT) $(FLOORPLAN_CHECK_RUN) 2>&1 | tee $(FLOORPLAN_CHECK_LOG) \
 	  | grep -E '^(Checking|PASS|FAIL|      |floorplan check)'
+
+# The same check on the final layout without its fillers, for a level whose utilisation is held after the spare stage
+floorplan-check-final:
+	@$(MAKE) -s --no-print-directory floorplan-check FLOORPLAN_CHECK_INPUT=$(FINAL_PLACED_DEF) \
+	  FLOORPLAN_CHECK_SOURCE=$(FINAL_PLACED_DEF) FLOORPLAN_CHECK_LOG=$(CHECKS_DIR)/floorplan_check_final.log
 
 # Show the check failing on placed designs with one fault each
 floorplan-check-selftest: $(FLOORPLAN_CHECK_SOURCE) | $(CHECKS_DIR)
@@ -59,6 +65,25 @@ spare-check: | $(CHECKS_DIR)
 # Show the spare check failing on small layouts with one fault each
 spare-check-selftest: | $(CHECKS_DIR)
 	@python3 tests/spare_check/selftest.py $(CHECKS_DIR)/spare_check_selftest
+
+# Pin order of a layout against ECO 2's final layout
+# Each edge of the L must carry the same signal ports in the same order as the reference, on any outline. ECO 2's
+# layout is built first when it is the reference, by a make that inherits none of this level's settings and runs
+# at its chain's thread count, which its stages' stamps hold.
+PIN_ORDER_REFERENCE ?= $(ECO2_FINAL_DEF)
+PIN_ORDER_DEF ?= $(FINAL_DEF)
+COMMAND_LINE_VARIABLES = $(strip $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name))))
+
+pin-order-check: MAKEOVERRIDES =
+pin-order-check: | $(CHECKS_DIR)
+	$(if $(filter $(ECO2_FINAL_DEF),$(PIN_ORDER_REFERENCE)),@env $(addprefix -u ,$(COMMAND_LINE_VARIABLES)) \
+	  $(MAKE) -s --no-print-directory eco2-layout THREADS=$(POWER_CHAIN_THREADS))
+	@set -o pipefail; python3 scripts/compare_pin_order.py --reference $(PIN_ORDER_REFERENCE) --layout $(PIN_ORDER_DEF) \
+	  2>&1 | tee $(CHECKS_DIR)/pin_order.log
+
+# Show the comparison failing on copies of a layout's pins with a pair swapped, a pin moved or left out, or a file cut
+pin-order-selftest: | $(CHECKS_DIR)
+	@python3 tests/pin_order/selftest.py $(CHECKS_DIR)/pin_order_selftest $(PIN_ORDER_DEF)
 
 # Placed view of a final layout, for a level that has no placed design of its own
 # The fillers are left out, since the check counts every cell in the utilisation.
