@@ -69,29 +69,9 @@ set ties {
 }
 set tie_cells {lo0 {tielo 0 L_LO} lo1 {tielo 1 L_LO} hi0 {tiehi 0 L_HI}}
 
-# Longest run of abutting fillers in one row, from {y x_min x_max} boxes, as {length y x_min}
-proc longest_run {boxes} {
-  set longest {0 0 0}
-  set row ""
-  set start 0
-  set end 0
-  foreach box [lsort -integer -index 0 [lsort -integer -index 1 $boxes]] {
-    lassign $box y x_min x_max
-    if {$y ne $row || $x_min != $end} {
-      set row $y
-      set start $x_min
-    }
-    set end $x_max
-    if {$end - $start > [lindex $longest 0]} {
-      set longest [list [expr {$end - $start}] $y $start]
-    }
-  }
-  return $longest
-}
-
-# List the lengths of the runs of fillers, row by row
-proc run_lengths {boxes} {
-  set lengths {}
+# List the runs of abutting fillers, row by row, from {y x_min x_max} boxes, as {length y x_min}
+proc filler_runs {boxes} {
+  set runs {}
   set row ""
   set start 0
   set end 0
@@ -99,7 +79,7 @@ proc run_lengths {boxes} {
     lassign $box y x_min x_max
     if {$y ne $row || $x_min != $end} {
       if {$row ne ""} {
-        lappend lengths [expr {$end - $start}]
+        lappend runs [list [expr {$end - $start}] $row $start]
       }
       set row $y
       set start $x_min
@@ -107,16 +87,27 @@ proc run_lengths {boxes} {
     set end $x_max
   }
   if {$row ne ""} {
-    lappend lengths [expr {$end - $start}]
+    lappend runs [list [expr {$end - $start}] $row $start]
   }
-  return $lengths
+  return $runs
+}
+
+# Longest run of fillers
+proc longest_run {boxes} {
+  set longest {0 0 0}
+  foreach run [filler_runs $boxes] {
+    if {[lindex $run 0] > [lindex $longest 0]} {
+      set longest $run
+    }
+  }
+  return $longest
 }
 
 # Fit the gates, widest first, into the runs that the flop leaves
 # The longest run holds the flop. Where free sites lie in short pieces, as in dense logic, the placer
 # carried a gate 120 um off; the cluster's square then grows until every gate fits a run.
 proc gates_fit {boxes widths} {
-  set runs [lrange [lsort -integer -decreasing [run_lengths $boxes]] 1 end]
+  set runs [lrange [lsort -integer -decreasing [lmap run [filler_runs $boxes] {lindex $run 0}]] 1 end]
   foreach width [lsort -integer -decreasing $widths] {
     set fitted 0
     for {set index 0} {$index < [llength $runs]} {incr index} {
