@@ -34,3 +34,9 @@ d640-bist-signoff:
 
 d640-bist-power:
 	$(MAKE) -s bist-power $(D640_CHECK_SETTINGS)
+
+# Checks of the placed derivative, which CI runs
+.PHONY: d640-floorplan-check d640-equiv-placed d640-print-placed-def
+
+d640-floorplan-check d640-equiv-placed d640-print-placed-def: d640-sources
+	@$(MAKE) -s --no-print-directory $(patsubst d640-%,%,$@) $(D640_CHECK_SETTINGS)

@@ -17,6 +17,8 @@ SHORT_ARM_BUS_CHANNEL = 180
 SHORT_ARM_CHANNEL = 150
 SOUTH_STRIP = 160
 LONG_ARM_CHANNEL = 150
+# The 40 um strip carries the pixel pins' wires to the channels and holds no cells.
+STRIP_ROWS_REMOVED = 1
 
 # Scan
 # The gates' copies stand up to 2.7 mm from their originals on the smaller outline, so scan_en is buffered

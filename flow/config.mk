@@ -66,6 +66,8 @@ CORNER_CLEARANCE = 300
 # 100 um its tightest gcell (1,354 um east, 86 um north) overflowed by one track on the outline of RTL freeze,
 # which left 16 um more height under the notch line than before; the strip takes it.
 SOUTH_STRIP = 116
+# Any value removes the rows of the west strip beside the macro rows, which then carries wires alone.
+STRIP_ROWS_REMOVED =
 
 # Floorplan: pins
 PIN_LAYER_HORIZONTAL = Metal3

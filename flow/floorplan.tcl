@@ -257,6 +257,34 @@ foreach {inst orientation} $all_macros {
 }
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(PIN_EDGE_KEEPOUT)
 
+# Keep the west strip for wires alone
+# A strip narrower than a spare cluster's room took ingest registers beside the macros, where no spare
+# could stand within reach of them, so its rows beside the macro rows go.
+if {$::env(STRIP_ROWS_REMOVED) ne ""} {
+  set strip_rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $first_column} {
+      continue
+    }
+    foreach {inst orientation} $all_macros {
+      set macro_box [$inst getBBox]
+      if {[$box yMax] > [$macro_box yMin] - $halo && [$box yMin] < [$macro_box yMax] + $halo} {
+        # A row that runs on past the strip, between two macro rows, starts again at the first column.
+        if {[$box xMax] > $first_column} {
+          set start [snap_up $first_column $site_width]
+          odb::dbRow_create $block [$row getName]_east [$row getSite] $start [$box yMin] [$row getOrient] \
+            HORIZONTAL [expr {([$box xMax] - $start) / $site_width}] $site_width
+        }
+        odb::dbRow_destroy $row
+        incr strip_rows
+        break
+      }
+    }
+  }
+  note "Rows of the west strip beside the macros removed: $strip_rows"
+}
+
 
 # Block the notch
 # No cell, wire or power strap may enter it; rows are gone already. Each layer's blockage starts one

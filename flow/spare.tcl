@@ -92,11 +92,16 @@ proc filler_runs {boxes} {
   return $runs
 }
 
-# Longest run of fillers
-proc longest_run {boxes} {
+# Longest run of fillers whose first site lies within reach of a point
+# The flop takes that site, and in a narrow strip the longest run of the square lay beyond the reach.
+proc longest_run {boxes x y reach} {
   set longest {0 0 0}
   foreach run [filler_runs $boxes] {
-    if {[lindex $run 0] > [lindex $longest 0]} {
+    lassign $run length run_y run_x
+    if {hypot($run_x + $::site_width - $x, $run_y - $y) > $reach} {
+      continue
+    }
+    if {$length > [lindex $longest 0]} {
       set longest $run
     }
   }
@@ -279,7 +284,7 @@ foreach cluster $clusters {
         set free [expr {$free + [area_um2 $inst]}]
       }
     }
-    lassign [longest_run $runs] longest run_y run_x
+    lassign [longest_run $runs $anchor_x $anchor_y [expr {$::env(SPARE_REACH_UM) * $dbu}]] longest run_y run_x
     set fits [gates_fit $runs $gate_widths]
     if {$free >= 4 * $cluster_area && $longest >= $widest && $fits} {
       break

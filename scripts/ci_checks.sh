@@ -53,6 +53,11 @@ eco2_groups() {
   signoff_partial eco2-groups signoff/aardwolf_advb_eco2.toml --only "${CI_ECO2_GROUPS}" -j "${THREADS:-8}"
 }
 
+d640_groups() {
+  make -s d640-sources || return 1
+  signoff_partial d640-groups signoff/aardwolf_advb_d640.toml --only "${CI_D640_GROUPS}" -j "${THREADS:-8}"
+}
+
 signoff_early() {
   signoff_partial early signoff/aardwolf_advb.toml --early "$(make -s print-placed-def)"
 }
@@ -63,17 +68,25 @@ lp_early() {
   signoff_partial lp-early signoff/aardwolf_advb_lp.toml --early "${placed}"
 }
 
+d640_early() {
+  local placed
+  placed="$(make -s d640-print-placed-def)" || return 1
+  signoff_partial d640-early signoff/aardwolf_advb_d640.toml --early "${placed}"
+}
+
 mkdir -p build
 CI_SIGNOFF_GROUPS="${CI_SIGNOFF_GROUPS:-lock,design,bench,coverage,mutants}"
 CI_ECO_GROUPS="${CI_ECO_GROUPS:-lock,design,bench}"
 CI_LP_GROUPS="${CI_LP_GROUPS:-lock,design,bench}"
 CI_ECO2_GROUPS="${CI_ECO2_GROUPS:-lock,design,bench}"
+CI_D640_GROUPS="${CI_D640_GROUPS:-lock,design,bench}"
 
 run_step model make -s model-test
 run_step signoff-groups signoff_groups
 run_step eco-groups eco_groups
 run_step lp-groups lp_groups
 run_step eco2-groups eco2_groups
+run_step d640-groups d640_groups
 run_step spare-check-selftest make -s spare-check-selftest
 run_step place make -s place
 run_step floorplan-check make -s floorplan-check
@@ -86,6 +99,12 @@ run_step lp-floorplan-compare make -s lp-floorplan-compare
 run_step lp-floorplan-check make -s lp-floorplan-check
 run_step lp-equivalence make -s lp-equiv-placed
 run_step lp-early lp_early
+
+# the derivative through global placement on its own floorplan
+run_step d640-place make -s d640-place
+run_step d640-floorplan-check make -s d640-floorplan-check
+run_step d640-equivalence make -s d640-equiv-placed
+run_step d640-early d640_early
 
 echo "failed steps: ${failed_steps[*]:-none}"
 echo "ci: ${passed} passed, ${failed} failed"

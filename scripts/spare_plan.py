@@ -162,6 +162,9 @@ def main():
                 count = int(((np.hypot(cells[:, 0] - site[0], cells[:, 1] - site[1]) <= args.reach) & ~covered).sum())
                 if count > best_count:
                     best, best_count = site, count
+            if best_count <= 0:
+                names = [unit_cells[index][0] for index in left[:5]]
+                fail(f"{len(left)} unit cells lie beyond {args.reach:.0f} um of any free point, such as {', '.join(names)}")
             covered |= np.hypot(cells[:, 0] - best[0], cells[:, 1] - best[1]) <= args.reach
             added.append((float(best[0]), float(best[1]), "added"))
         if verbose:
