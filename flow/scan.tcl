@@ -278,6 +278,15 @@ proc scan_enable_rebuild {} {
   }
   puts "scan_en tree: $removed buffers removed"
   scan_enable_tree
+
+  # Keep the tree's buffers as built
+  # scan_en is constant in every mode's timing, so repair saw no slew on the tree and sized its buffers down
+  # to sg13g2_buf_1, under which sign-off read 2.73 ns at a buffer's input (limit 2.51 ns).
+  foreach inst [$block getInsts] {
+    if {[string match scan_en_buffer_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
   $root setDoNotTouch 1
 }
 
