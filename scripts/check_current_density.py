@@ -513,7 +513,11 @@ def judge_net(net, ir_dir, layout, layers, scale, share):
         cuts_between = [name for name in order[low + 1:high] if types[name] == "CUT"]
         if len(cuts_between) != 1:
             raise CheckError(f"{path}: resistor from {layer0} to {layer1} crosses {len(cuts_between)} cut layers")
-        via = via_of(via_index, cuts_between[0], (x0 + x1) / 2, (y0 + y1) / 2)
+        # The analysis can put a via's upper node a row away from the array, so its resistor's middle lies off
+        # the via; the ends are tried after the middle.
+        via = None
+        for x, y in (((x0 + x1) / 2, (y0 + y1) / 2), (x0, y0), (x1, y1)):
+            via = via or via_of(via_index, cuts_between[0], x, y)
         if via is None:
             unmatched.append(f"{layer0}-{layer1} via at ({x0:.3f}, {y0:.3f})")
             continue
