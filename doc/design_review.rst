@@ -901,3 +901,61 @@ for the review. Severity follows the scale above.
        cycles) and fail without the controller's hunks (0x7FFF), and
        ``bench`` passes at the level, run record Derivative bench; the
        netlist runs are open
+   * - D2
+     - The locked ceiling on ``die_area_um2`` is the released block's
+       12,372,576 um2, which any smaller outline passes, and the plan names
+       no fallback if the 512-word macros do not fit an L at 52%.
+     - medium
+     - The level's configuration holds a goal with both bounds at the fit
+       study's figure, 8,018,016 um2. The fit study judges release 1.3's
+       arrangement and three others on that outline and fails unless the
+       chosen one fits and both utilisations lie in the band. The fallback
+       (the smallest outline that fits, utilisation a listed miss) was not
+       needed.
+     - ``goals`` in the level's sign-off run; ``make d640-fit-study``
+     - closed: the fit study passes (run record Derivative fit study);
+       ``goals`` result in the run record Derivative sign-off
+   * - D3
+     - Utilisation is judged once, on the placed design, while the spares,
+       the tree and repair add cells after it; release 1.3's final cells
+       were 62,569 um2 above release 1.0's placed cells.
+     - medium
+     - The outline is sized so that the middle of the placed and final
+       areas sits at 52%. The floorplan check runs on the placed design and
+       again on the final layout without fillers.
+     - ``floorplan-check`` and ``floorplan-check-final`` in the level's own
+       checks
+     - closed: 51.30% placed and 52.63% final, both passing
+   * - D4
+     - The 512-word macro's read time was taken from one corner of its
+       Liberty table. Across the slow table ``B_CLK`` to ``B_DOUT`` runs
+       from 6.56 to 6.86 ns, and 7.21 ns with the 5% late derate.
+     - low
+     - The read-capture registers stay in a 20 um strip at each macro's pin
+       edge, and nothing else loads ``B_DOUT``. The budget of 1.92 ns for
+       wire and setup is wider than release 1.3's 1.04 ns.
+     - ``slack`` at the slow corner in every mode
+     - closed by the level's sign-off run (run record Derivative sign-off)
+   * - D5
+     - A macro turned by 90 degrees (R90 and the like) would put its Metal4
+       supply stripes parallel to the Metal5 straps, and TopMetal1 has no
+       via to Metal4, so the macro would not reach the grid.
+     - medium
+     - Every macro stands in R0 or MX. The floorplan places only those
+       orientations and counts every macro's pin edge facing north or
+       south.
+     - ``grid`` and ``macros`` in the level's sign-off run;
+       ``floorplan-check`` (macro pin edge)
+     - closed: 15 macros, pin edges 10 south and 5 north; ``grid`` and
+       ``macros`` pass
+   * - D6
+     - The notch shrinks with the box, so a PCS sized for release 1.3's
+       notch no longer fits.
+     - medium
+     - The integration notes state the derivative's notch, 1,734.24 x
+       1,156.00 um, as what the chip's PCS must fit, beside release 1.3's
+       2,154.24 x 1,436.00 um.
+     - The integration notes, section Derivative aardwolf_advb_d640; the
+       hand-off's L outline
+     - closed in the notes; the outline view is written by ``make
+       handoff``

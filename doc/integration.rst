@@ -176,6 +176,75 @@ of commit ``f6fb717`` repeated them (``runs/release_1_3.rst``).
    the specification).
 
 
+Derivative aardwolf_advb_d640
+=============================
+
+The derivative ``aardwolf_advb_d640`` is release 1.3's function for lines
+of at most 640 pixels, on 15 slots of 512 words and an outline of its own
+(section Derivative aardwolf_advb_d640 of the specification). It is a block
+of its own in the chip, not a change to release 1.3's. The figures below
+come from its whole sign-off run of commit ``fc379ab`` and the layout's
+reports (``runs/d640_signoff.rst``, ``runs/d640_layout.rst``). It has not
+been through a release run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - What the chip sees
+     - Release 1.3 (ECO 2)
+     - Derivative
+   * - Bounding box
+     - 4,308 x 2,872 um
+     - 3,468 x 2,312 um
+   * - Notch at the northeast, which the PCS must fit
+     - 2,154.24 x 1,436.00 um, from (2,153.76, 1,436.00)
+     - 1,734.24 x 1,156.00 um, from (1,733.76, 1,156.00)
+   * - Largest active width
+     - 1,280 pixels
+     - 640 pixels, larger widths clamped
+   * - Slot depth
+     - 1,024 words
+     - 512 words
+   * - BIST length with the link idle
+     - 10,311 to 10,315 link cycles
+     - 5,191 to 5,195 link cycles
+   * - SRAM read access (``B_CLK`` to ``B_DOUT``, slow corner)
+     - 7.41 to 7.71 ns
+     - 6.56 to 6.86 ns
+   * - Peak power by the sign-off command (``test=sustained``, typical)
+     - 16.233 mW
+     - 16.118 mW
+   * - Setup and hold slack, worst mode and corner
+     - +0.102 ns, +0.127 ns
+     - +1.195 ns, +0.125 ns
+   * - Scan chain lengths
+     - 694, 694, 694, 858, 858, 858, 858, 1,075
+     - 690, 691, 691, 855, 856, 856, 856, 1,075
+
+1. Pins keep release 1.3's ports, edges and order. The 135 pixel pins stand
+   on the west edge from y = 228.80 to 2,097.16 um, source 0 north, and
+   ``clk_pix`` at y = 1,162.04 um. The 36 PCS pins stand on the notch's
+   south edge (y = 1,156.00 um) from x = 1,753.92 to 1,905.12 um, and
+   ``clk_link`` on the notch's west edge at y = 1,181.04 um. The 106 AXI
+   pins stand on the south edge from x = 596.54 to 1,050.34 um, with the 20
+   test pins beside them.
+2. The supply taps are five per rail on TopMetal2, 10 um wide and 81 um
+   long with 30 TopVia2 cuts each, centred at (441.06, 576.45),
+   (1,303.02, 576.45), (2,164.98, 576.45) and (3,026.94, 576.45) um along the
+   long arm's centreline and at (866.88, 1,719.90) um in the short arm. The
+   static drop at the peak workload is 0.139% (VSS) by the sign-off command.
+3. ``make handoff`` writes the derivative's views into
+   ``build/d640/handoff``: the GDS, the abstract LEF with its L outline,
+   Liberty for each mode and corner, the netlist, SPEF for each corner,
+   stand-alone SDCs and the grid reports, with its spare map. Read the
+   chip's timing with these views; they share no figure with release 1.3's.
+4. The register map is release 1.3's. ``ACTIVE_WIDTH`` resets to 640 and
+   holds a written value within 8 to 640, and ``BIST_FAIL_ADDR`` carries a
+   9-bit address with bit 9 read as 0. A test program written for release
+   1.3 must allow for the shorter BIST.
+
+
 Hand-off views
 ==============
 

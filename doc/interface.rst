@@ -565,7 +565,8 @@ below. Offsets 0x34 to 0x3C read 0.
      - RW
      - 1280
      - [10:0] pixels per line. A written value is rounded down to a multiple
-       of 8, then held within 8 to 1,280.
+       of 8, then held within 8 to 1,280. On the derivative
+       ``aardwolf_advb_d640`` the reset value and the bound are 640.
    * - 0x08
      - ``ACTIVE_HEIGHT``
      - RW
@@ -726,4 +727,6 @@ BIST
    *Aardwolf-ADVB specification*, section Memory BIST, BIST length, and is
    10,311 to 10,315 cycles at the nominal clocks when the BIST starts with no
    line on the link, none queued and none being written. A line on the link
-   or queued makes the BIST longer.
+   or queued makes the BIST longer. On the derivative, whose slots hold 512
+   words, *L* is 5,191 to 5,195 cycles (section Derivative
+   aardwolf_advb_d640, BIST length, of the specification).

@@ -1247,6 +1247,11 @@ specification as follows.
    * - D1
      - Derivative: the BIST controller's depth
      - Derivative aardwolf_advb_d640, BIST length
+   * - D2 to D6
+     - Derivative: the area ceiling and the fit study's fallback, placed and
+       final utilisation, the 512-word macro's read time, turned macros and
+       the grid, the notch that the PCS must fit
+     - Derivative aardwolf_advb_d640, Read path and Outline and macros
 
 
 ECO 1
@@ -1933,4 +1938,124 @@ The capture register stays at the macro's pin edge, and nothing else loads
 Outline and macros
 ------------------
 
-The derivative's outline and macro arrangement follow from its fit study.
+The derivative keeps the form of section Floorplan: a 3:2 box with its
+northeast quarter notched for the PCS, pixel pins on the west edge in
+source order, PCS pins on the notch's inner edges, and AXI and test pins on
+the south edge. Its size comes from its own measured cells at 52% of the L
+core, and its strips from the wires that release 1.3's layout routes
+through each channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3
+     - Derivative
+   * - Bounding box
+     - 4,308 x 2,872 um
+     - 3,468 x 2,312 um
+   * - ``die_area_um2`` (goal of the level)
+     - 12,372,576
+     - 8,018,016
+   * - Notch, which the chip's PCS must fit
+     - 2,154.24 x 1,436.00 um
+     - 1,734.24 x 1,156.00 um
+   * - L core
+     - 9,110,300 um2
+     - 5,878,905 um2
+   * - Macros
+     - 15 x 685.49 x 385.37 um, 3,962,509 um2
+     - 15 x 685.49 x 219.77 um, 2,259,752 um2
+   * - Cells placed, and utilisation
+     - 771,964 um2 at RTL freeze
+     - 756,149 um2, 51.30%
+   * - Cells final without fillers, and utilisation
+     - 834,533 um2, 52.66%
+     - 834,560 um2, 52.63%
+
+The outline is the next exact 3:2 box above the one that puts the middle
+of the placed and final cell areas at 52%, and both utilisations lie within
+the floorplan check's 51% to 53%. The figures are those of the fit study's
+run record (*Derivative fit study*).
+
+The macros keep release 1.3's arrangement. Sources 4, 3 and 2 fill three
+rows of three in the long arm, south to north, and sources 0 and 1 three
+rows of two in the short arm, with source 0's three slots on one pin
+channel. Every macro stands in R0 or MX. A macro turned by 90 degrees would
+put its Metal4 supply stripes parallel to the Metal5 straps, and TopMetal1
+has no via to Metal4, so turned macros are not used. The short arm's read
+buses drop through its bus channel straight into the corner channel, and
+the table, scheduler, frame builder and the read multiplexer's second stage
+stand at the corner below the PCS pins.
+
+Release 1.3's strips need 2,081 um across the short arm, which is
+1,714 um wide on this outline. Each strip is therefore sized from the
+routed wires of release 1.3 across it, at half of the router's usable
+tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Strip or channel (setting)
+     - Release 1.3
+     - Need from its wires
+     - Derivative
+   * - Read-bus channel (``SHORT_ARM_BUS_CHANNEL``)
+     - 300 um at least
+     - 183 um
+     - 185 um at least
+   * - Column channel (``COLUMN_CHANNEL``)
+     - 110 um
+     - 85 um
+     - 110 um
+   * - West strip (``INGEST_STRIP``)
+     - 300 um
+     - 36 um
+     - 40 um, wires only
+   * - Long arm's pin channel (``LONG_ARM_CHANNEL``)
+     - 110 um
+     - 144 um
+     - 150 um
+   * - Short arm's upper pin channel (``SHORT_ARM_CHANNEL``)
+     - 80 um
+     - 86 um
+     - 150 um
+   * - South strip (``SOUTH_STRIP``)
+     - 116 um
+     - 127 um
+     - 160 um
+
+The column channel stays at 110 um because at 80 to 100 um the grid lays a
+TopMetal1 strap piece there whose end vias break a rail's cut spacing. The
+two pin channels and the south strip are wider than their wires need
+because the ingest units of sources 0 and 4 stand in them. The west strip
+carries the pixel pins' wires to the channels and has no rows beside the
+macro rows (``STRIP_ROWS_REMOVED``): 20 um between a macro's halo and the
+core edge holds no spare cluster, so no register may stand there.
+
+Pins keep release 1.3's ports, edges and order, spaced for the new edges.
+The pin-order check holds every edge's ports to ECO 2's order.
+
+Grid and spares
+---------------
+
+The grid is release 1.3's: Metal5 straps of 2.0 um every 37.80 um, TopMetal1
+straps of 6.0 um every 75 um, and five TopMetal2 taps per rail, four along
+the long arm's centreline and one at the short arm's centre. Each tap is
+sized for 30 mA at 1.25 times peak power. That is more than the whole
+block draws at 1.25 times its corrected peak power of 22.659 mW
+(23.6 mA at 1.2 V), so each tap could carry the block alone. The short
+arm's tap carries 6.4 mA of VDD at 1.25 times that power, by the grid
+reports of the recorded run. The taps' width and cuts are set by the
+minimum tap width of 10 um and the via array that it holds.
+
+Release 1.3's spare plan (section Spare cells) is applied to the
+derivative's routed layout by the same rule and the same spare stage:
+88 clusters of 13 cells, 1,144 spares. The plan is ``d640/spare_plan.csv``.
+
+Once the clock gates stand at their registers the scan-enable tree is built
+again (``SCAN_ENABLE_REBUILD``), because a gate's copy kept the branch of its
+old place, up to 2.7 mm away, and sign-off read 2.97 ns of slew at its
+``SCE`` pin.

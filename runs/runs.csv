@@ -43,3 +43,8 @@ release_1_3,f6fb717,signoff,0.102,0.000,0.127,0,0,834533,"all five levels with -
 eco2_drc,58636ed,signoff,0.102,0.000,0.127,0,0,834533,"ECO 2, whole sign-off with --record and without --release on release 1.3's layouts of f6fb717 (extra DRC rules included): SIGNOFF PASS, 30 passed; drc 3 of 3 with 862 rules against 590 in the release run, 0 violations, 3569 s; 19 figures equal to the partial record, signoff.csv unchanged; see eco2_drc.rst"
 d640_tests_released,c2b0b3f,function,,,,,,,"derivative's bench on release 1.3's RTL: 8 of 12 runs pass; sustained (reset width 1,280, so every 640-pixel line ends short), mixed_periods (18 errors, widths above 640 kept), mbist (2, a BIST of 1,024 addresses still busy at 5,194 cycles) and reset (14, reset width) fail; see the run record Derivative bench"
 d640_tests,c2b0b3f,function,,,,,,,"derivative's RTL: 12 of 12 runs; lock, design and bench pass (twelve runs 11.3 s in Verilator); line_cycles 532 against 544; BIST 5,194 and 5,193 cycles, checked to the cycle (March 5,124); without the BIST controller's hunks the three BIST runs fail with BIST_FAIL_MAP 0x7FFF; coverage 99.28% lines and 98.214% branches, mutants 29 of 30 and 16 of 20; see the run record Derivative bench"
+d640_fit_study,fc379ab,floorplan,,,,,,834560,"derivative fit study (make d640-fit-study): outline 3,468 x 2,312 um, L core 5,878,905 um2, utilisation 51.30% placed and 52.63% final; release 1.3's strips need 2,081 um across a 1,714 um short arm; chosen strips fit with 7.6 um to spare; four rows in the long arm need 1,269 um of 1,130; see d640_fit_study.rst"
+d640_record_first,9a9e05f,signoff,,,,,,830830,"derivative, whole signoff run --record stopped after its timing checks: electrical failed (2.734 ns slew at the inputs of the rebuilt scan_en tree's buffers, sized down to sg13g2_buf_1), every other check reached passed; see d640_layout.rst"
+d640_layout,fc379ab,eco,1.293,0.000,0.134,0,0,834560,"derivative layout at 8 threads (make d640-layout): global route overflow 0, 1,144 spares in 88 clusters, farthest 37.3 um from its point; flow's own timing; see d640_layout.rst"
+d640_record,fc379ab,signoff,1.195,0.000,0.125,,0,834560,"derivative, whole signoff run --record with the extra DRC rules: SIGNOFF PASS, 29 passed; line_cycles 532, BIST 5,194 cycles, 16.118 mW, drop 0.139%; own checks 23 of 23 (corrected 22.659 mW) and hand-off checked; see d640_signoff.rst"
+ci_fc379ab,fc379ab,ci,,,,,,,"make ci through .ci/run on a clean clone, empty HOME, 4 threads, beside the derivative's record run: ci: 20 passed, 0 failed in 1,053 s"

@@ -18,6 +18,25 @@ aardwolf_advb,setup_slack_ns,0.367072
 aardwolf_advb,synth_cells,30191
 aardwolf_advb,timed_endpoints,64686
 aardwolf_advb,wire_length_um,5.10679e+06
+aardwolf_advb_d640,bench_bist_cycles,5194
+aardwolf_advb_d640,bench_bist_from_ns,43881
+aardwolf_advb_d640,bench_bist_to_ns,69466
+aardwolf_advb_d640,bench_line_cycles,532
+aardwolf_advb_d640,bench_power_from_ns,37013
+aardwolf_advb_d640,bench_power_to_ns,214617
+aardwolf_advb_d640,cell_area_um2,834560
+aardwolf_advb_d640,core_area_um2,7.88487e+06
+aardwolf_advb_d640,die_area_um2,8.01802e+06
+aardwolf_advb_d640,excepted_endpoints,22964
+aardwolf_advb_d640,exceptions,37
+aardwolf_advb_d640,hold_slack_ns,0.124525
+aardwolf_advb_d640,max_delays_ns,62.879
+aardwolf_advb_d640,period_ns,9.411
+aardwolf_advb_d640,power_mw,16.1184
+aardwolf_advb_d640,setup_slack_ns,1.19479
+aardwolf_advb_d640,synth_cells,29243
+aardwolf_advb_d640,timed_endpoints,64776
+aardwolf_advb_d640,wire_length_um,4.80563e+06
 aardwolf_advb_eco1,bench_bist_cycles,10314
 aardwolf_advb_eco1,bench_bist_from_ns,43881
 aardwolf_advb_eco1,bench_bist_to_ns,118597

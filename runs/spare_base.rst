@@ -73,7 +73,9 @@ the tree comparison alone, with that reason; the spare check shows the ties.
 
 The spares cost 11 ps of setup slack at sign-off, where the stage's own timing saw none: the router moved
 neighbouring wires to reach the new cells' pins, which the stage's extraction and sign-off's weigh
-differently. The worst path was not traced.
+differently. The worst path was not traced. A later trace (*Setup slack of the spare base*) found the cause in three
+nets of the worst path beside new tie wires. The stage's extraction sees the same added capacitance; the
+path is not among the ten worst that the stage reports, so the explanation above does not hold.
 
 The mutant draw is release 1.2's, with the same survivors (5, 33, 97, 98, 99 and 104), and release 1.2's
 bench passes on the base's netlists (``gatesim`` 24 of 24).

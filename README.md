@@ -19,6 +19,11 @@ anew as the level `aardwolf_advb_lp` from release 1.1's RTL with a power patch o
 containers well formed at the port across a BIST: every SOFi3 is followed by exactly one EOFt of its
 source before the next, and a close frame is sent only for a container that is open at the port.
 
+Release 1.4, in progress, is a derivative for five sources of up to 640 active pixels per line, level
+`aardwolf_advb_d640`: release 1.3's function on 15 slots of the kit's 512 x 32 SRAM, on its own L of
+3,468 x 2,312 um at 52% utilisation. Its whole recorded sign-off has passed; its release run is to come.
+Releases 1.0 to 1.3 stay as they are.
+
 ![Routed layout](doc/images/layout.png)
 
 The picture is the routed layout of release 1.3, ECO 2 on the spare base, from the run named below,
@@ -76,7 +81,18 @@ Power, Peak power gives the method and the figures.
 
 ## Status
 
-1. Release 1.3 is signed off at all five levels. The release run of commit `f6fb717` (`make signoff
+1. Release 1.4, the derivative `aardwolf_advb_d640`, is not released. Its whole `signoff run --record` of
+   commit `fc379ab`, with the kit's extra DRC rules, gave `SIGNOFF PASS aardwolf_advb_d640: 29 passed;
+   not applicable: frozen, rebuilt, levels, faults, record` and wrote its rows into `runs/signoff.csv`:
+   `bench_line_cycles` 532 (at most 544), BIST 5,194 cycles, 16.118 mW by the command (at most 22.9),
+   setup +1.195 ns, hold +0.125 ns, static drop 0.139%, `die_area_um2` 8,018,016 (`runs/d640_signoff.rst`).
+   The derivative's bench passes 12 of 12 runs and fails 4 of 12 on release 1.3's RTL
+   (`runs/d640_tests.rst`); the fit study, the outline and the strips are in `runs/d640_fit_study.rst`,
+   the layout and its fixes in `runs/d640_layout.rst`, and its own checks are listed in section
+   Derivative below. Still to come: the release run of all six levels with `make release`, which also
+   writes and checks the derivative's hand-off views. CI on a clone of `fc379ab` with an empty `HOME` and
+   4 threads, beside the record run, gave `ci: 20 passed, 0 failed` in 17 minutes 33 seconds.
+2. Release 1.3 is signed off at all five levels. The release run of commit `f6fb717` (`make signoff
    SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
    `SIGNOFF PASS` at each: `aardwolf_advb: 30 passed`, `aardwolf_advb_eco1: 31 passed`,
    `aardwolf_advb_lp: 31 passed`, `aardwolf_advb_spare: 31 passed` and `aardwolf_advb_eco2: 31 passed`,
@@ -84,16 +100,18 @@ Power, Peak power gives the method and the figures.
    release run, and the spare base's to its record run. The own checks passed at every level (15, 13, 18,
    22 and 22 of each), among them ECO 2's corrected power of 25.091 mW against 30.5 mW and the spare check,
    and `make handoff` built and checked every view of the five levels, with the spare maps and ECO 2's list
-   of changed masks. `make signoff` took 2 hours 37 minutes and `make handoff` 21 minutes. The record is
-   `runs/release_1_3.rst`.
-2. Before it, the spare base's whole `signoff run --record` of commit `b99f79c`, with the kit's extra DRC
+   of changed masks. The release run ran `make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`,
+   which took 2 hours 37 minutes, and then `make -j4 handoff THREADS=2`, which took 21 minutes; `make
+   release` now runs those two commands. The record is `runs/release_1_3.rst`.
+3. Before it, the spare base's whole `signoff run --record` of commit `b99f79c`, with the kit's extra DRC
    rules, gave `SIGNOFF PASS aardwolf_advb_spare: 30 passed` and wrote its rows into `runs/signoff.csv`.
-   ECO 2's rows come from a partial run with `--record` of commit `4bf606c` (bench, size, placement,
-   routing, slack, constrained, exceptions, power, frozen and goals, all passing); its whole run is the
-   release run's. ECO 2's tests fail on release 1.2's RTL and pass on ECO 2's (`make eco2-tests`,
+   ECO 2's whole `signoff run --record` without `--release` on release 1.3's layouts (commit `58636ed`),
+   with the kit's extra DRC rules (862 rules against the release run's 590), gave `SIGNOFF PASS
+   aardwolf_advb_eco2: 30 passed`, 0 DRC violations, and figures equal to its earlier partial record
+   (`runs/eco2_drc.rst`). ECO 2's tests fail on release 1.2's RTL and pass on ECO 2's (`make eco2-tests`,
    `runs/eco2_tests.rst`), and a fresh review of its patch found no case of medium or high severity
    (`doc/design_review.rst`, Release 1.3: ECO 2 patch).
-3. Release 1.2 was signed off at all three levels. The release run of commit `77cf5dc` (`make signoff
+4. Release 1.2 was signed off at all three levels. The release run of commit `77cf5dc` (`make signoff
    SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
    `SIGNOFF PASS aardwolf_advb: 30 passed`, `SIGNOFF PASS aardwolf_advb_eco1: 31 passed` and
    `SIGNOFF PASS aardwolf_advb_lp: 31 passed; not applicable: rebuilt, levels, faults`, `record` passing at
@@ -106,7 +124,7 @@ Power, Peak power gives the method and the figures.
    `runs/signoff.csv`. The attempts that led to the layout, with power by group and unit before and after
    and the slack given back, are in `runs/power_attempts.rst`, and the analysis of release 1.1 that chose
    the fixes in `runs/power_analysis.rst`.
-4. Release 1.1 was signed off at both levels. The release run of commit `12bf322` (`make signoff
+5. Release 1.1 was signed off at both levels. The release run of commit `12bf322` (`make signoff
    SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
    `SIGNOFF PASS aardwolf_advb: 30 passed; not applicable: frozen, rebuilt, levels, faults` and
    `SIGNOFF PASS aardwolf_advb_eco1: 31 passed; not applicable: rebuilt, levels, faults`, `record` passing at
@@ -114,13 +132,13 @@ Power, Peak power gives the method and the figures.
    (`own checks: 15 passed, 0 failed` and `13 passed, 0 failed`), and `make handoff` built and checked every
    view of both levels. That `make signoff` took 1 hour 54 minutes and `make handoff` 7 minutes. The record with
    the reports' lines is `runs/release_1_1.rst`.
-5. Before it, the whole `signoff run --record` of the ECO level on commit `1566d54` gave `SIGNOFF PASS`
+6. Before it, the whole `signoff run --record` of the ECO level on commit `1566d54` gave `SIGNOFF PASS`
    and wrote the ECO level's rows into `runs/signoff.csv`. It ran the kit's extra DRC rules too, with 0
    markers. The ECO stage and its figures are recorded in `runs/eco1_layout.rst`, and the ECO's tests, which
    fail on release 1.0's RTL, in `runs/eco1_tests.rst`.
-6. Release 1.0 (commit `f5645ec`) stays as it was released. `make final` rebuilds its layout from the same
+7. Release 1.0 (commit `f5645ec`) stays as it was released. `make final` rebuilds its layout from the same
    scripts, and its level's figures, `record` included, are unchanged in the release run of release 1.1.
-7. RTL freeze is declared at commit `fb8582f`. The released RTL in `rtl/` has not changed since, and the
+8. RTL freeze is declared at commit `fb8582f`. The released RTL in `rtl/` has not changed since, and the
    lock check fails if it does. ECO 1's RTL change is `eco/rtl.patch`, and its testbench change
    `eco/tb.patch`, which make applies to a copy of each (`make eco-sources`). Both are locked with the
    testbench in `tb/`. Release 1.2's power patch is `lp/rtl.patch`, applied on top of ECO 1's
@@ -128,47 +146,64 @@ Power, Peak power gives the method and the figures.
    patch is locked too. ECO 2's changes are `eco/eco2_rtl.patch`, applied after the power patch, and
    `eco/eco2_tb.patch`, applied after ECO 1's testbench change (`make eco2-sources`). No bench item fails,
    so the project keeps no `tb/pending`.
-8. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
+9. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
    northeast quarter notched. It comes from the placed cell area at 52% utilisation of the L-shaped core,
    and the locked limits hold it as a goal. The ECO keeps ports, pins and outline, and release 1.2 keeps
    release 1.0's whole floorplan: outline, pins, macros, supply grid and taps.
-9. Power at the peak workload (typical corner, `test=sustained`) is POWER13 mW in release 1.3 and 25.1 mW in
-   release 1.2, of which the SRAMs draw 9.9 mW, against 35.9 mW and 10.2 mW in release 1.1. The sign-off
-   command's own figures are 16.2 mW at releases 1.2 and 1.3 and 26.9 mW at release 1.1.
-10. CI runs `make ci` through `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`
-   at release 1.0's level, `signoff run --only lock,design,bench` at the ECO level, the power level and
-   ECO 2, the spare check's self-test, and for release 1.0's level and the power level the flow through
-   global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
-   `signoff run --early`; the power level adds the comparison of its floorplan with release 1.0's. On a
-   clean clone of commit `5b930ee` with an empty `HOME` and 4 threads, while the release run shared the
-   machine, it gave `ci: 15 passed, 0 failed` in 12 minutes 36 seconds. It does not run DRC, LVS, routing or the
-   whole sign-off, which run in `make signoff`.
+10. Power at the peak workload (typical corner, `test=sustained`) is 25.1 mW in release 1.3 (25.091 mW at
+   ECO 2 in the release run of `f6fb717`) and in release 1.2, of which the SRAMs draw 9.9 mW, against
+   35.9 mW and 10.2 mW in release 1.1. The sign-off command's own figures are 16.2 mW at releases 1.2 and
+   1.3 and 26.9 mW at release 1.1.
+11. CI runs `make ci` through `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`
+   at release 1.0's level, `signoff run --only lock,design,bench` at the ECO level, the power level, ECO 2
+   and the derivative, the spare check's self-test, and for release 1.0's level, the power level and the
+   derivative the flow through global placement, the floorplan and scan check, equivalence of the placed
+   netlist with the RTL, and `signoff run --early`; the power level adds the comparison of its floorplan
+   with release 1.0's. On a clean clone of commit `fc379ab` with an empty `HOME` and 4 threads, beside the
+   derivative's record run, it gave `ci: 20 passed, 0 failed` in 17 minutes 33 seconds. It does not run
+   DRC, LVS, routing or the whole sign-off, which run in `make signoff`.
 
 Open points and known weaknesses:
 
-1. Release 1.3, sign-off runs: `make signoff` keeps the project's rule of one whole sign-off run at a time;
+1. Release 1.4 is not released: the release run of all six levels and the derivative's hand-off check in
+   it are still to come, and the figures above are those of the recorded run. The derivative's own checks
+   ran on that layout (section Derivative).
+2. Derivative, floorplan: the chosen arrangement fits the short arm with 7.6 um to spare, and its channel
+   widths rest on the wires of one routed layout of release 1.2. The sign-off command's `[frozen]` table
+   cannot compare pin order across the two outlines, because it reads ECO 2's DEF with the derivative's
+   512-word macro views; the project's pin-order check compares every edge with ECO 2's order instead.
+3. Derivative, mutants: 1 of 30 survives over all modules and 4 of 20 in control logic (96, 97, 98, 102),
+   none of which the bench's ports show (`runs/d640_tests.rst`).
+4. Derivative, layout: the shared flow gained four settings for it (`SHORT_ARM_CHANNEL`,
+   `STRIP_ROWS_REMOVED`, `SCAN_ENABLE_REBUILD`, `SPARE_SKIP_REGIONS`), each empty or at its released value
+   for releases 1.0 to 1.3, whose DEFs were compared byte for byte only for release 1.2 and the spare base
+   before the release run; the release run is to confirm all four released layouts.
+5. Release 1.3, sign-off runs: `make signoff` keeps the project's rule of one whole sign-off run at a time;
    only the two chains of levels are built side by side, each at 8 threads, so 16 threads share the 15
-   cores for the few minutes of the layout stages. ECO 2's whole sign-off run is the release run's alone;
-   its recorded figures come from a partial run, which left out the kit's extra DRC rules at that level.
-2. Release 1.3, spare plan: the worst unit (`u_table`) has a whole cluster at 197.0 um, 3 um inside the
+   cores for the few minutes of the layout stages. ECO 2's extra DRC rules have run since the release,
+   in its whole recorded run of commit `58636ed`, and passed.
+6. Release 1.3, spare plan: the worst unit (`u_table`) has a whole cluster at 197.0 um, 3 um inside the
    bound. The reach is measured from the cells that keep their unit's name (registers and clock gates); the
    flat layout's other cells carry no unit. ECO 2 needed two spares in each of five clusters, and the plan
    was not changed for it.
-3. Release 1.3, slack: the spares cost 11 ps of setup slack at sign-off (+0.113 to +0.102 ns), although
-   the stage's own timing saw none; the path was not traced.
-4. Release 1.3, ECO 2: four of eleven hand-made mutants of its logic survive, each for a reason given in
+7. Release 1.3, slack: the spares cost 11 ps of setup slack at sign-off (+0.113 to +0.102 ns). The worst
+   path (`u_mbist.check2_kind_q[1]` to `mismatch_q[2]`) is release 1.2's with no cell moved: tie wires of
+   clusters c093, c094 and c090 beside three of its nets add 0.77, 0.51 and 0.07 fF, and release 1.2's
+   parasitics of those nets give back 10.8 of the 10.9 ps (`runs/spare_setup_trace.rst`). The stage's own
+   timing saw the same capacitance but does not list this path among its ten worst of `clk_link`.
+8. Release 1.3, ECO 2: four of eleven hand-made mutants of its logic survive, each for a reason given in
    `runs/eco2_tests.rst` (the flag set after the request falls, the term set below the post's clear, the
    old abort term dropped, and the term taken from the unsynchronised request, which only a crossing check
    could show). A BIST on a source that has seen no `sof` since reset is not run, and a `MIN_IDLE` lowered
    while lines are queued (an over-debit) is not exercised.
-5. Release 1.3, credit: after a BIST, a source's first line is debited a close frame that is not sent
+9. Release 1.3, credit: after a BIST, a source's first line is debited a close frame that is not sent
    whenever no container of the source is open at the port, now also for a source between containers, and
    for a source disabled over the BIST its first line after it is enabled again, possibly long after
    (review rows E2-2 and E2-6, low).
-6. Release 1.3, hand-off: the mask comparison reports a layer as changed when the two layouts draw the same
+10. Release 1.3, hand-off: the mask comparison reports a layer as changed when the two layouts draw the same
    area in different pieces, so it can over-report, never under-report. Only ECO 2's views were compared
    with the spare base's.
-7. Release 1.2 (power level). Five mutants survive in the release run, within the bars: 2 of 30 over all
+11. Release 1.2 (power level). Five mutants survive in the release run, within the bars: 2 of 30 over all
    modules and 3 of 20 in control logic. The record run also let survive one that inverts the reset term of
    a slot's capture gate (99), which the release run set aside; it leaves the gate open outside reset, so
    only power changes and no port can show it. Two configuration handshakes one
@@ -178,22 +213,22 @@ Open points and known weaknesses:
    (33) flips the order of slots 8 (source 2) and 12 (source 4) in the poster's choice of the oldest full
    slot, which matters only while both are full and waiting at once. Read from the RTL and not traced in
    simulation, the bench never brings them there. The bench is locked, so no test was added for it.
-8. Release 1.2: three of release 1.1's `clk_axi` clock gates (`u_csr.u_gate_read`,
+12. Release 1.2: three of release 1.1's `clk_axi` clock gates (`u_csr.u_gate_read`,
    `u_csr.g_source[3].u_gate_cfg`, `u_csr.g_source[1].u_gate_snap`) lie 443 to 724 um from their registers'
    centre on the new layout, over the bound that the new gates meet. The clock stage leaves `clk_axi`'s
    gates as placed, because moving them put `clk_axi` 0.150 ns after `clk_link`. The bound itself (the
    larger of 50 um and half the registers' spread) was set here from the measured spread of a leaf's flops.
-9. Release 1.2 gives back 0.241 ns of setup slack (+0.354 to +0.113 ns). Trees rooted on inverters drew
+13. Release 1.2 gives back 0.241 ns of setup slack (+0.354 to +0.113 ns). Trees rooted on inverters drew
    1.2 mW less clock power in a hand-mended run, but the clock stage's own change for them missed hold at
    global routing, so the level roots its trees on buffers (`runs/power_attempts.rst`, attempts 2 and 3).
-10. Release 1.2: the last change to the power patch (one stage-1 load flag per source) came after the
+14. Release 1.2: the last change to the power patch (one stage-1 load flag per source) came after the
    review's side-by-side comparison with release 1.1 and was run on release 1.1's bench and in the level's
    sign-off run only. Registers whose only enable would come from `clk_axi` stay ungated (0.97 mW in
    release 1.1's analysis).
-11. Release 1.2's at-speed BIST case, as information: 116.0 mW in the sign-off BIST run, 150.2 mW in its
+15. Release 1.2's at-speed BIST case, as information: 116.0 mW in the sign-off BIST run, 150.2 mW in its
    window and 200.1 mW in the March read-write elements with the SRAM accesses counted; the grid was not
    widened for it, and the taps' need of 1.120 V or more during an at-speed BIST stands.
-12. The at-speed BIST power case is reported as information. The sign-off BIST run (`make bist-signoff`:
+16. The at-speed BIST power case is reported as information. The sign-off BIST run (`make bist-signoff`:
    `signoff run --only power,ir` with `test=mbist` in mode `bist`) gives 121.5 mW, of which the SRAMs draw
    87.3 mW, with the enables' duty squared. With their true probability (`make bist-power`), the BIST draws
    155.9 mW in that run's window, and 205.9 mW in the March read-write elements (SRAMs 172.0 mW, 38.6 us
@@ -204,7 +239,7 @@ Open points and known weaknesses:
    during an at-speed BIST, the chip must keep the block's taps at 1.120 V or more (1.08 V plus
    1.4 x 28.7 mV for 125 C wire resistance); at the functional peak, 1.090 V or more. The figures are
    release 1.0's; the ECO level's differ by under 0.1 mW (`make eco-bist-power`).
-13. Five mutants survive at each released level, within the bars: 1 of 30 over all modules and 4 of 20 in control
+17. Five mutants survive at each released level, within the bars: 1 of 30 over all modules and 4 of 20 in control
    logic (numbers as each run drew them). An address bit inverted on BIST reads only while no read is
    issued (30) changes idle SRAM pins. A late `S_ID` load (90) and two configuration handshakes one
    `clk_pix` cycle late (98, 104) change nothing that the specification fixes at the ports. An extra write
@@ -213,39 +248,73 @@ Open points and known weaknesses:
    No register reads the SRAMs, the BIST writes every word before it reads it, and the mutants are
    simulated without the RTL's assertions, so no port-level test can catch it. The specification states
    the words that a line writes (section Ingest rules, Slots).
-14. No drawn mutant fell in ECO 1's new logic, so seven hand-made changes of it were run through all twelve
+18. No drawn mutant fell in ECO 1's new logic, so seven hand-made changes of it were run through all twelve
    runs. Six were caught. The seventh sends a close frame on an open flag and `first` alone, without
    `close_prev`. It cannot show at the ports, because a line that carries `close_prev` also carries
    `first` under the ingest rules (`runs/eco1_tests.rst`).
-15. Releases 1.1 and 1.2: after a BIST, a source's first line is debited the close frame that `close_prev`
+19. Releases 1.1 and 1.2: after a BIST, a source's first line is debited the close frame that `close_prev`
    asks for, sent or not. Once per source and BIST, a line can be debited 9 + `MIN_IDLE` cycles that it
    does not send, or send a close frame that it was not debited for. The specification states this
    (section Deadlines and credit, Credit, release 1.2 rule), and both BIST container runs check the debit.
    Release 1.3 closes the second half.
-16. The ECO's container runs check each source's phase at the write to `BIST_CONTROL`, not when the BIST
+20. The ECO's container runs check each source's phase at the write to `BIST_CONTROL`, not when the BIST
    request reaches the units, and `test=bist_containers_idle12` starts its BIST about 50 link cycles before
    the builder would ask for its next line. Both runs use seed 1 and lines of 64 pixels. The monitor's
    check that a frame names its source was never seen to fail.
-17. Three guards of the ECO script (a second load of `granted_close` in the cone, the moved pin reaching more
+21. Three guards of the ECO script (a second load of `granted_close` in the cone, the moved pin reaching more
    than `sending_close`, too little filler room) have not been seen to fail on a bad input.
-18. The hand-off Liberty views cover func, shift and bist at each corner, each from its corner's SPEF. They
+22. The hand-off Liberty views cover func, shift and bist at each corner, each from its corner's SPEF. They
    leave out the crossing exceptions that `write_timing_model` cannot carry, the reset's own bound and the
    clock definitions, which the chip's SDC must give (`doc/integration.rst`). The slow and fast SPEFs scale
    only capacitance, as sign-off does, while the kit's max and min rule sets also move resistance. The
    abstract gives the L on the `OVERLAP` layer, and the L goes out as an outline DEF too, but no chip
    floorplan has read either yet.
-19. The hand-off SDCs stand alone. Their clock arrivals come from the hand-off's SPEF, whose clock arrivals
+23. The hand-off SDCs stand alone. Their clock arrivals come from the hand-off's SPEF, whose clock arrivals
    lie about 40 ps from those of sign-off's own extraction. In shift mode, the feedthrough from `rst_n` to
    `s_axi_arready` reads 0.49 ns better at the slow corner with the stand-alone SDC (15.60 against
    15.11 ns), because the timer adds the reference register's arrival to such a path's input side only.
    The hand-off check lists feedthroughs and does not compare them.
-20. The power grid's TopMetal2 check cannot fail through the tap spacing alone: each tap's VDD and VSS bars
+24. The power grid's TopMetal2 check cannot fail through the tap spacing alone: each tap's VDD and VSS bars
    run side by side for 43.5 um, under the 50 um of TM2.bR. Its selftest breaks the rule with wider
    TopMetal1 straps as well. It and the hand-off check's selftest read only release 1.0's files.
-21. Sign-off analyses static IR drop at 25 C. The project's own check holds the result to 1.15% for the
+25. Sign-off analyses static IR drop at 25 C. The project's own check holds the result to 1.15% for the
     higher wire resistance at 125 C, and does not analyse the SRAM's internal grid.
-22. The ECO level has no placed database, so its floorplan and scan check reads the ECO's final layout
+26. The ECO level has no placed database, so its floorplan and scan check reads the ECO's final layout
     without fillers, and its utilisation counts the tree, repair and tie cells (52.38%).
+
+## Derivative: release 1.4, in progress
+
+The derivative `aardwolf_advb_d640` serves five sources of up to 640 active pixels per line. Its RTL is
+release 1.3's (ECO 2's) with `d640/rtl.patch`: 512-word slots on `RM_IHPSG13_2P_512x32_c2_bm_bist`, a
+largest width of 640 pixels with larger widths clamped, and a BIST controller that follows the slot depth.
+Its bench is ECO 2's with `d640/tb.patch`, inside the cap of 12 runs. The specification's section Derivative
+aardwolf_advb_d640 gives every figure and its derivation, and the integration notes give what the chip sees.
+Its figures below come from the whole recorded sign-off run of commit `fc379ab` and the own checks and
+hand-off on that layout; the release run is still to come.
+
+| figure | limit | derivative | release 1.3 |
+|---|---|---|---|
+| line at the port, `MIN_IDLE` 12 (`bench_line_cycles`) | 544 (1,024 for 1,280 pixels) | 532 | 1,012 |
+| BIST with the link idle | | 5,194 cycles (5,124 of March) | 10,314 cycles |
+| peak power by the command (`power_mw`) | 22.9 mW | 16.118 mW | 16.233 mW |
+| corrected peak power (`make power-limit`) | 30.5 mW | 22.659 mW | 25.091 mW |
+| setup and hold slack, worst mode and corner | 0 | +1.195 ns, +0.125 ns | +0.102 ns, +0.127 ns |
+| outline (`die_area_um2`) | 12,372,576 um2 ceiling, 8,018,016 goal | 3,468 x 2,312 um, 8,018,016 um2 | 4,308 x 2,872 um |
+| utilisation, placed and final | 51% to 53% | 51.30%, 52.63% | 52.66% final |
+| static drop, sign-off and corrected | 1.6%, 1.15% | 0.139%, 0.168% | 0.155%, 0.201% |
+| current density at 1.25 x | 1.0 | 0.368 | 0.443 |
+| synthesised cells (`synth_cells`) | 60,000 | 29,243 | 29,380 |
+| spare cells | | 1,144 in 88 clusters | 1,274 in 98 clusters |
+| own checks | | 23 of 23 | 22 of 22 |
+
+The floorplan keeps release 1.3's rows: sources 2 to 4 in three rows of three in the long arm and sources
+0 and 1 in three rows of two in the short arm, every macro in R0 or MX. Release 1.3's strips need 2,081 um
+across a short arm that is 1,714 um wide, so each strip was sized from the wires that release 1.3 routes
+across it (`make d640-fit-study`, `runs/d640_fit_study.rst`). The 40 um west strip carries wires alone.
+The layout needed three changes to the shared flow, each under a setting that the released levels leave
+empty: the scan-enable tree built again, and kept at its size, once the clock gates stand at their
+registers; the west strip's rows removed beside the macro rows; and the spare stage kept out of the
+read-capture strips (`runs/d640_layout.rst`). The layout picture is `doc/images/layout_d640.png`.
 
 ## Release 1.3
 
@@ -286,7 +355,7 @@ What ECO 2 changed:
 
 `make handoff` writes the spare base's views into `build/spare/handoff/` and ECO 2's into
 `build/eco2/handoff/`, each with its spare map (`spare_map.csv`). What stays open is listed under Open
-points above, items 1 to 6, with the earlier releases' items after them.
+points above, items 5 to 10, with the earlier releases' items after them.
 
 ## Release 1.2
 
@@ -324,7 +393,7 @@ What changed:
 4. Scan: the four `clk_link` chains hold 858 flops each (release 1.1: 855, 855, 860, 855).
 
 `make handoff` writes release 1.2's views into `build/lp/handoff/`, with the same files as release 1.1's. What
-stays open is listed under Open points above, items 7 to 11, with the earlier releases' items after them.
+stays open is listed under Open points above, items 11 to 15, with the earlier releases' items after them.
 
 ## Release 1.1
 
@@ -404,8 +473,12 @@ layout, simulation and equivalence tools, with their versions and the step that 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --only lock,design,bench` at the ECO level, the power level and ECO 2, the spare check's self-test, the power level's flow through placement with its checks, the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed layout |
-| `make signoff` | all five levels, one whole `signoff run` at a time (`SIGNOFF_FLAGS=--record` or `--release`; `ECO2_SIGNOFF_FLAGS` for ECO 2 alone): the two chains of levels are built side by side first (release 1.0 and ECO 1; release 1.2, the spare base and ECO 2), then each level's run in turn, with each level's BIST power case and own checks beside the next level's run |
+| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --only lock,design,bench` at the ECO level, the power level, ECO 2 and the derivative, the spare check's self-test, the power level's and the derivative's flow through placement with their checks, the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed layout |
+| `make signoff` | all six levels, one whole `signoff run` at a time (`SIGNOFF_FLAGS=--record` or `--release`; `ECO2_SIGNOFF_FLAGS` for ECO 2 alone): the two chains of levels are built side by side first at 8 threads each (release 1.0, ECO 1 and the derivative; release 1.2, the spare base and ECO 2), then each level's run in turn, with each level's BIST power case and own checks beside the next level's run |
+| `make release` | the release run: `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10`, then `make -j4 handoff THREADS=2`. Release 1.3's run of these two commands took 2 hours 37 minutes and 21 minutes for five levels |
+| `make d640-sources`, `d640-tests`, `d640-tests-released` | the derivative's patched RTL and testbench, and its twelve bench runs on its RTL and on release 1.3's, where four fail |
+| `make d640-synth` to `d640-routed`, `d640-spare-plan`, `d640-layout` | the derivative's flow stages in `build/d640/flow` with `d640/config.mk`, its spare plan written again from its routed layout, and the spare stage into `build/d640/final` |
+| `make d640-fit-study`, `d640-own-checks`, `signoff-d640` | the fit study of the derivative's outline and strips, its own checks, and its whole sign-off run with its checks |
 | `make eco-sources`, `eco-synth`, `eco-layout` | the patched copies of the RTL and testbench, the synthesis of the patched RTL, and the ECO stage on the released layout |
 | `make eco-tests`, `eco-tests-released` | every bench run of the patched testbench on the ECO's RTL, and on release 1.0's RTL, where the two BIST container runs fail |
 | `make lp-sources`, `lp-tests`, `lp-synth` to `lp-final` | release 1.2's power level: its patched RTL, release 1.1's bench on it, and its flow stages in `build/lp/flow` |
@@ -414,7 +487,8 @@ layout, simulation and equivalence tools, with their versions and the step that 
 | `make eco2-synth`, `eco2-layout`, `eco2-own-checks` | the synthesis of ECO 2's RTL, the metal-only ECO stage on the spare base in `build/eco2/final`, and the own checks on its layout, with the spare check holding the ten spares it took to their place |
 | `make lp-own-checks`, `power-limit`, `floorplan-compare` | the power level's own checks, with the 30.5 mW corrected power limit and the comparison of its floorplan with release 1.0's |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each is redone only when the content of its inputs changes |
-| `make handoff` | the hand-off views of all five levels, after `make signoff`: GDS, abstract LEF and L outline, Liberty for each mode and corner, netlist, SPEF for each corner, a stand-alone SDC for each mode and corner, and the grid reports |
+| `make handoff` | the hand-off views of all six levels, after `make signoff`: GDS, abstract LEF and L outline, Liberty for each mode and corner, netlist, SPEF for each corner, a stand-alone SDC for each mode and corner, and the grid reports |
+| `make handoff-d640` | the derivative's hand-off into `build/d640/handoff/`, with its own macro's views and its spare map |
 | `make handoff-spare`, `handoff-eco2` | the hand-off of the spare base into `build/spare/handoff/` and of ECO 2 into `build/eco2/handoff/`, which `make handoff` also builds: the same views as release 1.2, the spare map `spare_map.csv` with each spare's cell, place, orientation and state (`free`, or `taken` by ECO 2), and for ECO 2 `changed_masks.txt`, which lists the GDS layers that differ from the spare base's |
 | `make spare-map-selftest`, `changed-masks-selftest` | the spare map on a small DEF and on broken copies of it, and the mask comparison on small GDS files that the test writes (one changed on Metal2, one with a via moved, one with a cell changed, one against itself) and on missing or broken files |
 | `make model-test` | the reference model's tests |
