@@ -899,8 +899,10 @@ for the review. Severity follows the scale above.
        below address 512
      - shown on RTL: the runs pass on the derivative's RTL (5,194 and 5,193
        cycles) and fail without the controller's hunks (0x7FFF), and
-       ``bench`` passes at the level, run record Derivative bench; the
-       netlist runs are open
+       ``bench`` passes at the level, run record Derivative bench; on the
+       final netlist ``gatesim`` passed 24 of 24 and the BIST-fault check
+       found stuck cells at addresses 337 and 511 (run record Derivative
+       sign-off)
    * - D2
      - The locked ceiling on ``die_area_um2`` is the released block's
        12,372,576 um2, which any smaller outline passes, and the plan names

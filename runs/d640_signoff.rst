@@ -67,7 +67,7 @@ The worst setup path runs from ``u_poster.now_q[0]`` to ``u_table.late_backlog_q
 input of ``u_ingest4.g_meta[0].meta_q[8]`` at the fast corner. The mutant draw let 1 of 30 survive over
 all modules and 4 of 20 in control logic (96, 97, 98 and 102); each of them changes a clock gate's enable,
 a handshake's release or a constant of the ingest unit that the bench's ports do not show, as listed in
-*Derivative bench*. Coverage and ``gatesim`` (24 of 24) pass with the derivative's bench.
+*Derivative bench on 640-pixel lines and 512-word slots*. Coverage and ``gatesim`` (24 of 24) pass with the derivative's bench.
 
 Own checks and hand-off
 -----------------------
