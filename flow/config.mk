@@ -177,3 +177,8 @@ KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
 GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_sram/gds/$(SRAM_NAME).gds
 # The SRAM's GDS refers to bit-cell array cells that are empty in the kit.
 GDS_ALLOW_EMPTY = RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# Spare cells
+# Any value keeps the fillers of the read-capture strips out of a spare cluster's room. Set here, ahead of
+# a level's own settings, so that a make started from a level's checks cannot pass the level's value on.
+SPARE_SKIP_REGIONS =

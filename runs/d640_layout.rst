@@ -87,8 +87,15 @@ Fixes on the way
    1.3's spare base DEF is byte-identical with these changes.
 
 Every shared script's new setting is empty for the released levels. Release 1.2's floorplan,
-placed, clock and final DEFs and the spare base's final DEF were rebuilt with the changed scripts and
-compared byte for byte with release 1.3's release run.
+placed, clock and final DEFs and the final DEFs of release 1.0, ECO 1, the spare base and ECO 2 were
+rebuilt with the changed scripts at 8 threads and are byte-identical to release 1.3's release run.
+
+The derivative's own checks build ECO 2's layout as the pin-order reference, in a make that drops the
+derivative's settings. ``SPARE_SKIP_REGIONS`` first had its empty default in the spare stage's make file
+as a conditional assignment, so the derivative's value reached that make through the environment and the
+spare base was built with it in a scratch build folder (its DEF then differed from the release's). The
+default now stands in the flow settings ahead of a level's own, and the spare base and ECO 2 built from the
+derivative's checks are byte-identical to the release's.
 
 Not checked
 -----------

@@ -7,8 +7,6 @@ SPARE_PLAN = spare/plan.csv
 SPARE_MIX = spare/mix.csv
 # A spare may stand this far from its cluster's planned point
 SPARE_REACH_UM = 60
-# Any value keeps the fillers of the read-capture strips out of a cluster's room.
-SPARE_SKIP_REGIONS ?=
 export SPARE_PLAN SPARE_MIX SPARE_REACH_UM SPARE_SKIP_REGIONS
 
 # Plan of the clusters

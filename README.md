@@ -176,8 +176,9 @@ Open points and known weaknesses:
    none of which the bench's ports show (`runs/d640_tests.rst`).
 4. Derivative, layout: the shared flow gained four settings for it (`SHORT_ARM_CHANNEL`,
    `STRIP_ROWS_REMOVED`, `SCAN_ENABLE_REBUILD`, `SPARE_SKIP_REGIONS`), each empty or at its released value
-   for releases 1.0 to 1.3, whose DEFs were compared byte for byte only for release 1.2 and the spare base
-   before the release run; the release run is to confirm all four released layouts.
+   for releases 1.0 to 1.3. Rebuilt with the changed scripts at 8 threads, the final DEFs of release 1.0,
+   ECO 1, release 1.2, the spare base and ECO 2 are byte-identical to release 1.3's release run; the release
+   run is to confirm them from a clean clone.
 5. Release 1.3, sign-off runs: `make signoff` keeps the project's rule of one whole sign-off run at a time;
    only the two chains of levels are built side by side, each at 8 threads, so 16 threads share the 15
    cores for the few minutes of the layout stages. ECO 2's extra DRC rules have run since the release,
