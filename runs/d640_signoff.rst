@@ -111,6 +111,19 @@ same)::
 check passed ("Hand-off views agree with the abstract, the netlist and each other"), with the spare map
 (1,144 spares, all free) and the grid reports.
 
+Release-mode run
+----------------
+
+A run with ``--release`` of the same layout files (``make signoff-d640-run SIGNOFF_FLAGS=--release
+THREADS=8 SIGNOFF_JOBS=10`` from commit ``9d5cc07``, whose layout scripts and settings build the same
+layout) took 15 minutes: the kit's extra DRC rules are left out at this size, and ``record`` compared its
+figures with the recorded ones::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS aardwolf_advb_d640: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It is not release 1.4's release run, which builds and judges all six levels from a clean clone.
+
 Fixes before it
 ---------------
 

@@ -48,3 +48,5 @@ d640_record_first,9a9e05f,signoff,,,,,,830830,"derivative, whole signoff run --r
 d640_layout,fc379ab,eco,1.293,0.000,0.134,0,0,834560,"derivative layout at 8 threads (make d640-layout): global route overflow 0, 1,144 spares in 88 clusters, farthest 37.3 um from its point; flow's own timing; see d640_layout.rst"
 d640_record,fc379ab,signoff,1.195,0.000,0.125,,0,834560,"derivative, whole signoff run --record with the extra DRC rules: SIGNOFF PASS, 29 passed; line_cycles 532, BIST 5,194 cycles, 16.118 mW, drop 0.139%; own checks 23 of 23 (corrected 22.659 mW) and hand-off checked; see d640_signoff.rst"
 ci_fc379ab,fc379ab,ci,,,,,,,"make ci through .ci/run on a clean clone, empty HOME, 4 threads, beside the derivative's record run: ci: 20 passed, 0 failed in 1,053 s"
+d640_release_preview,9d5cc07,signoff,1.195,0.000,0.125,,0,834560,"derivative, signoff run --release of the recorded layout files (not release 1.4's release run): SIGNOFF PASS, 30 passed, record 21 of 21; extra DRC rules left out at this size; 907 s"
+ci_617df81,617df81,ci,,,,,,,"make ci through .ci/run on a clean clone, empty HOME, 4 threads, beside a sign-off run of the derivative: ci: 20 passed, 0 failed in 940 s"

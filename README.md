@@ -89,9 +89,9 @@ Power, Peak power gives the method and the figures.
    The derivative's bench passes 12 of 12 runs and fails 4 of 12 on release 1.3's RTL
    (`runs/d640_tests.rst`); the fit study, the outline and the strips are in `runs/d640_fit_study.rst`,
    the layout and its fixes in `runs/d640_layout.rst`, and its own checks are listed in section
-   Derivative below. Still to come: the release run of all six levels with `make release`, which also
-   writes and checks the derivative's hand-off views. CI on a clone of `fc379ab` with an empty `HOME` and
-   4 threads, beside the record run, gave `ci: 20 passed, 0 failed` in 17 minutes 33 seconds.
+   Derivative below. A run with `--release` of the same layout gave `SIGNOFF PASS aardwolf_advb_d640: 30
+   passed`, `record` 21 of 21. Still to come: the release run of all six levels with `make release` from a
+   clean clone, which also writes and checks every level's hand-off views.
 2. Release 1.3 is signed off at all five levels. The release run of commit `f6fb717` (`make signoff
    SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
    `SIGNOFF PASS` at each: `aardwolf_advb: 30 passed`, `aardwolf_advb_eco1: 31 passed`,
@@ -159,9 +159,9 @@ Power, Peak power gives the method and the figures.
    and the derivative, the spare check's self-test, and for release 1.0's level, the power level and the
    derivative the flow through global placement, the floorplan and scan check, equivalence of the placed
    netlist with the RTL, and `signoff run --early`; the power level adds the comparison of its floorplan
-   with release 1.0's. On a clean clone of commit `fc379ab` with an empty `HOME` and 4 threads, beside the
-   derivative's record run, it gave `ci: 20 passed, 0 failed` in 17 minutes 33 seconds. It does not run
-   DRC, LVS, routing or the whole sign-off, which run in `make signoff`.
+   with release 1.0's. On a clean clone of commit `617df81` with an empty `HOME` and 4 threads, beside a
+   sign-off run of the derivative, it gave `ci: 20 passed, 0 failed` in 15 minutes 40 seconds. It does not
+   run DRC, LVS, routing or the whole sign-off, which run in `make signoff`.
 
 Open points and known weaknesses:
 
