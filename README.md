@@ -513,12 +513,13 @@ Each own check has a `-selftest` target that feeds it a broken input and expects
 | `eco/` | ECO 1 and ECO 2: their RTL and testbench patches, design files and make targets |
 | `lp/` | release 1.2's power level: its RTL power patch, design file, settings and make targets |
 | `spare/` | release 1.3's spare base: the plan of the clusters (`plan.csv`, written by `make spare-plan`), their mix and the make targets |
+| `d640/` | the derivative `aardwolf_advb_d640`: its RTL and testbench patches, design file, settings, spare plan (`spare_plan.csv`, written by `make d640-spare-plan`) and make targets for its bench, layout and own checks |
 | `model/` | the reference model and its tests |
 | `constraints/` | the SDC of each mode: `func`, `shift`, `bist` |
 | `flow/` | the layout scripts: setup, floorplan, power grid, scan, placement, clock, routing, ECO, spare and ECO 2 stages, hand-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the spare plan and the fit study |
 | `tests/` | the netlist tests and the checks' selftests; `tests/cases/` holds own test inputs |
-| `signoff/` | the sign-off configurations of the five levels and the locked limits |
+| `signoff/` | the sign-off configurations of the six levels and the locked limits of the block and of the derivative |
 | `runs/` | the table of runs (`runs/runs.csv`), the sign-off record (`runs/signoff.csv`) and a record of each run that decided something |
 | `doc/` | the specification, interface, integration notes and design review |
