@@ -182,10 +182,12 @@ Derivative aardwolf_advb_d640
 The derivative ``aardwolf_advb_d640`` is release 1.3's function for lines
 of at most 640 pixels, on 15 slots of 512 words and an outline of its own
 (section Derivative aardwolf_advb_d640 of the specification). It is a block
-of its own in the chip, not a change to release 1.3's. The figures below
-come from its whole sign-off run of commit ``fc379ab`` and the layout's
-reports (``runs/d640_signoff.rst``, ``runs/d640_layout.rst``). It has not
-been through a release run yet.
+of its own in the chip, not a change to release 1.3's, and is released as
+release 1.4. The figures below come from its whole sign-off run of commit
+``fc379ab`` and the layout's reports (``runs/d640_signoff.rst``,
+``runs/d640_layout.rst``). The release run of commit ``a0cdada`` rebuilt
+the same layout byte for byte and gave the same figures, and its hand-off
+wrote and checked the views named here (``runs/release_1_4.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -138,5 +138,8 @@ Not run
 ``rebuilt``, ``levels`` and ``faults`` have nothing to judge, and ``frozen`` is not set: the derivative
 has its own floorplan, and its pin order is held to ECO 2's by the project's pin-order check, since the
 sign-off's ``[frozen]`` reads the start DEF with the level's macro views and could not read ECO 2's
-1,024-word slots (a probe run failed to read the start). DRC saw the SRAM as a black box and did not
+1,024-word slots (a probe run failed to read the start). Tried again with signoff 1.6d
+(``--only frozen``, keeping ports and pin order from ECO 2's final DEF), it stopped the same way
+(``unknown library cell referenced (RM_IHPSG13_2P_1024x32_c2_bm_bist)``), and a start DEF that holds ECO 2's
+outline and pins alone was refused because it holds no cell. DRC saw the SRAM as a black box and did not
 check density.

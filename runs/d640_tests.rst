@@ -224,9 +224,9 @@ The five survivors cannot show at the ports.
 Not checked
 -----------
 
-1. The runs were not made on a netlist, so ``gatesim`` and the BIST-fault check with a stuck cell below address
-   512 wait for the derivative's layout. The BIST-fault check's stuck cells (addresses 677 and 1,023) lie
-   beyond a 512-word slot and must move for the derivative.
+1. The runs here were not made on a netlist. ``gatesim`` (24 of 24) and the BIST-fault check, with its stuck
+   cells moved from addresses 677 and 1,023 to 337 and 511 inside a 512-word slot, ran later on the
+   derivative's final netlist (run record *Derivative sign-off*).
 2. ``make d640-tests-released`` is not in CI.
 3. Mutants were drawn with the default seed only. The hand-made mutants of ECO 2's close flag were not run on
    the derivative.

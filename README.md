@@ -8,6 +8,11 @@ flags to the FC-1 encoder of the SerDes PCS at 106.25 MHz (4.25 GBd). Configurat
 memory BIST sit behind AXI4-Lite. The block is one flat level, `aardwolf_advb`, on an L-shaped outline
 whose northeast quarter is left to the PCS.
 
+Release 1.4 adds a derivative for five sources of up to 640 active pixels per line, level
+`aardwolf_advb_d640`: release 1.3's function on 15 slots of the kit's 512 x 32 SRAM, on its own L of
+3,468 x 2,312 um at 52% utilisation, with a BIST that follows the slot depth. Releases 1.0 to 1.3 stay as
+they are, and the release run rebuilt each of them unchanged.
+
 Release 1.3 adds spare cells to the base layers and a first metal-only ECO on them. The spare base,
 level `aardwolf_advb_spare`, is release 1.2's routed layout with 1,274 spare cells in 98 clusters, placed
 in filler space without moving a cell. ECO 2, level `aardwolf_advb_eco2`, rewires ten of those spares in
@@ -19,16 +24,11 @@ anew as the level `aardwolf_advb_lp` from release 1.1's RTL with a power patch o
 containers well formed at the port across a BIST: every SOFi3 is followed by exactly one EOFt of its
 source before the next, and a close frame is sent only for a container that is open at the port.
 
-Release 1.4, in progress, is a derivative for five sources of up to 640 active pixels per line, level
-`aardwolf_advb_d640`: release 1.3's function on 15 slots of the kit's 512 x 32 SRAM, on its own L of
-3,468 x 2,312 um at 52% utilisation. Its whole recorded sign-off has passed; its release run is to come.
-Releases 1.0 to 1.3 stay as they are.
-
 ![Routed layout](doc/images/layout.png)
 
 The picture is the routed layout of release 1.3, ECO 2 on the spare base, from the run named below,
-drawn by `flow/picture.tcl` from the level's final DEF. At this scale it matches release 1.2's: the spares
-and ECO 2's wires are too small to show. The specification is `doc/specification.rst`. Ports and registers
+drawn by `flow/picture.tcl` from the level's final DEF. The derivative's is in section Release 1.4. At this
+scale it matches release 1.2's: the spares and ECO 2's wires are too small to show. The specification is `doc/specification.rst`. Ports and registers
 are in `doc/interface.rst`, chip integration in `doc/integration.rst`, the review of the plan, of ECO 1, of
 the power patch and of ECO 2 in `doc/design_review.rst`.
 
@@ -36,11 +36,13 @@ the power patch and of ECO 2 in `doc/design_review.rst`.
 
 Release 1.3's figures are ECO 2's, from the release run: `make signoff SIGNOFF_FLAGS=--release` on a clean
 clone of commit `f6fb717` with an empty build folder, which judged all five levels, and the project's own
-checks in it (`make eco2-own-checks`). Release 1.2's figures come from its release run of commit `77cf5dc`,
-which the release run of `f6fb717` repeated. Release 1.1's and release 1.0's figures stand in their own
-sections below. Each run covers all three modes at the slow, typical and fast corners. SRAM timing and
-power rest on the kit's Liberty for the macro, which is a characterised view. The SRAM's layout is a black
-box in DRC and LVS.
+checks in it (`make eco2-own-checks`). Release 1.4's release run of commit `a0cdada` gave the same figures
+for every released level from byte-identical final DEFs; the derivative's figures stand beside release 1.3's
+in section Release 1.4. Release 1.2's figures come from its release run of commit `77cf5dc`, which the
+release run of `f6fb717` repeated. Release 1.1's and release 1.0's figures stand in their own sections
+below. Each run covers all three modes at the slow, typical and fast corners. SRAM timing and power rest on
+the kit's Liberty for the macro, which is a characterised view. The SRAM's layout is a black box in DRC and
+LVS.
 
 | target (requirement) | limit | release 1.3 | release 1.2 | check |
 |---|---|---|---|---|
@@ -81,18 +83,25 @@ Power, Peak power gives the method and the figures.
 
 ## Status
 
-1. Release 1.4, the derivative `aardwolf_advb_d640`, is not released. Its whole `signoff run --record` of
-   commit `fc379ab`, with the kit's extra DRC rules, gave `SIGNOFF PASS aardwolf_advb_d640: 29 passed;
-   not applicable: frozen, rebuilt, levels, faults, record` and wrote its rows into `runs/signoff.csv`:
-   `bench_line_cycles` 532 (at most 544), BIST 5,194 cycles, 16.118 mW by the command (at most 22.9),
-   setup +1.195 ns, hold +0.125 ns, static drop 0.139%, `die_area_um2` 8,018,016 (`runs/d640_signoff.rst`).
-   The derivative's bench passes 12 of 12 runs and fails 4 of 12 on release 1.3's RTL
-   (`runs/d640_tests.rst`); the fit study, the outline and the strips are in `runs/d640_fit_study.rst`,
-   the layout and its fixes in `runs/d640_layout.rst`, and its own checks are listed in section
-   Derivative below. A run with `--release` of the same layout gave `SIGNOFF PASS aardwolf_advb_d640: 30
-   passed`, `record` 21 of 21. Still to come: the release run of all six levels with `make release` from a
-   clean clone, which also writes and checks every level's hand-off views.
-2. Release 1.3 is signed off at all five levels. The release run of commit `f6fb717` (`make signoff
+1. Release 1.4 is signed off at all six levels. The release run of commit `a0cdada` (`make release` on a
+   clean clone with an empty build folder and an empty `HOME`) gave `SIGNOFF PASS` at each:
+   `aardwolf_advb: 30 passed`, `aardwolf_advb_eco1: 31 passed`, `aardwolf_advb_lp: 31 passed`,
+   `aardwolf_advb_spare: 31 passed`, `aardwolf_advb_eco2: 31 passed` and `aardwolf_advb_d640: 30 passed;
+   not applicable: frozen, rebuilt, levels, faults`, `record` passing at each. The final DEFs of releases
+   1.0 to 1.3 are byte-identical to release 1.3's release run, and the derivative's to its recorded run. The
+   own checks passed at every level (15, 13, 18, 22, 22 and 23 of each), among them the derivative's
+   corrected power of 22.659 mW against 30.5 mW, its pin order against ECO 2's and its spare check, and
+   `make handoff` built and checked every view of the six levels. `make signoff SIGNOFF_FLAGS=--release
+   SIGNOFF_JOBS=10`, the first command of `make release`, took about 3 hours 3 minutes, and `make -j4
+   handoff THREADS=2` about 24 minutes (12,422 s for both). The record is `runs/release_1_4.rst`; the
+   derivative's figures stand beside release 1.3's in section Release 1.4.
+2. Before it, the derivative's whole `signoff run --record` of commit `fc379ab`, with the kit's extra DRC
+   rules, gave `SIGNOFF PASS aardwolf_advb_d640: 29 passed; not applicable: frozen, rebuilt, levels,
+   faults, record` and wrote its rows into `runs/signoff.csv` (`runs/d640_signoff.rst`). The derivative's
+   bench passes 12 of 12 runs and fails 4 of 12 on release 1.3's RTL (`runs/d640_tests.rst`); the fit
+   study, the outline and the strips are in `runs/d640_fit_study.rst`, and the layout and its fixes in
+   `runs/d640_layout.rst`.
+3. Release 1.3 is signed off at all five levels. The release run of commit `f6fb717` (`make signoff
    SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
    `SIGNOFF PASS` at each: `aardwolf_advb: 30 passed`, `aardwolf_advb_eco1: 31 passed`,
    `aardwolf_advb_lp: 31 passed`, `aardwolf_advb_spare: 31 passed` and `aardwolf_advb_eco2: 31 passed`,
@@ -103,7 +112,7 @@ Power, Peak power gives the method and the figures.
    of changed masks. The release run ran `make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`,
    which took 2 hours 37 minutes, and then `make -j4 handoff THREADS=2`, which took 21 minutes; `make
    release` now runs those two commands. The record is `runs/release_1_3.rst`.
-3. Before it, the spare base's whole `signoff run --record` of commit `b99f79c`, with the kit's extra DRC
+4. Before it, the spare base's whole `signoff run --record` of commit `b99f79c`, with the kit's extra DRC
    rules, gave `SIGNOFF PASS aardwolf_advb_spare: 30 passed` and wrote its rows into `runs/signoff.csv`.
    ECO 2's whole `signoff run --record` without `--release` on release 1.3's layouts (commit `58636ed`),
    with the kit's extra DRC rules (862 rules against the release run's 590), gave `SIGNOFF PASS
@@ -111,7 +120,7 @@ Power, Peak power gives the method and the figures.
    (`runs/eco2_drc.rst`). ECO 2's tests fail on release 1.2's RTL and pass on ECO 2's (`make eco2-tests`,
    `runs/eco2_tests.rst`), and a fresh review of its patch found no case of medium or high severity
    (`doc/design_review.rst`, Release 1.3: ECO 2 patch).
-4. Release 1.2 was signed off at all three levels. The release run of commit `77cf5dc` (`make signoff
+5. Release 1.2 was signed off at all three levels. The release run of commit `77cf5dc` (`make signoff
    SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
    `SIGNOFF PASS aardwolf_advb: 30 passed`, `SIGNOFF PASS aardwolf_advb_eco1: 31 passed` and
    `SIGNOFF PASS aardwolf_advb_lp: 31 passed; not applicable: rebuilt, levels, faults`, `record` passing at
@@ -124,7 +133,7 @@ Power, Peak power gives the method and the figures.
    `runs/signoff.csv`. The attempts that led to the layout, with power by group and unit before and after
    and the slack given back, are in `runs/power_attempts.rst`, and the analysis of release 1.1 that chose
    the fixes in `runs/power_analysis.rst`.
-5. Release 1.1 was signed off at both levels. The release run of commit `12bf322` (`make signoff
+6. Release 1.1 was signed off at both levels. The release run of commit `12bf322` (`make signoff
    SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
    `SIGNOFF PASS aardwolf_advb: 30 passed; not applicable: frozen, rebuilt, levels, faults` and
    `SIGNOFF PASS aardwolf_advb_eco1: 31 passed; not applicable: rebuilt, levels, faults`, `record` passing at
@@ -132,13 +141,13 @@ Power, Peak power gives the method and the figures.
    (`own checks: 15 passed, 0 failed` and `13 passed, 0 failed`), and `make handoff` built and checked every
    view of both levels. That `make signoff` took 1 hour 54 minutes and `make handoff` 7 minutes. The record with
    the reports' lines is `runs/release_1_1.rst`.
-6. Before it, the whole `signoff run --record` of the ECO level on commit `1566d54` gave `SIGNOFF PASS`
+7. Before it, the whole `signoff run --record` of the ECO level on commit `1566d54` gave `SIGNOFF PASS`
    and wrote the ECO level's rows into `runs/signoff.csv`. It ran the kit's extra DRC rules too, with 0
    markers. The ECO stage and its figures are recorded in `runs/eco1_layout.rst`, and the ECO's tests, which
    fail on release 1.0's RTL, in `runs/eco1_tests.rst`.
-7. Release 1.0 (commit `f5645ec`) stays as it was released. `make final` rebuilds its layout from the same
+8. Release 1.0 (commit `f5645ec`) stays as it was released. `make final` rebuilds its layout from the same
    scripts, and its level's figures, `record` included, are unchanged in the release run of release 1.1.
-8. RTL freeze is declared at commit `fb8582f`. The released RTL in `rtl/` has not changed since, and the
+9. RTL freeze is declared at commit `fb8582f`. The released RTL in `rtl/` has not changed since, and the
    lock check fails if it does. ECO 1's RTL change is `eco/rtl.patch`, and its testbench change
    `eco/tb.patch`, which make applies to a copy of each (`make eco-sources`). Both are locked with the
    testbench in `tb/`. Release 1.2's power patch is `lp/rtl.patch`, applied on top of ECO 1's
@@ -146,15 +155,15 @@ Power, Peak power gives the method and the figures.
    patch is locked too. ECO 2's changes are `eco/eco2_rtl.patch`, applied after the power patch, and
    `eco/eco2_tb.patch`, applied after ECO 1's testbench change (`make eco2-sources`). No bench item fails,
    so the project keeps no `tb/pending`.
-9. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
+10. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
    northeast quarter notched. It comes from the placed cell area at 52% utilisation of the L-shaped core,
    and the locked limits hold it as a goal. The ECO keeps ports, pins and outline, and release 1.2 keeps
    release 1.0's whole floorplan: outline, pins, macros, supply grid and taps.
-10. Power at the peak workload (typical corner, `test=sustained`) is 25.1 mW in release 1.3 (25.091 mW at
+11. Power at the peak workload (typical corner, `test=sustained`) is 25.1 mW in release 1.3 (25.091 mW at
    ECO 2 in the release run of `f6fb717`) and in release 1.2, of which the SRAMs draw 9.9 mW, against
    35.9 mW and 10.2 mW in release 1.1. The sign-off command's own figures are 16.2 mW at releases 1.2 and
    1.3 and 26.9 mW at release 1.1.
-11. CI runs `make ci` through `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`
+12. CI runs `make ci` through `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`
    at release 1.0's level, `signoff run --only lock,design,bench` at the ECO level, the power level, ECO 2
    and the derivative, the spare check's self-test, and for release 1.0's level, the power level and the
    derivative the flow through global placement, the floorplan and scan check, equivalence of the placed
@@ -165,46 +174,43 @@ Power, Peak power gives the method and the figures.
 
 Open points and known weaknesses:
 
-1. Release 1.4 is not released: the release run of all six levels and the derivative's hand-off check in
-   it are still to come, and the figures above are those of the recorded run. The derivative's own checks
-   ran on that layout (section Derivative).
-2. Derivative, floorplan: the chosen arrangement fits the short arm with 7.6 um to spare, and its channel
+1. Derivative, floorplan: the chosen arrangement fits the short arm with 7.6 um to spare, and its channel
    widths rest on the wires of one routed layout of release 1.2. The sign-off command's `[frozen]` table
    cannot compare pin order across the two outlines, because it reads ECO 2's DEF with the derivative's
-   512-word macro views; the project's pin-order check compares every edge with ECO 2's order instead.
-3. Derivative, mutants: 1 of 30 survives over all modules and 4 of 20 in control logic (96, 97, 98, 102),
-   none of which the bench's ports show (`runs/d640_tests.rst`).
-4. Derivative, layout: the shared flow gained four settings for it (`SHORT_ARM_CHANNEL`,
+   512-word macro views (tried again with signoff 1.6d: it stops at ECO 2's 1,024-word macro); the
+   project's pin-order check compares every edge with ECO 2's order instead.
+2. Derivative, mutants: 1 of 30 survives over all modules and 4 of 20 in control logic (96, 97, 98, 102),
+   none of which the bench's ports show (`runs/d640_tests.rst`); the release run drew the same survivors.
+3. Derivative, layout: the shared flow gained four settings for it (`SHORT_ARM_CHANNEL`,
    `STRIP_ROWS_REMOVED`, `SCAN_ENABLE_REBUILD`, `SPARE_SKIP_REGIONS`), each empty or at its released value
-   for releases 1.0 to 1.3. Rebuilt with the changed scripts at 8 threads, the final DEFs of release 1.0,
-   ECO 1, release 1.2, the spare base and ECO 2 are byte-identical to release 1.3's release run; the release
-   run is to confirm them from a clean clone.
-5. Release 1.3, sign-off runs: `make signoff` keeps the project's rule of one whole sign-off run at a time;
-   only the two chains of levels are built side by side, each at 8 threads, so 16 threads share the 15
-   cores for the few minutes of the layout stages. ECO 2's extra DRC rules have run since the release,
-   in its whole recorded run of commit `58636ed`, and passed.
-6. Release 1.3, spare plan: the worst unit (`u_table`) has a whole cluster at 197.0 um, 3 um inside the
+   for releases 1.0 to 1.3, whose final DEFs the release run of `a0cdada` rebuilt byte-identical. The
+   derivative's extra DRC rules ran in its recorded run, not in the release run, which leaves them out at
+   this size, and its DRC did not check density.
+4. Sign-off runs: `make signoff` keeps the project's rule of one whole sign-off run at a time, so the six
+   runs take three hours; only the two chains of levels are built side by side, each at 8 threads, so 16
+   threads share the 15 cores for the few minutes of the layout stages.
+5. Release 1.3, spare plan: the worst unit (`u_table`) has a whole cluster at 197.0 um, 3 um inside the
    bound. The reach is measured from the cells that keep their unit's name (registers and clock gates); the
    flat layout's other cells carry no unit. ECO 2 needed two spares in each of five clusters, and the plan
    was not changed for it.
-7. Release 1.3, slack: the spares cost 11 ps of setup slack at sign-off (+0.113 to +0.102 ns). The worst
+6. Release 1.3, slack: the spares cost 11 ps of setup slack at sign-off (+0.113 to +0.102 ns). The worst
    path (`u_mbist.check2_kind_q[1]` to `mismatch_q[2]`) is release 1.2's with no cell moved: tie wires of
    clusters c093, c094 and c090 beside three of its nets add 0.77, 0.51 and 0.07 fF, and release 1.2's
    parasitics of those nets give back 10.8 of the 10.9 ps (`runs/spare_setup_trace.rst`). The stage's own
    timing saw the same capacitance but does not list this path among its ten worst of `clk_link`.
-8. Release 1.3, ECO 2: four of eleven hand-made mutants of its logic survive, each for a reason given in
+7. Release 1.3, ECO 2: four of eleven hand-made mutants of its logic survive, each for a reason given in
    `runs/eco2_tests.rst` (the flag set after the request falls, the term set below the post's clear, the
    old abort term dropped, and the term taken from the unsynchronised request, which only a crossing check
    could show). A BIST on a source that has seen no `sof` since reset is not run, and a `MIN_IDLE` lowered
    while lines are queued (an over-debit) is not exercised.
-9. Release 1.3, credit: after a BIST, a source's first line is debited a close frame that is not sent
+8. Release 1.3, credit: after a BIST, a source's first line is debited a close frame that is not sent
    whenever no container of the source is open at the port, now also for a source between containers, and
    for a source disabled over the BIST its first line after it is enabled again, possibly long after
    (review rows E2-2 and E2-6, low).
-10. Release 1.3, hand-off: the mask comparison reports a layer as changed when the two layouts draw the same
+9. Release 1.3, hand-off: the mask comparison reports a layer as changed when the two layouts draw the same
    area in different pieces, so it can over-report, never under-report. Only ECO 2's views were compared
    with the spare base's.
-11. Release 1.2 (power level). Five mutants survive in the release run, within the bars: 2 of 30 over all
+10. Release 1.2 (power level). Five mutants survive in the release run, within the bars: 2 of 30 over all
    modules and 3 of 20 in control logic. The record run also let survive one that inverts the reset term of
    a slot's capture gate (99), which the release run set aside; it leaves the gate open outside reset, so
    only power changes and no port can show it. Two configuration handshakes one
@@ -214,22 +220,22 @@ Open points and known weaknesses:
    (33) flips the order of slots 8 (source 2) and 12 (source 4) in the poster's choice of the oldest full
    slot, which matters only while both are full and waiting at once. Read from the RTL and not traced in
    simulation, the bench never brings them there. The bench is locked, so no test was added for it.
-12. Release 1.2: three of release 1.1's `clk_axi` clock gates (`u_csr.u_gate_read`,
+11. Release 1.2: three of release 1.1's `clk_axi` clock gates (`u_csr.u_gate_read`,
    `u_csr.g_source[3].u_gate_cfg`, `u_csr.g_source[1].u_gate_snap`) lie 443 to 724 um from their registers'
    centre on the new layout, over the bound that the new gates meet. The clock stage leaves `clk_axi`'s
    gates as placed, because moving them put `clk_axi` 0.150 ns after `clk_link`. The bound itself (the
    larger of 50 um and half the registers' spread) was set here from the measured spread of a leaf's flops.
-13. Release 1.2 gives back 0.241 ns of setup slack (+0.354 to +0.113 ns). Trees rooted on inverters drew
+12. Release 1.2 gives back 0.241 ns of setup slack (+0.354 to +0.113 ns). Trees rooted on inverters drew
    1.2 mW less clock power in a hand-mended run, but the clock stage's own change for them missed hold at
    global routing, so the level roots its trees on buffers (`runs/power_attempts.rst`, attempts 2 and 3).
-14. Release 1.2: the last change to the power patch (one stage-1 load flag per source) came after the
+13. Release 1.2: the last change to the power patch (one stage-1 load flag per source) came after the
    review's side-by-side comparison with release 1.1 and was run on release 1.1's bench and in the level's
    sign-off run only. Registers whose only enable would come from `clk_axi` stay ungated (0.97 mW in
    release 1.1's analysis).
-15. Release 1.2's at-speed BIST case, as information: 116.0 mW in the sign-off BIST run, 150.2 mW in its
+14. Release 1.2's at-speed BIST case, as information: 116.0 mW in the sign-off BIST run, 150.2 mW in its
    window and 200.1 mW in the March read-write elements with the SRAM accesses counted; the grid was not
    widened for it, and the taps' need of 1.120 V or more during an at-speed BIST stands.
-16. The at-speed BIST power case is reported as information. The sign-off BIST run (`make bist-signoff`:
+15. The at-speed BIST power case is reported as information. The sign-off BIST run (`make bist-signoff`:
    `signoff run --only power,ir` with `test=mbist` in mode `bist`) gives 121.5 mW, of which the SRAMs draw
    87.3 mW, with the enables' duty squared. With their true probability (`make bist-power`), the BIST draws
    155.9 mW in that run's window, and 205.9 mW in the March read-write elements (SRAMs 172.0 mW, 38.6 us
@@ -240,7 +246,7 @@ Open points and known weaknesses:
    during an at-speed BIST, the chip must keep the block's taps at 1.120 V or more (1.08 V plus
    1.4 x 28.7 mV for 125 C wire resistance); at the functional peak, 1.090 V or more. The figures are
    release 1.0's; the ECO level's differ by under 0.1 mW (`make eco-bist-power`).
-17. Five mutants survive at each released level, within the bars: 1 of 30 over all modules and 4 of 20 in control
+16. Five mutants survive at each released level, within the bars: 1 of 30 over all modules and 4 of 20 in control
    logic (numbers as each run drew them). An address bit inverted on BIST reads only while no read is
    issued (30) changes idle SRAM pins. A late `S_ID` load (90) and two configuration handshakes one
    `clk_pix` cycle late (98, 104) change nothing that the specification fixes at the ports. An extra write
@@ -249,49 +255,52 @@ Open points and known weaknesses:
    No register reads the SRAMs, the BIST writes every word before it reads it, and the mutants are
    simulated without the RTL's assertions, so no port-level test can catch it. The specification states
    the words that a line writes (section Ingest rules, Slots).
-18. No drawn mutant fell in ECO 1's new logic, so seven hand-made changes of it were run through all twelve
+17. No drawn mutant fell in ECO 1's new logic, so seven hand-made changes of it were run through all twelve
    runs. Six were caught. The seventh sends a close frame on an open flag and `first` alone, without
    `close_prev`. It cannot show at the ports, because a line that carries `close_prev` also carries
    `first` under the ingest rules (`runs/eco1_tests.rst`).
-19. Releases 1.1 and 1.2: after a BIST, a source's first line is debited the close frame that `close_prev`
+18. Releases 1.1 and 1.2: after a BIST, a source's first line is debited the close frame that `close_prev`
    asks for, sent or not. Once per source and BIST, a line can be debited 9 + `MIN_IDLE` cycles that it
    does not send, or send a close frame that it was not debited for. The specification states this
    (section Deadlines and credit, Credit, release 1.2 rule), and both BIST container runs check the debit.
    Release 1.3 closes the second half.
-20. The ECO's container runs check each source's phase at the write to `BIST_CONTROL`, not when the BIST
+19. The ECO's container runs check each source's phase at the write to `BIST_CONTROL`, not when the BIST
    request reaches the units, and `test=bist_containers_idle12` starts its BIST about 50 link cycles before
    the builder would ask for its next line. Both runs use seed 1 and lines of 64 pixels. The monitor's
    check that a frame names its source was never seen to fail.
-21. Three guards of the ECO script (a second load of `granted_close` in the cone, the moved pin reaching more
+20. Three guards of the ECO script (a second load of `granted_close` in the cone, the moved pin reaching more
    than `sending_close`, too little filler room) have not been seen to fail on a bad input.
-22. The hand-off Liberty views cover func, shift and bist at each corner, each from its corner's SPEF. They
+21. The hand-off Liberty views cover func, shift and bist at each corner, each from its corner's SPEF. They
    leave out the crossing exceptions that `write_timing_model` cannot carry, the reset's own bound and the
    clock definitions, which the chip's SDC must give (`doc/integration.rst`). The slow and fast SPEFs scale
    only capacitance, as sign-off does, while the kit's max and min rule sets also move resistance. The
    abstract gives the L on the `OVERLAP` layer, and the L goes out as an outline DEF too, but no chip
    floorplan has read either yet.
-23. The hand-off SDCs stand alone. Their clock arrivals come from the hand-off's SPEF, whose clock arrivals
+22. The hand-off SDCs stand alone. Their clock arrivals come from the hand-off's SPEF, whose clock arrivals
    lie about 40 ps from those of sign-off's own extraction. In shift mode, the feedthrough from `rst_n` to
    `s_axi_arready` reads 0.49 ns better at the slow corner with the stand-alone SDC (15.60 against
    15.11 ns), because the timer adds the reference register's arrival to such a path's input side only.
    The hand-off check lists feedthroughs and does not compare them.
-24. The power grid's TopMetal2 check cannot fail through the tap spacing alone: each tap's VDD and VSS bars
+23. The power grid's TopMetal2 check cannot fail through the tap spacing alone: each tap's VDD and VSS bars
    run side by side for 43.5 um, under the 50 um of TM2.bR. Its selftest breaks the rule with wider
    TopMetal1 straps as well. It and the hand-off check's selftest read only release 1.0's files.
-25. Sign-off analyses static IR drop at 25 C. The project's own check holds the result to 1.15% for the
+24. Sign-off analyses static IR drop at 25 C. The project's own check holds the result to 1.15% for the
     higher wire resistance at 125 C, and does not analyse the SRAM's internal grid.
-26. The ECO level has no placed database, so its floorplan and scan check reads the ECO's final layout
+25. The ECO level has no placed database, so its floorplan and scan check reads the ECO's final layout
     without fillers, and its utilisation counts the tree, repair and tie cells (52.38%).
 
-## Derivative: release 1.4, in progress
+## Release 1.4
+
+Release 1.4 is commit `a0cdada`, signed off by its release run (`runs/release_1_4.rst`). It adds the
+derivative and leaves releases 1.0 to 1.3 as they were.
 
 The derivative `aardwolf_advb_d640` serves five sources of up to 640 active pixels per line. Its RTL is
 release 1.3's (ECO 2's) with `d640/rtl.patch`: 512-word slots on `RM_IHPSG13_2P_512x32_c2_bm_bist`, a
 largest width of 640 pixels with larger widths clamped, and a BIST controller that follows the slot depth.
 Its bench is ECO 2's with `d640/tb.patch`, inside the cap of 12 runs. The specification's section Derivative
 aardwolf_advb_d640 gives every figure and its derivation, and the integration notes give what the chip sees.
-Its figures below come from the whole recorded sign-off run of commit `fc379ab` and the own checks and
-hand-off on that layout; the release run is still to come.
+Its figures below come from the release run of commit `a0cdada`, whose derivative layout is byte-identical to
+that of the whole recorded sign-off run of commit `fc379ab`, and from the own checks and hand-off in it.
 
 | figure | limit | derivative | release 1.3 |
 |---|---|---|---|
@@ -315,7 +324,12 @@ across it (`make d640-fit-study`, `runs/d640_fit_study.rst`). The 40 um west str
 The layout needed three changes to the shared flow, each under a setting that the released levels leave
 empty: the scan-enable tree built again, and kept at its size, once the clock gates stand at their
 registers; the west strip's rows removed beside the macro rows; and the spare stage kept out of the
-read-capture strips (`runs/d640_layout.rst`). The layout picture is `doc/images/layout_d640.png`.
+read-capture strips (`runs/d640_layout.rst`).
+
+![Routed layout of the derivative](doc/images/layout_d640.png)
+
+The picture is the derivative's routed layout, drawn by `flow/picture.tcl` from the final DEF of its recorded
+run of `fc379ab`, which the release run rebuilt byte-identical.
 
 ## Release 1.3
 
@@ -476,7 +490,7 @@ layout, simulation and equivalence tools, with their versions and the step that 
 |---|---|
 | `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --only lock,design,bench` at the ECO level, the power level, ECO 2 and the derivative, the spare check's self-test, the power level's and the derivative's flow through placement with their checks, the flow through global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed layout |
 | `make signoff` | all six levels, one whole `signoff run` at a time (`SIGNOFF_FLAGS=--record` or `--release`; `ECO2_SIGNOFF_FLAGS` for ECO 2 alone): the two chains of levels are built side by side first at 8 threads each (release 1.0, ECO 1 and the derivative; release 1.2, the spare base and ECO 2), then each level's run in turn, with each level's BIST power case and own checks beside the next level's run |
-| `make release` | the release run: `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10`, then `make -j4 handoff THREADS=2`. Release 1.3's run of these two commands took 2 hours 37 minutes and 21 minutes for five levels |
+| `make release` | the release run: `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10`, then `make -j4 handoff THREADS=2`. Release 1.4's run of them took about 3 hours 3 minutes and 24 minutes for six levels (12,422 s), release 1.3's 2 hours 37 minutes and 21 minutes for five |
 | `make d640-sources`, `d640-tests`, `d640-tests-released` | the derivative's patched RTL and testbench, and its twelve bench runs on its RTL and on release 1.3's, where four fail |
 | `make d640-synth` to `d640-routed`, `d640-spare-plan`, `d640-layout` | the derivative's flow stages in `build/d640/flow` with `d640/config.mk`, its spare plan written again from its routed layout, and the spare stage into `build/d640/final` |
 | `make d640-fit-study`, `d640-own-checks`, `signoff-d640` | the fit study of the derivative's outline and strips, its own checks, and its whole sign-off run with its checks |
