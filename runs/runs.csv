@@ -51,3 +51,4 @@ ci_fc379ab,fc379ab,ci,,,,,,,"make ci through .ci/run on a clean clone, empty HOM
 d640_release_preview,9d5cc07,signoff,1.195,0.000,0.125,,0,834560,"derivative, signoff run --release of the recorded layout files (not release 1.4's release run): SIGNOFF PASS, 30 passed, record 21 of 21; extra DRC rules left out at this size; 907 s"
 ci_617df81,617df81,ci,,,,,,,"make ci through .ci/run on a clean clone, empty HOME, 4 threads, beside a sign-off run of the derivative: ci: 20 passed, 0 failed in 940 s"
 release_1_4,a0cdada,signoff,1.195,0.000,0.125,,0,834560,"release 1.4's release run: make release on a clean clone, empty build folder and HOME: SIGNOFF PASS at all six levels (30, 31, 31, 31, 31 and 30 passed), record passing at each; released levels' final DEFs byte-identical to release 1.3's release run, the derivative's to its recorded run; own checks 15, 13, 18, 22, 22 and 23; hand-off of six levels checked; 12,422 s; figures are the derivative's; see release_1_4.rst"
+ci_c16e6ed,c16e6ed,ci,,,,,,,"make ci through .ci/run on a clean clone, empty HOME, 4 threads, machine otherwise idle: ci: 20 passed, 0 failed in 723 s"

@@ -168,9 +168,9 @@ Power, Peak power gives the method and the figures.
    and the derivative, the spare check's self-test, and for release 1.0's level, the power level and the
    derivative the flow through global placement, the floorplan and scan check, equivalence of the placed
    netlist with the RTL, and `signoff run --early`; the power level adds the comparison of its floorplan
-   with release 1.0's. On a clean clone of commit `617df81` with an empty `HOME` and 4 threads, beside a
-   sign-off run of the derivative, it gave `ci: 20 passed, 0 failed` in 15 minutes 40 seconds. It does not
-   run DRC, LVS, routing or the whole sign-off, which run in `make signoff`.
+   with release 1.0's. On a clean clone of commit `c16e6ed`, release 1.4's record, with an empty `HOME` and
+   4 threads, it gave `ci: 20 passed, 0 failed` in 12 minutes 3 seconds. It does not run DRC, LVS, routing
+   or the whole sign-off, which run in `make signoff`.
 
 Open points and known weaknesses:
 
