@@ -52,3 +52,4 @@ d640_release_preview,9d5cc07,signoff,1.195,0.000,0.125,,0,834560,"derivative, si
 ci_617df81,617df81,ci,,,,,,,"make ci through .ci/run on a clean clone, empty HOME, 4 threads, beside a sign-off run of the derivative: ci: 20 passed, 0 failed in 940 s"
 release_1_4,a0cdada,signoff,1.195,0.000,0.125,,0,834560,"release 1.4's release run: make release on a clean clone, empty build folder and HOME: SIGNOFF PASS at all six levels (30, 31, 31, 31, 31 and 30 passed), record passing at each; released levels' final DEFs byte-identical to release 1.3's release run, the derivative's to its recorded run; own checks 15, 13, 18, 22, 22 and 23; hand-off of six levels checked; 12,422 s; figures are the derivative's; see release_1_4.rst"
 ci_c16e6ed,c16e6ed,ci,,,,,,,"make ci through .ci/run on a clean clone, empty HOME, 4 threads, machine otherwise idle: ci: 20 passed, 0 failed in 723 s"
+line_cycles_min_idle_12,0635ce8+,bench,,,,,,,"signoff run --only bench,goals --record at all six levels with the locked limits that add line_cycles_min_idle_12: 1,024 of at most 1,024 at the five levels of the block, 544 of at most 544 at the derivative; goals group ERROR on the layout figures that a bench run does not measure; see line_cycles_min_idle_12.rst"

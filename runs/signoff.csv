@@ -11,6 +11,7 @@ aardwolf_advb,die_area_um2,1.23726e+07
 aardwolf_advb,excepted_endpoints,22704
 aardwolf_advb,exceptions,37
 aardwolf_advb,hold_slack_ns,0.076206
+aardwolf_advb,line_cycles_min_idle_12,1024
 aardwolf_advb,max_delays_ns,62.879
 aardwolf_advb,period_ns,9.411
 aardwolf_advb,power_mw,26.9081
@@ -30,6 +31,7 @@ aardwolf_advb_d640,die_area_um2,8.01802e+06
 aardwolf_advb_d640,excepted_endpoints,22964
 aardwolf_advb_d640,exceptions,37
 aardwolf_advb_d640,hold_slack_ns,0.124525
+aardwolf_advb_d640,line_cycles_min_idle_12,544
 aardwolf_advb_d640,max_delays_ns,62.879
 aardwolf_advb_d640,period_ns,9.411
 aardwolf_advb_d640,power_mw,16.1184
@@ -49,6 +51,7 @@ aardwolf_advb_eco1,die_area_um2,1.23726e+07
 aardwolf_advb_eco1,excepted_endpoints,22714
 aardwolf_advb_eco1,exceptions,37
 aardwolf_advb_eco1,hold_slack_ns,0.076206
+aardwolf_advb_eco1,line_cycles_min_idle_12,1024
 aardwolf_advb_eco1,max_delays_ns,62.879
 aardwolf_advb_eco1,period_ns,9.411
 aardwolf_advb_eco1,power_mw,26.9406
@@ -68,6 +71,7 @@ aardwolf_advb_eco2,die_area_um2,1.23726e+07
 aardwolf_advb_eco2,excepted_endpoints,23048
 aardwolf_advb_eco2,exceptions,37
 aardwolf_advb_eco2,hold_slack_ns,0.127499
+aardwolf_advb_eco2,line_cycles_min_idle_12,1024
 aardwolf_advb_eco2,max_delays_ns,62.879
 aardwolf_advb_eco2,period_ns,9.411
 aardwolf_advb_eco2,power_mw,16.2326
@@ -87,6 +91,7 @@ aardwolf_advb_lp,die_area_um2,1.23726e+07
 aardwolf_advb_lp,excepted_endpoints,23048
 aardwolf_advb_lp,exceptions,37
 aardwolf_advb_lp,hold_slack_ns,0.127055
+aardwolf_advb_lp,line_cycles_min_idle_12,1024
 aardwolf_advb_lp,max_delays_ns,62.879
 aardwolf_advb_lp,period_ns,9.411
 aardwolf_advb_lp,power_mw,16.2238
@@ -106,6 +111,7 @@ aardwolf_advb_spare,die_area_um2,1.23726e+07
 aardwolf_advb_spare,excepted_endpoints,23048
 aardwolf_advb_spare,exceptions,37
 aardwolf_advb_spare,hold_slack_ns,0.127499
+aardwolf_advb_spare,line_cycles_min_idle_12,1024
 aardwolf_advb_spare,max_delays_ns,62.879
 aardwolf_advb_spare,period_ns,9.411
 aardwolf_advb_spare,power_mw,16.2308

@@ -82,10 +82,17 @@ name = ["*"]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
-# Requirement 5: a 1,280-pixel line leaves as two frames within 1,024 link cycles.
-# The bench prints 'FIGURE line_cycles N' in its sustained run.
+# Requirement 5: a 1,280-pixel line leaves as two frames within 1,024 link cycles, at every MIN_IDLE.
+# The bench prints 'FIGURE line_cycles N' in its sustained run, which keeps MIN_IDLE at its reset value of 6.
+# At MIN_IDLE 12, the largest, each of the line's two frames is followed by 6 more idles (specification,
+# Frame formats), so the longest line is the printed figure plus 12.
 [[goal]]
 figure = "bench_line_cycles"
+max = 1024
+
+[[goal]]
+figure = "line_cycles_min_idle_12"
+value = "bench_line_cycles + 12"
 max = 1024
 
 # Requirement 9: the outline is fixed at RTL freeze. 52% utilisation of the L core gives a 3:2 bounding box

@@ -85,17 +85,24 @@ load_ff = 10
 
 # Derivative: a 640-pixel line leaves as two frames within 544 link cycles: 480 payload words, 2 x 9 framing words,
 # 22 container-header words and 2 x MIN_IDLE at 12, the rule that gives requirement 5's 1,024 cycles for 1,280 pixels.
-# The bench prints 'FIGURE line_cycles N' for 640-pixel lines in its sustained run.
+# The bench prints 'FIGURE line_cycles N' for 640-pixel lines in its sustained run, which keeps MIN_IDLE at its
+# reset value of 6. At MIN_IDLE 12 each of the two frames is followed by 6 more idles, so the longest line is the
+# printed figure plus 12.
 [[goal]]
 figure = "bench_line_cycles"
 max = 544
 
-# Derivative: the outline is derived from its measured cell area at 52% utilisation of the L core and fixed at its
-# RTL freeze; the level's configuration holds that figure. This ceiling is the released block's box of 4,308 x 2,872 um:
-# the derivative is never larger than the block it derives from.
+[[goal]]
+figure = "line_cycles_min_idle_12"
+value = "bench_line_cycles + 12"
+max = 544
+
+# Derivative: the outline fixed at its RTL freeze, a 3:2 box of 3,468 x 2,312 um with its northeast quarter notched,
+# from its measured cell area at 52% utilisation of the L core (release 1.4).
 [[goal]]
 figure = "die_area_um2"
-max = 12372576
+min = 8018016
+max = 8018016
 
 # Release 1.2's power target carries over: 15% under release 1.1's 26.94 mW by the sign-off command's own
 # analysis (power_mw, test=sustained, typical corner).

@@ -18,14 +18,6 @@ synth = "build/d640/flow/synth/aardwolf_advb.synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# Outline fixed at the derivative's RTL freeze: a 3:2 box of 3,468 x 2,312 um, whose L core of 5,878,905 um2
-# holds the macros' 2,259,752 um2 and the measured cells at 51.29% placed and 52.51% final utilisation
-# (specification, section Derivative aardwolf_advb_d640, Outline and macros).
-[[goal]]
-figure = "die_area_um2"
-min = 8018016
-max = 8018016
-
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

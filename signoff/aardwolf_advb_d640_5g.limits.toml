@@ -1,0 +1,120 @@
+# Aardwolf-ADVB-640 5.0 GBd sign-off limits (speed grade aardwolf_advb_d640_5g): the specification's part. The derivative's
+# limits stand, with the link clock at 125 MHz (5.0 GBd, one 32-bit word per link cycle), the AXI clock at half of it,
+# the port budgets in nanoseconds as before, and the aggregate active video that the faster link carries.
+# Modes: func, shift (scan shift), bist (at-speed memory BIST). Clocks: clk_link, clk_pix, clk_axi (clk_link / 2, a port).
+kind = "block"
+kit = "ihp-sg13g2"
+# Planned size 30,000 instances, as the derivative; this is the ceiling, twice the estimate.
+cells = 60000
+
+[limits]
+# Requirement 12: static drop at most 2% per rail at 1.25 x peak power.
+# Static drop is linear in current, so 2% at 1.25 x is 1.6% at the peak workload's own power, which signoff simulates.
+ir_drop_pct = 1.6
+
+[routing]
+# Requirement 12: signal routing on Metal1 to Metal5; the grid uses Metal5 and TopMetal1, the supply taps TopMetal2.
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+# Clocks. The first entry that matches a clock and mode binds. Setup uncertainty is 3% of each period, hold 50 ps.
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name = ["clk_link"]
+modes = ["func", "bist"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name = ["clk_pix"]
+modes = ["func", "bist"]
+period_ns = 13.468
+uncertainty_ns = [0.05, 0.405]
+
+[[timing.clock]]
+name = ["clk_axi"]
+modes = ["func", "bist"]
+period_ns = 16.0
+uncertainty_ns = [0.05, 0.48]
+
+# Ports. The first entry that matches a port, mode and key binds. The budgets are the derivative's in nanoseconds:
+# the front end, the PCS's input window and the fabric's wires do not shrink with the link clock.
+[[timing.port]]
+name = ["clk_link", "clk_pix", "clk_axi"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["pix*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 5.4]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["pcs_*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 3.3]
+load_ff = 10
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 10.3]
+output_ns = [0.0, 10.3]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Scan shift: test pins sit on the south edge with the AXI pins and take their budget.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.3]
+output_ns = [0.0, 10.3]
+
+# Drivers and loads for every other port and mode.
+[[timing.port]]
+name = ["s_axi_*", "scan_out*"]
+load_ff = 20
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Speed grade: five sources, a 640-pixel line every 2,720 link cycles (21.76 us) per source, the link carrying lines back
+# to back: 5 x 640 x 24 bits per 1,616 pixel clocks (21.764 us) is 3,529 Mbit/s of active video, 17.6% over 3.0 Gbit/s.
+# The bench prints 'FIGURE video_mbps N' for the active video that its sustained run's window carries at the port.
+[[goal]]
+figure = "bench_video_mbps"
+min = 3500
+
+# Derivative: a 640-pixel line leaves as two frames within 544 link cycles: 480 payload words, 2 x 9 framing words,
+# 22 container-header words and 2 x MIN_IDLE at 12, the rule that gives requirement 5's 1,024 cycles for 1,280 pixels.
+# The bench prints 'FIGURE line_cycles N' for 640-pixel lines in its sustained run, which keeps MIN_IDLE at its
+# reset value of 6. At MIN_IDLE 12 each of the two frames is followed by 6 more idles, so the longest line is the
+# printed figure plus 12.
+[[goal]]
+figure = "bench_line_cycles"
+max = 544
+
+[[goal]]
+figure = "line_cycles_min_idle_12"
+value = "bench_line_cycles + 12"
+max = 544
+
+# The derivative's outline: a 3:2 box of 3,468 x 2,312 um with its northeast quarter notched (release 1.4), so the
+# chip sees one footprint for both speed grades.
+[[goal]]
+figure = "die_area_um2"
+min = 8018016
+max = 8018016
+
+# Release 1.2's power target carries over to the speed grade's peak workload: 15% under release 1.1's 26.94 mW by the
+# sign-off command's own analysis (power_mw, test=sustained, typical corner).
+[[goal]]
+figure = "power_mw"
+max = 22.9
