@@ -104,9 +104,13 @@ A case is marked shown once its run has passed on the design, with the run named
      - A line leaves as A then B back to back. ``FIGURE line_cycles`` is
        measured at ``pcs_txd`` over the whole line. ``MIN_IDLE`` is at most
        12.
-     - Goal ``bench_line_cycles`` in ``test=sustained``,
-       ``test=mixed_periods``
-     - shown: ``bench_line_cycles`` 1,012 of at most 1,024, whole sign-off run of 76f3710
+     - Goal ``bench_line_cycles`` in ``test=sustained`` at ``MIN_IDLE`` = 6,
+       goal ``line_cycles_min_idle_12`` (``bench_line_cycles`` + 12) for
+       ``MIN_IDLE`` = 12, ``test=mixed_periods``
+     - shown: ``bench_line_cycles`` 1,012 of at most 1,024 at ``MIN_IDLE`` =
+       6, whole sign-off run of 76f3710; ``line_cycles_min_idle_12`` 1,024 of
+       at most 1,024, bench and goals runs of the run record *Line length at
+       MIN_IDLE 12*
    * - R9
      - No layer was free for the short arm's read buses to run south over its
        macros. Three rows of two macros left 44 um of the short arm's height.

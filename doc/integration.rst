@@ -768,7 +768,9 @@ through the AXI registers, with all three clocks running.
    in flight, and every queued line is lost.
 3. Poll ``BIST_STATUS`` until done is 1 and busy is 0. The run takes the
    number of ``clk_link`` cycles given in *Aardwolf-ADVB interface*, section
-   BIST.
+   BIST, with the link idle, and at most 1,066 cycles more (586 on the
+   derivative) when it starts while video runs. Set your poll's time-out
+   from that sum.
 4. Read fail in ``BIST_STATUS``. If it is 1, ``BIST_FAIL_MAP`` (0x020) shows
    the failing macros and ``BIST_FAIL_ADDR`` (0x024) the first failing
    address.

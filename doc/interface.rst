@@ -273,7 +273,8 @@ Pixel inputs
 
 1. ``pix<n>_rgb[23:16]`` is red, ``[15:8]`` green and ``[7:0]`` blue.
 2. ``pix<n>_valid`` qualifies ``rgb``, ``sol`` and ``sof`` in the same cycle.
-   A pixel is taken in every ``clk_pix`` cycle in which ``valid`` is 1.
+   A pixel is taken in every ``clk_pix`` cycle in which ``valid`` is 1. The
+   block registers each pixel input once on ``clk_pix``.
 3. ``sol`` marks a line's first pixel and ``sof`` a container's first pixel.
 4. There is no back pressure. A line that cannot be stored is dropped and
    counted.
@@ -418,14 +419,18 @@ Release 1.0 rule
 Timing at the port
 ------------------
 
-1. Every frame is followed by at least ``MIN_IDLE`` IDLE words.
+1. Every frame is followed by at least ``MIN_IDLE`` IDLE words. After a
+   ``MIN_IDLE`` write, the idles after the frame B then on the link lie
+   between the old and the new value.
 2. Frame B follows frame A of the same line after exactly ``MIN_IDLE``
    idles. A close frame is followed by exactly ``MIN_IDLE`` idles and then
    frame A of its line. Nothing else comes between the frames of a line.
 3. When an eligible line is waiting at the builder's request, its first
    frame starts exactly ``MIN_IDLE`` idles after the last end of frame. The
    request falls ``MIN_IDLE`` - 4 idles after that end of frame
-   (*Aardwolf-ADVB specification*, section Frame formats).
+   (*Aardwolf-ADVB specification*, section Frame formats). After a
+   ``MIN_IDLE`` write, the idles after the frame B then on the link lie
+   between the old and the new value, as in item 1.
 4. With no eligible line, or with ``LINK_ENABLE`` = 0 after the line in
    flight, the port sends IDLE.
 5. Each delivered line leaves exactly once. A source's lines leave in the
@@ -444,18 +449,21 @@ AXI4-Lite slave
    and ``s_axi_wstrb[3]`` are not read.
 4. The slave takes one write and one read at a time. Write address and write
    data can come in either order or together. Once the write address is
-   accepted, ``s_axi_awready`` stays 0 until the write response has been
-   taken, and so does ``s_axi_wready`` once the write data is accepted. Once
-   a read address is accepted, ``s_axi_arready`` stays 0 until the read data
-   has been taken.
+   accepted, ``s_axi_awready`` stays 0 up to and including the cycle in
+   which the write response is taken, and so does ``s_axi_wready`` once the
+   write data is accepted. Once a read address is accepted,
+   ``s_axi_arready`` stays 0 up to and including the cycle in which the read
+   data is taken.
 5. A read of an unmapped address returns 0. A write to an unmapped address or
    to a read-only register is ignored.
 6. ``s_axi_wstrb`` selects the bytes written in a read-write register. A
    command bit (``COMMIT``, ``BIST_CONTROL``) or a write-one-to-clear bit acts
    only when its byte's strobe is 1.
-7. A written value is saturated or rounded as its register states, and a read
-   returns the value held. ``s_axi_rdata`` is 0 from reset until the first
-   read, and then holds the last read's data until the next read.
+7. A field's own bits are saturated or rounded as its register states, and
+   other bits are ignored (0x16 written to ``MIN_IDLE`` holds 6, and 2,048
+   written to ``ACTIVE_WIDTH`` holds 8). A read returns the value held.
+   ``s_axi_rdata`` is 0 from reset until the first read, and then holds the
+   last read's data until the next read.
 8. A read whose address is accepted in or after the cycle in which a write's
    response is taken sees that write's effect on the link side, such as a
    commit and its refusal, a BIST start or ``LINK_ENABLE``.
@@ -496,7 +504,8 @@ Global registers
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] ``COMMIT_REFUSED`` (write 1 to clear), [1] ``BIST_BUSY``,
+     - [0] ``COMMIT_REFUSED``, set by a refused commit and cleared only by
+       writing 1, [1] ``BIST_BUSY``,
        [8:4] eligibility, bit 4 + *n* for source *n*
    * - 0x010
      - ``LINE_TIME_NEXT``
@@ -621,18 +630,22 @@ below. Offsets 0x34 to 0x3C read 0.
      - ``CREDIT``
      - RO
      - 0
-     - [17:0] credit in link cycles, two's complement
+     - [17:0] credit in link cycles, two's complement. Bits 31:18 read 0.
 
 1. A write to ``SRC_CONTROL``, ``ACTIVE_WIDTH`` or ``ACTIVE_HEIGHT`` of a
    source sends the three values to the pixel domain. They take effect at
-   that source's next ``sof``.
+   that source's next ``sof``. A ``sof`` that reaches the pins more than 32
+   ``clk_pix`` cycles after ``s_axi_bvalid`` of the source's last
+   configuration write rises applies that write (outside a BIST).
 2. ``ACTIVE_WIDTH`` and ``MIN_IDLE`` change the source's eligibility
    threshold at once. Lines already posted keep the width they were written
    with.
 3. ``LINE_PERIOD`` applies to lines posted after the write.
 4. A frame whose start of frame leaves more than 6 ``clk_link`` cycles after
-   a ``D_ID`` or ``S_ID`` write's response carries the new value. A frame
-   that starts earlier carries the old or the new value.
+   the ``clk_axi`` edge at which ``s_axi_bvalid`` of a ``D_ID`` or ``S_ID``
+   write rises carries the new value, except that a frame A that follows a
+   close frame carries its close frame's values. A frame that starts earlier
+   carries the old or the new value.
 5. The four counters are read from a snapshot at most 64 ``clk_axi`` cycles
    old. ``CREDIT``, ``STATUS``, ``TABLE_STATUS``, ``LATE_COUNT`` and the
    BIST registers are read as they stand in the cycle of the read.
@@ -679,9 +692,9 @@ Lines
 -----
 
 1. Two sources completing lines in one ``clk_pix`` cycle. Both lines are
-   posted, one per ``clk_link`` cycle. Each full flag crosses its own
-   synchroniser, so either line can be posted first, and each deadline is
-   taken from the cycle in which its line is posted. Lines whose flags reach
+   posted, two ``clk_link`` cycles apart when the table has room. Each full
+   flag crosses its own synchroniser, so either line can be posted first,
+   and each deadline is taken from the cycle in which its line is posted. Lines whose flags reach
    the poster in the same cycle are posted lowest source first. If both
    sources have the same ``LINE_PERIOD`` and both are eligible, their order
    at the port is free.
@@ -727,6 +740,8 @@ BIST
    *Aardwolf-ADVB specification*, section Memory BIST, BIST length, and is
    10,311 to 10,315 cycles at the nominal clocks when the BIST starts with no
    line on the link, none queued and none being written. A line on the link
-   or queued makes the BIST longer. On the derivative, whose slots hold 512
-   words, *L* is 5,191 to 5,195 cycles (section Derivative
-   aardwolf_advb_d640, BIST length, of the specification).
+   makes *L* longer by at most the rest of that line with its close frame
+   (up to 1,050 cycles, 570 on the derivative), and lines queued, being
+   posted or being written by at most 16 cycles more. On the derivative,
+   whose slots hold 512 words, *L* is 5,191 to 5,195 cycles (section
+   Derivative aardwolf_advb_d640, BIST length, of the specification).

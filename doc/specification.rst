@@ -53,8 +53,9 @@ Data flow
 1. Pixels enter on the west edge. The ingest unit of source *n* packs them and
    writes the words at addresses 0 to *N* - 1 of a free slot, where *N* is the
    line's word count (3/4 of the active width).
-2. At the line's last pixel the ingest unit raises the slot's full flag and
-   holds the line's metadata stable beside it. The metadata is the active
+2. At the second ``clk_pix`` edge after the edge that takes the line's last
+   pixel at the pins, the ingest unit raises the slot's full flag and holds
+   the line's metadata stable beside it. The metadata is the active
    width in units of 8 pixels, the line number within the container and the
    flags ``first``, ``last`` and ``close_prev``.
 3. The full flag crosses to ``clk_link`` through a two-stage synchroniser. In
@@ -274,9 +275,10 @@ single-bit crossing uses ``advb_sync2``.
        been synchronised (qualified).
    * - Slot free flag, one per slot
      - link to pix
-     - Rises when the link has read the line's last word or discarded it in
-       a BIST flush. Falls when the link sees the full flag low. The slot is
-       free again when the ingest unit sees the free flag low.
+     - Rises when the link has read the line's last word from the macro, a
+       few cycles before it leaves the port, or discarded it in a BIST
+       flush. Falls when the link sees the full flag low. The slot is free
+       again when the ingest unit sees the free flag low.
    * - ``bist_req``, ``bist_ack``, one pair per source
      - link to pix, pix to link
      - Level request and acknowledge.
@@ -356,7 +358,7 @@ frame is sent in this order.
    *Aardwolf-ADVB interface*, section Frame format.
 
 A line's length at the port, from frame A's start of frame to the end of
-frame B's minimum idles, is
+frame B's minimum idles, with ``MIN_IDLE`` unchanged during the line, is
 
    2 x (9 + ``MIN_IDLE``) + *N* + 22 if the line is a container's first,
 
@@ -380,8 +382,10 @@ The builder sends a line as follows.
 4. The slot read takes 3 cycles from address to the builder, and the first
    payload read is set up while the start of frame and the 6 header words
    are sent.
-5. The builder takes ``MIN_IDLE`` once per line, at the grant of frame A. A
-   new value applies from the next line.
+5. The builder takes ``MIN_IDLE`` at the grant of frame A for the idles
+   after a close frame and after frame A. The idles after frame B follow
+   ``MIN_IDLE`` as it stands until the next grant, so after a write they lie
+   between the old and the new value.
 6. When ``LINK_ENABLE`` is 0 the builder finishes the line in flight and then
    sends IDLE. With no eligible line it sends IDLE.
 
@@ -446,9 +450,12 @@ Slots
 -----
 
 1. At ``sol`` or ``sof`` the unit takes a free slot. Slots are tried round
-   robin, starting after the slot used last.
+   robin, starting after the slot used last. A line whose ``sol`` reaches
+   the pins more than 8 ``clk_pix`` cycles after the last payload word of a
+   slot's line has left the port finds that slot free.
 2. If all three slots are full, the whole line is dropped, even if a slot
-   frees during it, and it counts in ``LINES_DROPPED``.
+   frees during it, and it counts in ``LINES_DROPPED``. A dropped line counts
+   there alone, whatever its length.
 3. A line writes only into the slot it took, through port A. A line of *N*
    words writes words 0 to *N* - 1, each once and in order. Its first pixel
    writes nothing, and word 0 is written at its second pixel. A line that
@@ -466,12 +473,14 @@ Active height
 -------------
 
 1. ``sof`` after the active height. Lines with *L* of ``ACTIVE_HEIGHT`` or
-   more are dropped, and each counts once in ``FRAMING_ERRORS``. The next
-   ``sof`` starts a new container normally.
+   more are dropped, and each counts once in ``FRAMING_ERRORS``. A dropped
+   line counts there alone, whatever its length. The next ``sof`` starts a
+   new container normally.
 2. ``sof`` before the active height. When a ``sof`` arrives after 1 to
    ``ACTIVE_HEIGHT`` - 1 lines of the container have started, it counts once
-   in ``FRAMING_ERRORS``. The container is closed (below) and the ``sof``
-   starts a new one.
+   in ``FRAMING_ERRORS``. It counts also when that ``sof`` applies
+   ``ENABLE`` = 0. The container is closed (below) and the ``sof`` starts a
+   new one.
 
 Delivery across drops
 ---------------------
@@ -496,7 +505,9 @@ BIST abort
 
 1. While the synchronised ``bist_req`` is 1, the unit stops at once. A partly
    written line is discarded, no slot is written, the pixel inputs are
-   ignored, and the unit raises ``bist_ack``.
+   ignored, and the unit raises ``bist_ack``. A pixel is ignored when the
+   synchronised ``bist_req`` is 1 in the cycle after the ``clk_pix`` edge
+   that takes it at the pins.
 2. From release 1.3 on, every abort sets the close flag, so the first line
    that the unit posts after a BIST carries ``close_prev``. Lines lost to a
    BIST are counted in no counter. Release 1.2 rule: an abort set the close
@@ -542,7 +553,8 @@ Deadlines
 2. The poster stamps each line with the later of ``now`` +
    ``LINE_PERIOD[n]`` and the source's last deadline, and stores the result
    as the source's last deadline. A source's lines therefore never overtake
-   one another, even when ``LINE_PERIOD`` is lowered.
+   one another, even when ``LINE_PERIOD`` is lowered. A BIST keeps each
+   source's last deadline.
 3. ``LINE_PERIOD[n]`` is at most 2^16 - 1 cycles. You set it to the
    source's line period in link cycles.
 4. In every cycle, a stored last deadline more than 2^16 cycles behind
@@ -555,8 +567,9 @@ Deadlines
    ``LATE_COUNT``, when it is clamped. Every live deadline thus lies within
    2^17 cycles of ``now`` and the modulo compare holds.
 6. Completed lines are taken in the cycle their synchronised full flag rises,
-   lowest source first within a cycle. One pair is posted per cycle. The
-   poster waits while fewer than two table entries are free.
+   lowest source first within a cycle. One pair is posted every second
+   ``clk_link`` cycle at most. The poster waits while fewer than two table
+   entries are free.
 
 Deadline table
 --------------
@@ -587,7 +600,9 @@ Credit
       most once per source and BIST.
    b. A ``MIN_IDLE`` raised while lines are queued under-debits each queued
       line by up to 3 times the increase (two frames and a close frame), and
-      a lowered one over-debits it by up to 3 times the decrease.
+      a lowered one over-debits it by up to 3 times the decrease. The line
+      on the link is under-debited or over-debited by up to the change
+      itself, in the idles after its frame B.
 
    Release 1.2 rule. After a BIST, a source's first line could also send a
    close frame that was not debited (case b), once per source and BIST, so
@@ -723,9 +738,11 @@ cycles, depending on the phase of ``clk_pix``, and *L* is 10,311 to 10,315
 cycles. What the ports show of this is given in *Aardwolf-ADVB interface*,
 section Requests that meet, BIST.
 
-A line on the link, queued or being posted makes the BIST longer: the drain
+A line on the link makes *L* longer by at most the rest of that line with
+its close frame (up to 1,050 cycles, 570 on the derivative), and lines
+queued, being posted or being written by at most 16 cycles more. The drain
 counts its 32 cycles only while the builder is idle, and the flush waits
-until the poster is idle.
+until the poster is idle and every slot's handshake has ended.
 
 
 Test
@@ -1135,7 +1152,11 @@ Verification
 3. The bench has at most 12 runs, under 40 s together in Verilator. The run
    ``test=sustained`` gives the activity for power and prints
    ``FIGURE line_cycles N``, the most link cycles that any 1,280-pixel line
-   takes at ``pcs_txd``. The goal ``bench_line_cycles`` is at most 1,024.
+   of that run takes at ``pcs_txd``, at ``MIN_IDLE`` = 6. The goal
+   ``bench_line_cycles`` is at most 1,024. At ``MIN_IDLE`` = 12 each of the
+   line's two frames is followed by 6 more idles, so the goal
+   ``line_cycles_min_idle_12``, ``bench_line_cycles`` + 12, gives the longest
+   line and is at most 1,024 too.
 4. Assertions in the RTL check that the table is sorted with pairs adjacent,
    that the start of frame leaves exactly 5 cycles after the grant, that the
    BIST never reads and writes one address in one cycle, and that each
@@ -1812,10 +1833,14 @@ Change
      - 1,280
      - 640
      - ``advb_csr``, from ``MAX_WIDTH_PX``
+   * - Longest line at the port, ``MIN_IDLE`` = 6
+     - 1,012 cycles
+     - 532 cycles
+     - goal ``bench_line_cycles``
    * - Longest line at the port, ``MIN_IDLE`` = 12
      - 1,024 cycles
      - 544 cycles
-     - goal ``bench_line_cycles``
+     - goal ``line_cycles_min_idle_12``, ``bench_line_cycles`` + 12
    * - Line period of the peak workload, per source
      - 5,440 cycles
      - 2,720 cycles
@@ -1868,9 +1893,10 @@ The rule of section Frame formats holds. At *N* = 480 a line takes
 at ``MIN_IDLE`` = 12 if it is a container's first, which is the longest.
 That is the rule that gives the requirements' 1,024 cycles for 1,280
 pixels. At ``MIN_IDLE`` = 6 a line takes 510 cycles, and a container's first
-line 532. The goal ``bench_line_cycles`` is at most 544. In
-``test=sustained`` the bench prints ``FIGURE line_cycles N`` for 640-pixel
-lines.
+line 532. In ``test=sustained``, at ``MIN_IDLE`` = 6, the bench prints
+``FIGURE line_cycles N`` for 640-pixel lines. The goal ``bench_line_cycles``
+is at most 544, and so is the goal ``line_cycles_min_idle_12``, that figure
+plus 12, which is the line at ``MIN_IDLE`` = 12.
 
 Peak workload
 -------------

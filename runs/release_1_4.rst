@@ -66,7 +66,7 @@ The derivative
      - Limit
      - Derivative
      - Release 1.3 (ECO 2)
-   * - Line at the port, ``MIN_IDLE`` 12 (``bench_line_cycles``)
+   * - Line at the port, ``MIN_IDLE`` 6 (``bench_line_cycles``)
      - 544
      - 532
      - 1,012 (limit 1,024)

@@ -54,7 +54,7 @@ LVS.
 | Scan shift (12) | 40 ns | setup slack +15.139 ns (shift, slow) | setup slack +15.142 ns (shift, slow) | `slack` |
 | Hold (8, 12) | 0.050 ns uncertainty, every mode, fast and slow | hold slack +0.127 ns (every mode, fast_1p32V_m40C) | hold slack +0.127 ns (every mode, fast_1p32V_m40C) | `slack` |
 | Port budgets (12) | `pix*` 5.4 ns, `pcs_*` 3.3 ns, `s_axi_*` 10.3 ns | met; port skew 0.273 ns | met; port skew 0.262 ns | `sdc`, `slack`, `clocks` |
-| Throughput (5) | a 1,280-pixel line within 1,024 link cycles | 1,012 cycles | 1,012 cycles (`test=sustained`, MIN_IDLE 6) | `goals` |
+| Throughput (5) | a 1,280-pixel line within 1,024 link cycles at every `MIN_IDLE` | 1,012 cycles at `MIN_IDLE` 6 (`bench_line_cycles`), 1,024 at `MIN_IDLE` 12 (`line_cycles_min_idle_12`) | 1,012 cycles (`test=sustained`, `MIN_IDLE` 6), 1,024 at `MIN_IDLE` 12 | `bench`, `goals` |
 | Containers at the port (ECO 1) | one EOFt per SOFi3 per source, close frames only for open containers, across a BIST | met in all 12 runs of ECO 2's bench | met in all 12 runs of release 1.1's bench, by its container monitor at the port | `bench`, `gatesim` |
 | Link budget across a BIST (ECO 2) | every close frame sent debited 9 + `MIN_IDLE` to its source | met in all 12 runs of ECO 2's bench; release 1.2's RTL fails `test=bist_containers` and `test=bist_containers_idle12` (11 and 10 errors) | case b sends a close frame not debited | `bench`, `gatesim`, `make eco2-tests-released` |
 | Outline (9) | fixed at RTL freeze: `die_area_um2` at most 12,372,576 | the same; every cell of release 1.2 in place at the spare base, and every cell of the spare base at ECO 2 (`frozen` base layers) | 4,308 x 2,872 um box, 12,372,576 um2, northeast quarter notched; ports, pins, pin order and outline as release 1.1, floorplan as release 1.0 | `goals`, `frozen`, `make floorplan-compare` |
@@ -304,12 +304,13 @@ that of the whole recorded sign-off run of commit `fc379ab`, and from the own ch
 
 | figure | limit | derivative | release 1.3 |
 |---|---|---|---|
-| line at the port, `MIN_IDLE` 12 (`bench_line_cycles`) | 544 (1,024 for 1,280 pixels) | 532 | 1,012 |
+| line at the port, `MIN_IDLE` 6 (`bench_line_cycles`) | 544 (1,024 for 1,280 pixels) | 532 | 1,012 |
+| line at the port, `MIN_IDLE` 12 (`line_cycles_min_idle_12`, `bench_line_cycles` + 12) | 544 (1,024 for 1,280 pixels) | 544 | 1,024 |
 | BIST with the link idle | | 5,194 cycles (5,124 of March) | 10,314 cycles |
 | peak power by the command (`power_mw`) | 22.9 mW | 16.118 mW | 16.233 mW |
 | corrected peak power (`make power-limit`) | 30.5 mW | 22.659 mW | 25.091 mW |
 | setup and hold slack, worst mode and corner | 0 | +1.195 ns, +0.125 ns | +0.102 ns, +0.127 ns |
-| outline (`die_area_um2`) | 12,372,576 um2 ceiling, 8,018,016 goal | 3,468 x 2,312 um, 8,018,016 um2 | 4,308 x 2,872 um |
+| outline (`die_area_um2`) | 8,018,016 um2, both bounds | 3,468 x 2,312 um, 8,018,016 um2 | 4,308 x 2,872 um |
 | utilisation, placed and final | 51% to 53% | 51.30%, 52.63% | 52.66% final |
 | static drop, sign-off and corrected | 1.6%, 1.15% | 0.139%, 0.168% | 0.155%, 0.201% |
 | current density at 1.25 x | 1.0 | 0.368 | 0.443 |
