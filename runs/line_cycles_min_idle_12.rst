@@ -81,7 +81,8 @@ What these runs do not show
 The goals group ends in ERROR in each of these runs, because a run of the bench alone measures no layout
 figure: ``die_area_um2`` at every level, ``power_mw`` at the power levels and the derivative, and
 ``cells_added``, ``cells_removed``, ``cells_resized`` and ``nets_rerouted`` at the ECO levels. Those goals
-are judged in each level's whole sign-off run.
+are judged in each level's whole sign-off run; ``make release`` on a clean clone of commit ``0f6b055`` judged them
+all at every level, and the new goal with them (run record *Sign-off with the line goal at MIN_IDLE 12*).
 
 The goal's figure is the printed figure plus 12, by the specification's rule. The bench's
 ``test=min_idle_12`` runs 1,280-pixel lines at ``MIN_IDLE`` 12 and fails a line whose length at the port,

@@ -38,7 +38,9 @@ Release 1.3's figures are ECO 2's, from the release run: `make signoff SIGNOFF_F
 clone of commit `f6fb717` with an empty build folder, which judged all five levels, and the project's own
 checks in it (`make eco2-own-checks`). Release 1.4's release run of commit `a0cdada` gave the same figures
 for every released level from byte-identical final DEFs; the derivative's figures stand beside release 1.3's
-in section Release 1.4. Release 1.2's figures come from its release run of commit `77cf5dc`, which the
+in section Release 1.4. The sign-off run of commit `0f6b055` against the limits as now locked, which add
+the line at `MIN_IDLE` 12 (`line_cycles_min_idle_12`), gave the same figures again at all six levels, and
+the new goal's: 1,024 cycles, and 544 at the derivative. Release 1.2's figures come from its release run of commit `77cf5dc`, which the
 release run of `f6fb717` repeated. Release 1.1's and release 1.0's figures stand in their own sections
 below. Each run covers all three modes at the slow, typical and fast corners. SRAM timing and power rest on
 the kit's Liberty for the macro, which is a characterised view. The SRAM's layout is a black box in DRC and
@@ -83,7 +85,17 @@ Power, Peak power gives the method and the figures.
 
 ## Status
 
-1. Release 1.4 is signed off at all six levels. The release run of commit `a0cdada` (`make release` on a
+1. Every level is signed off against the limits as now locked, with the goal `line_cycles_min_idle_12`
+   (`bench_line_cycles` + 12, the longest line at `MIN_IDLE` 12) at the block and the derivative and the
+   derivative's outline as both bounds of `die_area_um2`. `make release` on a clean clone of commit
+   `0f6b055` with an empty build folder and an empty `HOME` gave `SIGNOFF PASS` at all six levels (30, 31,
+   31, 31, 31 and 30 passed, as in release 1.4's release run), `record` 22 of 22 at each with every figure
+   equal to `runs/signoff.csv`, the own checks passing at every level (15, 13, 18, 22, 22 and 23 of each)
+   and every hand-off view checked, in 11,631 s. `line_cycles_min_idle_12` is 1,024 of at most 1,024 at
+   the five levels of the block and 544 of at most 544 at the derivative, with no cycle to spare; the
+   bench and goals runs of each level recorded it first. The records are `runs/signoff_line_goal.rst` and
+   `runs/line_cycles_min_idle_12.rst`. The later commits change documents and run records only.
+2. Release 1.4 is signed off at all six levels. The release run of commit `a0cdada` (`make release` on a
    clean clone with an empty build folder and an empty `HOME`) gave `SIGNOFF PASS` at each:
    `aardwolf_advb: 30 passed`, `aardwolf_advb_eco1: 31 passed`, `aardwolf_advb_lp: 31 passed`,
    `aardwolf_advb_spare: 31 passed`, `aardwolf_advb_eco2: 31 passed` and `aardwolf_advb_d640: 30 passed;
@@ -95,13 +107,13 @@ Power, Peak power gives the method and the figures.
    SIGNOFF_JOBS=10`, the first command of `make release`, took about 3 hours 3 minutes, and `make -j4
    handoff THREADS=2` about 24 minutes (12,422 s for both). The record is `runs/release_1_4.rst`; the
    derivative's figures stand beside release 1.3's in section Release 1.4.
-2. Before it, the derivative's whole `signoff run --record` of commit `fc379ab`, with the kit's extra DRC
+3. Before it, the derivative's whole `signoff run --record` of commit `fc379ab`, with the kit's extra DRC
    rules, gave `SIGNOFF PASS aardwolf_advb_d640: 29 passed; not applicable: frozen, rebuilt, levels,
    faults, record` and wrote its rows into `runs/signoff.csv` (`runs/d640_signoff.rst`). The derivative's
    bench passes 12 of 12 runs and fails 4 of 12 on release 1.3's RTL (`runs/d640_tests.rst`); the fit
    study, the outline and the strips are in `runs/d640_fit_study.rst`, and the layout and its fixes in
    `runs/d640_layout.rst`.
-3. Release 1.3 is signed off at all five levels. The release run of commit `f6fb717` (`make signoff
+4. Release 1.3 is signed off at all five levels. The release run of commit `f6fb717` (`make signoff
    SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
    `SIGNOFF PASS` at each: `aardwolf_advb: 30 passed`, `aardwolf_advb_eco1: 31 passed`,
    `aardwolf_advb_lp: 31 passed`, `aardwolf_advb_spare: 31 passed` and `aardwolf_advb_eco2: 31 passed`,
@@ -112,7 +124,7 @@ Power, Peak power gives the method and the figures.
    of changed masks. The release run ran `make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`,
    which took 2 hours 37 minutes, and then `make -j4 handoff THREADS=2`, which took 21 minutes; `make
    release` now runs those two commands. The record is `runs/release_1_3.rst`.
-4. Before it, the spare base's whole `signoff run --record` of commit `b99f79c`, with the kit's extra DRC
+5. Before it, the spare base's whole `signoff run --record` of commit `b99f79c`, with the kit's extra DRC
    rules, gave `SIGNOFF PASS aardwolf_advb_spare: 30 passed` and wrote its rows into `runs/signoff.csv`.
    ECO 2's whole `signoff run --record` without `--release` on release 1.3's layouts (commit `58636ed`),
    with the kit's extra DRC rules (862 rules against the release run's 590), gave `SIGNOFF PASS
@@ -120,7 +132,7 @@ Power, Peak power gives the method and the figures.
    (`runs/eco2_drc.rst`). ECO 2's tests fail on release 1.2's RTL and pass on ECO 2's (`make eco2-tests`,
    `runs/eco2_tests.rst`), and a fresh review of its patch found no case of medium or high severity
    (`doc/design_review.rst`, Release 1.3: ECO 2 patch).
-5. Release 1.2 was signed off at all three levels. The release run of commit `77cf5dc` (`make signoff
+6. Release 1.2 was signed off at all three levels. The release run of commit `77cf5dc` (`make signoff
    SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
    `SIGNOFF PASS aardwolf_advb: 30 passed`, `SIGNOFF PASS aardwolf_advb_eco1: 31 passed` and
    `SIGNOFF PASS aardwolf_advb_lp: 31 passed; not applicable: rebuilt, levels, faults`, `record` passing at
@@ -133,7 +145,7 @@ Power, Peak power gives the method and the figures.
    `runs/signoff.csv`. The attempts that led to the layout, with power by group and unit before and after
    and the slack given back, are in `runs/power_attempts.rst`, and the analysis of release 1.1 that chose
    the fixes in `runs/power_analysis.rst`.
-6. Release 1.1 was signed off at both levels. The release run of commit `12bf322` (`make signoff
+7. Release 1.1 was signed off at both levels. The release run of commit `12bf322` (`make signoff
    SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder and an empty `HOME`) gave
    `SIGNOFF PASS aardwolf_advb: 30 passed; not applicable: frozen, rebuilt, levels, faults` and
    `SIGNOFF PASS aardwolf_advb_eco1: 31 passed; not applicable: rebuilt, levels, faults`, `record` passing at
@@ -141,13 +153,13 @@ Power, Peak power gives the method and the figures.
    (`own checks: 15 passed, 0 failed` and `13 passed, 0 failed`), and `make handoff` built and checked every
    view of both levels. That `make signoff` took 1 hour 54 minutes and `make handoff` 7 minutes. The record with
    the reports' lines is `runs/release_1_1.rst`.
-7. Before it, the whole `signoff run --record` of the ECO level on commit `1566d54` gave `SIGNOFF PASS`
+8. Before it, the whole `signoff run --record` of the ECO level on commit `1566d54` gave `SIGNOFF PASS`
    and wrote the ECO level's rows into `runs/signoff.csv`. It ran the kit's extra DRC rules too, with 0
    markers. The ECO stage and its figures are recorded in `runs/eco1_layout.rst`, and the ECO's tests, which
    fail on release 1.0's RTL, in `runs/eco1_tests.rst`.
-8. Release 1.0 (commit `f5645ec`) stays as it was released. `make final` rebuilds its layout from the same
+9. Release 1.0 (commit `f5645ec`) stays as it was released. `make final` rebuilds its layout from the same
    scripts, and its level's figures, `record` included, are unchanged in the release run of release 1.1.
-9. RTL freeze is declared at commit `fb8582f`. The released RTL in `rtl/` has not changed since, and the
+10. RTL freeze is declared at commit `fb8582f`. The released RTL in `rtl/` has not changed since, and the
    lock check fails if it does. ECO 1's RTL change is `eco/rtl.patch`, and its testbench change
    `eco/tb.patch`, which make applies to a copy of each (`make eco-sources`). Both are locked with the
    testbench in `tb/`. Release 1.2's power patch is `lp/rtl.patch`, applied on top of ECO 1's
@@ -155,22 +167,23 @@ Power, Peak power gives the method and the figures.
    patch is locked too. ECO 2's changes are `eco/eco2_rtl.patch`, applied after the power patch, and
    `eco/eco2_tb.patch`, applied after ECO 1's testbench change (`make eco2-sources`). No bench item fails,
    so the project keeps no `tb/pending`.
-10. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
+11. The outline at RTL freeze is a 3:2 box of 4,308 x 2,872 um (`die_area_um2` 12,372,576) with its
    northeast quarter notched. It comes from the placed cell area at 52% utilisation of the L-shaped core,
    and the locked limits hold it as a goal. The ECO keeps ports, pins and outline, and release 1.2 keeps
    release 1.0's whole floorplan: outline, pins, macros, supply grid and taps.
-11. Power at the peak workload (typical corner, `test=sustained`) is 25.1 mW in release 1.3 (25.091 mW at
+12. Power at the peak workload (typical corner, `test=sustained`) is 25.1 mW in release 1.3 (25.091 mW at
    ECO 2 in the release run of `f6fb717`) and in release 1.2, of which the SRAMs draw 9.9 mW, against
    35.9 mW and 10.2 mW in release 1.1. The sign-off command's own figures are 16.2 mW at releases 1.2 and
    1.3 and 26.9 mW at release 1.1.
-12. CI runs `make ci` through `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`
+13. CI runs `make ci` through `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`
    at release 1.0's level, `signoff run --only lock,design,bench` at the ECO level, the power level, ECO 2
    and the derivative, the spare check's self-test, and for release 1.0's level, the power level and the
    derivative the flow through global placement, the floorplan and scan check, equivalence of the placed
    netlist with the RTL, and `signoff run --early`; the power level adds the comparison of its floorplan
-   with release 1.0's. On a clean clone of commit `c16e6ed`, release 1.4's record, with an empty `HOME` and
-   4 threads, it gave `ci: 20 passed, 0 failed` in 12 minutes 3 seconds. It does not run DRC, LVS, routing
-   or the whole sign-off, which run in `make signoff`.
+   with release 1.0's. On a clean clone of commit `44b6ad9` with an empty `HOME` and 4 threads, beside the
+   sign-off run of `0f6b055`, it gave `ci: 20 passed, 0 failed` in 14 minutes 39 seconds. The bench groups
+   It does not run the goals group, which needs the layout's figures, nor DRC, LVS, routing or the whole
+   sign-off, which run in `make signoff`.
 
 Open points and known weaknesses:
 
@@ -186,31 +199,36 @@ Open points and known weaknesses:
    for releases 1.0 to 1.3, whose final DEFs the release run of `a0cdada` rebuilt byte-identical. The
    derivative's extra DRC rules ran in its recorded run, not in the release run, which leaves them out at
    this size, and its DRC did not check density.
-4. Sign-off runs: `make signoff` keeps the project's rule of one whole sign-off run at a time, so the six
+4. Interface bounds: the time within which a configuration write reaches a `sof` (32 `clk_pix` cycles),
+   the time within which a slot is found free again (8 `clk_pix` cycles after its last word leaves the
+   port) and the BIST's lengthening by traffic (the rest of the line on the link, up to 1,050 cycles, and
+   16 more) come from reading the RTL, with a stage of metastability at each crossing. No bench run checks
+   them at their bounds. By that reading, queued lines lengthen the BIST by at most about 3 cycles.
+5. Sign-off runs: `make signoff` keeps the project's rule of one whole sign-off run at a time, so the six
    runs take three hours; only the two chains of levels are built side by side, each at 8 threads, so 16
    threads share the 15 cores for the few minutes of the layout stages.
-5. Release 1.3, spare plan: the worst unit (`u_table`) has a whole cluster at 197.0 um, 3 um inside the
+6. Release 1.3, spare plan: the worst unit (`u_table`) has a whole cluster at 197.0 um, 3 um inside the
    bound. The reach is measured from the cells that keep their unit's name (registers and clock gates); the
    flat layout's other cells carry no unit. ECO 2 needed two spares in each of five clusters, and the plan
    was not changed for it.
-6. Release 1.3, slack: the spares cost 11 ps of setup slack at sign-off (+0.113 to +0.102 ns). The worst
+7. Release 1.3, slack: the spares cost 11 ps of setup slack at sign-off (+0.113 to +0.102 ns). The worst
    path (`u_mbist.check2_kind_q[1]` to `mismatch_q[2]`) is release 1.2's with no cell moved: tie wires of
    clusters c093, c094 and c090 beside three of its nets add 0.77, 0.51 and 0.07 fF, and release 1.2's
    parasitics of those nets give back 10.8 of the 10.9 ps (`runs/spare_setup_trace.rst`). The stage's own
    timing saw the same capacitance but does not list this path among its ten worst of `clk_link`.
-7. Release 1.3, ECO 2: four of eleven hand-made mutants of its logic survive, each for a reason given in
+8. Release 1.3, ECO 2: four of eleven hand-made mutants of its logic survive, each for a reason given in
    `runs/eco2_tests.rst` (the flag set after the request falls, the term set below the post's clear, the
    old abort term dropped, and the term taken from the unsynchronised request, which only a crossing check
    could show). A BIST on a source that has seen no `sof` since reset is not run, and a `MIN_IDLE` lowered
    while lines are queued (an over-debit) is not exercised.
-8. Release 1.3, credit: after a BIST, a source's first line is debited a close frame that is not sent
+9. Release 1.3, credit: after a BIST, a source's first line is debited a close frame that is not sent
    whenever no container of the source is open at the port, now also for a source between containers, and
    for a source disabled over the BIST its first line after it is enabled again, possibly long after
    (review rows E2-2 and E2-6, low).
-9. Release 1.3, hand-off: the mask comparison reports a layer as changed when the two layouts draw the same
+10. Release 1.3, hand-off: the mask comparison reports a layer as changed when the two layouts draw the same
    area in different pieces, so it can over-report, never under-report. Only ECO 2's views were compared
    with the spare base's.
-10. Release 1.2 (power level). Five mutants survive in the release run, within the bars: 2 of 30 over all
+11. Release 1.2 (power level). Five mutants survive in the release run, within the bars: 2 of 30 over all
    modules and 3 of 20 in control logic. The record run also let survive one that inverts the reset term of
    a slot's capture gate (99), which the release run set aside; it leaves the gate open outside reset, so
    only power changes and no port can show it. Two configuration handshakes one
@@ -220,22 +238,22 @@ Open points and known weaknesses:
    (33) flips the order of slots 8 (source 2) and 12 (source 4) in the poster's choice of the oldest full
    slot, which matters only while both are full and waiting at once. Read from the RTL and not traced in
    simulation, the bench never brings them there. The bench is locked, so no test was added for it.
-11. Release 1.2: three of release 1.1's `clk_axi` clock gates (`u_csr.u_gate_read`,
+12. Release 1.2: three of release 1.1's `clk_axi` clock gates (`u_csr.u_gate_read`,
    `u_csr.g_source[3].u_gate_cfg`, `u_csr.g_source[1].u_gate_snap`) lie 443 to 724 um from their registers'
    centre on the new layout, over the bound that the new gates meet. The clock stage leaves `clk_axi`'s
    gates as placed, because moving them put `clk_axi` 0.150 ns after `clk_link`. The bound itself (the
    larger of 50 um and half the registers' spread) was set here from the measured spread of a leaf's flops.
-12. Release 1.2 gives back 0.241 ns of setup slack (+0.354 to +0.113 ns). Trees rooted on inverters drew
+13. Release 1.2 gives back 0.241 ns of setup slack (+0.354 to +0.113 ns). Trees rooted on inverters drew
    1.2 mW less clock power in a hand-mended run, but the clock stage's own change for them missed hold at
    global routing, so the level roots its trees on buffers (`runs/power_attempts.rst`, attempts 2 and 3).
-13. Release 1.2: the last change to the power patch (one stage-1 load flag per source) came after the
+14. Release 1.2: the last change to the power patch (one stage-1 load flag per source) came after the
    review's side-by-side comparison with release 1.1 and was run on release 1.1's bench and in the level's
    sign-off run only. Registers whose only enable would come from `clk_axi` stay ungated (0.97 mW in
    release 1.1's analysis).
-14. Release 1.2's at-speed BIST case, as information: 116.0 mW in the sign-off BIST run, 150.2 mW in its
+15. Release 1.2's at-speed BIST case, as information: 116.0 mW in the sign-off BIST run, 150.2 mW in its
    window and 200.1 mW in the March read-write elements with the SRAM accesses counted; the grid was not
    widened for it, and the taps' need of 1.120 V or more during an at-speed BIST stands.
-15. The at-speed BIST power case is reported as information. The sign-off BIST run (`make bist-signoff`:
+16. The at-speed BIST power case is reported as information. The sign-off BIST run (`make bist-signoff`:
    `signoff run --only power,ir` with `test=mbist` in mode `bist`) gives 121.5 mW, of which the SRAMs draw
    87.3 mW, with the enables' duty squared. With their true probability (`make bist-power`), the BIST draws
    155.9 mW in that run's window, and 205.9 mW in the March read-write elements (SRAMs 172.0 mW, 38.6 us
@@ -246,7 +264,7 @@ Open points and known weaknesses:
    during an at-speed BIST, the chip must keep the block's taps at 1.120 V or more (1.08 V plus
    1.4 x 28.7 mV for 125 C wire resistance); at the functional peak, 1.090 V or more. The figures are
    release 1.0's; the ECO level's differ by under 0.1 mW (`make eco-bist-power`).
-16. Five mutants survive at each released level, within the bars: 1 of 30 over all modules and 4 of 20 in control
+17. Five mutants survive at each released level, within the bars: 1 of 30 over all modules and 4 of 20 in control
    logic (numbers as each run drew them). An address bit inverted on BIST reads only while no read is
    issued (30) changes idle SRAM pins. A late `S_ID` load (90) and two configuration handshakes one
    `clk_pix` cycle late (98, 104) change nothing that the specification fixes at the ports. An extra write
@@ -255,38 +273,38 @@ Open points and known weaknesses:
    No register reads the SRAMs, the BIST writes every word before it reads it, and the mutants are
    simulated without the RTL's assertions, so no port-level test can catch it. The specification states
    the words that a line writes (section Ingest rules, Slots).
-17. No drawn mutant fell in ECO 1's new logic, so seven hand-made changes of it were run through all twelve
+18. No drawn mutant fell in ECO 1's new logic, so seven hand-made changes of it were run through all twelve
    runs. Six were caught. The seventh sends a close frame on an open flag and `first` alone, without
    `close_prev`. It cannot show at the ports, because a line that carries `close_prev` also carries
    `first` under the ingest rules (`runs/eco1_tests.rst`).
-18. Releases 1.1 and 1.2: after a BIST, a source's first line is debited the close frame that `close_prev`
+19. Releases 1.1 and 1.2: after a BIST, a source's first line is debited the close frame that `close_prev`
    asks for, sent or not. Once per source and BIST, a line can be debited 9 + `MIN_IDLE` cycles that it
    does not send, or send a close frame that it was not debited for. The specification states this
    (section Deadlines and credit, Credit, release 1.2 rule), and both BIST container runs check the debit.
    Release 1.3 closes the second half.
-19. The ECO's container runs check each source's phase at the write to `BIST_CONTROL`, not when the BIST
+20. The ECO's container runs check each source's phase at the write to `BIST_CONTROL`, not when the BIST
    request reaches the units, and `test=bist_containers_idle12` starts its BIST about 50 link cycles before
    the builder would ask for its next line. Both runs use seed 1 and lines of 64 pixels. The monitor's
    check that a frame names its source was never seen to fail.
-20. Three guards of the ECO script (a second load of `granted_close` in the cone, the moved pin reaching more
+21. Three guards of the ECO script (a second load of `granted_close` in the cone, the moved pin reaching more
    than `sending_close`, too little filler room) have not been seen to fail on a bad input.
-21. The hand-off Liberty views cover func, shift and bist at each corner, each from its corner's SPEF. They
+22. The hand-off Liberty views cover func, shift and bist at each corner, each from its corner's SPEF. They
    leave out the crossing exceptions that `write_timing_model` cannot carry, the reset's own bound and the
    clock definitions, which the chip's SDC must give (`doc/integration.rst`). The slow and fast SPEFs scale
    only capacitance, as sign-off does, while the kit's max and min rule sets also move resistance. The
    abstract gives the L on the `OVERLAP` layer, and the L goes out as an outline DEF too, but no chip
    floorplan has read either yet.
-22. The hand-off SDCs stand alone. Their clock arrivals come from the hand-off's SPEF, whose clock arrivals
+23. The hand-off SDCs stand alone. Their clock arrivals come from the hand-off's SPEF, whose clock arrivals
    lie about 40 ps from those of sign-off's own extraction. In shift mode, the feedthrough from `rst_n` to
    `s_axi_arready` reads 0.49 ns better at the slow corner with the stand-alone SDC (15.60 against
    15.11 ns), because the timer adds the reference register's arrival to such a path's input side only.
    The hand-off check lists feedthroughs and does not compare them.
-23. The power grid's TopMetal2 check cannot fail through the tap spacing alone: each tap's VDD and VSS bars
+24. The power grid's TopMetal2 check cannot fail through the tap spacing alone: each tap's VDD and VSS bars
    run side by side for 43.5 um, under the 50 um of TM2.bR. Its selftest breaks the rule with wider
    TopMetal1 straps as well. It and the hand-off check's selftest read only release 1.0's files.
-24. Sign-off analyses static IR drop at 25 C. The project's own check holds the result to 1.15% for the
+25. Sign-off analyses static IR drop at 25 C. The project's own check holds the result to 1.15% for the
     higher wire resistance at 125 C, and does not analyse the SRAM's internal grid.
-25. The ECO level has no placed database, so its floorplan and scan check reads the ECO's final layout
+26. The ECO level has no placed database, so its floorplan and scan check reads the ECO's final layout
     without fillers, and its utilisation counts the tree, repair and tie cells (52.38%).
 
 ## Release 1.4
