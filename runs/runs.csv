@@ -55,3 +55,4 @@ ci_c16e6ed,c16e6ed,ci,,,,,,,"make ci through .ci/run on a clean clone, empty HOM
 line_cycles_min_idle_12,0635ce8+,bench,,,,,,,"signoff run --only bench,goals --record at all six levels with the locked limits that add line_cycles_min_idle_12: 1,024 of at most 1,024 at the five levels of the block, 544 of at most 544 at the derivative; goals group ERROR on the layout figures that a bench run does not measure; see line_cycles_min_idle_12.rst"
 signoff_line_goal,0f6b055,signoff,1.195,0.000,0.125,,0,834560,"make release on a clean clone, empty build folder and HOME, with the locked limits that add line_cycles_min_idle_12: SIGNOFF PASS at all six levels (30, 31, 31, 31, 31 and 30 passed), record 22 of 22 at each, every figure equal to runs/signoff.csv; own checks 15, 13, 18, 22, 22 and 23; hand-off of six levels checked; 11,631 s; figures are the derivative's; see signoff_line_goal.rst"
 ci_44b6ad9,44b6ad9,ci,,,,,,,"make ci through .ci/run on a clean clone, empty HOME, 4 threads, beside the sign-off run of 0f6b055: ci: 20 passed, 0 failed in 879 s"
+ci_b265e1e,b265e1e,ci,,,,,,,"make ci through .ci/run on a clean clone, empty HOME, 4 threads, machine otherwise idle: ci: 20 passed, 0 failed in 760 s"

@@ -180,8 +180,8 @@ Power, Peak power gives the method and the figures.
    and the derivative, the spare check's self-test, and for release 1.0's level, the power level and the
    derivative the flow through global placement, the floorplan and scan check, equivalence of the placed
    netlist with the RTL, and `signoff run --early`; the power level adds the comparison of its floorplan
-   with release 1.0's. On a clean clone of commit `44b6ad9` with an empty `HOME` and 4 threads, beside the
-   sign-off run of `0f6b055`, it gave `ci: 20 passed, 0 failed` in 14 minutes 39 seconds. The bench groups
+   with release 1.0's. On a clean clone of commit `b265e1e` with an empty `HOME` and 4 threads, the machine
+   otherwise idle, it gave `ci: 20 passed, 0 failed` in 12 minutes 40 seconds. The bench groups
    It does not run the goals group, which needs the layout's figures, nor DRC, LVS, routing or the whole
    sign-off, which run in `make signoff`.
 
